@@ -1,0 +1,29 @@
+module bmd_sync #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic load,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+    end else begin
+      stage1 <= d;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q <= RESET_VALUE;
+    end else if (load) begin
+      q <= stage1;
+    end
+  end
+
+endmodule
