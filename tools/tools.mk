@@ -1,0 +1,63 @@
+# tool commands, each pinned to four threads
+THREADS := 4
+SYNTH := gatesyn
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIM := poppy sim
+EQ := eqcheck
+
+# synthesis
+SYNTH_SDC := constraints/bmd_func.sdc
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages $(BUILD)/synth/hints
+	SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+	SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046|PROOF-001' $(BUILD)/synth/synth.log
+
+# layout stages
+$(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/floorplan.sha256
+	$(PNR) -log $(BUILD)/logs/1_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/2_place.odb $(BUILD)/2_place.def &: $(BUILD)/place.sha256
+	$(PNR) -log $(BUILD)/logs/2_place.log flow/place.tcl
+
+# netlist of a layout stage, for the equivalence check
+$(BUILD)/%.v: $(BUILD)/%.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/logs/$*_netlist.tcl
+	$(PNR) -log $(BUILD)/logs/$*_netlist.log $(BUILD)/logs/$*_netlist.tcl
+
+# equivalence of a netlist with the rtl; the scan outputs are taken off both sides and scan_en is held low
+# the checker refuses paths through links, so it runs in the real folder with its inputs one level below
+EQ_DIR = $(BUILD)/eqcheck
+EQ_NETLIST ?= $(BUILD)/2_place.v
+
+$(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB) --remove-port scan_out \
+		--findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/synth/hints $(EQ_DIR)/in/hints
+	cp $(CELL_LIB_SLOW) $(SRAM_LIB) $(EQ_DIR)/in/
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(TOP)'" \
+		"verilog_design2_top: '$(TOP)'" \
+		"liberty_files: ['in/$(notdir $(CELL_LIB_SLOW))', 'in/$(notdir $(SRAM_LIB))']" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'ring_clk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/hints']" \
+		"budget_wall_s: 900" \
+		"threads: $(THREADS)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQ) --config job.yaml
+	touch $@
