@@ -1,0 +1,50 @@
+{
+  "top": "bmd",
+  "files": [
+    "rtl/bmd_pkg.sv",
+    "rtl/bmd_sync.sv",
+    "rtl/bmd_reset_sync.sv",
+    "rtl/bmd_clock_gate.sv",
+    "rtl/bmd_sram.sv",
+    "rtl/bmd_in_buffer.sv",
+    "rtl/bmd_parser.sv",
+    "rtl/bmd_sched.sv",
+    "rtl/bmd_dict.sv",
+    "rtl/bmd_lane.sv",
+    "rtl/bmd_run_queue.sv",
+    "rtl/bmd_run_decoder.sv",
+    "rtl/bmd_row.sv",
+    "rtl/bmd_out.sv",
+    "rtl/bmd_status.sv",
+    "rtl/bmd_ring.sv",
+    "rtl/bmd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "bmd_tb",
+    "files": ["tb/bmd_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=placeholder"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bmd_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": ["constraints/bmd_func.sdc"]
+  },
+  "goal": {"figure": "bench_output_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
