@@ -1,0 +1,107 @@
+TOP := bmd
+BUILD := build/$(TOP)
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+
+# kit views
+CELL_LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# run-time copies of the sram views
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+VIEWS := $(BUILD)/views
+SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(VIEWS)/$(SRAM).lef
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/bmd_func.sdc constraints/bmd_shift.sdc
+SETTINGS := flow/settings.tcl
+
+.PHONY: all synth floorplan place cts route final gds views eqcheck picture signoff-early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+include tools/tools.mk
+
+# a stage reruns only when the content of its inputs changes, never for a newer date alone
+define stamp
+@mkdir -p $(@D) $(BUILD)/logs
+@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+views: $(SRAM_LIB) $(SRAM_LEF)
+
+$(SRAM_LIB) $(SRAM_LEF) &: flow/make_views.py
+	python3 flow/make_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS)
+
+# synthesis
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/inputs.sha256: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIB) FORCE
+	$(stamp)
+
+# floorplan: outline, macros, pins, taps, power grid, scan flops
+floorplan: $(BUILD)/1_floorplan.odb
+
+$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(stamp)
+
+# global placement, scan stitching and detailed placement
+place: $(BUILD)/2_place.odb
+
+$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(SDC) FORCE
+	$(stamp)
+
+# later stages fail until their scripts exist
+cts route final gds:
+	@test -f flow/$@.tcl || { echo "make $@: flow/$@.tcl does not exist yet" >&2; exit 1; }
+	@echo "make $@: flow/$@.tcl exists, but no rule runs it yet" >&2; exit 1
+
+# equivalence of the last placed netlist with the rtl
+eqcheck: $(EQ_DIR)/pass
+
+# picture of the placed layout
+picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/2_place.def
+	printf '%s\n' "read_lef $(TECH_LEF)" "read_lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef" "read_lef $(SRAM_LEF)" \
+		"read_def $<" "save_image -resolution 2 $@" > $(BUILD)/logs/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(BUILD)/logs/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
+
+# the specification's constraints and taps on the placed design
+signoff-early: $(BUILD)/2_place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/2_place.def
+
+# continuous integration: every step runs, and any failure fails the whole
+CI_STEPS := sources synth place eqcheck early floorplan-check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step FAILED"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$((failed > 0))
+
+ci-sources:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci-synth: synth
+
+ci-place: place
+
+ci-eqcheck: eqcheck
+
+ci-early: signoff-early
+
+ci-floorplan-check: $(BUILD)/2_place.def
+	python3 flow/check_floorplan.py
+
+clean:
+	rm -rf $(BUILD)
