@@ -1,0 +1,173 @@
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $reports
+
+read_libraries
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_verilog $netlist
+link_design $design
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} { ord::dbu_to_microns $value }
+proc dbu {value} { ord::microns_to_dbu $value }
+
+# macros by query
+foreach {bank column row pattern} $macros {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: $bank matches [llength $found] macros"
+  }
+  set macro_inst($bank) [lindex $found 0]
+}
+
+# standard-cell area with every flop counted as its scan twin
+proc scan_twin {master} {
+  if {![regexp {^sky130_fd_sc_hd__([a-z]+)_([0-9]+)$} [$master getName] -> kind drive]} {
+    return $master
+  }
+  if {![dict exists $::scan_pairs $kind]} {
+    return $master
+  }
+  set twin [$::db findMaster sky130_fd_sc_hd__[dict get $::scan_pairs $kind]_$drive]
+  if {$twin eq "NULL"} {
+    set twin [$::db findMaster sky130_fd_sc_hd__[dict get $::scan_pairs $kind]_1]
+  }
+  return $twin
+}
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set twin [scan_twin $master]
+  set cell_area [expr {$cell_area + [um [$twin getWidth]] * [um [$twin getHeight]]}]
+}
+
+# the macros with their halos on the sides that face the core
+set corner_column 3
+set blocked 0.0
+foreach {bank column row pattern} $macros {
+  set sides_x [expr {$column == $corner_column ? 1 : 2}]
+  set blocked [expr {$blocked + ($macro_width + $sides_x * $macro_halo) * ($macro_height + $macro_halo)}]
+}
+
+# outline from the utilization: W * W / aspect = cell area / utilization + blocked area
+set core_width [expr {sqrt($aspect * ($cell_area / $utilization + $blocked))}]
+set least_width [expr {$min_west_column + 2 * $column_pitch + $macro_width}]
+if {$core_width < $least_width} {
+  puts [format "floorplan: %.0f um2 of cells would leave no west column at %.0f%%, so the core is widened to %.1f um" \
+    $cell_area [expr {100 * $utilization}] $least_width]
+  set core_width $least_width
+}
+set sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
+# rows so that the north macros' top edge sits just above a routing grid line
+set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set best_rows 0
+set best_error 1e9
+set ideal_rows [expr {int(round($core_width / $aspect / $row_height))}]
+for {set rows [expr {$ideal_rows - 15}]} {$rows <= $ideal_rows + 15} {incr rows} {
+  set top [expr {$core_y0 + $rows * $row_height}]
+  set offset [expr {fmod($top, $macro_grid)}]
+  set error [expr {abs($offset - $macro_grid_offset) + 0.01 * abs($rows - $ideal_rows)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_rows $rows
+  }
+}
+set core_height [expr {$best_rows * $row_height}]
+
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_x0}]
+set die_y1 [expr {$core_y1 + $core_y0}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_tracks
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set west_column [expr {$core_width - 2 * $column_pitch - $macro_width}]
+puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, west column %.2f um" \
+  $cell_area $core_width $core_height $west_column]
+
+
+# macro rows and columns
+foreach {bank column row pattern} $macros {
+  set x [expr {$core_x0 + $west_column + ($column - 1) * $column_pitch}]
+  if {$row eq "north"} {
+    set y [expr {$core_y1 - $macro_height}]
+  } else {
+    set y $core_y0
+  }
+  set inst $macro_inst($bank)
+  $inst setOrient $orientation($row)
+  $inst setLocation [dbu $x] [dbu $y]
+  set box [$inst getBBox]
+  if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
+    # the origin of a mirrored macro lies on its far edge
+    $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-10s %-28s %s at %.3f %.3f, top edge %.2f above the grid" \
+    $bank [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] \
+    [expr {fmod([um [$box yMax]], $macro_grid)}]]
+}
+
+# rows and taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell
+
+# soft blockages over the gaps between macro columns, where the channel's routes enter them
+set north_bottom [expr {$core_y1 - $macro_height}]
+set south_top [expr {$core_y0 + $macro_height}]
+for {set column 1} {$column < 3} {incr column} {
+  set gap_x0 [expr {$core_x0 + $west_column + ($column - 1) * $column_pitch + $macro_width}]
+  set gap_x1 [expr {$gap_x0 + $column_pitch - $macro_width}]
+  foreach {y0 y1} [list $north_bottom $core_y1 $core_y0 $south_top] {
+    set blockage [odb::dbBlockage_create $block [dbu $gap_x0] [dbu $y0] [dbu $gap_x1] [dbu $y1]]
+    $blockage setSoft
+  }
+}
+
+# pins
+set_routing_layers -signal $signal_layers
+set channel_y0 [expr {$south_top + $macro_halo}]
+set channel_y1 [expr {$north_bottom - $macro_halo}]
+set west_end [expr {$core_x0 + $west_column - $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports $stream_ports] \
+  -region [format "left:%.2f-%.2f" [expr {$core_y0 + 20}] [expr {$die_y1 / 2}]]
+set_io_pin_constraint -pin_names [get_ports $bitmap_ports] \
+  -region [format "right:%.2f-%.2f" [expr {$channel_y0 + 5}] [expr {$channel_y1 - 5}]]
+set_io_pin_constraint -pin_names [get_ports $south_ports] -group -order \
+  -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 15}] [expr {$west_end - 5}]]
+place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list [expr {$core_x0 + 5}] 0] \
+  -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+
+# scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+# results
+write_db $floorplan_odb
+write_def $floorplan_def
+report_design_area

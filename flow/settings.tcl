@@ -1,0 +1,129 @@
+# design and folders
+set design bmd
+set root [file normalize [file join [file dirname [info script]] ..]]
+if {[info exists ::env(BMD_BUILD)]} {
+  set build [file normalize $::env(BMD_BUILD)]
+} else {
+  set build [file join $root build $design]
+}
+set views [file join $build views]
+set netlist [file join $build synth $design.v]
+if {[info exists ::env(BMD_NETLIST)]} {
+  set netlist [file normalize $::env(BMD_NETLIST)]
+}
+set func_sdc [file join $root constraints ${design}_func.sdc]
+if {[info exists ::env(BMD_SDC)]} {
+  set func_sdc [file normalize $::env(BMD_SDC)]
+}
+set threads 4
+
+# kit views
+set kit [file join $::env(PDK_ROOT) sky130A libs.ref]
+set cells_dir [file join $kit sky130_fd_sc_hd]
+set tech_lef [file join $cells_dir techlef sky130_fd_sc_hd__nom.tlef]
+set cell_lef [file join $cells_dir lef sky130_fd_sc_hd.lef]
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef [file join $views $sram.lef]
+set sram_lib [file join $views ${sram}_TT_1p8V_25C.lib]
+set rc_rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre]
+
+# corners, slow first
+set corners {ss ff tt}
+set corner_lib(ss) [file join $cells_dir lib sky130_fd_sc_hd__ss_100C_1v60.lib]
+set corner_lib(ff) [file join $cells_dir lib sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set corner_lib(tt) [file join $cells_dir lib sky130_fd_sc_hd__tt_025C_1v80.lib]
+
+# outline
+set site unithd
+set utilization 0.45
+set aspect 2.0
+set core_margin 5.0
+set row_height 2.72
+set site_width 0.46
+
+# macros by bank, with column (1 to 3 from the west), row and instance name; a bank in a generate loop counts too
+set macros {
+  run_bank0  1 north {^u_run_queue\.(u_bank0|g_bank\\?\[0\\?\]\.u_bank)\.}
+  dict_bank0 2 north {^u_dict\.(u_bank0|g_bank\\?\[0\\?\]\.u_bank)\.}
+  dict_bank2 3 north {^u_dict\.(u_bank2|g_bank\\?\[2\\?\]\.u_bank)\.}
+  run_bank1  1 south {^u_run_queue\.(u_bank1|g_bank\\?\[1\\?\]\.u_bank)\.}
+  dict_bank1 2 south {^u_dict\.(u_bank1|g_bank\\?\[1\\?\]\.u_bank)\.}
+  dict_bank3 3 south {^u_dict\.(u_bank3|g_bank\\?\[3\\?\]\.u_bank)\.}
+}
+set macro_width 683.1
+set macro_height 416.54
+set column_pitch 743.1
+set orientation(north) R0
+set orientation(south) MX
+set macro_halo 10.0
+
+# the channel between the macro gaps routed best with each top edge this far above the grid
+set macro_grid 6.9
+set macro_grid_offset 0.8
+
+# taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tap_reach 15.0
+
+# routing layers; met5 carries the supply straps only
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_layer met5
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# ports by edge
+set stream_ports {in_data* in_valid in_ready}
+set bitmap_ports {out_data* out_valid out_last out_ready}
+set clock_pin clk
+set south_ports {
+  ring_clk rst_n ring_rst_n
+  ring_din ring_shift ring_capture ring_update ring_dout
+  test_mode scan_en scan_in* scan_out*
+}
+
+# supplies
+set power_net VPWR
+set ground_net VGND
+
+# scan
+set scan_chains(clk) 8
+set scan_chains(ring_clk) 1
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# the first stage of every synchronizer, which no chain may end on
+set sync_first_stage {*sync*stage1*}
+set scan_pairs {
+  dfrtp sdfrtp
+  dfxtp sdfxtp
+  dfstp sdfstp
+  dfrbp sdfrbp
+  dfxbp sdfxbp
+  dfsbp sdfsbp
+  dfbbp sdfbbp
+  dfbbn sdfbbn
+  dfrtn sdfrtn
+  edfxtp sedfxtp
+}
+
+# placement
+set place_density 0.55
+set min_west_column 120.0
+
+# stage results
+set floorplan_odb [file join $build 1_floorplan.odb]
+set floorplan_def [file join $build 1_floorplan.def]
+set place_odb [file join $build 2_place.odb]
+set place_def [file join $build 2_place.def]
+set reports [file join $build reports]
+
+# timing views of every corner; the sram has a typical view only
+proc read_libraries {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    read_liberty -corner $corner $::corner_lib($corner)
+    read_liberty -corner $corner $::sram_lib
+  }
+}
