@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $reports
+
+read_libraries
+read_db $floorplan_odb
+read_sdc $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met4 met3}
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+
+# first global placement
+global_placement -timing_driven -density $place_density
+
+# scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ports and electrical repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# the tie cells break the implant rule beside some neighbours
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# timing at the slow corner, hold at the fast one
+estimate_parasitics -placement
+set report [file join $reports 2_place.rpt]
+set channel [open $report w]
+puts $channel "corner ss, functional constraints, placement wire estimate"
+puts $channel "setup wns [format %.3f [sta::worst_slack -max -corner ss]]"
+puts $channel "setup tns [format %.3f [sta::total_negative_slack -max -corner ss]]"
+puts $channel "hold wns ff [format %.3f [sta::worst_slack -min -corner ff]]"
+close $channel
+report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -corner ff -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 3 >> $report
+report_design_area >> $report
+
+write_db $place_odb
+write_def $place_def
+
+# routability estimate on the placed cells, after the results are written
+global_route -verbose -allow_congestion -congestion_report_file [file join $reports 2_place_congestion.rpt]

@@ -1,0 +1,150 @@
+# chains by location, one clock domain apart from the other, so that no lockup latch is needed
+set block [ord::get_db_block]
+
+# the clock port behind a register's clock pin, through buffers, inverters and clock gates
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstDriverTerm]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {CLK A A_N} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_output {inst} {
+  set iterm [$inst findITerm Q]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm Q_N]
+  }
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+  }
+  return [$iterm getNet]
+}
+
+# scan flops by domain
+foreach domain [array names scan_chains] {
+  set members($domain) {}
+}
+set strays {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+  set domain [clock_source [[$inst findITerm CLK] getNet]]
+  if {![info exists members($domain)]} {
+    lappend strays [$inst getName]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend members($domain) [list $x $y $inst]
+}
+if {[llength $strays]} {
+  error "scan stitch: [llength $strays] scan flops on no chain clock, such as [lindex $strays 0]"
+}
+
+# columns of equal count from west to east, each walked south to north in rows of alternating direction
+set row_pitch [ord::microns_to_dbu 20.0]
+set chain 0
+foreach domain {clk ring_clk} {
+  set count $scan_chains($domain)
+  set flops [lsort -integer -index 0 $members($domain)]
+  set total [llength $flops]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    set ordered {}
+    foreach flop [lrange $flops $first $last] {
+      lassign $flop x y inst
+      set band [expr {$y / $row_pitch}]
+      set key [expr {$band % 2 ? -$x : $x}]
+      lappend ordered [list $band $key $inst]
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+    set insts [lmap item $ordered { lindex $item 2 }]
+
+    # the chain must not end on a synchronizer's first stage, whose output scan_out would time
+    set end [expr {[llength $insts] - 1}]
+    while {$end > 0 && [string match $sync_first_stage [[lindex $insts $end] getName]]} {
+      incr end -1
+    }
+    if {$end < [llength $insts] - 1} {
+      set moved [lrange $insts $end+1 end]
+      set insts [concat [lrange $insts 0 $end-1] $moved [list [lindex $insts $end]]]
+    }
+
+    # scan_in, the flops in order, scan_out
+    set input [$block findBTerm "$scan_in_port\[$chain\]"]
+    if {[$input getNet] eq "NULL"} {
+      $input connect [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    }
+    set previous [$input getNet]
+    foreach inst $insts {
+      [$inst findITerm SCD] connect $previous
+      set previous [scan_output $inst]
+    }
+    set output [$block findBTerm "$scan_out_port\[$chain\]"]
+    set tied [$output getNet]
+    $output disconnect
+    $output connect $previous
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+        }
+      }
+      if {[$tied getITermCount] == 0 && [$tied getBTermCount] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+    puts [format "scan stitch: chain %d on %s, %d flops, ends on %s" \
+      $chain $domain [llength $insts] [[lindex $insts end] getName]]
+    set chain_flops($chain) [llength $insts]
+    incr chain
+  }
+}
+
+# drivers of the old tie-offs that now drive nothing
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {[$iterm getNet] ne "NULL"} {
+        incr loaded
+      }
+    }
+  }
+  if {$outputs > 0 && $loaded == 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0 && ![$net isSpecial]} {
+    odb::dbNet_destroy $net
+  }
+}
