@@ -18,10 +18,10 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 
 # layout stages
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/floorplan.sha256
-	$(PNR) -log $(BUILD)/logs/1_floorplan.log flow/floorplan.tcl
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/1_floorplan.log flow/floorplan.tcl
 
 $(BUILD)/2_place.odb $(BUILD)/2_place.def &: $(BUILD)/place.sha256
-	$(PNR) -log $(BUILD)/logs/2_place.log flow/place.tcl
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/2_place.log flow/place.tcl
 
 # netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
