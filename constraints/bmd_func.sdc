@@ -41,9 +41,13 @@ set_input_delay {*}$clk_outside -min 0.0 [get_ports out_ready]
 set_output_delay {*}$clk_outside -max 7.0 [get_ports {out_data* out_valid out_last}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {out_data* out_valid out_last}]
 
-# clk: scan
-# the chains shift only in the shift mode, and scan_out carries nothing of the function
-set_false_path -to [get_ports scan_out*]
+# clk: scan chains 0 to 7
+set clk_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set_input_delay {*}$clk_outside -max 20.0 [get_ports $clk_chains]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_chains]
+set clk_chain_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set_output_delay {*}$clk_outside -max 20.0 [get_ports $clk_chain_outputs]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_chain_outputs]
 
 # ring_clk: register ring
 set ring_outside [at_mean_arrival ring_clk]
@@ -51,6 +55,15 @@ set_input_delay {*}$ring_outside -max 20.0 [get_ports {ring_din ring_shift ring_
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_din ring_shift ring_capture ring_update}]
 set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_dout]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_dout]
+
+# ring_clk: scan chain 8
+set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# scan_en low blocks every scan_in path; the chains carry nothing of the function, so scan_out is not timed in this mode
+set_false_path -to [get_ports scan_out*]
 
 # crossings between clk and ring_clk
 # each configuration bit enters clk through its own two-flop synchronizer; the bound keeps the skew between bits within one clk cycle

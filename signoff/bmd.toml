@@ -76,3 +76,10 @@ modes = ["shift"]
 input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 load_ff = 25.0
+
+# scan ports keep their shift budgets in functional mode, where scan_en blocks them
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
