@@ -46,13 +46,13 @@ $(BUILD)/synth/inputs.sha256: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 # floorplan: outline, macros, pins, taps, power grid, scan flops
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl) $(SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(stamp)
 
 # global placement, scan stitching and detailed placement
 place: $(BUILD)/2_place.odb
 
-$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(SDC) FORCE
+$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC) FORCE
 	$(stamp)
 
 # later stages fail until their scripts exist
@@ -76,7 +76,7 @@ signoff-early: $(BUILD)/2_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/2_place.def
 
 # continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := sources synth place eqcheck early floorplan-check
+CI_STEPS := sources synth place placed-check eqcheck early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -95,6 +95,11 @@ ci-sources:
 ci-synth: synth
 
 ci-place: place
+
+# supplies connected and macros legal on the placed design
+ci-placed-check: $(BUILD)/2_place.def $(SRAM_LEF)
+	PLACED_DEF=$(BUILD)/2_place.def SRAM_LEF=$(SRAM_LEF) openroad -no_init -no_splash -exit .ci/check_placed.tcl > $(BUILD)/logs/placed_check.log 2>&1; \
+	status=$$?; grep -E '^(FAULT|checked)' $(BUILD)/logs/placed_check.log; test $$status -eq 0
 
 ci-eqcheck: eqcheck
 
