@@ -1,0 +1,723 @@
+=========================
+Gizycko-BMD specification
+=========================
+
+Gizycko-BMD expands a compressed layout stripe into bitmap rows 256 pixels wide for one
+beamlet group of the blanker-side data chip of a multi-beam mask writer. The data chip
+carries four of these blocks. Compressed 32-bit words arrive from the fiber deframer over a
+valid/ready link on the west edge, and finished rows leave as 64-bit valid/ready words on
+the east edge towards the row drivers. A daisy-chained register ring holds the
+configuration and reads the counters.
+
+The block is one flat sky130hd block of about 36,000 standard cells (logic_cells of the
+synthesized netlist) and six sky130_sram_2kbyte_1rw1r_32x512_8 macros of 512 words of
+32 bits. It runs on ``clk`` at 75 MHz. The ring runs on ``ring_clk`` at 20 MHz,
+asynchronous to ``clk``. What is seen at the ports and in the ring is specified in the
+document Gizycko-BMD interface.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - input buffer
+     - ``bmd_in_buffer``
+     - two-word skid buffer, in_ready from a flop
+   * - parser
+     - ``bmd_parser``
+     - 96-bit bit buffer, one token a cycle, field extraction, format errors
+   * - dictionary
+     - ``bmd_dict``
+     - 64 tiles of 32 x 32 pixels in four SRAM banks, a read capture register at each bank,
+       bank select
+   * - scheduler
+     - ``bmd_sched``
+     - reference queue, table of active references in flops, row and band counters, one
+       fetch a cycle, stripe barrier
+   * - placement lanes
+     - ``bmd_lane`` (LANES instances)
+     - copy position, clip, rotation of the tile row, slice index
+   * - row builder
+     - ``bmd_row``
+     - 256-bit accumulator of eight 32-pixel slices, run mask, configuration, row register
+   * - run queue
+     - ``bmd_run_queue``
+     - two SRAM banks ping-ponged by band, write packer, row run counts, read sequencer
+   * - run decoder
+     - ``bmd_run_decoder``
+     - two runs a cycle into a 256-bit mask per row
+   * - output
+     - ``bmd_out``
+     - four 64-bit words a row, output flops
+   * - ring
+     - ``bmd_ring``
+     - ring_clk segment, configuration shadow, snapshot request
+   * - status
+     - ``bmd_status``
+     - counters, sticky errors, snapshot register
+   * - wrappers
+     - ``bmd_sram``, ``bmd_clock_gate``, ``bmd_sync``, ``bmd_reset_sync``
+     - SRAM macro, sdlclkp clock gate, two-flop synchronizer, reset synchronizer with test
+       bypass
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Name
+     - Value
+     - Meaning
+   * - LANES
+     - 8
+     - placement lanes, copies placed per fetch (6 to 10 allowed, set after the first
+       synthesis to come nearest to the planned cell count)
+   * - REF_QUEUE
+     - 8
+     - entries of the reference queue
+   * - ACTIVE_REFS
+     - 16
+     - references active in one row
+   * - ROW_BITS
+     - 256
+     - pixels a row
+   * - run bank
+     - 1,024
+     - 16-bit run entries a bank (512 words of 32 bits)
+
+Stream format
+=============
+
+The stream is a bit string. Each input word is taken most significant bit first, so
+in_data[31] is the earliest bit of its word. Tokens follow each other without alignment,
+except after the last row of a stripe (see `Alignment after a stripe`_). A token starts
+with a prefix-coded header. Its fields follow the header in the order listed, each an
+unsigned binary number sent most significant bit first.
+
+.. list-table:: Tokens (header bits listed first bit on the left)
+   :header-rows: 1
+   :widths: 12 10 58 20
+
+   * - Token
+     - Header
+     - Fields after the header (bits)
+     - Bits in all
+   * - RUN
+     - 000
+     - gap (8), len (8)
+     - 19
+   * - RUN_E
+     - 001
+     - gap (8), len (8), and the token ends the row
+     - 19
+   * - RUN2
+     - 010
+     - gap0 (8), len0 (8), gap1 (8), len1 (8)
+     - 35
+   * - RUN2_E
+     - 011
+     - gap0 (8), len0 (8), gap1 (8), len1 (8), and the token ends the row
+     - 35
+   * - EOR
+     - 100
+     - none, ends a row that has no runs
+     - 3
+   * - REF
+     - 101
+     - tile (6), x (8), pitch (8), count_m1 (4), rows_m1 (10)
+     - 39
+   * - TILE
+     - 1100
+     - tile (6), then 32 payload rows of 32 bits, row 0 first
+     - 10 + 1,024
+   * - BAND
+     - 1101
+     - none
+     - 4
+   * - STRIPE
+     - 1110
+     - bands_m1 (8)
+     - 12
+   * - reserved
+     - 1111
+     - base revision: none, the code is a format error. ECO revision: the short run pair,
+       gap0 (3), len0 (3), gap1 (3), len1 (3)
+     - 16 (ECO)
+
+The six row tokens have 3-bit headers and the other four have 4-bit headers, so the code
+is complete and every token's length follows from its header. Fields ending in ``_m1``
+carry the count less one.
+
+A TILE payload row is 32 stream bits read as a value R whose first bit is R[31]. Tile
+pixel j (j = 0 to 31, in increasing x) is R[j].
+
+A run is kept in the run queue as a 16-bit entry {gap, len} with gap in bits 15:8. RUN2
+and RUN2_E give two entries in stream order. The short run pair of the ECO revision gives
+the two entries {5'b0, gap0, 5'b0, len0} and {5'b0, gap1, 5'b0, len1} in the same way as
+RUN2 and does not end the row.
+
+Grammar
+-------
+
+::
+
+   stream := stripe*
+   stripe := STRIPE TILE* band{bands_m1 + 1}
+   band   := BAND row{32}
+   row    := REF* (RUN | RUN2)* (RUN_E | RUN2_E | EOR)
+
+A stripe has bands_m1 + 1 bands of exactly 32 rows, so at most 8,192 rows. Rows are
+numbered from 0 at the first row of the stripe (13 bits). A row's REF tokens come before
+its runs, and its ending token closes its reference list, so a row never waits for a later
+token. In the ECO revision the short run pair may stand wherever RUN may.
+
+Alignment after a stripe
+------------------------
+
+After the ending token of the stripe's last row, the rest of the input word that holds the
+token's last bit is discarded, and the next STRIPE starts on a word boundary. Nothing is
+discarded when that last bit is bit 0 of its word. The discarded bits may hold any value.
+
+Pixels of a row
+===============
+
+A row has 256 pixels, and pixel x is bit x of the row.
+
+A REF decoded in row r (r being the number of the stripe's rows that ended before it) is
+active in rows r to r + rows_m1 and ends early at the end of its stripe. In row r + d it
+uses tile row (d mod 32). It places count_m1 + 1 copies, and copy i sets pixel
+x + i * pitch + j wherever tile pixel j is 1. Pixels beyond 255 are dropped. A pitch of 0 is
+legal and makes the copies coincide. The tile image of a row is the OR of every copy of
+every reference active in it.
+
+Each row starts at position p = 0. A run covers the pixels from p + gap up to but not
+including p + gap + len, and moves p to p + gap + len. The position grows past 255 without
+wrapping, and pixels beyond 255 are dropped. A len of 0 is legal. Runs of one row do not
+overlap, and the run mask is their union.
+
+The row value combines the tile image and the run mask with the stripe's configuration
+bits, each applied to all 256 bits::
+
+   row = ((image AND NOT refs_off) XOR (mask AND NOT runs_off)) XOR invert
+
+A row leaves as four 64-bit words in the order w = 0 to 3, and bit k of word w is pixel
+64w + k. out_last is 1 on word 3 of the stripe's last row.
+
+A reference to a tile that has not been loaded since the last rst_n gives undefined pixels.
+
+Pipeline
+========
+
+The input buffer passes a word accepted at a clock edge to the parser in the next cycle.
+
+The parser keeps a 96-bit bit buffer and its fill count. In each cycle it appends the head
+word of the input buffer when the fill is at most 64 bits at the start of the cycle. In
+each cycle it decodes at most one token, the one at the head of the buffer, once all its
+bits are present and the unit it feeds can take it. A REF is decoded only when the
+reference queue has room, and a run token (RUN, RUN_E, RUN2, RUN2_E, EOR) only when the run
+queue can take it. A TILE takes one cycle for its header and tile field, then one cycle per
+payload row, which is written into the dictionary in that cycle. The alignment after a
+stripe takes one cycle of its own, right after the last row-ending token of the stripe. The
+length decode and the shift of the bit pointer form a loop that closes in one cycle.
+
+The scheduler holds the reference queue and a table of 16 active references in flops.
+Admission moves the queue head into a free table entry when its start row is the row being
+issued or the next one. A row is issued once its ending token has been decoded and its
+references admitted. The scheduler then makes one fetch a cycle. A fetch is one
+reference's group of up to LANES copies in the current row, so a reference of c copies
+takes ceil(c / LANES) fetches. A row with no reference sends one empty fetch. The last
+fetch of a row carries the last-of-row tag. The scheduler holds back a row while the row
+builder has no room for its image.
+
+.. list-table:: Fetch pipeline, one stage a cycle
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Action
+   * - S0
+     - The scheduler drives the bank's chip select, tile and row. The bank is tile[5:4]
+       and the address {tile[3:0], row}.
+   * - S1
+     - The SRAM reads on port 0. Its data is valid after the falling edge and is captured
+       in the bank's capture register at the next rising edge.
+   * - S2
+     - Bank select, and broadcast of the tile row with the fetch descriptor to the lanes.
+   * - S3
+     - Fetch g of a reference covers its copies from g * LANES on, and lane k takes copy
+       i = g * LANES + k at position x + i * pitch (12 bits). The lane is valid when that
+       copy exists and the position is at most 255. It rotates the tile row left by the
+       position mod 32 and registers the word with its slice (position / 32) and split
+       (position mod 32).
+   * - S4
+     - Each slice ORs in the bits of every valid lane word that fall into it. Bits of a word
+       below its split belong to the next slice and are dropped beyond slice 7.
+
+Contributions reach the accumulator in issue order, so one accumulator serves every row. It
+starts afresh after a tagged fetch.
+
+The run queue writes each band's entries into a run bank and keeps the run count of every
+row in flops. The run decoder takes two runs of one row a cycle, so a row of n runs takes
+ceil(n / 2) cycles and a row with no run one cycle. Its position loop closes in one cycle.
+Start and end positions are registered, and the mask is accumulated per row.
+
+After its tagged fetch a row image waits for the run mask of the same row. The row builder
+then forms the row value and hands it to the output unit, which sends one word a cycle while
+out_ready is 1.
+
+Latencies
+---------
+
+The latencies below are constants of the RTL. They are measured once on the RTL and then
+entered here and in the reference model. The testbench compares the cycle of every row's
+first output word against the model in runs where in_valid and out_ready stay high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 36 20
+
+   * - Symbol
+     - From
+     - To
+     - Cycles
+   * - L_in
+     - transfer of an input word
+     - first cycle in which the parser can decode its bits
+     - **not yet measured**
+   * - L_issue
+     - decode of a row's ending token
+     - the row's first fetch at S0, when nothing else holds it back
+     - **not yet measured**
+   * - L_out
+     - a row's first fetch at S0
+     - out_valid of the row's first word
+     - **not yet measured**
+
+Throughput
+==========
+
+A row occupies the output for max(4, F, ceil(R / 2)) cycles when nothing else limits it. F
+is the sum of ceil(count / LANES) over the references active in the row, and R is its number
+of runs. The parser decodes one token and takes at most one 32-bit word a cycle.
+
+The sustained rate is one row in four cycles, 256 bits x 75 MHz / 4 = 4.8 Gb/s. It holds
+while every row needs at most four references of at most LANES copies each and at most
+eight runs, and the stream averages at most four tokens and 128 bits a row. The promise of
+four references a row is read this way because a reference of more than LANES copies takes
+more than one fetch. The rate applies within a stripe. Between stripes the block drains,
+takes the STRIPE token and loads the stripe's tiles at one payload row a cycle, and that
+time is not part of the rate.
+
+Ordering rules
+==============
+
+Stripe barrier
+--------------
+
+A STRIPE token is taken only when all three conditions hold:
+
+* the block is drained, which means the previous stripe's last row has left the output port
+  and every unit is idle,
+* the configuration has loaded (cfg_load was 1 in the previous cycle),
+* halt is 0.
+
+Because the barrier waits for the output port, TILE writes never overtake reads of the old
+dictionary, the new stripe's runs never overwrite runs of the old stripe that are still
+undecoded, and a new configuration never reaches a row of the old stripe. The old stripe's
+rows are closed by their own tokens, so the wait ends once out_ready lets them leave.
+
+Configuration loading
+---------------------
+
+Each configuration bit crosses from the ring domain through its own two-flop synchronizer.
+The first stage samples in every clk cycle. The second stage loads only while cfg_load is
+1, which is while the parser is between stripes and the block is drained, and also during
+rst_n and right after it. A configuration change therefore takes effect at the next
+stripe, never in mid-stripe and never on a row of the old stripe. Neither stage is reset,
+so the configuration survives rst_n. The bits written by one ring update apply to the same
+stripe. They reach the second stages within one clk cycle of each other, and the second
+stages still load at the end of the cycle in which STRIPE is decoded, so a bit that arrives
+one cycle after halt = 0 loads with that stripe.
+
+halt = 1 keeps the next STRIPE from being taken. The rows of the current stripe still
+finish, and in_ready falls once the input buffer is full.
+
+Run banks
+---------
+
+* Band k of a stripe goes to run bank k mod 2, with bands counted from 0 in each stripe.
+* Entry n of a band lies in word n / 2 (rounded down), in bits 15:0 for even n and in bits
+  31:16 for odd n. Rows are not aligned to words and no row marker is stored. The run
+  counts of the 32 rows of each bank are kept in flops.
+* Entries are written through the byte-lane write mask, never by read-modify-write.
+* The run banks are written through port 0 and read through port 1, whose clock is clk and
+  whose chip select comes from the reader. Port 1 never reads an address in the cycle in
+  which port 0 writes it.
+* The parser writes band k only after band k - 2 has been fully decoded. The decoder reads
+  a row once its ending token has been written, so the banks hold the parser's lead of up
+  to one band.
+* The decoder keeps the other half of a word for the next row only if that half was written
+  before the word was read. Otherwise it reads the word again when it needs that half. A
+  bypass from the write packer into the held half is an equivalent implementation.
+
+Tile dictionary
+---------------
+
+The dictionary banks use port 0 only. Port 1 is parked with csb1 high and clk1 low. Tiles
+are written only between STRIPE and the stripe's first BAND, while the barrier keeps every
+read away. Tiles persist across stripes and across ring_rst_n, but not across rst_n, after
+which every tile must be loaded again before a reference uses it.
+
+Errors
+======
+
+The block keeps three sticky errors, format_error, ref_overflow and run_overflow, which
+only rst_n clears. On any error the parser stops taking tokens and words. The input buffer
+then fills, and in_ready stays low until rst_n.
+
+A format error is detected when the header of the offending token is at the head of the
+parser. The format errors are:
+
+#. the reserved header 1111 in the base revision, and in the ECO revision while
+   short_run_enable is 0,
+#. TILE anywhere but between STRIPE and the stripe's first BAND,
+#. BAND outside a stripe, before the current band's 32 rows have ended (except the first
+   BAND after the stripe header), or after all bands_m1 + 1 bands have been opened,
+#. STRIPE while a stripe is open,
+#. a row token (RUN, RUN_E, RUN2, RUN2_E, EOR, REF, and the ECO's short pair) outside a band,
+   which is before the first BAND of a stripe or after a band's 32nd row and before the next
+   BAND,
+#. any token but STRIPE between stripes, which includes the first token after rst_n.
+
+.. list-table:: What leaves after an error
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Error
+     - Cause
+     - Rows that leave
+   * - format_error
+     - one of the format errors above
+     - every row whose ending token was decoded before the faulty token, and nothing after
+   * - ref_overflow
+     - more than 16 references active in some row, counting each reference in every row
+       where it is active
+     - the rows before the first such row, which does not leave, nor does any later row
+   * - run_overflow
+     - the 1,025th run of one band, counted over all its rows
+     - the rows before the row of that run. The run is not stored and its row never ends.
+
+out_last is sent only if the stripe's last row leaves.
+
+Configuration and status
+========================
+
+The base revision has four configuration bits. invert, runs_off and refs_off enter the row
+value, and halt holds the next stripe. The ECO revision adds short_run_enable, which makes
+the reserved header a short run pair.
+
+The status unit counts the rows whose last word has left (row_count, 24 bits) and the
+stripes whose out_last word has left (stripe_count, 16 bits). Both wrap. The counters and
+the three errors reach the ring through a snapshot register. The ring segment, its commands
+and the snapshot handshake are specified in Gizycko-BMD interface.
+
+Resets
+======
+
+Each reset is active low, asserted asynchronously and released through a two-flop
+synchronizer. With test_mode = 1 the pins drive the domain resets directly. The ports'
+behaviour at assertion and release is given in Gizycko-BMD interface, section Resets at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - rst_n
+     - ring_rst_n
+   * - domain
+     - clk
+     - ring_clk
+   * - clears
+     - every clk-domain flop except the configuration synchronizers and the snapshot
+       register, which covers the queues, tables, run counts, counters, errors and the clk
+       side of the snapshot handshake
+     - the ring segment, the configuration shadow, the ring side of the snapshot handshake
+   * - keeps
+     - the configuration (shadow and synchronizers), the snapshot register, the ring domain
+     - the clk domain and the dictionary
+   * - memories
+     - dictionary and run banks undefined
+     - untouched
+   * - minimum length
+     - 3 clk cycles with clk running
+     - 3 ring_clk cycles with ring_clk running
+
+The asynchronous clear needs no clock edge. The minimum length lets the reset synchronizer
+settle and lets the configuration crossing load during rst_n. For ring_rst_n it also lets
+the clk side see the cleared snapshot request and drop its acknowledge, which takes three
+clk cycles and so fits whenever clk runs at least as fast as ring_clk.
+
+A ring_rst_n alone returns the configuration to its reset value at the next stripe, and the
+stripe in progress keeps its configuration. A rst_n alone drops the rows in flight, and a
+stripe cut by it sends no out_last.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 12 12 28
+
+   * - Mode
+     - clk period
+     - ring_clk period
+     - scan_en
+     - test_mode
+     - Use
+   * - func
+     - 13.333 ns
+     - 50 ns
+     - 0
+     - 0
+     - operation
+   * - shift
+     - 50 ns
+     - 50 ns
+     - 1
+     - 1
+     - scan shift
+
+Every flop is a scan flop. The clk domain is stitched into eight chains (scan_in[7:0] to
+scan_out[7:0]) and the ring_clk domain into one (index 8), so no chain crosses between the
+clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage, so
+scan_out is never driven by a flop that can go metastable. Every clock gate is an sdlclkp
+cell with SCE on scan_en, so gated flops shift. test_mode bypasses both reset synchronizers,
+and the reset pins then act directly. The RTL ties scan_out low, and the chains are stitched
+in the layout.
+
+Floorplan
+=========
+
+The core is a rectangle twice as wide as it is tall. The six macros stand in two rows and
+three columns east of a west column of logic, with a channel of logic between the rows.
+
+Derivation
+----------
+
+The macro measures 683.1 x 416.54 um. The columns stand at a pitch of 743.1 um, which leaves
+gaps of 60 um for each macro's west-edge control pins and clock. The macro rows are flush
+with the top and bottom of the core, and the third column is flush with its east edge.
+
+Utilization is the synthesized standard-cell area A (scan flops included) over the core
+less the macros and their 10 um placement halos on every side that does not touch the core
+edge. It starts at 45%. A macro in columns 1 and 2 blocks 703.1 x 426.54 um with its halos,
+and one in column 3, flush with the east edge, blocks 693.1 x 426.54 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Quantity
+     - Formula
+     - Value
+   * - macro span
+     - S = 2 x 743.1 + 683.1
+     - 2,169.3 um
+   * - blocked area
+     - B = 2 x (2 x 703.1 + 693.1) x 426.54
+     - 1.791 mm\ :sup:`2`
+   * - placeable area
+     - P = A / 0.45, with the planned A = 0.45 mm\ :sup:`2`
+     - 1.0 mm\ :sup:`2`
+   * - core width
+     - W = sqrt(2 (P + B)), rounded up to whole 0.46 um sites
+     - 2,363.0 um
+   * - core height
+     - H = W / 2, rounded to whole 2.72 um rows
+     - 1,180.5 um (434 rows)
+   * - west column
+     - W - S
+     - 193.7 um
+   * - channel
+     - H - 2 x 416.54
+     - 347.4 um
+   * - die
+     - core with 5 um margins west and east and 25 um margins north and south
+     - 2,373.0 x 1,230.5 um
+
+The floorplan script takes the row count within three rows of W / 2 so that the north
+macros' top edges sit at a fixed offset above the routing grid, which can move H and the
+channel by a few rows. At RTL freeze the measured A replaces the planned figure in the same
+formulas, and the README gives the measured area, this utilization and sign-off's
+utilisation_pct (cells, tap cells and macros over the core, about 77% at the planned area).
+
+The north and south margins carry the run banks' port 1. Its read data, clock and two
+address pins lie on the macro edge that faces the core boundary, and about 35 nets a bank
+leave along the margin to the west column or to the first gap. At the 0.68 um pitch of
+met3 they need about 24 um. The parked port-1 pins of the dictionary banks are tied off
+through the same margins, and those on the east edge of the third column through the east
+margin.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Place
+     - Contents
+   * - west column
+     - x from 0 to W - S, full height
+     - input buffer, parser, ring, status, reset synchronizers, clock root
+   * - north macro row
+     - flush with the core top, orientation R0, port 0 facing south
+     - columns 1 to 3 from the west: run bank 0, dictionary banks 0 and 2
+   * - south macro row
+     - flush with the core bottom, orientation MX, port 0 facing north
+     - run bank 1, dictionary banks 1 and 3
+   * - macro columns
+     - x = W - S, W - S + 743.1 and W - S + 1,486.2 um
+     - the gaps carry each macro's west-edge control pins and clock
+   * - channel
+     - between the macro rows
+     - scheduler between columns 1 and 2, run decoder at column 1, lanes and row builder
+       under columns 2 and 3, output at the east end
+
+Only 32-bit buses travel along the channel (tile rows, run words, run positions and write
+data). The 256-bit structures stay together under columns 2 and 3, next to the dictionary
+capture registers and the east edge. No signal crosses a macro, because the macros block
+met1 to met4. The stream ports therefore lie on the west edge in its southern half, the
+bitmap ports on the east edge within the channel, and the clock, reset, ring and test ports
+on the south edge within the west column, with clk at the southwest corner.
+
+Clock structure
+===============
+
+clk enters at the southwest corner and reaches every register and the clock pins of the six
+macros. A placed trunk runs from the root north up the west column to the channel's centre
+line and east along the channel to its centre, about 1,770 um with one buffer about every
+500 um (about 0.3 ns each at ss), so it arrives at about 1.1 ns. There it splits into
+balanced branches of equal length and equal buffering to five taps, one for the west column,
+one for each macro column and one for the east end. The longest branch, to the east end,
+sets their length at about 1,180 um, and every tap arrives at 2.0 +/- 0.1 ns. The west
+column is fed from the end of the west branch, not from the trunk that passes it. Below the
+taps the clock tree is built by the tool with a skew bound, about 1.0 ns from tap to leaf.
+
+.. list-table:: Clock targets, at every corner
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Target
+   * - insertion delay, root to every sink, macros included
+     - at most 3.5 ns
+   * - skew over all sinks, macros included
+     - at most 0.7 ns
+   * - tap arrival
+     - 2.0 +/- 0.1 ns
+   * - registers on port paths
+     - within 0.3 ns of the mean arrival
+
+ring_clk serves only the ring and its synchronizers, near the southwest corner, in a small
+tree of its own. Port budgets count from the mean clock arrival at the registers.
+
+Power grid
+==========
+
+The grid has met1 rails along the cell rows, met4 stripes and met5 straps across the full
+width. met5 carries power only, and signals use met1 to met4. The block's supply pins are
+the met5 straps, which the chip's grid feeds at both ends only (west and east edges). The
+straps over the macros reach the macros' met4 rings, and vccd1 and vssd1 join VPWR and
+VGND.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 18 34
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Role
+   * - met1
+     - horizontal
+     - 0.48 um
+     - every row
+     - cell rails
+   * - met4
+     - vertical
+     - 1.6 um
+     - 55.2 um
+     - rails to straps, outside the macros
+   * - met5
+     - horizontal
+     - 3.2 um
+     - 27.6 um
+     - supply pins, fed at the west and east ends
+
+The static IR drop limit is 3% of 1.8 V, 54 mV a rail, shared as 15 mV for met5, 15 mV for
+met4 and the vias and 15 mV for the met1 rails, with 9 mV in reserve. The estimate is about
+61 mW, 36 mW in the macros at 6 mW each and about 25 mW of logic, which is 34 mA in each
+supply net.
+
+The straps are fed at both ends, so the worst drop lies near the middle. With a uniform
+load the drop is I x rho x L / (8 x w), where I is the net's current, rho = 0.0285 ohm per
+square for met5, L the strap length of 2,373 um and w the total strap width of the net.
+The macros of column 2 draw their current close to the middle, which raises the effective
+current from I / 8 = 4.2 mA to about 4.6 mA, so the 15 mV share needs w of at least 21 um. The grid's straps give
+about 140 um, an estimated met5 drop of about 2 mV. A met1 rail (0.26 ohm per um) between
+stripes 55.2 um apart drops well under 1 mV even at three times the average current density,
+so the stripe pitch is set by routing and not by IR drop.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - Budget
+     - Basis
+   * - SRAM read
+     - at least 3 ns of slack at ss from the macro's data to the capture register (about
+       4.9 ns expected)
+     - the data is valid 0.53 ns after the falling edge at the typical corner, taken as
+       0.58 ns with 10% added, so it arrives about 7.25 ns after the rising edge. The macro
+       has a typical view only, so the figure is an estimate and the margin is kept wide.
+       The run banks' read data also crosses up to about 1 mm of margin and gap wiring.
+   * - parser and run decoder loops
+     - at least 1.3 ns (10%) of slack at ss after placement
+     - the ECO adds a code to the parser's length decode, inside the loop
+   * - clock
+     - taps 2.0 +/- 0.1 ns, taps to leaves about 1.0 ns, 0.5 ns margin to the insertion
+       limit
+     - one trunk buffer about every 500 um
+   * - static IR drop
+     - 15 mV each for met5, met4 with vias, and met1 rails
+     - about 61 mW, of which the macros take 36 mW
+
+ECO provisions
+==============
+
+The ECO adds the short run pair under the reserved header, enabled by the ring bit
+short_run_enable. The base revision already has:
+
+* the reserved header 1111 decoded in the parser's length decode, as a format error,
+* the RUN2 path that writes two run entries in one cycle, which the short pair reuses,
+* configuration that loads only between stripes,
+* the ring segment flop of bit 4 (short_run_enable), without its shadow and synchronizer.
+
+The ECO adds the shadow flop, its two-flop synchronizer and the decode of the short code,
+under 150 cells and three flops. Spare gates are placed near the parser after global
+placement. The ECO runs on the routed base database with the clock tree and the macros
+frozen, and moves at most 300 placed cells. Its new flops join existing clock leaves and
+scan chains.
