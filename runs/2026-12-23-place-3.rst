@@ -47,3 +47,10 @@ detailed routing can fill, most of it at the mouths of the macro gaps.
 
 Not checked: detailed routing, DRC, the clock tree (all slacks use ideal
 clocks) and the shift mode.
+
+The floorplan check was seen to fail on a bad input: a copy of the placed DEF
+with dictionary bank 1 turned from FS to N, in_valid moved to y = 1,000 um and
+the SCD connection of one chain flop deleted (three sed edits) fails five
+targets (macro orientation, stream pins, chain 3, a flop on no chain, and the
+utilization that fails on the real DEF too) and exits 1. A missing DEF exits 1
+with FAIL as well.
