@@ -62,7 +62,9 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 
-# scan_en low blocks every scan_in path; the chains carry nothing of the function, so scan_out is not timed in this mode
+# scan_en low selects the functional data at every scan flop, so nothing from scan_in is captured in this mode
+set_false_path -from [get_ports scan_in*]
+# the chains carry nothing of the function, so scan_out is not timed in this mode
 set_false_path -to [get_ports scan_out*]
 
 # crossings between clk and ring_clk
