@@ -105,8 +105,8 @@ ci-eqcheck: eqcheck
 
 ci-early: signoff-early
 
-ci-floorplan-check: $(BUILD)/2_place.def
-	python3 flow/check_floorplan.py
+ci-floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
+	python3 flow/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/2_place.def
 
 clean:
 	rm -rf $(BUILD)
