@@ -1,7 +1,7 @@
 package bmd_pkg;
 
   // sizing
-  parameter int LANES = 8;
+  parameter int LANES = 10;
   parameter int ROW_BITS = 256;
   parameter int SLICES = ROW_BITS / 32;
   parameter int REF_QUEUE = 8;

@@ -2,3 +2,6 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-23,place-1,stand-in,46072,2_place,-12.808,-3741.430,0.172,not read,not run,2281189,80
 2026-12-23,place-2,first synthesis,19968,2_place,-0.004,-0.004,0.170,0,not run,1950642,73
 2026-12-23,place-3,synthesis of the current RTL,21414,2_place,-8.753,-67.520,0.160,0,not run,1975249,74
+2026-12-23,synth-1 LANES=6,rtl,19746,synth,,,,,,203855,
+2026-12-23,synth-1 LANES=8,rtl,21414,synth,,,,,,216285,
+2026-12-23,synth-1 LANES=10,rtl,22966,synth,,,,,,227269,
