@@ -70,8 +70,8 @@ set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 # rows so that the north macros' top edge sits just above a routing grid line
-set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_x0 [expr {ceil($core_margin_x / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
 set best_rows 0
 set best_error 1e9
 set ideal_rows [expr {int(round($core_width / $aspect / $row_height))}]
@@ -133,6 +133,58 @@ foreach {bank column row pattern} $macros {
 # rows and taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell
+
+# tied macro pins get tie cells of their own, one for each group of pins along an edge
+proc tie_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq [$::db findMaster $::tie_cell] && [$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
+set tie_master [$db findMaster $tie_cell]
+set tie_count 0
+foreach {bank column row pattern} $macros {
+  set inst $macro_inst($bank)
+  foreach {group pin_pattern} $tie_groups {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set name [[$iterm getMTerm] getName]
+      set output [tie_output $net]
+      if {$output eq ""} continue
+      if {[regexp $pin_pattern $name]} {
+        lappend tied $iterm $output
+      }
+    }
+    if {$tied eq ""} continue
+
+    set tie [odb::dbInst_create $block $tie_master tie_${bank}_$group]
+    set x 0
+    set y 0
+    foreach {iterm output} $tied {
+      set tie_net [$block findNet tie_${bank}_${group}_$output]
+      if {$tie_net eq "NULL"} {
+        set tie_net [odb::dbNet_create $block tie_${bank}_${group}_$output]
+        [$tie findITerm $output] connect $tie_net
+      }
+      $iterm disconnect
+      $iterm connect $tie_net
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set pin_count [expr {[llength $tied] / 2}]
+    $tie setLocation [expr {$x / $pin_count}] [expr {$y / $pin_count}]
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    incr tie_count
+  }
+}
+puts "floorplan: $tie_count tie cells for the tied macro pins"
 
 # soft blockages over the gaps between macro columns, where the channel's routes enter them
 set north_bottom [expr {$core_y1 - $macro_height}]

@@ -37,7 +37,9 @@ set corner_lib(tt) [file join $cells_dir lib sky130_fd_sc_hd__tt_025C_1v80.lib]
 set site unithd
 set utilization 0.45
 set aspect 2.0
-set core_margin 5.0
+# the north and south margins carry the run banks' port 1, whose pins face the die edge
+set core_margin_x 5.0
+set core_margin_y 25.0
 set row_height 2.72
 set site_width 0.46
 
@@ -65,6 +67,14 @@ set macro_grid_offset 0.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tap_reach 15.0
+
+# tied macro pins, by group along the macro edges: the die edge, the east edge near port 0, the mask pins
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_groups {
+  outer {^(addr1\[[01]\]|clk1|csb1)$}
+  inner {^addr1\[[2-8]\]$}
+  mask {^wmask0\[}
+}
 
 # routing layers; met5 carries the supply straps only
 set signal_layers met1-met4
