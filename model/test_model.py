@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+import random
+import sys
+import traceback
+
+import bmd_model as model
+from bmd_model import BAND_ROWS, Config, Ref, Row, Stripe, decode, evaluate, simulate
+from encoder import (PAD_PATTERN, BitWriter, blank_stripe, encode, stripe_tokens, token_bits,
+                     with_early_band, with_early_stripe, with_reserved, with_row_outside_band,
+                     with_tile_in_band, with_token_between_stripes)
+
+
+def random_stripe(rng, bands):
+    idents = rng.sample(range(64), 3)
+    tiles = [(ident, tuple(rng.getrandbits(32) for _ in range(32))) for ident in idents]
+    rows = []
+    for _ in range(bands):
+        band = []
+        for _ in range(BAND_ROWS):
+            refs = [Ref(rng.choice(idents), rng.randrange(256), rng.randrange(256),
+                        rng.randint(1, 16), rng.randint(1, 40))
+                    for _ in range(rng.choice((0, 0, 1)))]
+            runs = [(rng.randrange(256), rng.randrange(256)) for _ in range(rng.randrange(12))]
+            band.append(Row(refs, runs))
+        rows.append(band)
+    return Stripe(tiles=tiles, bands=rows)
+
+
+def one_row_stripe(row, tiles=(), config=Config()):
+    stripe = blank_stripe()
+    stripe.tiles = list(tiles)
+    stripe.bands[0][0] = row
+    return evaluate(encode([stripe]), [config])
+
+
+def first_row(row, tiles=(), config=Config()):
+    return one_row_stripe(row, tiles, config).rows[0].value
+
+
+def test_round_trip():
+    rng = random.Random(7)
+    for trial in range(6):
+        stripes = [random_stripe(rng, rng.randint(1, 3)) for _ in range(rng.randint(1, 3))]
+        assert decode(encode(stripes)) == stripes
+
+
+def test_token_choice():
+    tokens = stripe_tokens(blank_stripe())
+    assert len(tokens) == 1 + 1 + BAND_ROWS + 1
+    row = Row([], [(1, 1)] * 7)
+    stripe = blank_stripe()
+    stripe.bands[0][0] = row
+    names = [model.TOKEN_NAMES[token.kind] for token in stripe_tokens(stripe)[2:6]]
+    assert names == ["RUN2", "RUN2", "RUN2", "RUN_E"]
+    stripe.bands[0][0] = Row([], [(1, 1)] * 8)
+    names = [model.TOKEN_NAMES[token.kind] for token in stripe_tokens(stripe)[2:6]]
+    assert names == ["RUN2", "RUN2", "RUN2", "RUN2_E"]
+
+
+def test_known_rows():
+    assert first_row(Row([], [(2, 3)])) == 0b11100
+    assert first_row(Row([], [(2, 3), (1, 0), (0, 2)])) == 0b11011100
+    assert first_row(Row([], [(250, 10), (9, 9)])) == 0x3F << 250
+    assert first_row(Row([], [(255, 255), (0, 255)])) == 1 << 255
+
+    tile = (7, tuple([0x1] + [0x80000000] * 31))
+    assert first_row(Row([Ref(7, 10, 100, 3, 1)], []), [tile]) == (1 << 10) | (1 << 110) | (1 << 210)
+    assert first_row(Row([Ref(7, 5, 0, 16, 1)], []), [tile]) == 1 << 5
+    wide = (8, tuple([0xFF] * 32))
+    assert first_row(Row([Ref(8, 250, 0, 1, 1)], []), [wide]) == 0x3F << 250
+
+    both = Row([Ref(8, 0, 0, 1, 1)], [(4, 8)])
+    assert first_row(both, [wide]) == 0xFF ^ 0xFF0
+    assert first_row(both, [wide], Config(refs_off=True)) == 0xFF0
+    assert first_row(both, [wide], Config(runs_off=True)) == 0xFF
+    assert first_row(both, [wide], Config(invert=True)) == model.ROW_MASK ^ 0xF0F
+
+
+def test_output_words():
+    result = one_row_stripe(Row([], [(63, 2)]))
+    words = result.words()
+    assert len(words) == 4 * BAND_ROWS
+    assert words[0] == (1 << 63, False) and words[1] == (1, False)
+    assert words[-1][1] and not any(last for _, last in words[:-1])
+    assert (result.row_count, result.stripe_count, result.error_bits) == (32, 1, 0)
+
+
+def test_tile_row_wrap():
+    pattern = tuple(1 << row for row in range(32))
+    stripe = blank_stripe(2)
+    stripe.tiles = [(3, pattern)]
+    stripe.bands[0][1] = Row([Ref(3, 0, 0, 1, 40)], [])
+    rows = evaluate(encode([stripe])).rows
+    assert rows[1].value == 1
+    assert rows[32].value == 1 << 31
+    assert rows[33].value == 1
+    assert rows[40].value == 1 << 7
+    assert rows[41].value == 0
+
+
+def test_alignment():
+    stripe = blank_stripe()
+    stripe.bands[0][3] = Row([], [(1, 1)] * 3)
+    bits = token_bits(stripe_tokens(stripe))
+    assert bits % 32 != 0
+    words = encode([stripe, stripe])
+    assert len(words) == 2 * (-(-bits // 32))
+    result = evaluate(words)
+    assert result.stripes_done == 2 and result.error_bits == 0
+    writer = BitWriter()
+    writer.write(1, 13)
+    writer.pad()
+    assert writer.words[0] == (1 << 19) | PAD_PATTERN
+    assert PAD_PATTERN >> 16 == model.RUN
+
+
+def test_format_errors():
+    rng = random.Random(11)
+    stripe = random_stripe(rng, 2)
+    cases = {
+        "reserved": (with_reserved(stripe, 4), 5),
+        "tile in band": (with_tile_in_band(stripe, 6, 0), 7),
+        "early band": (with_early_band(stripe, 9), 10),
+        "early stripe": (with_early_stripe(stripe, 2), 3),
+        "row before band 1": (with_row_outside_band(stripe, 1), 32),
+        "row before band 0": (with_row_outside_band(stripe, 0), 0),
+        "between stripes": (with_token_between_stripes(stripe, stripe), 64),
+    }
+    for name, (words, rows) in cases.items():
+        result = evaluate(words)
+        assert result.error_bits == 1, name
+        assert len(result.rows) == rows, name
+
+
+def test_run_overflow():
+    stripe = blank_stripe()
+    for row in range(BAND_ROWS):
+        stripe.bands[0][row] = Row([], [(0, 1)] * 32)
+    assert evaluate(encode([stripe])).error_bits == 0
+    stripe.bands[0][31] = Row([], [(0, 1)] * 33)
+    result = evaluate(encode([stripe]))
+    assert result.error_bits == 4 and len(result.rows) == 31
+
+
+def test_ref_overflow():
+    stripe = blank_stripe()
+    stripe.tiles = [(0, tuple(range(32)))]
+    for row in range(4):
+        stripe.bands[0][row] = Row([Ref(0, row, 1, 1, 32)] * 4, [])
+    assert evaluate(encode([stripe])).error_bits == 0
+    stripe.bands[0][6] = Row([Ref(0, 0, 0, 1, 1)], [])
+    result = evaluate(encode([stripe]))
+    assert result.error_bits == 2 and len(result.rows) == 6
+
+
+def steady_gaps(stripe):
+    result = evaluate(encode([stripe]))
+    first = simulate(result).first_word
+    return [b - a for a, b in zip(first[8:24], first[9:25])]
+
+
+def test_row_rate():
+    stripe = blank_stripe()
+    assert set(steady_gaps(stripe)) == {4}
+
+    stripe.tiles = [(0, tuple(range(32)))]
+    stripe.bands[0][0] = Row([Ref(0, 0, 1, 16, 32), Ref(0, 1, 1, 12, 32), Ref(0, 2, 1, 9, 32)], [])
+    assert set(steady_gaps(stripe)) == {6}
+
+    # thirty runs a row need fifteen decoder cycles, but the stream cannot bring 525 bits
+    # in fewer than seventeen
+    stripe = blank_stripe()
+    for row in range(BAND_ROWS):
+        stripe.bands[0][row] = Row([], [(0, 1)] * 30)
+    gaps = steady_gaps(stripe)
+    assert min(gaps) >= 15 and sum(gaps) / len(gaps) >= 525 / 32
+
+
+def test_first_row_latency():
+    timing = simulate(one_row_stripe(Row([], [])))
+    assert len(timing.first_word) == BAND_ROWS
+
+    # STRIPE, BAND and EOR share the first word and decode in three cycles
+    row_end = model.INPUT_TO_PARSER + 2
+    assert timing.first_word[0] == row_end + model.ROW_END_TO_FETCH + model.ISSUE_TO_WORD
+
+
+def run_all():
+    failed = 0
+    tests = [(name, item) for name, item in sorted(globals().items())
+             if name.startswith("test_") and callable(item)]
+    for name, test in tests:
+        try:
+            test()
+            print(f"pass  {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL  {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} of {len(tests)} passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(run_all())
