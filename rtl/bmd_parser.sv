@@ -186,10 +186,16 @@ module bmd_parser
 
   // bit pointer loop
   logic [SHIFT_BITS-1:0]  shift_amount;
-  logic                   append;
-  logic [BUFFER_BITS-1:0] merged;
-  logic [BUFFER_BITS-1:0] shifted;
-  logic [FILL_BITS-1:0]   fill_merged;
+  logic [FILL_BITS-1:0]   fill_left;
+  logic                   stopped;
+  logic                   ready_kept;
+  logic                   ready_consumed;
+  logic [BUFFER_BITS-1:0] placed_kept;
+  logic [BUFFER_BITS-1:0] placed_consumed;
+  logic [BUFFER_BITS-1:0] merged_kept;
+  logic [BUFFER_BITS-1:0] merged_consumed;
+  logic [FILL_BITS-1:0]   fill_kept;
+  logic [FILL_BITS-1:0]   fill_consumed;
 
   always_comb begin
     if (state == ALIGN) begin
@@ -202,19 +208,28 @@ module bmd_parser
     end
   end
 
-  assign word_ready = (fill <= APPEND_LIMIT) && !error_stop && !format_stop;
-  assign append = word_valid && word_ready;
-  assign merged = append ? (buffer | ({word_data, 64'b0} >> fill)) : buffer;
-  assign shifted = merged << shift_amount;
-  assign fill_merged = append ? (fill + FILL_BITS'(32)) : fill;
+  // a word is taken when at most 64 bits are left after this cycle's token. Both
+  // outcomes are built beside the decode, and consume only selects one of them.
+  assign fill_left = fill - FILL_BITS'(shift_amount);
+  assign stopped = error_stop || format_stop;
+  assign ready_kept = (fill <= APPEND_LIMIT) && !stopped;
+  assign ready_consumed = (fill_left <= APPEND_LIMIT) && !stopped;
+  assign word_ready = consume ? ready_consumed : ready_kept;
+
+  assign placed_kept = (word_valid && ready_kept) ? ({word_data, 64'b0} >> fill) : '0;
+  assign placed_consumed = (word_valid && ready_consumed) ? ({word_data, 64'b0} >> fill_left) : '0;
+  assign merged_kept = buffer | placed_kept;
+  assign merged_consumed = (buffer << shift_amount) | placed_consumed;
+  assign fill_kept = (word_valid && ready_kept) ? (fill + FILL_BITS'(32)) : fill;
+  assign fill_consumed = (word_valid && ready_consumed) ? (fill_left + FILL_BITS'(32)) : fill_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer <= '0;
       fill <= '0;
     end else begin
-      buffer <= consume ? shifted : merged;
-      fill <= consume ? (fill_merged - FILL_BITS'(shift_amount)) : fill_merged;
+      buffer <= consume ? merged_consumed : merged_kept;
+      fill <= consume ? fill_consumed : fill_kept;
     end
   end
 
@@ -342,7 +357,7 @@ module bmd_parser
   // invariants, which also hold in reset
   assert property (@(posedge clk) fill <= FILL_BITS'(BUFFER_BITS));
   assert property (@(posedge clk) (buffer << fill) == '0);
-  assert property (@(posedge clk) consume |-> (fill_merged >= FILL_BITS'(shift_amount)));
+  assert property (@(posedge clk) consume |-> (fill >= FILL_BITS'(shift_amount)));
   assert property (@(posedge clk) (state == ALIGN) |=> (state == BETWEEN_STRIPES));
   assert property (@(posedge clk) (state == TILE_PAYLOAD) |-> !take_token);
 
