@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 # sizes
-LANES = 8
+LANES = 10
 REF_QUEUE = 8
 ACTIVE_REFS = 16
 BAND_RUNS = 1024
@@ -13,32 +13,35 @@ WORDS_PER_ROW = ROW_BITS // 64
 ROW_COUNT_BITS = 24
 STRIPE_COUNT_BITS = 16
 
-# latencies in clk cycles, to be matched to the RTL
+# latencies in clk cycles, measured on the RTL
 INPUT_TO_PARSER = 2
 ROW_END_TO_FETCH = 1
-ISSUE_TO_WORD = 7
-ROW_END_TO_READ = 1
-READ_TO_MASK = 3
+FETCH_TO_S0 = 1
+FETCH_TO_IMAGE = 5
 REF_TO_QUEUE = 1
 ADMIT_TO_FETCH = 1
-FORM_TO_VALID = 1
-ACCEPT_TO_WORD = 1
-CREDIT_RETURN = 1
-BANK_RELEASE = 1
+RUN_TO_STORED = 2
+ROW_END_TO_SEND = 1
+SEND_TO_TRANSFER = 1
+TRANSFER_TO_MASK = 2
+MOVE_TO_WORD = 2
+MOVE_TO_CREDIT = 2
 LAST_WORD_TO_DRAINED = 1
 
-# parser bit buffer; the append is decided on the fill at the start of the cycle
+# parser bit buffer; the append is decided on the fill left after the cycle's token
 PARSER_BUFFER_BITS = 96
-APPEND_AFTER_DECODE = False
+APPEND_AFTER_DECODE = True
 
-# buffering between the units, in rows
-ROW_CREDITS = 3
-DECODER_ROWS = 2
+# buffering between the units
+ROW_CREDITS = 2
+RUN_QUEUE_ENTRIES = 8
 
 # the skid buffer takes one cycle of the input latency, the parser's append the rest
 INPUT_TO_HEAD = 1
 APPEND_TO_DECODE = INPUT_TO_PARSER - INPUT_TO_HEAD
-FETCH_TO_IMAGE = ISSUE_TO_WORD - FORM_TO_VALID - ACCEPT_TO_WORD
+L_IN = INPUT_TO_PARSER
+L_ISSUE = ROW_END_TO_FETCH + FETCH_TO_S0
+L_OUT = FETCH_TO_IMAGE - FETCH_TO_S0 + MOVE_TO_WORD
 
 ROW_MASK = (1 << ROW_BITS) - 1
 WORD_MASK = (1 << 64) - 1
@@ -383,19 +386,17 @@ def simulate(result, max_cycles=2_000_000, trace=None):
     if rows_total == 0:
         return Timing([], -1, 0, -1)
     row_runs = [row.runs for row in result.rows]
-    row_band = {}
     refs_in_row = {}
     for item in items:
-        if item.kind == "run" and item.ends_row:
-            row_band[item.row] = item.band
         if item.kind == "ref":
             refs_in_row[item.row] = refs_in_row.get(item.row, 0) + 1
-    band_last_row = {}
-    for row, band in row_band.items():
-        band_last_row[band] = max(row, band_last_row.get(band, -1))
 
     never = max_cycles * 4
     words_total = result.input_words
+    events = {}
+
+    def later(cycle, action):
+        events.setdefault(cycle, []).append(action)
 
     # input buffer and parser
     next_word = 0
@@ -415,32 +416,49 @@ def simulate(result, max_cycles=2_000_000, trace=None):
     admitted_ready = {}
     issue_row = 0
     fetches_left = 0
-    row_fetches = 0
     issued = 0
-    taken_events = deque()
-    taken_seen = 0
-    image_ready = {}
+    credit_events = deque()
+    credits_back = 0
+    images = deque()
 
-    # run queue and decoder
+    # run queue: packer and bank writes
     row_end = {}
-    read_row = 0
-    transfers_left = 0
-    rows_read = 0
-    mask_taken_events = deque()
-    masks_taken_seen = 0
-    mask_ready = {}
-    release = {}
+    write_band = 0
+    write_index = 0
+    pending = None
+    stored = [0, 0]
+    band_closed = [False, False]
+    band_total = [0, 0]
+    writes = {}
 
-    # row builder and output
-    form_row = 0
-    register_row = -1
-    register_valid = never
-    out_free = 0
+    # run queue: reads of committed entries and delivery to the decoder
+    fetch_band = 0
+    fetch_index = 0
+    read_count = 0
+    capture_count = 0
+    queue_level = 0
+    deliver_row = 0
+    deliver_busy = False
+    deliver_left = 0
+    rq_valid = False
+    rq_row_end = False
+
+    # run decoder, row builder and output
+    position_valid = False
+    position_row_end = False
+    mask_valid = False
+    row_free = 0
     first_word = []
     left_events = deque()
     rows_left_seen = 0
     last_word = -1
     input_done = -1
+
+    def add_stored(bank, count):
+        stored[bank] += count
+
+    def close_bank(bank):
+        band_closed[bank] = True
 
     cycle = 0
     while True:
@@ -449,25 +467,61 @@ def simulate(result, max_cycles=2_000_000, trace=None):
                              f"{len(first_word)} of {rows_total} rows out")
 
         # start of cycle
+        for action in events.pop(cycle, ()):
+            action()
         while appended and appended[0] <= cycle:
             appended.popleft()
             avail += 32
         fill = avail - used
         skid_start = len(skid)
-        while taken_events and taken_events[0] <= cycle:
-            taken_events.popleft()
-            taken_seen += 1
-        while mask_taken_events and mask_taken_events[0] <= cycle:
-            mask_taken_events.popleft()
-            masks_taken_seen += 1
+        while credit_events and credit_events[0] <= cycle:
+            credit_events.popleft()
+            credits_back += 1
         while left_events and left_events[0] <= cycle:
             left_events.popleft()
             rows_left_seen += 1
         drained = rows_left_seen == len(row_end) and not queue and not table
         cfg_load = between_stripes and drained
+        deliver_band = deliver_row // BAND_ROWS
+        writing = writes.pop(cycle, ())
+
+        # row builder: an image meets its mask once the row register is free
+        mask_ready = bool(images) and images[0] <= cycle and row_free <= cycle
+        move = mask_ready and mask_valid
+
+        # run decoder: a finished row waits in the position registers while the mask is held
+        advance = not (position_valid and position_row_end and mask_valid and not mask_ready)
+        take = rq_valid and advance
+
+        # run queue: delivery of up to two entries of the oldest open row
+        send = False
+        send_count = 0
+        send_last = False
+        left = 0
+        if deliver_row < rows_total:
+            closed = row_end.get(deliver_row, never) + ROW_END_TO_SEND <= cycle
+            left = deliver_left if deliver_busy else row_runs[deliver_row]
+            send_count = min(2, left)
+            send_last = left <= 2
+            send = ((deliver_busy or closed) and queue_level >= send_count
+                    and (not rq_valid or advance))
+        popped = send_count if send else 0
+
+        # run queue: read of committed entries into the entry queue
+        bank = fetch_band % 2
+        available = stored[bank] - fetch_index
+        fetch_count = 1 if fetch_index % 2 or available == 1 else 2
+        conflict = (bank, fetch_index // 2) in writing
+        reserved = queue_level - popped + capture_count + read_count
+        issue = available > 0 and not conflict and reserved + fetch_count <= RUN_QUEUE_ENTRIES
+        fetch_next = fetch_index + fetch_count if issue else fetch_index
+        next_band = (band_closed[bank] and fetch_next == band_total[bank]
+                     and fetch_band == deliver_band)
 
         # parser: one token
         decoded = ""
+        entries = 0
+        closes_band = False
         if index < len(items):
             item = items[index]
             ready = avail >= item.start + item.length
@@ -476,7 +530,7 @@ def simulate(result, max_cycles=2_000_000, trace=None):
             elif item.kind == "ref":
                 ready = ready and queued < REF_QUEUE
             elif item.kind == "run":
-                ready = ready and (item.band < 2 or release.get(item.band - 2, never) <= cycle)
+                ready = ready and write_band - deliver_band < 2
             elif item.kind == "align":
                 ready = True
             if ready:
@@ -490,12 +544,41 @@ def simulate(result, max_cycles=2_000_000, trace=None):
                 elif item.kind == "ref":
                     queue.append((cycle + REF_TO_QUEUE, item.row, item.last_row, item.count))
                     queued += 1
-                elif item.kind == "run" and item.ends_row:
-                    row_end[item.row] = cycle
+                elif item.kind == "run":
+                    entries = item.entries
+                    if item.ends_row:
+                        row_end[item.row] = cycle
+                        closes_band = item.row % BAND_ROWS == BAND_ROWS - 1
         cfg_load_before = cfg_load
         if trace is not None:
-            trace.append((cycle, fill, skid_start, queued, len(table), issue_row, read_row,
+            trace.append((cycle, fill, skid_start, queued, len(table), issue_row, deliver_row,
                           decoded))
+
+        # run queue: packer, two entries a word; a third entry, or a second one that starts
+        # in a high half, is written in the next cycle
+        write_bank = write_band % 2
+        current = pending if pending and pending[0] == write_bank else None
+        first_index = write_index - (1 if current else 0)
+        listed = (1 if current else 0) + entries
+        if first_index % 2:
+            written = min(listed, 1)
+            carry = listed == 2
+        else:
+            written = min(listed, 2)
+            carry = listed == 3
+        if listed:
+            writes.setdefault(cycle + 1, set()).add((write_bank, first_index // 2))
+            later(cycle + RUN_TO_STORED, lambda b=write_bank, n=written: add_stored(b, n))
+        if pending and not current:
+            writes.setdefault(cycle + 1, set()).add(pending)
+            later(cycle + RUN_TO_STORED, lambda b=pending[0]: add_stored(b, 1))
+        pending = (write_bank, first_index // 2 + 1) if carry else None
+        write_index += entries
+        if closes_band:
+            band_total[write_bank] = write_index
+            later(cycle + 1, lambda b=write_bank: close_bank(b))
+            write_band += 1
+            write_index = 0
 
         # parser: append a word
         level = avail - used if APPEND_AFTER_DECODE else fill
@@ -517,64 +600,74 @@ def simulate(result, max_cycles=2_000_000, trace=None):
             if start <= issue_row + 1:
                 queue.popleft()
                 queued -= 1
-                table.append((start, last, count, never, cycle + ADMIT_TO_FETCH))
+                table.append((start, last, count, never))
                 admitted_in_row[start] = admitted_in_row.get(start, 0) + 1
                 admitted_ready[start] = cycle + ADMIT_TO_FETCH
 
-        # scheduler: fetches
+        # scheduler: fetches; only a row's last fetch needs a credit
         if fetches_left == 0 and issue_row < rows_total:
             end = row_end.get(issue_row, never)
             refs_done = admitted_in_row.get(issue_row, 0) == refs_in_row.get(issue_row, 0)
             refs_usable = admitted_ready.get(issue_row, 0) <= cycle
-            if (end + ROW_END_TO_FETCH <= cycle and refs_done and refs_usable
-                    and issued - taken_seen < ROW_CREDITS):
+            if end + ROW_END_TO_FETCH <= cycle and refs_done and refs_usable:
                 fetches = 0
-                for start, last, count, retire, usable in table:
+                for start, last, count, retire in table:
                     if start <= issue_row <= last:
                         fetches += -(-count // LANES)
                 fetches_left = max(1, fetches)
-        if fetches_left:
+        credits = ROW_CREDITS - issued + credits_back
+        if fetches_left > 1:
             fetches_left -= 1
-            if fetches_left == 0:
-                image_ready[issue_row] = cycle + FETCH_TO_IMAGE
-                table = [(start, last, count, cycle + 1 if last == issue_row else retire, usable)
-                         for start, last, count, retire, usable in table]
-                issue_row += 1
-                issued += 1
+        elif fetches_left == 1 and credits > 0:
+            fetches_left = 0
+            images.append(cycle + FETCH_TO_IMAGE)
+            table = [(start, last, count, cycle + 1 if last == issue_row else retire)
+                     for start, last, count, retire in table]
+            issue_row += 1
+            issued += 1
 
-        # run queue reader
-        if transfers_left == 0 and read_row < rows_total:
-            end = row_end.get(read_row, never)
-            if end + ROW_END_TO_READ <= cycle and rows_read - masks_taken_seen < DECODER_ROWS:
-                transfers_left = max(1, -(-row_runs[read_row] // 2))
-                rows_read += 1
-        if transfers_left:
-            transfers_left -= 1
-            if transfers_left == 0:
-                mask_ready[read_row] = cycle + READ_TO_MASK
-                band = row_band[read_row]
-                if band_last_row[band] == read_row:
-                    release[band] = cycle + BANK_RELEASE
-                read_row += 1
-
-        # output port
-        if register_row >= 0 and register_valid <= cycle and out_free <= cycle:
-            word = cycle + ACCEPT_TO_WORD
+        # end of cycle: output and row builder
+        if move:
+            images.popleft()
+            row_free = cycle + WORDS_PER_ROW
+            word = cycle + MOVE_TO_WORD
             first_word.append(word)
             last_word = word + WORDS_PER_ROW - 1
-            out_free = cycle + WORDS_PER_ROW
-            taken_events.append(cycle + CREDIT_RETURN)
+            credit_events.append(cycle + MOVE_TO_CREDIT)
             left_events.append(last_word + LAST_WORD_TO_DRAINED)
-            register_row = -1
 
-        # row builder
-        if (register_row < 0 and form_row < rows_total
-                and image_ready.get(form_row, never) <= cycle
-                and mask_ready.get(form_row, never) <= cycle):
-            register_row = form_row
-            register_valid = cycle + FORM_TO_VALID
-            mask_taken_events.append(cycle + 1)
-            form_row += 1
+        # end of cycle: run decoder
+        if position_valid and advance and position_row_end:
+            mask_valid = True
+        elif mask_ready:
+            mask_valid = False
+        if advance:
+            position_valid = rq_valid
+        if take:
+            position_row_end = rq_row_end
+
+        # end of cycle: delivery and entry queue
+        if send:
+            rq_valid = True
+            rq_row_end = send_last
+            deliver_busy = not send_last
+            deliver_left = left - 2
+            if send_last:
+                deliver_row += 1
+                if deliver_row % BAND_ROWS == 0:
+                    released = (deliver_row // BAND_ROWS - 1) % 2
+                    stored[released] = 0
+                    band_closed[released] = False
+        elif advance:
+            rq_valid = False
+        queue_level += capture_count - popped
+        capture_count = read_count
+        read_count = fetch_count if issue else 0
+        if next_band:
+            fetch_band += 1
+            fetch_index = 0
+        else:
+            fetch_index = fetch_next
 
         if len(first_word) == rows_total and index == len(items) and cycle >= last_word:
             break

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import random
+import re
 import sys
 import traceback
+from pathlib import Path
 
 import bmd_model as model
 from bmd_model import BAND_ROWS, Config, Ref, Row, Stripe, decode, evaluate, simulate
@@ -164,16 +166,18 @@ def test_row_rate():
     assert set(steady_gaps(stripe)) == {4}
 
     stripe.tiles = [(0, tuple(range(32)))]
-    stripe.bands[0][0] = Row([Ref(0, 0, 1, 16, 32), Ref(0, 1, 1, 12, 32), Ref(0, 2, 1, 9, 32)], [])
-    assert set(steady_gaps(stripe)) == {6}
+    counts = (16, 12, 9)
+    stripe.bands[0][0] = Row([Ref(0, index, 1, count, 32) for index, count in enumerate(counts)], [])
+    fetches = sum(-(-count // model.LANES) for count in counts)
+    assert set(steady_gaps(stripe)) == {max(4, fetches)}
 
-    # thirty runs a row need fifteen decoder cycles, but the stream cannot bring 525 bits
-    # in fewer than seventeen
+    # thirty runs a row need fifteen decoder cycles, but the stream brings only 32 of a row's
+    # 525 bits a cycle, with up to 160 bits held ahead in the parser and input buffers
     stripe = blank_stripe()
     for row in range(BAND_ROWS):
         stripe.bands[0][row] = Row([], [(0, 1)] * 30)
     gaps = steady_gaps(stripe)
-    assert min(gaps) >= 15 and sum(gaps) / len(gaps) >= 525 / 32
+    assert min(gaps) >= 15 and 32 * sum(gaps) + 160 >= 525 * len(gaps)
 
 
 def test_first_row_latency():
@@ -182,7 +186,13 @@ def test_first_row_latency():
 
     # STRIPE, BAND and EOR share the first word and decode in three cycles
     row_end = model.INPUT_TO_PARSER + 2
-    assert timing.first_word[0] == row_end + model.ROW_END_TO_FETCH + model.ISSUE_TO_WORD
+    assert timing.first_word[0] == row_end + model.L_ISSUE + model.L_OUT
+
+
+def test_lanes_match_rtl():
+    package = Path(__file__).resolve().parent.parent / "rtl" / "bmd_pkg.sv"
+    found = re.search(r"parameter int LANES = (\d+);", package.read_text())
+    assert found and int(found.group(1)) == model.LANES
 
 
 def run_all():
