@@ -185,6 +185,14 @@ The input buffer holds two words. in_ready is 1 while it has room, and the parse
 it as the stream's tokens are decoded. in_ready therefore falls when the block is held by
 the output, by the stripe barrier, by halt or by an error.
 
+After an error is raised the parser takes no more words, and the input buffer accepts words
+only until it holds two. At most two words therefore transfer after the cycle in which the
+sticky error bit is set, and in_ready then stays 0 until rst_n. The words that the parser
+and the input buffer held at that time are discarded with the rest of the stream. How many
+words of the stream are taken in all is not specified, because it depends on the buffer
+levels at the error and, for ref_overflow, on how far the parser had run ahead of the
+scheduler. A testbench must not count them.
+
 Each stripe leaves as rows of four words in the order of its rows, and out_last is 1 on the
 last word of the stripe's last row. The bit order is given in Gizycko-BMD specification,
 section Pixels of a row.

@@ -215,7 +215,8 @@ Pipeline
 The input buffer passes a word accepted at a clock edge to the parser in the next cycle.
 
 The parser keeps a 96-bit bit buffer and its fill count. In each cycle it appends the head
-word of the input buffer when the fill is at most 64 bits at the start of the cycle. In
+word of the input buffer when the fill left after the cycle's token (the fill less the bits
+that the token consumes) is at most 64 bits. In
 each cycle it decodes at most one token, the one at the head of the buffer, once all its
 bits are present and the unit it feeds can take it. A REF is decoded only when the
 reference queue has room, and a run token (RUN, RUN_E, RUN2, RUN2_E, EOR) only when the run
@@ -287,15 +288,30 @@ first output word against the model in runs where in_valid and out_ready stay hi
    * - L_in
      - transfer of an input word
      - first cycle in which the parser can decode its bits
-     - **not yet measured**
+     - 2
    * - L_issue
      - decode of a row's ending token
      - the row's first fetch at S0, when nothing else holds it back
-     - **not yet measured**
+     - 2
    * - L_out
-     - a row's first fetch at S0
-     - out_valid of the row's first word
-     - **not yet measured**
+     - a row's last fetch at S0
+     - out_valid of the row's first word, when its run mask is ready
+     - 6
+   * - L_run
+     - decode of a run token
+     - transfer of its entries to the run decoder, when the row has ended
+     - 6
+   * - L_mask
+     - the last transfer of a row's runs to the run decoder
+     - out_valid of the row's first word, when its image is ready
+     - 4
+
+A row with runs is normally held by its run mask. Its first word leaves L_run + L_mask = 10
+cycles after its last run token is decoded, and one cycle later when its entries start in
+the high half of a bank word and the last transfer pairs its entries differently. A row
+without runs is sent to the decoder one cycle after its ending token and is held by its
+image. The scheduler holds a row's last fetch until the row builder has room for a second
+image, and the run queue reads up to eight entries ahead of the decoder.
 
 Throughput
 ==========
