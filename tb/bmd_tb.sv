@@ -606,11 +606,15 @@ module bmd_tb;
 
   // from a random start the pins stay high for a few edges first, so that the
   // synchronized resets see a real falling edge and clear flops behind clock gates too
+  // the design's own assertions describe reset-reachable states only, so they
+  // are held off until both resets have acted on the random start
   task automatic initial_reset();
+    $assertoff(0, dut);
     repeat (3) @(posedge ring_clk);
     assert_ring_rst_n();
     assert_rst_n();
     @(posedge ring_clk);
+    $asserton(0, dut);
     bench_armed = 1'b1;
     repeat (RESET_CYCLES + 1) @(posedge ring_clk);
     fork
