@@ -195,7 +195,7 @@ module bmd_row
   assign idle = !tag_valid && !accumulating && image_valid == '0 && !row_valid;
 
   // invariants
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(image_done && image_valid[image_write]));
       assert (!(row_ready && !row_valid));

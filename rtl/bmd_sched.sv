@@ -341,7 +341,7 @@ module bmd_sched
   assign idle = queue_empty && !(|active) && rows_waiting == '0 && !descriptor_s0.valid && !descriptor_s1.valid && !descriptor_s2.valid;
 
   // invariants
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(ref_valid && !ref_ready));
       assert (!(row_taken && credits == 2'(CREDITS)));
