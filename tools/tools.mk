@@ -61,3 +61,6 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
 		"log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQ) --config job.yaml
 	touch $@
+
+# four-state gate-level run from unknown, without timing: $(call SIM_GATES,FILE_LIST,TOP)
+SIM_GATES = $(SIM) -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS)
