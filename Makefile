@@ -75,6 +75,19 @@ $(BUILD)/layout.png: $(BUILD)/2_place.def
 signoff-early: $(BUILD)/2_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/2_place.def
 
+# gate-level checks on a netlist of the layout; one in the build folder is first written from its stage
+CHECK_NETLIST ?= $(BUILD)/2_place.v
+CHECK_DIR := $(BUILD)/checks
+.PHONY: scan-check xcheck
+
+# shift through every scan chain at 20 MHz
+scan-check: $(filter $(BUILD)/%,$(CHECK_NETLIST))
+	@tests/netlist/scan_check.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan
+
+# control outputs known after each reset, from an unknown start
+xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
+	@tests/netlist/xcheck.sh $(CHECK_NETLIST) $(CHECK_DIR)/reset $(call SIM_GATES,$(CHECK_DIR)/reset/files.f,reset_x_tb)
+
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := sources synth place placed-check eqcheck early floorplan-check
 
