@@ -97,14 +97,15 @@ module bmd_run_decoder
     end
   end
 
-  // an absent run gets an empty range
+  // an absent run gets the empty range at 0, because its entry may come from
+  // a queue slot that was never loaded
   always_ff @(posedge clk) begin
     if (take) begin
       position_row_end <= rq_row_end;
-      start0_q <= start0;
-      end0_q <= (rq_num != 2'd0) ? end0 : start0;
-      start1_q <= start1;
-      end1_q <= (rq_num == 2'd2) ? end1 : start1;
+      start0_q <= (rq_num != 2'd0) ? start0 : 9'd0;
+      end0_q <= (rq_num != 2'd0) ? end0 : 9'd0;
+      start1_q <= (rq_num == 2'd2) ? start1 : 9'd0;
+      end1_q <= (rq_num == 2'd2) ? end1 : 9'd0;
     end
   end
 
