@@ -23,7 +23,7 @@ SETTING_NAMES = [
     "supply_layer", "pin_layer_horizontal", "pin_layer_vertical", "clock_pin",
     "scan_in_port", "scan_out_port", "scan_enable", "sync_first_stage",
     "tech_lef", "cell_lef", "sram", "sram_lef", "macros", "stream_ports",
-    "bitmap_ports", "south_ports", "aspect",
+    "bitmap_ports", "south_ports", "aspect_min", "aspect_max",
 ]
 
 
@@ -196,7 +196,8 @@ def main():
     core_y1 = max(row[2] for row in rows) / dbu + cell_size(cells, settings["tap_cell"])[1]
     core_width = core_x1 - core_x0
     core_height = core_y1 - core_y0
-    check.item("shape", abs(core_width / core_height - float(settings["aspect"])) < 0.05,
+    ratio = core_width / core_height
+    check.item("shape", float(settings["aspect_min"]) <= ratio <= float(settings["aspect_max"]),
                f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
 
     # macros by name, place and orientation

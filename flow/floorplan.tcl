@@ -58,13 +58,14 @@ foreach {bank column row pattern} $macros {
   set blocked [expr {$blocked + ($macro_width + $sides_x * $macro_halo) * ($macro_height + $macro_halo)}]
 }
 
-# outline from the utilization: W * W / aspect = cell area / utilization + blocked area
-set core_width [expr {sqrt($aspect * ($cell_area / $utilization + $blocked))}]
-set least_width [expr {$min_west_column + 2 * $column_pitch + $macro_width}]
-if {$core_width < $least_width} {
-  puts [format "floorplan: %.0f um2 of cells would leave no west column at %.0f%%, so the core is widened to %.1f um" \
-    $cell_area [expr {100 * $utilization}] $least_width]
-  set core_width $least_width
+# outline: the macro columns and the narrowest west column fix the width, the utilization fixes the height
+set core_width [expr {$min_west_column + 2 * $column_pitch + $macro_width}]
+set core_height_aim [expr {($cell_area / $utilization + $blocked) / $core_width}]
+set aspect [expr {$core_width / $core_height_aim}]
+puts [format "floorplan: %.0f um2 of cells at %.0f%% give a core of %.1f x %.1f um, %.2f:1" \
+  $cell_area [expr {100 * $utilization}] $core_width $core_height_aim $aspect]
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+  error [format "floorplan: outline %.2f:1 is outside %.2f to %.2f" $aspect $aspect_min $aspect_max]
 }
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -75,7 +76,7 @@ set core_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
 set best_rows 0
 set best_error 1e9
 set ideal_rows [expr {int(round($core_width / $aspect / $row_height))}]
-for {set rows [expr {$ideal_rows - 15}]} {$rows <= $ideal_rows + 15} {incr rows} {
+for {set rows [expr {$ideal_rows - 6}]} {$rows <= $ideal_rows + 6} {incr rows} {
   set top [expr {$core_y0 + $rows * $row_height}]
   set offset [expr {fmod($top, $macro_grid)}]
   set error [expr {abs($offset - $macro_grid_offset) + 0.01 * abs($rows - $ideal_rows)}]

@@ -36,7 +36,8 @@ set corner_lib(tt) [file join $cells_dir lib sky130_fd_sc_hd__tt_025C_1v80.lib]
 # outline
 set site unithd
 set utilization 0.45
-set aspect 2.0
+set aspect_min 1.9
+set aspect_max 2.1
 # the north and south margins carry the run banks' port 1, whose pins face the die edge
 set core_margin_x 5.0
 set core_margin_y 25.0
@@ -120,7 +121,8 @@ set scan_pairs {
 
 # placement
 set place_density 0.55
-set min_west_column 120.0
+# the west column holds the south pins and the clock root; its logic spills into the channel
+set min_west_column 40.0
 
 # stage results
 set floorplan_odb [file join $build 1_floorplan.odb]
