@@ -80,14 +80,17 @@ foreach domain {clk ring_clk} {
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
     set insts [lmap item $ordered { lindex $item 2 }]
 
-    # the chain must not end on a synchronizer's first stage, whose output scan_out would time
+    # the chain ends on a register that reset clears, so that scan_out is known after reset,
+    # and never on a synchronizer's first stage, whose output scan_out would time
     set end [expr {[llength $insts] - 1}]
-    while {$end > 0 && [string match $sync_first_stage [[lindex $insts $end] getName]]} {
+    while {$end > 0} {
+      set candidate [lindex $insts $end]
+      set cleared [expr {[$candidate findITerm RESET_B] ne "NULL" || [$candidate findITerm SET_B] ne "NULL"}]
+      if {$cleared && ![string match $sync_first_stage [$candidate getName]]} break
       incr end -1
     }
     if {$end < [llength $insts] - 1} {
-      set moved [lrange $insts $end+1 end]
-      set insts [concat [lrange $insts 0 $end-1] $moved [list [lindex $insts $end]]]
+      set insts [concat [lreplace $insts $end $end] [list [lindex $insts $end]]]
     }
 
     # scan_in, the flops in order, scan_out

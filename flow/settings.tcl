@@ -105,7 +105,7 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 # the first stage of every synchronizer, which no chain may end on
-set sync_first_stage {*sync*stage1*}
+set sync_first_stage {*stage1*}
 set scan_pairs {
   dfrtp sdfrtp
   dfxtp sdfxtp
