@@ -89,7 +89,7 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 	@tests/netlist/xcheck.sh $(CHECK_NETLIST) $(CHECK_DIR)/reset $(call SIM_GATES,$(CHECK_DIR)/reset/files.f,reset_x_tb)
 
 # continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := sources synth place placed-check eqcheck early floorplan-check
+CI_STEPS := model sources synth place placed-check eqcheck early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -102,8 +102,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	exit $$((failed > 0))
 
+ci-model:
+	python3 model/test_model.py
+
 ci-sources:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
 
 ci-synth: synth
 
