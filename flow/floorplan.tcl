@@ -208,11 +208,13 @@ set_io_pin_constraint -pin_names [get_ports $stream_ports] \
   -region [format "left:%.2f-%.2f" [expr {$core_y0 + 20}] [expr {$die_y1 / 2}]]
 set_io_pin_constraint -pin_names [get_ports $bitmap_ports] \
   -region [format "right:%.2f-%.2f" [expr {$channel_y0 + 5}] [expr {$channel_y1 - 5}]]
+# the south pins share the narrow west column, so they stand on every track
 set_io_pin_constraint -pin_names [get_ports $south_ports] -group -order \
-  -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 15}] [expr {$west_end - 5}]]
+  -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 8}] [expr {$core_x0 + $west_column - 2}]]
 place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list [expr {$core_x0 + 5}] 0] \
   -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \
+  -min_distance 1 -min_distance_in_tracks
 
 # scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
