@@ -9,8 +9,29 @@ set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met4 met3}
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 
-# first global placement
-global_placement -timing_driven -density $place_density
+# channel between the macro rows, inside the halos
+set block [ord::get_db_block]
+set channel_y0 0
+set channel_y1 1e9
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $die_middle} {
+    set channel_y0 [expr {max($channel_y0, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
+  } else {
+    set channel_y1 [expr {min($channel_y1, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}]
+  }
+}
+
+# the lanes' words and the row builder's slices cross here; a lower density leaves their wires tracks
+lassign $crossbar_x crossbar_x0 crossbar_x1
+set crossbar_blockage [create_blockage -region [list $crossbar_x0 $channel_y0 $crossbar_x1 $channel_y1] \
+  -max_density $crossbar_density]
+
+# first global placement; swelling for routes is capped so that the rest of the channel is not packed full
+global_placement -timing_driven -density $place_density -routability_max_density $place_max_density
+odb::dbBlockage_destroy $crossbar_blockage
 
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

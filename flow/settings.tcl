@@ -121,6 +121,10 @@ set scan_pairs {
 
 # placement
 set place_density 0.55
+set place_max_density 0.85
+# crossbar of the lanes and the row builder, from the west end of its hot spot to the east core edge
+set crossbar_x {1150.0 2214.44}
+set crossbar_density 40
 # the west column holds the south pins and the clock root; its logic spills into the channel
 set min_west_column 40.0
 
