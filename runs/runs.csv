@@ -5,5 +5,5 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-23,synth-1 LANES=6,rtl,19746,synth,,,,,,203855,
 2026-12-23,synth-1 LANES=8,rtl,21414,synth,,,,,,216285,
 2026-12-23,synth-1 LANES=10,rtl,22966,synth,,,,,,227269,
-2026-12-23,place-4 channel sized at 45%,synthesis of the current RTL,23000,2_place,0.844,0.000,0.144,2544,not run,,
-2026-12-23,place-5 crossbar density 40% and swelling capped at 0.85,synthesis of the current RTL,23000,2_place,1.011,0.000,0.122,1503,not run,,
+2026-12-23,place-4 channel sized at 45%,synthesis of the current RTL,23016,2_place,0.844,0.000,0.144,2544,not run,,
+2026-12-23,place-5 crossbar density 40% and swelling capped at 0.85,synthesis of the current RTL,23016,2_place,1.011,0.000,0.122,1503,not run,,
