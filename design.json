@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=ring",
       "+test=review",
-      "+test=reserved"
+      "+test=reserved",
+      "+test=table"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,8 +4,8 @@ import random
 import sys
 from pathlib import Path
 
-from bmd_model import (BAND_ROWS, LANES, RUN, RUN2_E, Config, Ref, Row, Stripe, evaluate,
-                       simulate)
+from bmd_model import (ACTIVE_REFS, BAND_ROWS, HEADER_BITS, LANES, REF, RUN, RUN2_E,
+                       TOKEN_BITS, BitStream, Config, Ref, Row, Stripe, evaluate, simulate)
 from encoder import (Token, blank_stripe, empty_band, encode, pack, replace_row, row_tokens,
                      stripe_tokens, token_bits, with_early_band, with_early_stripe, with_reserved,
                      with_row_outside_band, with_tile_in_band, with_token_between_stripes)
@@ -147,14 +147,19 @@ def workload_stripe(rng, tiles, loads, styles):
     return Stripe(tiles=loads, bands=bands)
 
 
-def max_live(stripe):
+def spans_of(stripe):
     spans = []
     row = 0
     for band in stripe.bands:
         for line in band:
             spans += [(row, row + ref.rows - 1) for ref in line.refs]
             row += 1
-    return max(live_refs(spans, index) for index in range(row))
+    return spans
+
+
+def max_live(stripe):
+    rows = sum(len(band) for band in stripe.bands)
+    return max(live_refs(spans_of(stripe), index) for index in range(rows))
 
 
 def case_workload():
@@ -169,23 +174,10 @@ def case_workload():
         idents = rng.sample([ident for ident in range(64) if ident not in loaded], 3)
         loads = tile_set(rng, idents)
         loaded = idents
-        for attempt in range(50):
-            stripe = workload_stripe(rng, idents, loads, styles)
-            if steady_stripe(stripe):
-                break
-        else:
-            raise RuntimeError(f"no workload stripe {number} at four cycles a row")
+        stripe = workload_stripe(rng, idents, loads, styles)
         assert max_live(stripe) <= 4
         stripes.append(stripe)
     return encode(stripes), [Config()] * len(stripes), True
-
-
-def steady_stripe(stripe):
-    """The bench's rate counts every cycle of a stripe's row phase, so a draw is kept only
-    if the pipeline sends each of its rows four cycles after the one before."""
-    timing = simulate(evaluate(encode([stripe])))
-    gaps = [after - before for before, after in zip(timing.first_word, timing.first_word[1:])]
-    return set(gaps) == {4}
 
 
 # limits
@@ -218,6 +210,51 @@ def case_ref_overflow():
                         [(row, 3)])
     band[5] = Row([Ref(8, 0, 0, 1, 1)], [(2, 2)])
     return encode([Stripe(tiles=tiles, bands=[band])]), [Config()], False
+
+
+# a deep active table
+
+def deep_stripe(rng, bands, lead_rows=()):
+    """References of every tile, 8 to 16 of them active in most rows, each ending inside the
+    stripe; rows listed in lead_rows take many fetches, so the parser runs ahead."""
+    rows_total = bands * BAND_ROWS
+    ends = []
+    lines = []
+    for row in range(rows_total):
+        ends = [end for end in ends if end >= row]
+        live = len(ends)
+        if row in lead_rows:
+            wanted = ACTIVE_REFS - live
+        elif live < 8:
+            wanted = rng.randint(2, 4)
+        else:
+            wanted = rng.randint(0, 2)
+        refs = []
+        for _ in range(min(wanted, ACTIVE_REFS - live)):
+            rows = rng.randint(1, min(40, rows_total - row))
+            count = 16 if row in lead_rows else rng.randint(1, 16)
+            refs.append(Ref(rng.randrange(64), rng.randrange(256), rng.randrange(0, 40), count,
+                            rows))
+            ends.append(row + rows - 1)
+        lines.append(Row(refs, random_runs(rng, rng.randrange(0, 5))))
+    bands_list = [lines[start:start + BAND_ROWS] for start in range(0, rows_total, BAND_ROWS)]
+    return Stripe(tiles=tile_set(rng, range(64)), bands=bands_list)
+
+
+def case_deep_table():
+    rng = random.Random(120)
+    stripe = deep_stripe(rng, 3)
+    live = [live_refs(spans_of(stripe), row) for row in range(3 * BAND_ROWS)]
+    assert max(live) <= ACTIVE_REFS and sum(1 for count in live if count >= 8) >= 64
+    return encode([stripe]), [Config()], False
+
+
+def case_ref_lead():
+    # a row of sixteen fetch-heavy references, then rows whose references are queued while
+    # it is still being fetched, so they are admitted one row before their start row
+    rng = random.Random(121)
+    stripe = deep_stripe(rng, 2, lead_rows=range(4, 64, 9))
+    return encode([stripe]), [Config()], False
 
 
 # format errors
@@ -304,6 +341,22 @@ def case_config_reset():
     return encode(config_stripes(119)), [Config(invert=True), Config()], False
 
 
+def datapath_stripes(seed):
+    rng = random.Random(seed)
+    tiles = tile_set(rng, [13, 45])
+    first = Stripe(tiles=tiles, bands=[light_band(rng, [13, 45], 2) for _ in range(2)])
+    second = Stripe(tiles=[], bands=[light_band(rng, [13, 45], 2)])
+    return [first, second]
+
+
+def case_config_refs():
+    return encode(datapath_stripes(122)), [Config(), Config(refs_off=True)], False
+
+
+def case_config_runs():
+    return encode(datapath_stripes(123)), [Config(), Config(runs_off=True)], False
+
+
 CASES = {
     "tokens": (case_tokens, dict(rows=96, errors=0)),
     "one_stripe": (case_one_stripe, dict(rows=32, errors=0)),
@@ -322,7 +375,27 @@ CASES = {
     "stripe_turn": (case_stripe_turn, dict(rows=96, errors=0)),
     "config_turn": (case_config_turn, dict(rows=64, errors=0)),
     "config_reset": (case_config_reset, dict(rows=64, errors=0)),
+    "config_refs": (case_config_refs, dict(rows=96, errors=0)),
+    "config_runs": (case_config_runs, dict(rows=96, errors=0)),
+    "deep_table": (case_deep_table, dict(rows=96, errors=0)),
+    "ref_lead": (case_ref_lead, dict(rows=64, errors=0)),
 }
+
+
+def error_words(words, result):
+    """Words up to the one that completes what raises the error: the faulty header, or the
+    whole token that overflows."""
+    stream = BitStream(words)
+    code = stream.take(result.error_bit, 3)
+    if code >= 6:
+        code = stream.take(result.error_bit, 4)
+    if result.format_error:
+        end = result.error_bit + HEADER_BITS[code]
+    else:
+        end = result.error_bit + TOKEN_BITS[code]
+    if result.ref_overflow and code != REF:
+        raise AssertionError("the reference overflow is not raised by a REF")
+    return -(-end // 32)
 
 
 def write_hex(path, lines):
@@ -350,6 +423,8 @@ def build(name, directory):
     write_hex(directory / f"{name}.meta.hex",
               [f"{value:08x}" for value in (len(words), len(out_words), result.error_bits,
                                             result.row_count, result.stripe_count)])
+    if result.error_bits:
+        write_hex(directory / f"{name}.error.hex", [f"{error_words(words, result):08x}"])
     timing = None
     if timed:
         timing = simulate(result)

@@ -133,6 +133,7 @@ module bmd_tb;
   logic [67:0] rows_mem [0:WORD_MAX-1];
   logic [31:0] timing_mem [0:ROW_MAX-1];
   logic [31:0] meta_mem [0:4];
+  logic [31:0] error_mem [0:0];
 
   int stream_words = 0;
   int expected_words = 0;
@@ -140,6 +141,8 @@ module bmd_tb;
   int expected_rows = 0;
   int expected_stripes = 0;
   int stripe_words [0:STRIPE_MAX-1];
+  int stripe_spans [0:STRIPE_MAX-1];
+  int error_words = 0;
   int case_stripes = 0;
 
   // per-case expectation of the configuration, applied over the expected file
@@ -150,6 +153,7 @@ module bmd_tb;
   bit bench_armed = 1'b0;
   bit feed_enable = 1'b0;
   bit feed_filler = 1'b0;
+  int feed_limit = STREAM_MAX;
   int feed_mode = 0;
   int out_mode = 0;
   bit out_check = 1'b0;
@@ -207,7 +211,7 @@ module bmd_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (bench_armed && (!ring_rst_n || ring_release_edges < 2) && ring_dout)
+    if (bench_armed && (!ring_rst_n || ring_release_edges < (test_mode ? 1 : 2)) && ring_dout)
       fail("ring_dout high while the ring domain is in reset");
   end
 
@@ -229,8 +233,8 @@ module bmd_tb;
     int row;
 
     // the domain leaves reset at the second edge after the pin rises, and in_ready may
-    // rise only at the third
-    in_reset = !rst_n || clk_release_edges < 3;
+    // rise only at the third; test_mode takes the pin straight to the domain
+    in_reset = !rst_n || clk_release_edges < (test_mode ? 1 : 3);
     reset_between = reset_events != seen_reset_events;
     seen_reset_events = reset_events;
 
@@ -275,6 +279,8 @@ module bmd_tb;
             if (out_count == 0 || rows_mem[out_count-1][64]) stripe_first_cycle = cycle + 1;
           end
           if (entry[64]) begin
+            if (expected_stripe < STRIPE_MAX)
+              stripe_spans[expected_stripe] = cycle + 1 - stripe_first_cycle + 1;
             stripe_cycles += cycle + 1 - stripe_first_cycle + 1;
             stripes_seen++;
             expected_stripe++;
@@ -295,7 +301,7 @@ module bmd_tb;
     end else begin
       if (in_offered) begin
         in_valid = 1'b1;
-      end else if (in_count >= stream_words && !feed_filler) begin
+      end else if (in_count >= feed_limit || (in_count >= stream_words && !feed_filler)) begin
         in_valid = 1'b0;
       end else if (feed_mode == 1) begin
         if (in_gap > 0) begin
@@ -499,6 +505,17 @@ module bmd_tb;
       stream_words = 0;
       expected_words = 0;
     end
+    feed_limit = STREAM_MAX;
+    error_words = 0;
+    if (expected_errors != 3'b000) begin
+      error_mem[0] = 32'hffff_ffff;
+      $readmemh({base, ".error.hex"}, error_mem);
+      error_words = error_mem[0];
+      if (error_mem[0] == 0 || error_mem[0] > stream_words) begin
+        fail($sformatf("%s: unreadable error file (%0d words)", name, error_mem[0]));
+        error_words = stream_words;
+      end
+    end
     case_stripes = 0;
     for (int index = 0; index < expected_words; index++) begin
       if (rows_mem[index][67:65] != 3'b000) begin
@@ -533,30 +550,65 @@ module bmd_tb;
     feed_mode = input_mode;
     out_mode = output_mode;
     feed_filler = filler;
+    if (filler && error_words > 0) feed_limit = error_words;
     out_check = 1'b1;
     feed_enable = 1'b1;
   endtask
 
-  task automatic finish_case(input bit error_case);
+  // waits for the end of a case, judged by the engine's counters
+  task automatic wait_case(input bit error_case, output bit stalled);
     bit done;
     done = 1'b0;
+    stalled = 1'b0;
     while (!done) begin
       @(posedge clk);
       if (out_count >= expected_words && !hold_output) begin
         if (error_case) done = in_blocked >= BLOCKED_CYCLES;
         else done = in_count >= stream_words;
       end
-      if (error_case && in_count > stream_words + 8) begin
-        fail($sformatf("%s: input still taken %0d words past the faulty stream", case_name,
-                       in_count - stream_words));
-        done = 1'b1;
-      end
       if (cycle - last_activity > STALL_LIMIT) begin
         fail($sformatf("%s: no progress for %0d cycles: %0d of %0d words out, %0d of %0d words in",
                        case_name, STALL_LIMIT, out_count, expected_words, in_count, stream_words));
         done = 1'b1;
+        stalled = 1'b1;
       end
     end
+  endtask
+
+  // an error case is fed up to the word that completes the faulty token and then rests, so
+  // the error bit is set while no word is offered; at most two words may then be taken
+  task automatic finish_error_case();
+    bit done;
+    bit stalled;
+    int taken;
+    done = 1'b0;
+    stalled = 1'b0;
+    while (!done) begin
+      @(posedge clk);
+      done = in_count >= error_words && out_count >= expected_words;
+      if (cycle - last_activity > STALL_LIMIT) begin
+        fail($sformatf("%s: no progress for %0d cycles: %0d of %0d words out, %0d of the %0d words before the error in",
+                       case_name, STALL_LIMIT, out_count, expected_words, in_count, error_words));
+        done = 1'b1;
+        stalled = 1'b1;
+      end
+    end
+    clk_cycles(QUIET_CYCLES);
+    if (stalled) return;
+
+    taken = in_count;
+    feed_limit = STREAM_MAX;
+    last_activity = cycle;
+    wait_case(1'b1, stalled);
+    if (!stalled && in_count - taken > 2)
+      fail($sformatf("%s: %0d words taken after the error was raised, at most 2 allowed",
+                     case_name, in_count - taken));
+  endtask
+
+  task automatic finish_case(input bit error_case);
+    bit stalled;
+    if (error_case && feed_limit < STREAM_MAX) finish_error_case();
+    else wait_case(error_case, stalled);
     feed_enable = 1'b0;
     clk_cycles(QUIET_CYCLES);
     if (out_count != expected_words)
@@ -676,10 +728,21 @@ module bmd_tb;
     end
     $display("workload: %0d rows in %0d row-phase cycles over %0d stripes", rows, stripe_cycles,
              stripes_seen);
-    $display("FIGURE output_gbps %0.3f", gbps);
+    $display("FIGURE output_gbps %0.4f", gbps);
     $display("FIGURE cycles %0d", total_cycles);
-    if (stripe_cycles > 4 * rows)
-      fail($sformatf("workload: %0.3f Gb/s is below 4.8 Gb/s", gbps));
+
+    // four cycles a row, and one cycle more at a stripe's start, where the first row may
+    // leave before the parser has any lead over the output
+    for (int stripe = 0; stripe < stripes_seen && stripe < STRIPE_MAX; stripe++) begin
+      int stripe_rows;
+      stripe_rows = (stripe_words[stripe] - (stripe == 0 ? 0 : stripe_words[stripe - 1])) / 4;
+      if (stripe_spans[stripe] != 4 * stripe_rows)
+        $display("workload: stripe %0d, %0d rows in %0d cycles", stripe, stripe_rows,
+                 stripe_spans[stripe]);
+      if (stripe_spans[stripe] > 4 * stripe_rows + 1)
+        fail($sformatf("workload: stripe %0d takes %0d cycles for %0d rows, more than four a row and one at its start",
+                       stripe, stripe_spans[stripe], stripe_rows));
+    end
   endtask
 
   task automatic test_stalls();
@@ -687,6 +750,18 @@ module bmd_tb;
     check_case_status();
     fresh_clk_domain();
     run_case("workload", 1, 1);
+    check_case_status();
+  endtask
+
+  // deep active tables, and references admitted a row before their start
+  task automatic test_table();
+    run_case("deep_table", 0, 0);
+    check_case_status();
+    fresh_clk_domain();
+    run_case("ref_lead", 0, 0);
+    check_case_status();
+    fresh_clk_domain();
+    run_case("deep_table", 1, 1);
     check_case_status();
   endtask
 
@@ -904,6 +979,69 @@ module bmd_tb;
       finish_case(1'b0);
     end
     check_case_status();
+
+    // test_mode bypasses both reset synchronizers; without it each domain waits for them
+    reset_bypass(1'b1);
+    reset_bypass(1'b0);
+    reset_bypass(1'b1);
+    run_case("one_stripe", 0, 0);
+    check_case_status();
+  endtask
+
+  // with test_mode = 1 a domain leaves reset at its pin's rise, so in_ready is 1 after the
+  // first edge and a ring shift at that edge is executed; with test_mode = 0 neither happens
+  task automatic reset_bypass(input bit bypass);
+    logic [RING_BITS-1:0] pattern;
+    logic [RING_BITS-1:0] expected;
+    logic [RING_BITS-1:0] segment;
+    string mode;
+    mode = bypass ? "test_mode = 1" : "test_mode = 0";
+
+    // clk domain
+    @(posedge clk);
+    feed_enable = 1'b0;
+    out_check = 1'b0;
+    @(negedge clk);
+    test_mode = bypass;
+    assert_rst_n();
+    repeat (RESET_CYCLES) @(posedge clk);
+    release_rst_n();
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      @(negedge clk);
+      if (in_ready !== bypass)
+        fail($sformatf("%s: in_ready %b after release edge E%0d, expected %b", mode, in_ready,
+                       edge_index, bypass));
+    end
+    repeat (2) @(negedge clk);
+    test_mode = 1'b0;
+    @(posedge clk);
+    out_check = 1'b1;
+    expected_words = 0;
+    out_count = 0;
+
+    // ring domain: shifts offered through the reset, the bit for E1 first
+    pattern = random_segment();
+    @(negedge ring_clk);
+    test_mode = bypass;
+    ring_din = pattern[0];
+    ring_shift = 1'b1;
+    assert_ring_rst_n();
+    repeat (RESET_CYCLES) @(posedge ring_clk);
+    release_ring_rst_n();
+    for (int bit_index = 1; bit_index < RING_BITS; bit_index++) begin
+      @(negedge ring_clk);
+      ring_din = pattern[bit_index];
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_din = 1'b0;
+    test_mode = 1'b0;
+    current_config = 4'b0000;
+    ring_exchange('0, segment);
+    expected = bypass ? pattern : {pattern[RING_BITS-1:2], 2'b00};
+    if (segment !== expected)
+      fail($sformatf("%s: shifts from E1 after ring_rst_n read back %013h, expected %013h", mode,
+                     segment, expected));
   endtask
 
   task automatic test_ring();
@@ -1111,6 +1249,28 @@ module bmd_tb;
     finish_case(1'b0);
     check_case_status();
     ring_configure(4'b0000);
+
+    // refs_off and runs_off each alone, written while the first stripe is held in its
+    // middle; only the second stripe may see them
+    config_in_stripe("config_refs", 4'b0100);
+    config_in_stripe("config_runs", 4'b0010);
+  endtask
+
+  task automatic config_in_stripe(input string name, input logic [3:0] config_bits);
+    fresh_clk_domain();
+    load_case(name, 1'b0);
+    hold_at_word = stripe_words[0] / 4;
+    hold_output = 1'b1;
+    start_case(0, 0, 1'b0);
+    wait (out_count >= hold_at_word);
+    clk_cycles(50);
+    ring_configure(config_bits);
+    ring_cycles(4);
+    @(posedge clk);
+    hold_output = 1'b0;
+    finish_case(1'b0);
+    check_case_status();
+    ring_configure(4'b0000);
   endtask
 
   task automatic test_review();
@@ -1177,6 +1337,7 @@ module bmd_tb;
     else if (test == "ring") test_ring();
     else if (test == "review") test_review();
     else if (test == "reserved") test_reserved();
+    else if (test == "table") test_table();
     else fail($sformatf("unknown run '%s'", test));
     finish_bench();
   end

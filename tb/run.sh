@@ -24,6 +24,7 @@ runs=(
   "+test=ring"
   "+test=review"
   "+test=reserved"
+  "+test=table"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
