@@ -1,0 +1,437 @@
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $reports
+
+read_libraries
+read_db $place_odb
+read_sdc $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# estimates from the extraction rules; the layer values of the technology LEF make clock stages look twice as fast
+set_extraction_rules_file $rc_rules
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} { ord::dbu_to_microns $value }
+proc dbu {value} { ord::microns_to_dbu $value }
+
+# regions from the core and the macros
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set column_x0 {}
+set column_x1 {}
+set channel_y0 $core_y0
+set channel_y1 $core_y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  lappend column_x0 [um [$box xMin]]
+  lappend column_x1 [um [$box xMax]]
+  if {[um [$box yMin]] < ($core_y0 + $core_y1) / 2} {
+    set channel_y0 [expr {max($channel_y0, [um [$box yMax]])}]
+  } else {
+    set channel_y1 [expr {min($channel_y1, [um [$box yMin]])}]
+  }
+}
+set column_x0 [lsort -real -unique $column_x0]
+set column_x1 [lsort -real -unique $column_x1]
+set west_end [lindex $column_x0 0]
+set channel_y [expr {($channel_y0 + $channel_y1) / 2}]
+set band_y0 [expr {$channel_y0 + $macro_halo + 5}]
+set band_y1 [expr {$channel_y1 - $macro_halo - 5}]
+
+# clock taps: the west column, one for each macro column (split at the gaps' centre lines) and the east end
+set east_end 280.0
+set gap_centre1 [expr {([lindex $column_x1 0] + [lindex $column_x0 1]) / 2}]
+set gap_centre2 [expr {([lindex $column_x1 1] + [lindex $column_x0 2]) / 2}]
+set east_x [expr {$core_x1 - $east_end}]
+set taps {west column1 column2 column3 east}
+set tap_x0 [list $core_x0 $west_end $gap_centre1 $gap_centre2 $east_x]
+proc tap_of {x} {
+  set found [lindex $::taps 0]
+  foreach tap $::taps start $::tap_x0 {
+    if {$x >= $start} { set found $tap }
+  }
+  return $found
+}
+
+# sinks of clk by tap
+set clock_net [$block findNet $clock_pin]
+foreach tap $taps {
+  set sinks($tap) {}
+  set sum_x($tap) 0.0
+  set sum_y($tap) 0.0
+}
+foreach iterm [$clock_net getITerms] {
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set tap [tap_of $x]
+  lappend sinks($tap) $iterm
+  set sum_x($tap) [expr {$sum_x($tap) + $x}]
+  set sum_y($tap) [expr {$sum_y($tap) + $y}]
+}
+
+# each tap sits at the centre of its sinks, inside the west column or the channel
+foreach tap $taps {
+  set count [llength $sinks($tap)]
+  if {$count == 0} {
+    error "cts: no clock sinks for the $tap tap"
+  }
+  set x [expr {$sum_x($tap) / $count}]
+  set y [expr {$sum_y($tap) / $count}]
+  if {$tap eq "west"} {
+    set x [expr {min(max($x, $core_x0 + 10), $west_end - $macro_halo - 10)}]
+    set y [expr {min(max($y, $core_y0 + 10), $core_y1 - 10)}]
+  } else {
+    set y [expr {min(max($y, $band_y0), $band_y1)}]
+  }
+  set tap_point($tap) [list $x $y]
+  puts [format "cts: %-7s tap at %7.1f %6.1f for %4d sinks" $tap $x $y $count]
+}
+
+# buffers of the trunk and branches, placed by hand
+proc clock_buffer {name master x y input} {
+  set cell [$::db findMaster $master]
+  set inst [odb::dbInst_create $::block $cell $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  set x0 [expr {[dbu $x] - [$cell getWidth] / 2}]
+  set y0 [expr {[dbu $y] - [$cell getHeight] / 2}]
+  $inst setLocation $x0 $y0
+  $inst setPlacementStatus PLACED
+  lappend ::clock_buffers $inst
+  return $output
+}
+set clock_buffers {}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# a point at a given length along a path of manhattan legs
+proc along {points length} {
+  set start [lindex $points 0]
+  foreach point [lrange $points 1 end] {
+    set leg [distance $start $point]
+    if {$length <= $leg} {
+      set share [expr {$leg > 0 ? $length / $leg : 0}]
+      return [list [expr {[lindex $start 0] + $share * ([lindex $point 0] - [lindex $start 0])}] \
+                   [expr {[lindex $start 1] + $share * ([lindex $point 1] - [lindex $start 1])}]]
+    }
+    set length [expr {$length - $leg}]
+    set start $point
+  }
+  return $start
+}
+
+# trunk: from the clock pin north up the west column to the channel's centre line, then east to the channel's centre
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_step 900.0
+set pin_box [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBBox]
+set root [list [expr {max([um [$pin_box xMin]], $core_x0 + 5)}] [expr {$core_y0 + 5}]]
+set corner [list [expr {($core_x0 + $west_end - $macro_halo) / 2}] $channel_y]
+set split [list [expr {($core_x0 + $core_x1) / 2}] $channel_y]
+set trunk [list $root [list [lindex $corner 0] [lindex $root 1]] $corner $split]
+set trunk_length [expr {[distance [lindex $trunk 0] [lindex $trunk 1]] + [distance [lindex $trunk 1] $corner] + [distance $corner $split]}]
+set trunk_legs [expr {int(ceil($trunk_length / $trunk_step))}]
+
+set net $clock_net
+for {set leg 0} {$leg <= $trunk_legs} {incr leg} {
+  set point [along $trunk [expr {$leg * $trunk_length / $trunk_legs}]]
+  set net [clock_buffer clk_trunk_$leg $trunk_cell {*}$point $net]
+}
+set split_net $net
+puts [format "cts: trunk of %.0f um in %d legs, split at %.1f %.1f" $trunk_length $trunk_legs {*}$split]
+
+# branches of equal length and equal buffering, from the split to each tap
+set branch_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set tap_cell_master sky130_fd_sc_hd__clkbuf_16
+set branch_legs 3
+set longest 0.0
+foreach tap $taps {
+  set longest [expr {max($longest, [distance $split $tap_point($tap)])}]
+}
+
+proc inside {point tap} {
+  lassign $point x y
+  if {$x < $::core_x0 + 5 || $x > $::core_x1 - 5} { return 0 }
+  if {$y >= $::band_y0 && $y <= $::band_y1} { return 1 }
+  if {$tap eq "west" && $x < $::west_end - $::macro_halo - 5 && $y > $::core_y0 + 5 && $y < $::core_y1 - 5} { return 1 }
+  return 0
+}
+
+# points at manhattan distance r from a centre, every step microns
+proc diamond {centre r step} {
+  lassign $centre cx cy
+  set points {}
+  set count [expr {max(4, int(4 * $r / $step))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set t [expr {4.0 * $r * $i / $count}]
+    set side [expr {int($t / $r)}]
+    set u [expr {$t - $side * $r}]
+    switch $side {
+      0 { set dx [expr {$r - $u}]; set dy $u }
+      1 { set dx [expr {-$u}]; set dy [expr {$r - $u}] }
+      2 { set dx [expr {$u - $r}]; set dy [expr {-$u}] }
+      default { set dx $u; set dy [expr {$u - $r}] }
+    }
+    lappend points [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
+  }
+  return $points
+}
+
+# two bends so that every leg has the same manhattan length; a leg may turn back at a buffer
+proc branch_points {start end leg tap} {
+  set best {}
+  set best_cost 1e9
+  set ends {}
+  foreach point [diamond $end $leg 1.0] {
+    if {[inside $point $tap]} { lappend ends $point }
+  }
+  foreach first [diamond $start $leg 2.0] {
+    if {![inside $first $tap] || [distance $first $end] > 2 * $leg} continue
+    foreach second $ends {
+      set error [expr {abs([distance $first $second] - $leg)}]
+      if {$error > 1.5} continue
+      set cost [expr {$error + 0.01 * (abs([lindex $first 1] - $::channel_y) + abs([lindex $second 1] - $::channel_y))}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $first $second]
+      }
+    }
+  }
+  return $best
+}
+
+# every branch gets the same length; it grows until each one fits the west column and the channel
+set branch_length [expr {1.02 * $longest}]
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  set leg_length [expr {$branch_length / $branch_legs}]
+  set fits 1
+  foreach tap $taps {
+    set bends($tap) [branch_points $split $tap_point($tap) $leg_length $tap]
+    if {$bends($tap) eq ""} {
+      set fits 0
+      break
+    }
+  }
+  if {$fits} break
+  set branch_length [expr {1.1 * $branch_length}]
+}
+if {!$fits} {
+  error "cts: no set of equal branches fits the west column and the channel"
+}
+
+set tap_nets {}
+foreach tap $taps {
+  set points [concat [list $split] $bends($tap) [list $tap_point($tap)]]
+  set net $split_net
+  for {set leg 1} {$leg < $branch_legs} {incr leg} {
+    set net [clock_buffer clk_${tap}_$leg [lindex $branch_cells [expr {$leg - 1}]] {*}[lindex $points $leg] $net]
+  }
+  set net [clock_buffer clk_${tap}_tap $tap_cell_master {*}$tap_point($tap) $net]
+  lappend tap_nets [$net getName]
+  foreach iterm $sinks($tap) {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "cts: %-7s branch %s" $tap [join [lmap point $points {format "(%.0f %.0f)" {*}$point}] " "]]
+}
+puts [format "cts: branches of %.0f um in %d legs of %.0f um" $branch_length $branch_legs $leg_length]
+global_connect
+
+# the hand-placed buffers go to legal sites before the tree is built around them
+detailed_placement
+foreach inst $clock_buffers {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# nets behind the clock gates of both clocks get trees of their own
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    lappend gated_nets [[$gated getNet] getName]
+  }
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+
+# tree below the taps, with a bound on skew
+set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set max_skew 0.25
+# the gated nets come first, so that the trees below the taps are balanced against them
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $max_skew
+clock_tree_synthesis -clk_nets [concat $tap_nets [list [$ring_net getName]]] -buf_list $tree_cells -max_skew $max_skew
+
+# clock arrival at a pin in the slow corner, midway between early and late
+proc arrival {pin {corner ss}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+# sinks below a net, found by walking down through buffers, inverters and clock gates
+proc sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output ""
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { set output $pin }
+      }
+      if {[regexp {__(clk)?(buf|inv|dlygate|dlybuf|clkdlybuf|sdlclkp|dlclkp)} [[$inst getMaster] getName]] && $output ne ""} {
+        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      } else {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+# mean arrival of the registers and macros below each tap
+proc tap_means {} {
+  estimate_parasitics -placement
+  set means {}
+  foreach tap $::taps {
+    set total 0.0
+    set count 0
+    foreach pin [sinks_below [[[$::block findInst clk_${tap}_tap] findITerm X] getNet]] {
+      set time [arrival $pin]
+      if {$time eq ""} continue
+      set total [expr {$total + $time}]
+      incr count
+    }
+    dict set means $tap [expr {$count ? $total / $count : 0.0}]
+  }
+  return $means
+}
+
+# the shallower trees below a tap wait behind delay cells right after it, so that every tap's registers
+# arrive with the latest; a cell that would make its tap late by more than the tolerance is taken out again
+proc add_delay {tap cell} {
+  set driver [$::block findInst clk_${tap}_tap]
+  set stage 0
+  while {[$::block findInst clk_${tap}_delay$stage] ne "NULL"} {
+    set driver [$::block findInst clk_${tap}_delay$stage]
+    incr stage
+  }
+  set net [[$driver findITerm X] getNet]
+  set loads [lsearch -all -inline -not [$net getITerms] [$driver findITerm X]]
+  set delayed [clock_buffer clk_${tap}_delay$stage $cell {*}$::tap_point($tap) $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  list [lindex $::clock_buffers end] $net $delayed $loads
+}
+
+proc remove_delay {added} {
+  lassign $added inst net delayed loads
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $delayed
+  set ::clock_buffers [lrange $::clock_buffers 0 end-1]
+}
+
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
+}
+set tolerance 0.06
+set means [tap_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach tap $taps {
+  foreach cell $delay_cells {
+    while {$latest - [dict get $means $tap] > $tolerance} {
+      set added [add_delay $tap $cell]
+      set trial [tap_means]
+      if {[dict get $trial $tap] > $latest + $tolerance} {
+        remove_delay $added
+        break
+      }
+      [lindex $added 0] setDoNotTouch 1
+      set means $trial
+      puts [format "cts: %-7s %s after the tap, registers at %.3f ns at ss" $tap $cell [dict get $means $tap]]
+    }
+  }
+}
+detailed_placement
+set means [tap_means]
+
+# constraints again, now with port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair at both corners: setup at ss, hold at ff with a margin for extraction
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# results
+set cts_odb [file join $build 3_cts.odb]
+set cts_def [file join $build 3_cts.def]
+write_db $cts_odb
+write_def $cts_def
+
+estimate_parasitics -placement
+set report [file join $reports 3_cts.rpt]
+set channel [open $report w]
+puts $channel "corner ss and ff, functional constraints, propagated clocks, placement wire estimate"
+puts $channel "setup wns [format %.3f [sta::worst_slack -max -corner ss]]"
+puts $channel "setup tns [format %.3f [sta::total_negative_slack -max -corner ss]]"
+puts $channel "hold wns ff [format %.3f [sta::worst_slack -min -corner ff]]"
+puts $channel "hold wns ss [format %.3f [sta::worst_slack -min -corner ss]]"
+foreach tap $taps {
+  puts $channel [format "tap %-7s arrival %.3f ns, registers %.3f ns at ss" $tap \
+    [arrival [get_pins clk_${tap}_tap/X]] [dict get $means $tap]]
+}
+
+# the scan enable reaches every scan flop and clock gate through a buffer tree
+set level 0
+set widest 0
+set scan_nets [list [[$block findBTerm $scan_enable] getNet]]
+while {[llength $scan_nets]} {
+  set next {}
+  foreach net $scan_nets {
+    set widest [expr {max($widest, [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(buf|inv)} [[$inst getMaster] getName]]} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+      }
+    }
+  }
+  set scan_nets $next
+  incr level
+}
+puts $channel "scan enable tree: $level levels, at most $widest pins on a net"
+if {$widest > 100} {
+  puts $channel "FAIL scan enable: a net of its tree has $widest pins"
+}
+close $channel
+report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -digits 3 >> $report
+report_checks -path_delay min -corner ff -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 3 >> $report
+report_design_area >> $report

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $reports
+
+read_libraries
+read_db [file join $build 3_cts.odb]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# estimates from the extraction rules; the layer values of the technology LEF make clock stages look twice as fast
+set_extraction_rules_file $rc_rules
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+proc timing_line {label} {
+  puts [format "route: %-14s setup wns %.3f tns %.3f at ss, hold wns %.3f at ff" $label \
+    [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+}
+
+# global route; any overflow stops the stage before detailed routing
+set congestion [file join $reports 4_groute_congestion.rpt]
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+proc stop_on_overflow {congestion} {
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "route: global route overflows, see $congestion"
+  }
+}
+stop_on_overflow $congestion
+estimate_parasitics -global_routing
+timing_line "global route"
+
+# repair on global-route parasitics, then the touched nets are routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_route -end_incremental
+stop_on_overflow $congestion
+estimate_parasitics -global_routing
+timing_line "repaired"
+
+# antennas, with a margin on the ratios because the macros' pins carry only an assumed gate area
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement
+
+set groute_odb [file join $build 4_groute.odb]
+write_db $groute_odb
+
+# detailed route on met1 to met4; met5 carries the supply straps only
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc [file join $reports 5_route_drc.rpt] -droute_time_limit 3600 -verbose 1
+
+# timing on extracted wires, repaired where it misses
+extract_parasitics -for_timing -ext_model_file $rc_rules
+timing_line "routed"
+if {[sta::worst_slack -max -corner ss] < 0 || [sta::worst_slack -min -corner ff] < 0} {
+  repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules]
+  timing_line "routed, repaired"
+}
+
+# filler cells, supplies and a last check of the router's rules
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+set check [file join $reports 5_route_check.rpt]
+detailed_route -check_only -output_drc $check
+set channel [open $check]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "route: $violations violations of the router's rules after fill"
+
+write_db [file join $build 5_route.odb]
+write_def [file join $build 5_route.def]
