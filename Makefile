@@ -55,10 +55,31 @@ place: $(BUILD)/2_place.odb
 $(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC) FORCE
 	$(stamp)
 
-# later stages fail until their scripts exist
-cts route final gds:
-	@test -f flow/$@.tcl || { echo "make $@: flow/$@.tcl does not exist yet" >&2; exit 1; }
-	@echo "make $@: flow/$@.tcl exists, but no rule runs it yet" >&2; exit 1
+# clock tree, timing repair at both corners and detailed placement
+cts: $(BUILD)/3_cts.odb $(BUILD)/reports/clock_3_cts.pass
+
+$(BUILD)/cts.sha256: $(BUILD)/2_place.odb $(SETTINGS) flow/cts.tcl $(SDC) FORCE
+	$(stamp)
+
+# global route, antenna repair, detailed route and fill
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/route.sha256: $(BUILD)/3_cts.odb $(SETTINGS) flow/route.tcl $(SDC) FORCE
+	$(stamp)
+
+# final database, DEF and layout stream with the cells' and the SRAM's layouts
+final: $(BUILD)/6_final.def $(BUILD)/reports/6_final.pass $(BUILD)/reports/clock_6_final.pass
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/final.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/final.tcl flow/gds_pins.py $(SDC) FORCE
+	$(stamp)
+
+# the final report lists every miss of timing, routing rules, antennas and wiring
+$(BUILD)/reports/6_final.pass: $(BUILD)/6_final.def
+	@grep -E '^(setup|hold|router|antenna|wiring|FAIL)' $(BUILD)/reports/6_final.rpt
+	@! grep -q '^FAIL' $(BUILD)/reports/6_final.rpt
+	touch $@
 
 # equivalence of the last placed netlist with the rtl
 eqcheck: $(EQ_DIR)/pass
