@@ -23,6 +23,24 @@ $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/floorplan.sha256
 $(BUILD)/2_place.odb $(BUILD)/2_place.def &: $(BUILD)/place.sha256
 	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/2_place.log flow/place.tcl
 
+$(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(BUILD)/cts.sha256
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/3_cts.log flow/cts.tcl
+
+$(BUILD)/4_groute.odb $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha256
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/5_route.log flow/route.tcl
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/final.sha256
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/6_final.log flow/final.tcl
+
+# clock report of a layout stage in both modes; a stage whose report fails keeps no pass mark
+$(BUILD)/reports/clock_%.pass: $(BUILD)/%.odb flow/clock_report.tcl $(SDC)
+	rm -f $@
+	for mode in func shift; do \
+		BMD_BUILD=$(BUILD) BMD_CLOCK_DB=$< BMD_MODE=$$mode $(PNR) -log $(BUILD)/logs/clock_$*_$$mode.log flow/clock_report.tcl > /dev/null || status=1; \
+		grep -E '^(clk|ring_clk|FAIL|clock)' $(BUILD)/reports/clock_$*_$$mode.rpt; \
+	done; exit $${status:-0}
+	touch $@
+
 # netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/logs/$*_netlist.tcl
