@@ -40,7 +40,7 @@ set aspect_min 1.9
 set aspect_max 2.1
 # the north and south margins carry the run banks' port 1, whose pins face the die edge
 set core_margin_x 5.0
-set core_margin_y 25.0
+set core_margin_y 50.0
 set row_height 2.72
 set site_width 0.46
 
