@@ -70,13 +70,13 @@ if {$aspect < $aspect_min || $aspect > $aspect_max} {
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
-# rows so that the north macros' top edge sits just above a routing grid line
+# rows so that the north macros' top edge sits just above a routing grid line; one row either way moves the utilization by a point
 set core_x0 [expr {ceil($core_margin_x / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
 set best_rows 0
 set best_error 1e9
 set ideal_rows [expr {int(round($core_width / $aspect / $row_height))}]
-for {set rows [expr {$ideal_rows - 6}]} {$rows <= $ideal_rows + 6} {incr rows} {
+for {set rows [expr {$ideal_rows - 1}]} {$rows <= $ideal_rows + 1} {incr rows} {
   set top [expr {$core_y0 + $rows * $row_height}]
   set offset [expr {fmod($top, $macro_grid)}]
   set error [expr {abs($offset - $macro_grid_offset) + 0.01 * abs($rows - $ideal_rows)}]
