@@ -170,7 +170,8 @@ outputs, which carry 25 fF.
 
 In func, scan_en = 0 blocks every scan_in path, and scan_out, which carries nothing of the
 function, has no timing requirement. The RTL ties scan_out low, and the chains reach it
-once they are stitched in the layout.
+once they are stitched in the layout. In the layout scan_out leaves either reset at a known
+level, as Gizycko-BMD specification, section Modes and scan, explains.
 
 Stream and bitmap transfers
 ===========================

@@ -9,7 +9,7 @@ valid/ready link on the west edge, and finished rows leave as 64-bit valid/ready
 the east edge towards the row drivers. A daisy-chained register ring holds the
 configuration and reads the counters.
 
-The block is one flat sky130hd block of about 36,000 standard cells (logic_cells of the
+The block is one flat sky130hd block of about 23,000 standard cells (logic_cells of the
 synthesized netlist) and six sky130_sram_2kbyte_1rw1r_32x512_8 macros of 512 words of
 32 bits. It runs on ``clk`` at 75 MHz. The ring runs on ``ring_clk`` at 20 MHz,
 asynchronous to ``clk``. What is seen at the ports and in the ring is specified in the
@@ -73,9 +73,9 @@ Structure
      - Value
      - Meaning
    * - LANES
-     - 8
-     - placement lanes, copies placed per fetch (6 to 10 allowed, set after the first
-       synthesis to come nearest to the planned cell count)
+     - 10
+     - placement lanes, copies placed per fetch (6 to 10 allowed, the count whose netlist
+       came nearest to the planned size at the first synthesis)
    * - REF_QUEUE
      - 8
      - entries of the reference queue
@@ -324,9 +324,13 @@ The sustained rate is one row in four cycles, 256 bits x 75 MHz / 4 = 4.8 Gb/s. 
 while every row needs at most four references of at most LANES copies each and at most
 eight runs, and the stream averages at most four tokens and 128 bits a row. The promise of
 four references a row is read this way because a reference of more than LANES copies takes
-more than one fetch. The rate applies within a stripe. Between stripes the block drains,
-takes the STRIPE token and loads the stripe's tiles at one payload row a cycle, and that
-time is not part of the rate.
+more than one fetch.
+
+The rate applies within a stripe and is counted from the first word of the stripe's second
+row to its out_last word. The first row leaves from a drained pipeline before the parser has
+built any lead over the output, so its spacing to the second row is left out. Between
+stripes the block drains, takes the STRIPE token and loads the stripe's tiles at one
+payload row a cycle, and that time is not part of the rate either.
 
 Ordering rules
 ==============
@@ -511,33 +515,38 @@ Modes and scan
 
 Every flop is a scan flop. The clk domain is stitched into eight chains (scan_in[7:0] to
 scan_out[7:0]) and the ring_clk domain into one (index 8), so no chain crosses between the
-clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage, so
-scan_out is never driven by a flop that can go metastable. Every clock gate is an sdlclkp
-cell with SCE on scan_en, so gated flops shift. test_mode bypasses both reset synchronizers,
-and the reset pins then act directly. The RTL ties scan_out low, and the chains are stitched
-in the layout.
+clocks and no lockup latch is needed. Every chain ends on a register that its domain's
+reset clears, and never on the first stage of a synchronizer. scan_out is therefore known
+once the resets have acted, and it is never driven by a flop that can go metastable. Every
+clock gate is an sdlclkp cell with SCE on scan_en, so gated flops shift. test_mode bypasses
+both reset synchronizers, and the reset pins then act directly. The RTL ties scan_out low,
+and the chains are stitched in the layout.
 
 Floorplan
 =========
 
-The core is a rectangle twice as wide as it is tall. The six macros stand in two rows and
-three columns east of a west column of logic, with a channel of logic between the rows.
+The six macros stand in two rows and three columns east of a narrow west column, with a
+channel of logic between the rows. The macro columns fix the width and the utilization
+fixes the height, so the core is about twice as wide as it is tall.
 
 Derivation
 ----------
 
 The macro measures 683.1 x 416.54 um. The columns stand at a pitch of 743.1 um, which leaves
 gaps of 60 um for each macro's west-edge control pins and clock. The macro rows are flush
-with the top and bottom of the core, and the third column is flush with its east edge.
+with the top and bottom of the core, and the third column is flush with its east edge. The
+west column holds the clock root and the south pins and is 40 um wide.
 
-Utilization is the synthesized standard-cell area A (scan flops included) over the core
-less the macros and their 10 um placement halos on every side that does not touch the core
-edge. It starts at 45%. A macro in columns 1 and 2 blocks 703.1 x 426.54 um with its halos,
-and one in column 3, flush with the east edge, blocks 693.1 x 426.54 um.
+Utilization is the synthesized standard-cell area A, with every flop counted as its scan
+flop, over the core less the macros and their 10 um placement halos on every side that does
+not touch the core edge. It is 45%. A macro in columns 1 and 2 blocks 703.1 x 426.54 um
+with its halos, and one in column 3, flush with the east edge, blocks 693.1 x 426.54 um.
+The flow takes A from the netlist, so the height follows the netlist. The values below are
+those of the current netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 47 25
+   :widths: 24 51 25
 
    * - Quantity
      - Formula
@@ -545,40 +554,54 @@ and one in column 3, flush with the east edge, blocks 693.1 x 426.54 um.
    * - macro span
      - S = 2 x 743.1 + 683.1
      - 2,169.3 um
+   * - core width
+     - W = 40 + S, rounded up to whole 0.46 um sites
+     - 2,209.38 um
+   * - west column
+     - W - S
+     - 40.08 um
+   * - cell area
+     - A, measured
+     - about 259,000 um\ :sup:`2`
+   * - placeable area
+     - P = A / 0.45
+     - 0.575 mm\ :sup:`2`
    * - blocked area
      - B = 2 x (2 x 703.1 + 693.1) x 426.54
      - 1.791 mm\ :sup:`2`
-   * - placeable area
-     - P = A / 0.45, with the planned A = 0.45 mm\ :sup:`2`
-     - 1.0 mm\ :sup:`2`
-   * - core width
-     - W = sqrt(2 (P + B)), rounded up to whole 0.46 um sites
-     - 2,363.0 um
    * - core height
-     - H = W / 2, rounded to whole 2.72 um rows
-     - 1,180.5 um (434 rows)
-   * - west column
-     - W - S
-     - 193.7 um
+     - H = (P + B) / W, in whole 2.72 um rows
+     - about 1,071 um (394 rows)
+   * - outline
+     - W / H, held within 1.9 to 2.1
+     - about 2.06:1
    * - channel
      - H - 2 x 416.54
-     - 347.4 um
+     - about 238 um
    * - die
-     - core with 5 um margins west and east and 25 um margins north and south
-     - 2,373.0 x 1,230.5 um
+     - W + 2 x 5 by H + 2 x 50, each margin rounded up to the site or row grid
+     - 2,219.5 x about 1,174 um
 
-The floorplan script takes the row count within three rows of W / 2 so that the north
-macros' top edges sit at a fixed offset above the routing grid, which can move H and the
-channel by a few rows. At RTL freeze the measured A replaces the planned figure in the same
-formulas, and the README gives the measured area, this utilization and sign-off's
-utilisation_pct (cells, tap cells and macros over the core, about 77% at the planned area).
+The flow takes the row count within one row of H that puts the north macros' top edges
+nearest to 0.8 um above the 6.9 um routing grid, the offset at which the channel's routes
+into the gaps fit best. One row moves the utilization by about one point. The README gives
+the measured area, the utilization by this definition and sign-off's utilisation_pct, which
+counts the cells, the tap cells and the macros over the core.
 
-The north and south margins carry the run banks' port 1. Its read data, clock and two
-address pins lie on the macro edge that faces the core boundary, and about 35 nets a bank
-leave along the margin to the west column or to the first gap. At the 0.68 um pitch of
-met3 they need about 24 um. The parked port-1 pins of the dictionary banks are tied off
-through the same margins, and those on the east edge of the third column through the east
-margin.
+A core of exactly 2:1 at this area would be about 2,175 um wide and leave under 6 um for the
+west column. The width is therefore set by the macro columns and the west column, and the
+aspect ratio is held within its limits instead of at 2:1.
+
+Margins
+-------
+
+The north and south margins carry the run banks' port 1. Its read data, clock and two of
+its address pins, 35 a bank, lie on the macro edge that faces the die edge, and their nets
+run along the margin to the west column or to the first gap. At the 0.68 um pitch of met3
+they need about 24 um. With 25 um margins the global route found too few tracks there and
+sent these nets over the macros, so these margins were doubled. The parked port-1 pins of
+the dictionary banks are tied off through the same margins, and those on the east edge of
+the third column through the east margin.
 
 Placement
 ---------
@@ -592,7 +615,7 @@ Placement
      - Contents
    * - west column
      - x from 0 to W - S, full height
-     - input buffer, parser, ring, status, reset synchronizers, clock root
+     - clock root, with the south pins on its edge
    * - north macro row
      - flush with the core top, orientation R0, port 0 facing south
      - columns 1 to 3 from the west: run bank 0, dictionary banks 0 and 2
@@ -604,26 +627,35 @@ Placement
      - the gaps carry each macro's west-edge control pins and clock
    * - channel
      - between the macro rows
-     - scheduler between columns 1 and 2, run decoder at column 1, lanes and row builder
-       under columns 2 and 3, output at the east end
+     - input buffer, parser, ring and status at the west end, scheduler between columns 1
+       and 2, run decoder at column 1, lanes and row builder under columns 2 and 3, output
+       at the east end
 
 Only 32-bit buses travel along the channel (tile rows, run words, run positions and write
 data). The 256-bit structures stay together under columns 2 and 3, next to the dictionary
 capture registers and the east edge. No signal crosses a macro, because the macros block
 met1 to met4. The stream ports therefore lie on the west edge in its southern half, the
 bitmap ports on the east edge within the channel, and the clock, reset, ring and test ports
-on the south edge within the west column, with clk at the southwest corner.
+on the south edge within the west column, with clk at the southwest corner. The 28 south
+ports share the column's width, so they may stand on every met2 track. The west and east
+pins are on met3.
+
+The lanes broadcast their rotated words to every slice of the row builder, and this
+crossbar is the most crowded part of the channel. During global placement a partial
+blockage that allows 40% density covers the channel from x = 1,150 um to the east core
+edge and spreads the crossbar, so that its wires find tracks. The blockage is removed
+before legalization.
 
 Clock structure
 ===============
 
 clk enters at the southwest corner and reaches every register and the clock pins of the six
 macros. A placed trunk runs from the root north up the west column to the channel's centre
-line and east along the channel to its centre, about 1,770 um with one buffer about every
+line and east along the channel to its centre, about 1,700 um with one buffer about every
 500 um (about 0.3 ns each at ss), so it arrives at about 1.1 ns. There it splits into
 balanced branches of equal length and equal buffering to five taps, one for the west column,
 one for each macro column and one for the east end. The longest branch, to the east end,
-sets their length at about 1,180 um, and every tap arrives at 2.0 +/- 0.1 ns. The west
+sets their length at about 1,100 um, and every tap arrives at 2.0 +/- 0.1 ns. The west
 column is fed from the end of the west branch, not from the trunk that passes it. Below the
 taps the clock tree is built by the tool with a skew bound, about 1.0 ns from tap to leaf.
 
@@ -680,18 +712,21 @@ VGND.
      - supply pins, fed at the west and east ends
 
 The static IR drop limit is 3% of 1.8 V, 54 mV a rail, shared as 15 mV for met5, 15 mV for
-met4 and the vias and 15 mV for the met1 rails, with 9 mV in reserve. The estimate is about
-61 mW, 36 mW in the macros at 6 mW each and about 25 mW of logic, which is 34 mA in each
-supply net.
+met4 and the vias and 15 mV for the met1 rails, with 9 mV in reserve. The power is
+estimated at about 61 mW, which is 34 mA in each supply net. The macros take 36 mW of it,
+6 mW each, an estimate because the macro is characterized at the typical corner only. The
+logic's 25 mW was estimated for the planned size and is on the safe side for the
+synthesized netlist.
 
 The straps are fed at both ends, so the worst drop lies near the middle. With a uniform
 load the drop is I x rho x L / (8 x w), where I is the net's current, rho = 0.0285 ohm per
-square for met5, L the strap length of 2,373 um and w the total strap width of the net.
+square for met5, L the strap length (the die width) and w the total strap width of the net.
 The macros of column 2 draw their current close to the middle, which raises the effective
-current from I / 8 = 4.2 mA to about 4.6 mA, so the 15 mV share needs w of at least 21 um. The grid's straps give
-about 140 um, an estimated met5 drop of about 2 mV. A met1 rail (0.26 ohm per um) between
-stripes 55.2 um apart drops well under 1 mV even at three times the average current density,
-so the stripe pitch is set by routing and not by IR drop.
+current from I / 8 = 4.2 mA to about 4.6 mA, so the 15 mV share needs w of at least 20 um.
+The grid gives each net 38 or 39 straps, about 122 um, for an estimated met5 drop of about
+2.4 mV. A met1 rail (0.26 ohm per um) between stripes 55.2 um apart drops well under 1 mV
+even at three times the average current density, so the stripe pitch is set by routing and
+not by IR drop.
 
 Budgets
 =======
@@ -705,7 +740,7 @@ Budgets
      - Basis
    * - SRAM read
      - at least 3 ns of slack at ss from the macro's data to the capture register (about
-       4.9 ns expected)
+       4.9 ns estimated)
      - the data is valid 0.53 ns after the falling edge at the typical corner, taken as
        0.58 ns with 10% added, so it arrives about 7.25 ns after the rising edge. The macro
        has a typical view only, so the figure is an estimate and the margin is kept wide.
