@@ -40,8 +40,8 @@ set column_x0 [lsort -real -unique $column_x0]
 set column_x1 [lsort -real -unique $column_x1]
 set west_end [lindex $column_x0 0]
 set channel_y [expr {($channel_y0 + $channel_y1) / 2}]
-set band_y0 [expr {$channel_y0 + $macro_halo + 5}]
-set band_y1 [expr {$channel_y1 - $macro_halo - 5}]
+set band_y0 [expr {$channel_y0 + $macro_halo + 2}]
+set band_y1 [expr {$channel_y1 - $macro_halo - 2}]
 
 # clock taps: the west column, one for each macro column (split at the gaps' centre lines) and the east end
 set east_end 280.0
@@ -75,19 +75,18 @@ foreach iterm [$clock_net getITerms] {
   set sum_y($tap) [expr {$sum_y($tap) + $y}]
 }
 
-# each tap sits at the centre of its sinks, inside the west column or the channel
+# each tap sits at the centre of its sinks, at the channel's height; the west tap stays in the west column,
+# on the channel's centre line
 foreach tap $taps {
   set count [llength $sinks($tap)]
   if {$count == 0} {
     error "cts: no clock sinks for the $tap tap"
   }
   set x [expr {$sum_x($tap) / $count}]
-  set y [expr {$sum_y($tap) / $count}]
+  set y [expr {min(max($sum_y($tap) / $count, $band_y0), $band_y1)}]
   if {$tap eq "west"} {
     set x [expr {min(max($x, $core_x0 + 10), $west_end - $macro_halo - 10)}]
-    set y [expr {min(max($y, $core_y0 + 10), $core_y1 - 10)}]
-  } else {
-    set y [expr {min(max($y, $band_y0), $band_y1)}]
+    set y $channel_y
   }
   set tap_point($tap) [list $x $y]
   puts [format "cts: %-7s tap at %7.1f %6.1f for %4d sinks" $tap $x $y $count]
@@ -158,11 +157,17 @@ foreach tap $taps {
   set longest [expr {max($longest, [distance $split $tap_point($tap)])}]
 }
 
+# branch buffers stand in the channel, in the gaps between the macro columns or, on the west branch,
+# in the west column
 proc inside {point tap} {
   lassign $point x y
   if {$x < $::core_x0 + 5 || $x > $::core_x1 - 5} { return 0 }
   if {$y >= $::band_y0 && $y <= $::band_y1} { return 1 }
-  if {$tap eq "west" && $x < $::west_end - $::macro_halo - 5 && $y > $::core_y0 + 5 && $y < $::core_y1 - 5} { return 1 }
+  if {$y < $::core_y0 + 5 || $y > $::core_y1 - 5} { return 0 }
+  if {$tap eq "west" && $x < $::west_end - $::macro_halo - 5} { return 1 }
+  foreach gap_x0 [lrange $::column_x1 0 end-1] gap_x1 [lrange $::column_x0 1 end] {
+    if {$x > $gap_x0 + $::macro_halo + 5 && $x < $gap_x1 - $::macro_halo - 5} { return 1 }
+  }
   return 0
 }
 
