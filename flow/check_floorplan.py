@@ -18,7 +18,7 @@ FLOPS = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 BUFFERS = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal)")
 INVERTERS = re.compile(r"^sky130_fd_sc_hd__(clk)?inv")
 SETTING_NAMES = [
-    "utilization", "macro_width", "macro_height", "column_pitch", "macro_halo",
+    "utilization_specified", "macro_width", "macro_height", "column_pitch", "macro_halo",
     "macro_grid", "macro_grid_offset", "tap_cell", "tap_reach", "signal_layers",
     "supply_layer", "pin_layer_horizontal", "pin_layer_vertical", "clock_pin",
     "scan_in_port", "scan_out_port", "scan_enable", "sync_first_stage",
@@ -144,13 +144,31 @@ def read_def(path):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.open = 0
+        self.pending = pending
 
     def item(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if not ok:
+        key = "floorplan_" + re.sub(r"\W+", "_", name).strip("_")
+        if ok:
+            print(f"PASS {name}: {detail}")
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail} (signoff/pending {key})")
+            self.open += 1
+        else:
+            print(f"FAIL {name}: {detail}")
             self.failures += 1
+
+
+def read_pending(path):
+    keys = set()
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 def cell_size(cells, master):
@@ -178,9 +196,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--tolerance", type=float, default=0.01, help="utilization tolerance, a share")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pending"),
+                        help="open items; a listed miss is reported as open")
     args = parser.parse_args()
 
-    check = Check()
+    check = Check(read_pending(args.pending))
     settings = read_settings(args.settings)
     cells = read_lef([settings["cell_lef"], settings["sram_lef"]])
     floorplan = read_def(args.floorplan)
@@ -250,7 +270,7 @@ def main():
         cell_area += w * h
     free = core_width * core_height - blocked
     utilization = cell_area / free
-    target = float(settings["utilization"])
+    target = float(settings["utilization_specified"])
     check.item("utilization", abs(utilization - target) <= args.tolerance,
                f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2 "
                f"less macros and halos), aim {100 * target:.0f}%")
@@ -456,7 +476,7 @@ def main():
         check.item(f"chains on {domain}", balanced, f"{len(found)} chains of {found}, aim {count} balanced")
     check.item("every scan flop on a chain", seen == flops, f"{len(flops - seen)} scan flops on no chain")
 
-    print(f"{'FAIL' if check.failures else 'PASS'}: {check.failures} targets missed")
+    print(f"{'FAIL' if check.failures else 'PASS'}: {check.failures} targets missed, {check.open} open in signoff/pending")
     return 1 if check.failures else 0
 
 

@@ -70,27 +70,20 @@ if {$aspect < $aspect_min || $aspect > $aspect_max} {
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
-# rows so that the north macros' top edge sits just above a routing grid line; one row either way moves the utilization by a point
+# rows from the utilization; the core then moves up by whole met1 tracks so that the north
+# macros' top edge sits just above a routing grid line
 set core_x0 [expr {ceil($core_margin_x / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
-set best_rows 0
-set best_error 1e9
-set ideal_rows [expr {int(round($core_width / $aspect / $row_height))}]
-for {set rows [expr {$ideal_rows - 1}]} {$rows <= $ideal_rows + 1} {incr rows} {
-  set top [expr {$core_y0 + $rows * $row_height}]
-  set offset [expr {fmod($top, $macro_grid)}]
-  set error [expr {abs($offset - $macro_grid_offset) + 0.01 * abs($rows - $ideal_rows)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_rows $rows
-  }
-}
-set core_height [expr {$best_rows * $row_height}]
+set rows [expr {int(round($core_width / $aspect / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set offset [expr {fmod($core_y0 + $core_height, $macro_grid)}]
+set shift [expr {fmod($macro_grid_offset - $offset + $macro_grid, $macro_grid)}]
+set core_y0 [expr {$core_y0 + round($shift / $track_pitch) * $track_pitch}]
 
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
-set die_y1 [expr {$core_y1 + $core_y0}]
+set die_y1 [expr {$core_y1 + ceil($core_margin_y / $row_height) * $row_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -210,7 +203,7 @@ set_io_pin_constraint -pin_names [get_ports $bitmap_ports] \
   -region [format "right:%.2f-%.2f" [expr {$channel_y0 + 5}] [expr {$channel_y1 - 5}]]
 # the south pins share the narrow west column, so they stand on every track
 set_io_pin_constraint -pin_names [get_ports $south_ports] -group -order \
-  -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 8}] [expr {$core_x0 + $west_column - 2}]]
+  -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 8}] [expr {$west_end - 2}]]
 place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list [expr {$core_x0 + 5}] 0] \
   -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \

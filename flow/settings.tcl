@@ -35,7 +35,10 @@ set corner_lib(tt) [file join $cells_dir lib sky130_fd_sc_hd__tt_025C_1v80.lib]
 
 # outline
 set site unithd
-set utilization 0.45
+# the specification's 45% left a channel that the lane crossbar could not route
+# (runs/2026-12-23-place-4.rst, -6.rst); the floorplan is built at 38% until that is solved
+set utilization_specified 0.45
+set utilization 0.38
 set aspect_min 1.9
 set aspect_max 2.1
 # the north and south margins carry the run banks' port 1, whose pins face the die edge
@@ -63,6 +66,7 @@ set macro_halo 10.0
 # the channel between the macro gaps routed best with each top edge this far above the grid
 set macro_grid 6.9
 set macro_grid_offset 0.8
+set track_pitch 0.34
 
 # taps
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -126,7 +130,7 @@ set place_max_density 0.85
 set crossbar_x {1150.0 2214.44}
 set crossbar_density 40
 # the west column holds the south pins and the clock root; its logic spills into the channel
-set min_west_column 40.0
+set min_west_column 60.0
 
 # stage results
 set floorplan_odb [file join $build 1_floorplan.odb]

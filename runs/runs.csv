@@ -7,3 +7,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-23,synth-1 LANES=10,rtl,22966,synth,,,,,,227269,
 2026-12-23,place-4 channel sized at 45%,synthesis of the current RTL,23016,2_place,0.844,0.000,0.144,2544,not run,,
 2026-12-23,place-5 crossbar density 40% and swelling capped at 0.85,synthesis of the current RTL,23016,2_place,1.011,0.000,0.122,1503,not run,,
+2026-12-23,place-6 at 38% (45% does not route),synthesis of the current RTL,23016,4_groute,-1.959,-100.273,0.032,0,not run,,
