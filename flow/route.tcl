@@ -17,10 +17,11 @@ proc timing_line {label} {
     [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
 }
 
-# global route; any overflow stops the stage before detailed routing
+# global route; any overflow in the congestion report stops the stage before detailed routing. The router's
+# own stop on overflow comes before its last rounds, which cleared 41 tracks beside the south run bank's corner.
 set congestion [file join $reports 4_groute_congestion.rpt]
 file delete $congestion
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
 proc stop_on_overflow {congestion} {
   if {[file exists $congestion] && [file size $congestion] > 0} {
     error "route: global route overflows, see $congestion"
