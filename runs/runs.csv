@@ -8,3 +8,9 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-23,place-4 channel sized at 45%,synthesis of the current RTL,23016,2_place,0.844,0.000,0.144,2544,not run,,
 2026-12-23,place-5 crossbar density 40% and swelling capped at 0.85,synthesis of the current RTL,23016,2_place,1.011,0.000,0.122,1503,not run,,
 2026-12-23,place-6 at 38% (45% does not route),synthesis of the current RTL,23016,4_groute,-1.959,-100.273,0.032,0,not run,,
+2026-12-23,cts-1 planned trunk and branches with 120 um west column,synthesis of the current RTL,22966,3_cts,0.712,0.000,0.101,not read,not run,1996859,77
+2026-12-23,route-1 estimates from LEF layer values,synthesis of the current RTL,22966,6_final,-2.024,not read,0.047,0,0,not read,not read
+2026-12-23,route-1 estimates from the extraction rules,synthesis of the current RTL,22966,6_final,0.316,0.000,0.090,0,0,2024581,78
+2026-12-23,route-2 40 um west column,synthesis of the current RTL,23016,4_groute,0.080,0.000,0.101,1374,not run,2020753,85
+2026-12-23,route-2 soft blockages at the gap mouths (not kept),synthesis of the current RTL,23016,4_groute,0.101,0.000,0.101,4930,not run,2021245,85
+2026-12-23,route-2 60 um west column at 38% with 50 um margins,synthesis of the current RTL,23016,4_groute,-5.590,-96.161,-0.033,1158,not run,,
