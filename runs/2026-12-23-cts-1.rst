@@ -59,7 +59,10 @@ the output registers ended 0.89 ns from the mean.
      - 0.23 ns / 0.10 ns
      - 0.07 ns (0.11 ns in shift)
 
-The taps arrive at 1.91 to 2.02 ns at ss (the column 2 tap buffer, with the
+These figures use wire estimates from the technology LEF's layer values, which the
+routing record found to give about half the extracted delay; with estimates
+from the extraction rules the same tree puts the taps at 2.6 to 2.9 ns and the
+registers at about 4.7 ns. On the LEF values the taps arrive at 1.91 to 2.02 ns at ss (the column 2 tap buffer, with the
 largest tree below it, is the latest). After the tree the constraints were read
 again with the port budgets taken from the mean arrival, and repair left setup
 at +0.712 ns at ss and hold at +0.101 ns at ff on the placement estimate.
