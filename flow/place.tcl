@@ -5,8 +5,8 @@ read_libraries
 read_db $floorplan_odb
 read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met4 met3}
+# estimates from the extraction rules; the technology LEF's layer values give about half the delay of long nets
+set_extraction_rules_file $rc_rules
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 
 # channel between the macro rows, inside the halos
