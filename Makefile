@@ -18,7 +18,11 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/bmd_func.sdc constraints/bmd_shift.sdc
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place cts route final gds views eqcheck picture signoff-early ci clean FORCE
+# hand-off views of the final layout, with timing views at every corner
+HANDOFF := $(BUILD)/handoff
+CORNERS := ss tt ff
+
+.PHONY: all synth floorplan place cts route final gds views handoff views-handoff eqcheck picture signoff-early signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -81,6 +85,21 @@ $(BUILD)/reports/6_final.pass: $(BUILD)/6_final.def
 	@! grep -q '^FAIL' $(BUILD)/reports/6_final.rpt
 	touch $@
 
+# hand-off views: layout, abstract, netlists, constraints of both modes, and Liberty and SPEF of each corner
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v _func.sdc _shift.sdc) \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+
+handoff: $(HANDOFF_VIEWS)
+
+views-handoff: handoff
+
+$(HANDOFF)/inputs.sha256: $(BUILD)/6_final.odb $(SETTINGS) flow/handoff_abstract.tcl flow/handoff_timing.tcl $(SDC) $(SRAM_LIB) FORCE
+	$(stamp)
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # equivalence of the last placed netlist with the rtl
 eqcheck: $(EQ_DIR)/pass
 
@@ -108,6 +127,50 @@ scan-check: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 # control outputs known after each reset, from an unknown start
 xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 	@tests/netlist/xcheck.sh $(CHECK_NETLIST) $(CHECK_DIR)/reset $(call SIM_GATES,$(CHECK_DIR)/reset/files.f,reset_x_tb)
+
+# sign-off: every stage to GDS, the hand-off views, the sign-off command and the project's own checks of the
+# final layout, each step logged to build/bmd/logs/signoff-STEP.log
+SIGNOFF_STEPS := layout views final-report clock-report run floorplan-check scan-check xcheck
+
+# a step after a failed layout is not run, because its prerequisites would start the failed stage again
+signoff:
+	@mkdir -p $(BUILD)/logs; passed=0; failed=0; built=1; \
+	for step in $(SIGNOFF_STEPS); do \
+		log=$(BUILD)/logs/signoff-$$step.log; \
+		if [ $$built = 0 ]; then failed=$$((failed + 1)); echo "signoff-$$step: FAIL, not run without a layout"; continue; fi; \
+		if $(MAKE) --no-print-directory signoff-$$step > $$log 2>&1; then \
+			passed=$$((passed + 1)); verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1); \
+			echo "signoff-$$step: PASS$${verdict:+ ($$verdict)}"; \
+		else \
+			failed=$$((failed + 1)); echo "signoff-$$step: FAIL, see $$log"; \
+			if [ $$step = layout ]; then built=0; fi; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$((failed > 0))
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+signoff-layout: gds
+
+signoff-views: handoff
+
+signoff-final-report: $(BUILD)/reports/6_final.pass
+
+signoff-clock-report: $(BUILD)/reports/clock_6_final.pass
+
+# the configuration names the files of build/bmd
+signoff-run:
+	@test "$(BUILD)" = build/$(TOP) || { echo "signoff/$(TOP).toml judges build/$(TOP), not $(BUILD)"; exit 1; }
+	signoff run signoff/$(TOP).toml
+
+signoff-floorplan-check: ci-floorplan-check
+
+signoff-scan-check:
+	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(BUILD)/6_final.v
+
+signoff-xcheck:
+	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
 
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := model sources synth place placed-check eqcheck early floorplan-check
@@ -142,8 +205,8 @@ ci-eqcheck: eqcheck
 
 ci-early: signoff-early
 
-ci-floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
-	python3 flow/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/2_place.def
+ci-floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def $(SRAM_LEF)
+	BMD_BUILD=$(BUILD) python3 flow/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/2_place.def
 
 clean:
 	rm -rf $(BUILD)

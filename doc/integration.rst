@@ -12,42 +12,72 @@ is specified in Gizycko-BMD specification and the ports in Gizycko-BMD interface
 Views
 =====
 
-The hand-off views are written under ``build/bmd/``. The table gives the make target of each
-view that the Makefile builds today.
+The hand-off views are written from the final layout into ``build/bmd/handoff/`` by
+``make handoff``. The layout itself is also kept as ``build/bmd/6_final.gds`` and the routed
+DEF as ``build/bmd/6_final.def``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 50 50
 
    * - View
-     - Path
-     - Target
+     - File
    * - layout (GDS), with the cells' and the SRAMs' layouts merged
-     - ``build/bmd/6_final.gds``
-     - ``make gds``
-   * - routed DEF
-     - ``build/bmd/6_final.def``
-     - ``make final``
-   * - netlist of the routed block, scan chains included
-     - ``build/bmd/6_final.v``
-     - ``make build/bmd/6_final.v``
+     - ``bmd.gds``
    * - abstract (LEF)
-     - ``build/bmd/6_final.lef``
-     -
-   * - timing models (Liberty) at ss, tt and ff
-     - ``build/bmd/6_final_ss.lib``, ``6_final_tt.lib``, ``6_final_ff.lib``
-     -
-   * - parasitics (SPEF)
-     - ``build/bmd/6_final.spef``
-     -
+     - ``bmd.lef``
+   * - netlist of the routed block, scan chains included
+     - ``bmd.v``
+   * - the same netlist with the supply connections
+     - ``bmd_power.v``
    * - constraints (SDC) of the func and shift modes
-     - ``build/bmd/6_final_func.sdc``, ``6_final_shift.sdc``
-     -
+     - ``bmd_func.sdc``, ``bmd_shift.sdc``
+   * - timing models (Liberty), one for each corner
+     - ``bmd_ss.lib``, ``bmd_tt.lib``, ``bmd_ff.lib``
+   * - parasitics (SPEF), one for each corner
+     - ``bmd_ss.spef``, ``bmd_tt.spef``, ``bmd_ff.spef``
 
-The rules for the LEF, the Liberty models, the SPEF and the SDC are not yet in the
-Makefile, and the paths above are the ones that they are to write. The corners are those of the
-block's timing (ss at 1.60 V and 100 C, tt at 1.80 V and 25 C, ff at 1.95 V and -40 C).
-The SPEF holds one extraction with the most RC, which the block uses at every corner.
+The abstract closes met1 to met4 over the whole block. Its signal pins stand on their own
+layers at the block edge, and its supply pins are the met5 straps (section Supplies).
+
+Each corner is extracted with the PDK's RC rules of its own kind, and its timing model is
+written in a session that holds that corner alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 32
+
+   * - Corner
+     - Cell library
+     - RC rules
+     - Liberty library name
+   * - ss
+     - ss_100C_1v60
+     - max
+     - bmd_ss_100C_1v60
+   * - tt
+     - tt_025C_1v80
+     - nom
+     - bmd_tt_025C_1v80
+   * - ff
+     - ff_n40C_1v95
+     - min
+     - bmd_ff_n40C_1v95
+
+The timing models are written from the functional constraints without their driving cells,
+because the top drives the ports with its own cells and a driving cell in the block's
+constraints would be counted into every arc. They hold func, so scan_en and test_mode have
+no arcs and neither has scan_in. Path exceptions that name an end point are left out of the
+models, so scan_out keeps its clock-to-output arcs although func does not time it. The shift
+mode has no model of its own, and the top times its scan links on the netlist with the SPEF.
+
+The SDC files hold the block's own constraints with every port budget referred to one
+register clock pin, the one whose arrival lies nearest the mean arrival of its clock on the
+extracted layout. They time the block's netlist with its SPEF, and must be written again
+with every new layout.
+
+The extraction stops on any open or short, so the timing models and the SPEF can only be
+written from a layout that routed clean.
 
 The SRAM macro has a typical view only, and the block times it at every corner with a
 wider derate. No port path passes through a macro, so the port timing of the Liberty
@@ -259,6 +289,10 @@ base-revision chip, where it stops the block with a format error.
 Status
 ======
 
-The block is not yet signed off. The README holds the current results against every target
-(timing, clock insertion and skew, utilization, IR drop and the sign-off checks) and the
-open items, and these notes copy none of its figures because they change with each build.
+The block is not yet signed off. ``make signoff`` builds every stage from the RTL to the
+GDS, writes the hand-off views, and runs the sign-off command and the project's own checks
+of the final layout (the final report, the clock report, the floorplan check, the scan shift
+and the reset state). It prints one line for each step and a count of those passed and
+failed, and fails if any step fails. The README holds the current results against every
+target (timing, clock insertion and skew, utilization, IR drop and the sign-off checks) and
+the open items, and these notes copy none of its figures because they change with each build.
