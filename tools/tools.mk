@@ -41,6 +41,13 @@ $(BUILD)/reports/clock_%.pass: $(BUILD)/%.odb flow/clock_report.tcl $(SDC)
 	done; exit $${status:-0}
 	touch $@
 
+# hand-off views: abstract, netlists and constraints in one session, then the timing views of each corner in a session of its own
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc &: $(HANDOFF)/inputs.sha256
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/handoff_abstract.log flow/handoff_abstract.tcl
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.sha256
+	BMD_BUILD=$(BUILD) BMD_CORNER=$* $(PNR) -log $(BUILD)/logs/handoff_$*.log flow/handoff_timing.tcl
+
 # netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/logs/$*_netlist.tcl
