@@ -62,7 +62,6 @@ module bmd_parser
   logic [4:0]                payload_row;
   logic [5:0]                payload_tile;
   logic                      format_stop;
-  logic                      cfg_loaded;
 
   // length decode
   logic [3:0]            header;
@@ -175,7 +174,7 @@ module bmd_parser
     end else if (token_ref) begin
       token_accepted = ref_ready;
     end else if (token_stripe) begin
-      token_accepted = drained && cfg_loaded && !cfg_halt;
+      token_accepted = drained && cfg_load && !cfg_halt;
     end
   end
 
@@ -322,13 +321,14 @@ module bmd_parser
   end
 
   // configuration handoff
-  assign cfg_load = (state == BETWEEN_STRIPES) && drained;
-
+  // the enable of the configuration synchronizers comes from a flop, so that the crossing is
+  // gated by one register; it is set in reset, so the configuration loads during rst_n, and
+  // it falls at the edge that takes STRIPE, which is the last edge that loads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_loaded <= 1'b0;
+      cfg_load <= 1'b1;
     end else begin
-      cfg_loaded <= cfg_load;
+      cfg_load <= (state == BETWEEN_STRIPES) && drained && !(take_token && token_stripe);
     end
   end
 

@@ -39,7 +39,7 @@ reason = "outside reset pins, asserted at any time and released through a two-fl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.cfg_shadow*"]
-gated_by = ["cfg_load"]
+gated_by = ["u_parser.cfg_load"]
 reason = "each configuration bit has its own two-flop synchronizer into clk, whose last stage loads only between stripes"
 
 [[crossing]]
