@@ -19,7 +19,7 @@ BUFFERS = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal)")
 INVERTERS = re.compile(r"^sky130_fd_sc_hd__(clk)?inv")
 SETTING_NAMES = [
     "utilization_specified", "macro_width", "macro_height", "column_pitch", "macro_halo",
-    "macro_grid", "macro_grid_offset", "tap_cell", "tap_reach", "signal_layers",
+    "macro_grid", "macro_grid_offset", "inset_banks", "bank_inset", "tap_cell", "tap_reach", "signal_layers",
     "supply_layer", "pin_layer_horizontal", "pin_layer_vertical", "clock_pin",
     "scan_in_port", "scan_out_port", "scan_enable", "sync_first_stage",
     "tech_lef", "cell_lef", "sram", "sram_lef", "macros", "stream_ports",
@@ -239,7 +239,8 @@ def main():
         x = part["x"] / dbu
         y = part["y"] / dbu
         want_x = core_x0 + west_column + (column - 1) * pitch
-        want_y = core_y1 - height if row == "north" else core_y0
+        inset = float(settings["bank_inset"]) if bank in settings["inset_banks"].split() else 0.0
+        want_y = core_y1 - height - inset if row == "north" else core_y0 + inset
         want_orient = "N" if row == "north" else "FS"
         ok = (abs(x - want_x) < 0.006 and abs(y - want_y) < 0.006 and part["orient"] == want_orient
               and part["status"] in ("FIXED", "FIRM"))
@@ -255,7 +256,8 @@ def main():
         on_grid = all(abs(value * 200 - round(value * 200)) < 1e-6 for value in (x, y))
         check.item(f"manufacturing grid {bank}", on_grid, f"({x:.3f}, {y:.3f})")
         sides_x = 1 if abs(x + width - core_x1) < 0.006 else 2
-        blocked += (width + sides_x * halo) * (height + halo)
+        sides_y = 2 if inset else 1
+        blocked += (width + sides_x * halo) * (height + sides_y * halo)
         boxes.append((x, y, x + width, y + height))
     east = max((box[2] for box in boxes), default=0)
     check.item("east column flush", abs(east - core_x1) < 0.006, f"east macro edge {east:.3f}, core {core_x1:.3f}")

@@ -55,7 +55,8 @@ set corner_column 3
 set blocked 0.0
 foreach {bank column row pattern} $macros {
   set sides_x [expr {$column == $corner_column ? 1 : 2}]
-  set blocked [expr {$blocked + ($macro_width + $sides_x * $macro_halo) * ($macro_height + $macro_halo)}]
+  set sides_y [expr {$bank in $inset_banks ? 2 : 1}]
+  set blocked [expr {$blocked + ($macro_width + $sides_x * $macro_halo) * ($macro_height + $sides_y * $macro_halo)}]
 }
 
 # outline: the macro columns and the narrowest west column fix the width, the utilization fixes the height
@@ -104,10 +105,11 @@ puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, west column %.
 # macro rows and columns
 foreach {bank column row pattern} $macros {
   set x [expr {$core_x0 + $west_column + ($column - 1) * $column_pitch}]
+  set inset [expr {$bank in $inset_banks ? $bank_inset : 0.0}]
   if {$row eq "north"} {
-    set y [expr {$core_y1 - $macro_height}]
+    set y [expr {$core_y1 - $macro_height - $inset}]
   } else {
-    set y $core_y0
+    set y [expr {$core_y0 + $inset}]
   }
   set inst $macro_inst($bank)
   $inst setOrient $orientation($row)

@@ -25,7 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 # the lanes' words and the row builder's slices cross here; a lower density leaves their wires tracks
-lassign $crossbar_x crossbar_x0 crossbar_x1
+set core [$block getCoreArea]
+set crossbar_x1 [ord::dbu_to_microns [$core xMax]]
+set crossbar_x0 [expr {$crossbar_x1 - $column_pitch - $macro_width / 2}]
 set crossbar_blockage [create_blockage -region [list $crossbar_x0 $channel_y0 $crossbar_x1 $channel_y1] \
   -max_density $crossbar_density]
 
@@ -38,6 +40,23 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ports and electrical repair
 buffer_ports
+
+# the reset pins feed an asynchronous clear and the test bypass, which buffer_ports passes over
+foreach port {rst_n ring_rst_n} {
+  set net [$block findNet $port]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match {*__buf_*} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+  }
+}
+
+# in shift mode the scan inputs reach their first flops far earlier than the late clock,
+# so each starts with a delay cell for hold
+foreach port [get_ports scan_in*] {
+  set name [get_full_name $port]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [$block findNet $name] \
+    -buffer_name scan_hold -net_name scan_hold
+}
 estimate_parasitics -placement
 repair_design
 

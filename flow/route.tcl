@@ -33,7 +33,7 @@ timing_line "global route"
 
 # repair on global-route parasitics, then the touched nets are routed again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -43,8 +43,9 @@ stop_on_overflow $congestion
 estimate_parasitics -global_routing
 timing_line "repaired"
 
-# antennas, with a margin on the ratios because the macros' pins carry only an assumed gate area
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# antennas, with a margin on the ratios because the macros' pins carry only an assumed gate area;
+# sign-off's check found two nets a few percent over after a margin of 30
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
 check_placement
 
 set groute_odb [file join $build 4_groute.odb]
@@ -53,6 +54,13 @@ write_db $groute_odb
 # detailed route on met1 to met4; met5 carries the supply straps only
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc [file join $reports 5_route_drc.rpt] -droute_time_limit 3600 -verbose 1
+
+# antennas again on the detailed routes, whose long nets can differ from the global ones
+if {[check_antennas] > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc [file join $reports 5_route_drc.rpt] -droute_time_limit 3600 -verbose 1
+}
 
 # timing on extracted wires, repaired where it misses
 extract_parasitics -for_timing -ext_model_file $rc_rules

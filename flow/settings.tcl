@@ -36,9 +36,9 @@ set corner_lib(tt) [file join $cells_dir lib sky130_fd_sc_hd__tt_025C_1v80.lib]
 # outline
 set site unithd
 # the specification's 45% left a channel that the lane crossbar could not route
-# (runs/2026-12-23-place-4.rst, -6.rst); the floorplan is built at 38% until that is solved
+# (runs/2026-12-23-place-4.rst, -6.rst, -7.rst); the floorplan is built at 36% until that is solved
 set utilization_specified 0.45
-set utilization 0.38
+set utilization 0.36
 set aspect_min 1.9
 set aspect_max 2.1
 # the north and south margins carry the run banks' port 1, whose pins face the die edge
@@ -62,6 +62,11 @@ set column_pitch 743.1
 set orientation(north) R0
 set orientation(south) MX
 set macro_halo 10.0
+# the run banks' read data leaves on the edge that faces the die edge; rows between that
+# edge and the core edge hold the buffers, since the pins allow about 28 fF of load and the
+# nets run round the macro; 4 x 6.9 um keeps the top edge on the routing grid
+set inset_banks {run_bank0 run_bank1}
+set bank_inset 27.6
 
 # the channel between the macro gaps routed best with each top edge this far above the grid
 set macro_grid 6.9
@@ -126,11 +131,10 @@ set scan_pairs {
 # placement
 set place_density 0.55
 set place_max_density 0.85
-# crossbar of the lanes and the row builder, from the west end of its hot spot to the east core edge
-set crossbar_x {1150.0 2214.44}
+# density over the crossbar of the lanes and the row builder, from the middle of column 2 to the east core edge
 set crossbar_density 40
 # the west column holds the south pins and the clock root; its logic spills into the channel
-set min_west_column 60.0
+set min_west_column 80.0
 
 # stage results
 set floorplan_odb [file join $build 1_floorplan.odb]
