@@ -14,3 +14,8 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-23,route-2 40 um west column,synthesis of the current RTL,23016,4_groute,0.080,0.000,0.101,1374,not run,2020753,85
 2026-12-23,route-2 soft blockages at the gap mouths (not kept),synthesis of the current RTL,23016,4_groute,0.101,0.000,0.101,4930,not run,2021245,85
 2026-12-23,route-2 60 um west column at 38% with 50 um margins,synthesis of the current RTL,23016,4_groute,-5.590,-96.161,-0.033,1158,not run,,
+2026-12-23,place-7 30% 120 um,synthesis of the current RTL,23016,6_final,1.409,0.000,0.088,0,0,,
+2026-12-23,place-7 34% 100 um,synthesis of the current RTL,23016,6_final,0.798,0.000,0.096,0,0,,
+2026-12-23,place-7 36% 80 um,synthesis of the current RTL,23016,6_final,0.466,0.000,0.111,0,0,,
+2026-12-23,place-7 38% 80 um,synthesis of the current RTL,23016,3_cts,,,,,,,
+2026-12-23,place-7 40% 80 um,synthesis of the current RTL,23016,4_groute,,,,overflow,,,
