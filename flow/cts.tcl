@@ -75,10 +75,39 @@ foreach iterm [$clock_net getITerms] {
   set sum_y($tap) [expr {$sum_y($tap) + $y}]
 }
 
-# each tap sits at the centre of its sinks, at the channel's height; the west tap stays in the west column,
-# on the channel's centre line
+# a clock gate belongs to the tap of its registers' centre and is placed beside that tap later, so that
+# the tree below the gate starts where its registers are; the placer left the lane and row builder gates
+# at the west end of registers that span both east columns
+proc register_centre {gate} {
+  set total 0.0
+  set count 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set box [[$load getInst] getBBox]
+    set total [expr {$total + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    incr count
+  }
+  expr {$count ? $total / $count : ""}
+}
 foreach tap $taps {
-  set count [llength $sinks($tap)]
+  set placed($tap) [llength $sinks($tap)]
+  set kept {}
+  foreach iterm $sinks($tap) {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+      lappend kept $iterm
+      continue
+    }
+    set centre [register_centre $inst]
+    lappend gates([expr {$centre eq "" ? $tap : [tap_of $centre]}]) $iterm
+  }
+  set sinks($tap) $kept
+}
+
+# each tap sits at the centre of its sinks as placed, gates included, at the channel's height; the west tap
+# stays in the west column, on the channel's centre line
+foreach tap $taps {
+  set count $placed($tap)
   if {$count == 0} {
     error "cts: no clock sinks for the $tap tap"
   }
@@ -89,7 +118,8 @@ foreach tap $taps {
     set y $channel_y
   }
   set tap_point($tap) [list $x $y]
-  puts [format "cts: %-7s tap at %7.1f %6.1f for %4d sinks" $tap $x $y $count]
+  if {![info exists gates($tap)]} { set gates($tap) {} }
+  puts [format "cts: %-7s tap at %7.1f %6.1f for %4d sinks and %2d clock gates" $tap $x $y [llength $sinks($tap)] [llength $gates($tap)]]
 }
 
 # buffers of the trunk and branches, placed by hand
@@ -130,8 +160,10 @@ proc along {points length} {
 }
 
 # trunk: from the clock pin north up the west column to the channel's centre line, then east to the channel's centre
+# a clkbuf_16 stage costs about 0.3 ns at ss before any wire, while 1,000 um of the trunk's double-width met3 and
+# met4 wire add only about 0.13 ns, so the root buffer drives the whole trunk (0.45 ns slew at the split).
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 900.0
+set trunk_step 2000.0
 set pin_box [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBBox]
 set root [list [expr {max([um [$pin_box xMin]], $core_x0 + 5)}] [expr {$core_y0 + 5}]]
 set corner [list [expr {($core_x0 + $west_end - $macro_halo) / 2}] $channel_y]
@@ -141,114 +173,46 @@ set trunk_length [expr {[distance [lindex $trunk 0] [lindex $trunk 1]] + [distan
 set trunk_legs [expr {int(ceil($trunk_length / $trunk_step))}]
 
 set net $clock_net
-for {set leg 0} {$leg <= $trunk_legs} {incr leg} {
+for {set leg 0} {$leg < $trunk_legs} {incr leg} {
   set point [along $trunk [expr {$leg * $trunk_length / $trunk_legs}]]
   set net [clock_buffer clk_trunk_$leg $trunk_cell {*}$point $net]
 }
 set split_net $net
 puts [format "cts: trunk of %.0f um in %d legs, split at %.1f %.1f" $trunk_length $trunk_legs {*}$split]
 
-# branches of equal length and equal buffering, from the split to each tap
-set branch_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+# branches: each tap has its own clkbuf_16 at the split, which drives the branch to the tap buffer
+set branch_cell sky130_fd_sc_hd__clkbuf_16
 set tap_cell_master sky130_fd_sc_hd__clkbuf_16
-set branch_legs 3
-set longest 0.0
-foreach tap $taps {
-  set longest [expr {max($longest, [distance $split $tap_point($tap)])}]
-}
-
-# branch buffers stand in the channel, in the gaps between the macro columns or, on the west branch,
-# in the west column
-proc inside {point tap} {
-  lassign $point x y
-  if {$x < $::core_x0 + 5 || $x > $::core_x1 - 5} { return 0 }
-  if {$y >= $::band_y0 && $y <= $::band_y1} { return 1 }
-  if {$y < $::core_y0 + 5 || $y > $::core_y1 - 5} { return 0 }
-  if {$tap eq "west" && $x < $::west_end - $::macro_halo - 5} { return 1 }
-  foreach gap_x0 [lrange $::column_x1 0 end-1] gap_x1 [lrange $::column_x0 1 end] {
-    if {$x > $gap_x0 + $::macro_halo + 5 && $x < $gap_x1 - $::macro_halo - 5} { return 1 }
-  }
-  return 0
-}
-
-# points at manhattan distance r from a centre, every step microns
-proc diamond {centre r step} {
-  lassign $centre cx cy
-  set points {}
-  set count [expr {max(4, int(4 * $r / $step))}]
-  for {set i 0} {$i < $count} {incr i} {
-    set t [expr {4.0 * $r * $i / $count}]
-    set side [expr {int($t / $r)}]
-    set u [expr {$t - $side * $r}]
-    switch $side {
-      0 { set dx [expr {$r - $u}]; set dy $u }
-      1 { set dx [expr {-$u}]; set dy [expr {$r - $u}] }
-      2 { set dx [expr {$u - $r}]; set dy [expr {-$u}] }
-      default { set dx $u; set dy [expr {$u - $r}] }
-    }
-    lappend points [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
-  }
-  return $points
-}
-
-# two bends so that every leg has the same manhattan length; a leg may turn back at a buffer
-proc branch_points {start end leg tap} {
-  set best {}
-  set best_cost 1e9
-  set ends {}
-  foreach point [diamond $end $leg 1.0] {
-    if {[inside $point $tap]} { lappend ends $point }
-  }
-  foreach first [diamond $start $leg 2.0] {
-    if {![inside $first $tap] || [distance $first $end] > 2 * $leg} continue
-    foreach second $ends {
-      set error [expr {abs([distance $first $second] - $leg)}]
-      if {$error > 1.5} continue
-      set cost [expr {$error + 0.01 * (abs([lindex $first 1] - $::channel_y) + abs([lindex $second 1] - $::channel_y))}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $first $second]
-      }
-    }
-  }
-  return $best
-}
-
-# every branch gets the same length; it grows until each one fits the west column and the channel
-set branch_length [expr {1.02 * $longest}]
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-  set leg_length [expr {$branch_length / $branch_legs}]
-  set fits 1
-  foreach tap $taps {
-    set bends($tap) [branch_points $split $tap_point($tap) $leg_length $tap]
-    if {$bends($tap) eq ""} {
-      set fits 0
-      break
-    }
-  }
-  if {$fits} break
-  set branch_length [expr {1.1 * $branch_length}]
-}
-if {!$fits} {
-  error "cts: no set of equal branches fits the west column and the channel"
-}
-
 set tap_nets {}
 foreach tap $taps {
-  set points [concat [list $split] $bends($tap) [list $tap_point($tap)]]
-  set net $split_net
-  for {set leg 1} {$leg < $branch_legs} {incr leg} {
-    set net [clock_buffer clk_${tap}_$leg [lindex $branch_cells [expr {$leg - 1}]] {*}[lindex $points $leg] $net]
-  }
+  set net [clock_buffer clk_${tap}_1 $branch_cell {*}$split $split_net]
   set net [clock_buffer clk_${tap}_tap $tap_cell_master {*}$tap_point($tap) $net]
   lappend tap_nets [$net getName]
   foreach iterm $sinks($tap) {
     $iterm disconnect
     $iterm connect $net
   }
-  puts [format "cts: %-7s branch %s" $tap [join [lmap point $points {format "(%.0f %.0f)" {*}$point}] " "]]
+
+  # clock gates in rows of four beside the tap buffer
+  lassign $tap_point($tap) x y
+  set index 0
+  foreach iterm $gates($tap) {
+    set inst [$iterm getInst]
+    $inst setLocation [dbu [expr {$x + 8 + 12 * ($index % 4)}]] [dbu [expr {$y - 6 + 3 * ($index / 4)}]]
+    $inst setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $net
+    incr index
+  }
+  puts [format "cts: %-7s branch of %.0f um" $tap [distance $split $tap_point($tap)]]
 }
-puts [format "cts: branches of %.0f um in %d legs of %.0f um" $branch_length $branch_legs $leg_length]
+
+# double width and spacing on the trunk and branches, which route on the clock layers
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net [$clock_net getName]
+foreach inst $clock_buffers {
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
+}
 global_connect
 
 # the hand-placed buffers go to legal sites before the tree is built around them
@@ -314,19 +278,23 @@ proc tap_means {} {
   foreach tap $::taps {
     set total 0.0
     set count 0
+    set last 0.0
     foreach pin [sinks_below [[[$::block findInst clk_${tap}_tap] findITerm X] getNet]] {
       set time [arrival $pin]
       if {$time eq ""} continue
       set total [expr {$total + $time}]
+      set last [expr {max($last, $time)}]
       incr count
     }
     dict set means $tap [expr {$count ? $total / $count : 0.0}]
+    dict set ::tap_last $tap $last
   }
   return $means
 }
 
 # the shallower trees below a tap wait behind delay cells right after it, so that every tap's registers
-# arrive with the latest; a cell that would make its tap late by more than the tolerance is taken out again
+# arrive with the latest; a cell is taken out again if it makes its tap late by more than the tolerance or
+# moves the tap's last register past the deepest tree, since the cell delays every register below it
 proc add_delay {tap cell} {
   set driver [$::block findInst clk_${tap}_tap]
   set stage 0
@@ -362,12 +330,14 @@ set delay_cells {
 set tolerance 0.06
 set means [tap_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
+set insertion [tcl::mathfunc::max {*}[dict values $tap_last]]
+puts [format "cts: registers at %.3f ns at most before delay cells, at ss" $insertion]
 foreach tap $taps {
   foreach cell $delay_cells {
     while {$latest - [dict get $means $tap] > $tolerance} {
       set added [add_delay $tap $cell]
       set trial [tap_means]
-      if {[dict get $trial $tap] > $latest + $tolerance} {
+      if {[dict get $trial $tap] > $latest + $tolerance || [dict get $tap_last $tap] > $insertion} {
         remove_delay $added
         break
       }
