@@ -45,7 +45,7 @@ buffer_ports
 foreach port {rst_n ring_rst_n} {
   set net [$block findNet $port]
   set loads [$net getITerms]
-  if {[llength $loads] != 1 || ![string match {*__buf_*} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] != 1 || ![string match {*__buf_*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $port -buffer_name ${port}_port -net_name ${port}_buffered
   }
 }
