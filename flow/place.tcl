@@ -61,7 +61,7 @@ estimate_parasitics -placement
 repair_design
 
 # the tie cells break the implant rule beside some neighbours
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 
