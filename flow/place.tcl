@@ -51,11 +51,15 @@ foreach port {rst_n ring_rst_n} {
 }
 
 # in shift mode the scan inputs reach their first flops far earlier than the late clock,
-# so each starts with a delay cell for hold
+# so two delay cells follow each scan input's port buffer; one left 66 ps of hold at tt
 foreach port [get_ports scan_in*] {
-  set name [get_full_name $port]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [$block findNet $name] \
-    -buffer_name scan_hold -net_name scan_hold
+  set net [$block findNet [get_full_name $port]]
+  set port_buffer [[lindex [$net getITerms] 0] getInst]
+  set buffered [[$port_buffer findITerm X] getNet]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $buffered \
+      -buffer_name scan_hold -net_name scan_hold
+  }
 }
 estimate_parasitics -placement
 repair_design

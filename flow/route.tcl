@@ -55,9 +55,10 @@ write_db $groute_odb
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc [file join $reports 5_route_drc.rpt] -droute_time_limit 3600 -verbose 1
 
-# antennas again on the detailed routes, whose long nets can differ from the global ones
-if {[check_antennas] > 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+# antennas again on the detailed routes, with a margin, since sign-off's check read six nets
+# 3 to 6 % over their ratio where this one found none
+set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30]
+if {[llength $diodes] > 0 && $diodes ne "0"} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc [file join $reports 5_route_drc.rpt] -droute_time_limit 3600 -verbose 1
 }
@@ -65,10 +66,10 @@ if {[check_antennas] > 0} {
 # timing on extracted wires, repaired where it misses
 extract_parasitics -for_timing -ext_model_file $rc_rules
 timing_line "routed"
-if {[sta::worst_slack -max -corner ss] < 0 || [sta::worst_slack -min -corner ff] < 0} {
-  repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules]
-  timing_line "routed, repaired"
-}
+# the routed repair also mends slew and capacitance, which placement-stage repair can leave
+# a few percent over on long routed nets
+repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules]
+timing_line "routed, repaired"
 
 # filler cells, supplies and a last check of the router's rules
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \

@@ -36,9 +36,9 @@ set corner_lib(tt) [file join $cells_dir lib sky130_fd_sc_hd__tt_025C_1v80.lib]
 # outline
 set site unithd
 # the specification's 45% left a channel that the lane crossbar could not route
-# (runs/2026-12-23-place-4.rst, -6.rst, -7.rst); the floorplan is built at 36% until that is solved
+# (runs/2026-12-23-place-4.rst, -6.rst, -7.rst); the floorplan is built at 35% until that is solved
 set utilization_specified 0.45
-set utilization 0.36
+set utilization 0.35
 set aspect_min 1.9
 set aspect_max 2.1
 # the north and south margins carry the run banks' port 1, whose pins face the die edge
@@ -136,7 +136,7 @@ set place_max_density 0.85
 # density over the crossbar of the lanes and the row builder, from the middle of column 2 to the east core edge
 set crossbar_density 40
 # the west column holds the south pins and the clock root; its logic spills into the channel
-set min_west_column 80.0
+set min_west_column 90.0
 
 # stage results
 set floorplan_odb [file join $build 1_floorplan.odb]
