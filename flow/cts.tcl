@@ -58,8 +58,78 @@ proc tap_of {x} {
   return $found
 }
 
-# sinks of clk by tap
+# clock gate copies by tap. A gate whose registers lie under several taps, or number more than 64 under
+# one, gets a copy for each further group, which is split along the longer side of its spread. A copy
+# shares the enable and test enable nets of its original, so the equivalence check proves it as an enable.
 set clock_net [$block findNet $clock_pin]
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set copy_size 64
+proc split_loads {loads} {
+  if {[llength $loads] <= $::copy_size} {
+    return [list $loads]
+  }
+  set points {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    lappend points [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]
+}
+
+set copies 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  $gate swapMaster [$db findMaster $gate_cell]
+  set gated [$output getNet]
+  set by_tap [dict create]
+  foreach load [$gated getITerms] {
+    if {![$load isInputSignal]} continue
+    set box [[$load getInst] getBBox]
+    dict lappend by_tap [tap_of [um [expr {([$box xMin] + [$box xMax]) / 2}]]] $load
+  }
+  set parts {}
+  dict for {tap loads} $by_tap {
+    lappend parts {*}[split_loads $loads]
+  }
+  if {[llength $parts] < 2} continue
+
+  # the original keeps the largest part
+  set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+  set index 0
+  foreach loads [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $clock_net
+    set net [odb::dbNet_create $block [$gated getName]_$index]
+    [$copy findITerm GCLK] connect $net
+    set total_x 0
+    set total_y 0
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+      set box [[$load getInst] getBBox]
+      incr total_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr total_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $copy setLocation [expr {$total_x / [llength $loads]}] [expr {$total_y / [llength $loads]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  puts [format "cts: %s and %d copies for %s registers" [$gate getName] $index [join [lmap loads $parts {llength $loads}] /]]
+}
+puts "cts: $copies clock gate copies"
+
+# sinks of clk by tap
 foreach tap $taps {
   set sinks($tap) {}
   set sum_x($tap) 0.0
@@ -184,25 +254,37 @@ puts [format "cts: trunk of %.0f um in %d legs, split at %.1f %.1f" $trunk_lengt
 set branch_cell sky130_fd_sc_hd__clkbuf_16
 set tap_cell_master sky130_fd_sc_hd__clkbuf_16
 set tap_nets {}
+set gate_nets {}
+set groups {}
 foreach tap $taps {
-  set net [clock_buffer clk_${tap}_1 $branch_cell {*}$split $split_net]
-  set net [clock_buffer clk_${tap}_tap $tap_cell_master {*}$tap_point($tap) $net]
+  set branch [clock_buffer clk_${tap}_1 $branch_cell {*}$split $split_net]
+  set net [clock_buffer clk_${tap}_tap $tap_cell_master {*}$tap_point($tap) $branch]
   lappend tap_nets [$net getName]
+  lappend groups $tap
   foreach iterm $sinks($tap) {
     $iterm disconnect
     $iterm connect $net
   }
 
-  # clock gates in rows of four beside the tap buffer
-  lassign $tap_point($tap) x y
-  set index 0
-  foreach iterm $gates($tap) {
-    set inst [$iterm getInst]
-    $inst setLocation [dbu [expr {$x + 8 + 12 * ($index % 4)}]] [dbu [expr {$y - 6 + 3 * ($index / 4)}]]
-    $inst setPlacementStatus PLACED
-    $iterm disconnect
-    $iterm connect $net
-    incr index
+  # the clock gates stand in rows of four around a tap buffer of their own on the same branch, so that the
+  # tree above them is not built through the tree of the registers that have no gate
+  if {[llength $gates($tap)]} {
+    lassign $tap_point($tap) x y
+    set rows [expr {([llength $gates($tap)] + 3) / 4}]
+    set tap_point(${tap}_gates) [list [expr {$x + 26}] [expr {$y - 6 + 1.5 * $rows}]]
+    set net [clock_buffer clk_${tap}_gates_tap $tap_cell_master {*}$tap_point(${tap}_gates) $branch]
+    lappend gate_nets [$net getName]
+    lappend groups ${tap}_gates
+    set index 0
+    foreach iterm $gates($tap) {
+      set column [expr {$index % 4}]
+      set inst [$iterm getInst]
+      $inst setLocation [dbu [expr {$x + 8 + 12 * $column + ($column >= 2 ? 12 : 0)}]] [dbu [expr {$y - 6 + 3 * ($index / 4)}]]
+      $inst setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $net
+      incr index
+    }
   }
   puts [format "cts: %-7s branch of %.0f um" $tap [distance $split $tap_point($tap)]]
 }
@@ -235,9 +317,11 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 # tree below the taps, with a bound on skew
 set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set max_skew 0.25
-# the gated nets come first, so that the trees below the taps are balanced against them
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $max_skew
-clock_tree_synthesis -clk_nets [concat $tap_nets [list [$ring_net getName]]] -buf_list $tree_cells -max_skew $max_skew
+set cluster_size 64
+# the gated nets come first, so that the trees of the gates' tap buffers are balanced against them
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $max_skew -sink_clustering_size $cluster_size
+clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets [list [$ring_net getName]]] -buf_list $tree_cells \
+  -max_skew $max_skew -sink_clustering_size $cluster_size
 
 # clock arrival at a pin in the slow corner, midway between early and late
 proc arrival {pin {corner ss}} {
@@ -275,7 +359,7 @@ proc sinks_below {net} {
 proc tap_means {} {
   estimate_parasitics -placement
   set means {}
-  foreach tap $::taps {
+  foreach tap $::groups {
     set total 0.0
     set count 0
     set last 0.0
@@ -332,7 +416,7 @@ set means [tap_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 set insertion [tcl::mathfunc::max {*}[dict values $tap_last]]
 puts [format "cts: registers at %.3f ns at most before delay cells, at ss" $insertion]
-foreach tap $taps {
+foreach tap $groups {
   foreach cell $delay_cells {
     while {$latest - [dict get $means $tap] > $tolerance} {
       set added [add_delay $tap $cell]
@@ -343,7 +427,7 @@ foreach tap $taps {
       }
       [lindex $added 0] setDoNotTouch 1
       set means $trial
-      puts [format "cts: %-7s %s after the tap, registers at %.3f ns at ss" $tap $cell [dict get $means $tap]]
+      puts [format "cts: %-13s %s after the tap, registers at %.3f ns at ss" $tap $cell [dict get $means $tap]]
     }
   }
 }
@@ -377,8 +461,8 @@ puts $channel "setup wns [format %.3f [sta::worst_slack -max -corner ss]]"
 puts $channel "setup tns [format %.3f [sta::total_negative_slack -max -corner ss]]"
 puts $channel "hold wns ff [format %.3f [sta::worst_slack -min -corner ff]]"
 puts $channel "hold wns ss [format %.3f [sta::worst_slack -min -corner ss]]"
-foreach tap $taps {
-  puts $channel [format "tap %-7s arrival %.3f ns, registers %.3f ns at ss" $tap \
+foreach tap $groups {
+  puts $channel [format "tap %-13s arrival %.3f ns, registers %.3f ns at ss" $tap \
     [arrival [get_pins clk_${tap}_tap/X]] [dict get $means $tap]]
 }
 
