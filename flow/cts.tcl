@@ -376,31 +376,36 @@ proc tap_means {} {
   return $means
 }
 
-# the shallower trees below a tap wait behind delay cells right after it, so that every tap's registers
+# the shallower trees wait behind delay cells in front of their tap buffer, so that every tap's registers
 # arrive with the latest; a cell is taken out again if it makes its tap late by more than the tolerance or
-# moves the tap's last register past the deepest tree, since the cell delays every register below it
+# moves the tap's last register past the deepest tree, since the cell delays every register below it.
+# The tap buffer keeps driving the tree, because a delay cell's weak output on a tree's long first wire
+# (the column 3 tap's wires to the macros) was 1.8 ns slow once extracted.
 proc add_delay {tap cell} {
-  set driver [$::block findInst clk_${tap}_tap]
   set stage 0
   while {[$::block findInst clk_${tap}_delay$stage] ne "NULL"} {
-    set driver [$::block findInst clk_${tap}_delay$stage]
     incr stage
   }
-  set net [[$driver findITerm X] getNet]
-  set loads [lsearch -all -inline -not [$net getITerms] [$driver findITerm X]]
+  set buffer [$::block findInst clk_${tap}_tap]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
   set delayed [clock_buffer clk_${tap}_delay$stage $cell {*}$::tap_point($tap) $net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  list [lindex $::clock_buffers end] $net $delayed $loads
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $delayed
+  $buffer setDoNotTouch 1
+  list [lindex $::clock_buffers end] $net $delayed [list $input]
 }
 
 proc remove_delay {added} {
   lassign $added inst net delayed loads
   foreach iterm $loads {
+    set owner [$iterm getInst]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $owner setDoNotTouch $kept
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $delayed
@@ -427,7 +432,7 @@ foreach tap $groups {
       }
       [lindex $added 0] setDoNotTouch 1
       set means $trial
-      puts [format "cts: %-13s %s after the tap, registers at %.3f ns at ss" $tap $cell [dict get $means $tap]]
+      puts [format "cts: %-13s %s before the tap, registers at %.3f ns at ss" $tap $cell [dict get $means $tap]]
     }
   }
 }
