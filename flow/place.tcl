@@ -57,10 +57,46 @@ foreach port [get_ports scan_in*] {
   set port_buffer [[lindex [$net getITerms] 0] getInst]
   set buffered [[$port_buffer findITerm X] getNet]
   for {set stage 0} {$stage < 2} {incr stage} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $buffered \
-      -buffer_name scan_hold -net_name scan_hold
+    set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $buffered \
+      -buffer_name scan_hold -net_name scan_hold]
+    [$block findInst [get_full_name $delay]] setDoNotTouch 1
   }
 }
+
+# every SRAM input but the clocks and the tied pins is driven by a buffer just outside the
+# macro's halo: the macro's LEF gives its pins no antenna data, and long met4 runs to them
+# broke the side-area ratio at sign-off where the router's own check saw none
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  set reach [expr {$macro_halo + 2.0}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[string match clk* [[$iterm getMTerm] getName]]} continue
+    set driver [[$iterm getNet] getFirstDriverTerm]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tie_cell} continue
+    lassign [$iterm getAvgXY] found px py
+    set px [ord::dbu_to_microns $px]
+    set py [ord::dbu_to_microns $py]
+    set edges [list [expr {$px - $x0}] [expr {$x1 - $px}] [expr {$py - $y0}] [expr {$y1 - $py}]]
+    switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+      0 { set location [list [expr {$x0 - $reach}] $py] }
+      1 { set location [list [expr {$x1 + $reach}] $py] }
+      2 { set location [list $px [expr {$y0 - $reach}]] }
+      3 { set location [list $px [expr {$y1 + $reach}]] }
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -location $location \
+      -load_pins [list "[$inst getName]/[[$iterm getMTerm] getName]"] -buffer_name sram_pin -net_name sram_pin]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr pin_buffers
+  }
+}
+puts "place: $pin_buffers SRAM input buffers"
 estimate_parasitics -placement
 repair_design
 
