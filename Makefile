@@ -159,8 +159,13 @@ signoff-final-report: $(BUILD)/reports/6_final.pass
 
 signoff-clock-report: $(BUILD)/reports/clock_6_final.pass
 
+# sign-off feeds the supplies at both ends of the met5 straps of the final layout
+signoff/$(TOP)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
+	python3 flow/power_sources.py $< > $@.next
+	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
 # the configuration names the files of build/bmd
-signoff-run:
+signoff-run: signoff/$(TOP)_power.toml
 	@test "$(BUILD)" = build/$(TOP) || { echo "signoff/$(TOP).toml judges build/$(TOP), not $(BUILD)"; exit 1; }
 	signoff run signoff/$(TOP).toml
 

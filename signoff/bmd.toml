@@ -1,4 +1,4 @@
-include = "signoff/bmd.limits.toml"
+include = ["signoff/bmd.limits.toml", "signoff/bmd_power.toml"]
 design = "design.json"
 
 [files]
