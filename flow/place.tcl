@@ -56,9 +56,12 @@ foreach port [get_ports scan_in*] {
   set net [$block findNet [get_full_name $port]]
   set port_buffer [[lindex [$net getITerms] 0] getInst]
   set buffered [[$port_buffer findITerm X] getNet]
+  set delays {}
   for {set stage 0} {$stage < 2} {incr stage} {
-    set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $buffered \
+    lappend delays [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $buffered \
       -buffer_name scan_hold -net_name scan_hold]
+  }
+  foreach delay $delays {
     [$block findInst [get_full_name $delay]] setDoNotTouch 1
   }
 }
