@@ -63,7 +63,8 @@ def instances(text):
 
 def kind(cell):
     base = re.sub(r"_\d+$", "", cell.replace("sky130_fd_sc_hd__", ""))
-    if base in BUFFERS:
+    # delay cells carry their stage count in the name, such as dlygate4sd3
+    if base in BUFFERS or re.match(r"(dlygate|dlymetal|clkdlybuf)\d", base):
         return "buffer"
     if base in INVERTERS:
         return "inverter"
@@ -110,7 +111,9 @@ def main():
             elif pin == "A" and kind(cell) in ("buffer", "inverter") and name not in seen:
                 seen.add(name)
                 output = pins.get("X") or pins.get("Y")
-                reached += next_flops(output[0], inverted ^ (kind(cell) == "inverter"), seen)
+                # antenna repair leaves gates with no output as loads on long nets
+                if output:
+                    reached += next_flops(output[0], inverted ^ (kind(cell) == "inverter"), seen)
         return reached
 
     def reaches_port(net, port, inverted, seen):
@@ -121,6 +124,8 @@ def main():
             if pin == "A" and kind(cell) in ("buffer", "inverter") and name not in seen:
                 seen.add(name)
                 output = pins.get("X") or pins.get("Y")
+                if not output:
+                    continue
                 result = reaches_port(output[0], port, inverted ^ (kind(cell) == "inverter"), seen)
                 if result is not None:
                     return result
