@@ -3,9 +3,11 @@ Gizycko-BMD design review
 =========================
 
 The plan was reviewed before design work by working concrete cases through it against the
-requirements. Every finding below has a failing case, and the plan and Gizycko-BMD
-specification carry every fix. Findings R1 to R11 are from the review of the plan. S1 to S6
-are from a second round on the unit-level design, before the RTL.
+requirements. Every finding below has a failing case, and Gizycko-BMD specification carries
+every fix. Findings R1 to R11 are from the review of the plan. S1 to S6 are from a second
+round on the unit-level design, before the RTL. L1 to L4 are from a third round on the
+layout of the synthesized design, and changed the floorplan, the clock tree and the
+configuration crossing.
 
 .. list-table::
    :header-rows: 1
@@ -85,25 +87,28 @@ are from a second round on the unit-level design, before the RTL.
      - A trunk tapped in series from the southwest root gave taps at 0.4 to 2.0 ns. Leaves
        spread about 1.6 ns against the 0.7 ns skew target, and the west port registers sat
        about 1.1 ns from the mean arrival.
-     - Trunk to the channel centre, then balanced branches of equal length to every tap.
-       The west column is fed from the end of the west branch, and port registers stay near
-       the mean arrival.
+     - Trunk to the channel centre, then a branch of its own to every tap, the west
+       column's included, with the same cells on every path from the root to a tap. Port
+       registers stay near the mean arrival. L4 changed the trunk and branches.
      - clock tree report after the tree (insertion and skew over all sinks at every corner),
        sign-off clocks check
    * - R10
      - minor
      - The cell ceiling was read as 1.5 x 36,000 = 54,000 by the size check.
-     - No change. The ceiling is deliberately twice the estimate, since synthesis settings
-       alone move the count by half. The planned size stays 36,000, and LANES is chosen to
-       come nearest to it.
-     - synthesis report (logic_cells for the chosen LANES)
+     - The ceiling stays at twice the planned 36,000, since synthesis settings alone move
+       the count by half. No allowed LANES came near 36,000, so LANES = 10, the nearest, was
+       chosen and the planned size was corrected to the measured count of about 23,000
+       cells. Nothing was added to the design to make up the difference.
+     - run record Synthesis 1 (cells for LANES = 6, 8 and 10), synthesis report
+       (logic_cells)
    * - R11
      - minor
      - 45% utilization held only for a 16.6 um halo that the plan did not state, and
        sign-off's utilisation_pct, which counts the macros, would show a far higher figure.
-     - Utilization is defined with 10 um halos, the west column's width follows from it, and
-       the README shows both figures.
-     - floorplan check (utilization by that definition)
+     - Utilization is defined with 10 um halos, and the README shows both figures. The
+       floorplan is built at 35% with a 90 um west column, and the specified 45% stays open
+       (L1).
+     - floorplan check (utilization by that definition, 45% reported as open)
    * - S1
      - serious
      - A slow stream with rows of one RUN_E each. The decoder held the other half of a run
@@ -151,3 +156,56 @@ are from a second round on the unit-level design, before the RTL.
        that had not been decoded.
      - STRIPE waits until the block is drained.
      - bench run review (case stripe_turn)
+   * - L1
+     - serious
+     - The core sized at the specified 45%, 2:1, with a channel of 230 to 238 um. The lanes
+       broadcast ten rotated words with their slice and split fields to all eight
+       slices, about 400 nets across every cut of the row builder. Global routing overflowed
+       by 2,544 tracks (177% at the lanes), by 1,503 with a 40% density limit over the
+       crossbar, and by 2,261 with 50 um margins once the clock tree and its repair were in
+       (414% in the 40 um west column).
+     - The floorplan is built at 35% with a 90 um west column, and the density limit over the
+       crossbar is kept for global placement. A sweep from 30% to 40% routed clean up to 36%.
+       The specified 45% stays open. It needs fewer wires across the row builder, for example
+       the rotation repeated at each slice pair, which costs area.
+     - run records Placement 4, Placement 6 and Placement 7, floorplan check (45% reported as
+       open)
+   * - L2
+     - serious
+     - The run banks' port-1 read data, clock and two address pins face the die edge. With
+       25 um margins the global route found too few tracks beside the macros and sent these
+       nets over the run banks, where the macros leave none. With 50 um margins the nets ran
+       round the macros, and the first whole sign-off found 62.5 fF on u_run_queue.u_bank1
+       dout1[12] against the pin's limit of 27.6 fF.
+     - Margins of 50 um north and south. The run banks stand 27.6 um inside the core edge,
+       and the rows between their read pins and the core edge hold the buffers that drive
+       the read data round the macro.
+     - run records Placement 6 and Placement 7, sign-off electrical check (pin capacitance)
+   * - L3
+     - minor
+     - The first whole sign-off failed the configuration crossing. The load enable of the
+       synchronizers' second stages was combinational from the parser's state and every
+       unit's idle flag, so the logic between the stages took u_out.out_valid and 76 more
+       signals. The enable changed at the right edges, so no wrong load was seen.
+     - cfg_load is a flop in the parser, set in reset and cleared at the edge that takes
+       STRIPE. The synchronizers load at the same edges as before, and the crossing names
+       cfg_load as its gate.
+     - sign-off crossings check, bench run review (case config_turn), bench run resets (case
+       config_reset)
+   * - L4
+     - serious
+     - The planned trunk, one buffer every 850 um, and five branches of 1,116 um, with the
+       trees below the taps. It met the 3.5 ns insertion limit on wire estimates from the
+       technology LEF, and reached 5.25 ns at ss once routed and extracted, because a clock
+       stage then costs about 0.45 ns. The taps arrived at 2.6 to 2.9 ns, and the trees
+       below them, through the clock gates, took 1.9 to 2.1 ns more.
+     - One clkbuf_16 drives the trunk and one drives each branch, so three cells reach every
+       tap.
+       Each clock gate is copied for every tap region and every 64 registers, and the gates
+       of a tap stand beside a tap buffer of their own. Delay cells stand in front of the tap
+       buffers, and the trunk and branches route at normal width with double spacing.
+       Extracted at ss this gave 3.487 ns on the 35% placement. On the placement with the
+       buffers beside the SRAM inputs it misses by 0.19 ns, and the equivalence check of the
+       routed netlist gives no answer with the gate copies. Both remain open.
+     - run records Clock tree 1, 2 and 3 and Routing 1, clock report of the final layout
+       (insertion and skew over all sinks at every corner)

@@ -88,8 +88,14 @@ Outline and pins
 ================
 
 The block is a rectangle whose size is derived in Gizycko-BMD specification, section
-Floorplan. The height follows the synthesized area, so the LEF of the delivered build gives
-the exact size. Pins stand on the block edge, and no pin is placed on the north edge.
+Floorplan. The core's width is the macro span and the west column, and its height follows
+from the synthesized area at the built utilization, which together keep the core close to
+2:1. The die adds margins of 5 um on the west and east and 50 um on the north and south,
+each rounded up to whole sites or rows, and its height grows by less than one 6.9 um step
+when the core is aligned to the routing grid. Because the north and south margins are ten
+times the west and east ones, the die is not 2:1 but about 1.8:1. The README's table gives
+the die and core of the current build, and the LEF of the delivered build gives the exact
+size. Pins stand on the block edge, and no pin is placed on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +124,10 @@ Supplies
 The supply pins are the met5 straps of VPWR and VGND, which run horizontally across the
 full width of the block and end at its west and east edges. The top must join every strap
 at both ends, because the grid is sized for feeding from both ends and the worst drop then
-lies near the middle. The SRAMs' vccd1 and vssd1 are joined to VPWR and VGND inside the
-block, so the block has one supply pair.
+lies near the middle. The block's IR drop sign-off feeds each net at exactly these points,
+so its figure does not hold for a strap that the top leaves unjoined at one end. The SRAMs'
+vccd1 and vssd1 are joined to VPWR and VGND inside the block, so the block has one supply
+pair.
 
 The static IR drop limit and its shares are given in Gizycko-BMD specification, section
 Power grid. That limit is the block's share, counted from the strap ends to the cell rails.

@@ -342,7 +342,7 @@ A STRIPE token is taken only when all three conditions hold:
 
 * the block is drained, which means the previous stripe's last row has left the output port
   and every unit is idle,
-* the configuration has loaded (cfg_load was 1 in the previous cycle),
+* cfg_load is 1, so the configuration synchronizers load at the edge that takes STRIPE,
 * halt is 0.
 
 Because the barrier waits for the output port, TILE writes never overtake reads of the old
@@ -354,14 +354,16 @@ Configuration loading
 ---------------------
 
 Each configuration bit crosses from the ring domain through its own two-flop synchronizer.
-The first stage samples in every clk cycle. The second stage loads only while cfg_load is
-1, which is while the parser is between stripes and the block is drained, and also during
-rst_n and right after it. A configuration change therefore takes effect at the next
-stripe, never in mid-stripe and never on a row of the old stripe. Neither stage is reset,
-so the configuration survives rst_n. The bits written by one ring update apply to the same
-stripe. They reach the second stages within one clk cycle of each other, and the second
-stages still load at the end of the cycle in which STRIPE is decoded, so a bit that arrives
-one cycle after halt = 0 loads with that stripe.
+The first stage samples in every clk cycle. The second stage loads only while cfg_load, a
+flop in the parser, is 1, so the crossing is gated by one register. cfg_load is set during
+rst_n, it is 1 in every cycle that follows a cycle in which the parser was between stripes
+and the block was drained, and it falls at the edge that takes STRIPE, which is the last
+edge at which the second stages load. A configuration change therefore takes effect at the
+next stripe, never in mid-stripe and never on a row of the old stripe. Neither stage is
+reset, so the configuration survives rst_n. The bits written by one ring update apply to
+the same stripe. They reach the second stages within one clk cycle of each other, and the
+second stages still load at the end of the cycle in which STRIPE is decoded, so a bit that
+arrives one cycle after halt = 0 loads with that stripe.
 
 halt = 1 keeps the next STRIPE from being taken. The rows of the current stripe still
 finish, and in_ready falls once the input buffer is full.
@@ -515,34 +517,43 @@ Modes and scan
 
 Every flop is a scan flop. The clk domain is stitched into eight chains (scan_in[7:0] to
 scan_out[7:0]) and the ring_clk domain into one (index 8), so no chain crosses between the
-clocks and no lockup latch is needed. Every chain ends on a register that its domain's
-reset clears, and never on the first stage of a synchronizer. scan_out is therefore known
-once the resets have acted, and it is never driven by a flop that can go metastable. Every
-clock gate is an sdlclkp cell with SCE on scan_en, so gated flops shift. test_mode bypasses
-both reset synchronizers, and the reset pins then act directly. The RTL ties scan_out low,
-and the chains are stitched in the layout.
+clocks and no lockup latch is needed. The chains are stitched in the layout after the first
+global placement, each through the flops of one strip of the die, the strips following each
+other from west to east. Every chain ends on a register that its domain's reset clears, and
+never on the first stage of a synchronizer. scan_out is therefore known once the resets
+have acted, and it is never driven by a flop that can go metastable. Each scan input passes
+through its port buffer and then two delay cells (dlygate4sd3_1) before the chain's first
+flop, because in shift mode the input reaches that flop long before its late clock and
+would otherwise miss hold. Every clock gate is an sdlclkp cell with SCE on scan_en, so
+gated flops shift. test_mode bypasses both reset synchronizers, and the reset pins then act
+directly. The RTL ties scan_out low.
 
 Floorplan
 =========
 
-The six macros stand in two rows and three columns east of a narrow west column, with a
-channel of logic between the rows. The macro columns fix the width and the utilization
-fixes the height, so the core is about twice as wide as it is tall.
+The six macros stand in two rows and three columns east of a west column, with a channel of
+logic between the rows. The macro columns and the west column fix the width and the
+utilization fixes the height, so the core is about twice as wide as it is tall.
 
 Derivation
 ----------
 
 The macro measures 683.1 x 416.54 um. The columns stand at a pitch of 743.1 um, which leaves
-gaps of 60 um for each macro's west-edge control pins and clock. The macro rows are flush
-with the top and bottom of the core, and the third column is flush with its east edge. The
-west column holds the clock root and the south pins and is 40 um wide.
+gaps of 60 um for each macro's west-edge control pins and clock. The dictionary banks are
+flush with the top and bottom of the core, the run banks stand inside that line (section
+`Margins`_), and the third column is flush with the core's east edge. The west column holds
+the clock root and the south pins and is at least 90 um wide, the width that keeps the core
+near 2:1 at the utilization below. Narrower west columns overflowed in global routing where
+the column's traffic, run bank 0's control pins and the channel meet.
 
 Utilization is the synthesized standard-cell area A, with every flop counted as its scan
 flop, over the core less the macros and their 10 um placement halos on every side that does
-not touch the core edge. It is 45%. A macro in columns 1 and 2 blocks 703.1 x 426.54 um
-with its halos, and one in column 3, flush with the east edge, blocks 693.1 x 426.54 um.
-The flow takes A from the netlist, so the height follows the netlist. The values below are
-those of the current netlist.
+not touch the core edge. The specified utilization is 45%. The floorplan is built at 35%,
+because the lane crossbar does not route in the channel that 45% leaves (section
+`Utilization`_). With its halos a dictionary bank of column 2 blocks 703.1 x 426.54 um, one
+of column 3, flush with the east edge, 693.1 x 426.54 um, and a run bank, with halos above
+and below, 703.1 x 436.54 um. The flow takes A from the netlist, so the height follows the
+netlist. The values below are those of the current netlist.
 
 .. list-table::
    :header-rows: 1
@@ -555,53 +566,77 @@ those of the current netlist.
      - S = 2 x 743.1 + 683.1
      - 2,169.3 um
    * - core width
-     - W = 40 + S, rounded up to whole 0.46 um sites
-     - 2,209.38 um
+     - W = 90 + S, rounded up to whole 0.46 um sites
+     - 2,259.52 um
    * - west column
      - W - S
-     - 40.08 um
+     - 90.22 um
    * - cell area
      - A, measured
      - about 259,000 um\ :sup:`2`
    * - placeable area
-     - P = A / 0.45
-     - 0.575 mm\ :sup:`2`
+     - P = A / 0.35
+     - 0.739 mm\ :sup:`2`
    * - blocked area
-     - B = 2 x (2 x 703.1 + 693.1) x 426.54
-     - 1.791 mm\ :sup:`2`
+     - B = 2 x 703.1 x 436.54 + 2 x (703.1 + 693.1) x 426.54
+     - 1.805 mm\ :sup:`2`
    * - core height
      - H = (P + B) / W, in whole 2.72 um rows
-     - about 1,071 um (394 rows)
+     - about 1,126 um (414 rows)
    * - outline
      - W / H, held within 1.9 to 2.1
-     - about 2.06:1
+     - about 2.01:1
    * - channel
-     - H - 2 x 416.54
-     - about 238 um
+     - H - 2 x 416.54 between the dictionary banks, 2 x 27.6 um less between the run banks
+     - about 293 um and 238 um
    * - die
-     - W + 2 x 5 by H + 2 x 50, each margin rounded up to the site or row grid
-     - 2,219.5 x about 1,174 um
+     - W + 2 x 5.06 by H + 2 x 51.68, plus the grid shift below
+     - 2,269.64 x about 1,232 um
 
-The flow takes the row count within one row of H that puts the north macros' top edges
-nearest to 0.8 um above the 6.9 um routing grid, the offset at which the channel's routes
-into the gaps fit best. One row moves the utilization by about one point. The README gives
-the measured area, the utilization by this definition and sign-off's utilisation_pct, which
-counts the cells, the tap cells and the macros over the core.
+The core is then moved up by whole met1 tracks (0.34 um), by less than one 6.9 um step, so
+that the north macros' top edges stand 0.8 um above the 6.9 um routing grid. That is the
+offset at which the channel's routes into the gaps fit best, and the floorplan check accepts
+0.3 um either side of it. Note that the floorplan tool starts the rows on whole rows from the
+die's lower edge, so it takes the core's lower edge up to the next row and the core can lose
+one row at the top. The current build has 413 rows and its north macros' top edges stand
+0.58 um above the grid. The README gives the built outline, the measured area, the
+utilization by this definition and sign-off's utilisation_pct, which counts the cells, the
+tap cells and the macros over the core.
 
-A core of exactly 2:1 at this area would be about 2,175 um wide and leave under 6 um for the
-west column. The width is therefore set by the macro columns and the west column, and the
-aspect ratio is held within its limits instead of at 2:1.
+Utilization
+-----------
+
+The lanes broadcast ten rotated 32-bit words, each with its slice and split fields, to all
+eight slices of the row builder. Every vertical cut through the row builder therefore
+carries about 400 crossbar nets beside the row's own buses, and this is the most crowded
+part of the channel. At 45% the channel under columns 2 and 3, where the crossbar lies, is
+about 238 um tall. Three attempts at that utilization overflowed in global routing: the
+plain floorplan, a density limit over the crossbar, and the 50 um margins, the last with
+2,261 tracks of overflow once the clock tree and its repair were in. A sweep from 30% to
+40% with west columns of 80 to 120 um routed clean up to 36%, stopped at the clock tree at
+38% and overflowed at 40%. The run records Placement 4, Placement 6 and Placement 7 give
+these results. The floorplan is built at 35% with the 90 um west column, which routes clean
+with the inset run banks and the buffers of section `Placement`_, and the specified 45%
+remains open. Reaching it needs fewer long wires across the row builder, for example the
+rotation repeated at each slice pair so that only the tile word and the lanes' positions
+cross the row.
 
 Margins
 -------
 
-The north and south margins carry the run banks' port 1. Its read data, clock and two of
-its address pins, 35 a bank, lie on the macro edge that faces the die edge, and their nets
-run along the margin to the west column or to the first gap. At the 0.68 um pitch of met3
-they need about 24 um. With 25 um margins the global route found too few tracks there and
-sent these nets over the macros, so these margins were doubled. The parked port-1 pins of
-the dictionary banks are tied off through the same margins, and those on the east edge of
-the third column through the east margin.
+The die extends 5 um beyond the core on the west and east and 50 um on the north and south,
+each rounded up to whole sites or rows. The north and south margins carry the nets of the
+run banks' port 1. Its read data, clock and two of its address pins, 35 a bank, lie on the
+macro edge that faces the die edge, and their nets run round the macro to the west column or
+to the first gap. At the 0.68 um pitch of met3 they need about 24 um. With 25 um margins the
+global route found too few tracks there and sent these nets over the macros.
+
+A read pin of the macro may drive only about 28 fF, less than a net round the macro. The run
+banks therefore stand 27.6 um inside the core edge, four steps of the 6.9 um grid so that
+their top edges keep the grid offset, and the rows between their read pins and the core edge
+hold the buffers that repair places on these nets. The dictionary banks stay flush with the
+core edge. Their parked port-1 pins are tied off through the north and south margins, and
+those on the east edge of the third column through the east margin.
 
 Placement
 ---------
@@ -617,10 +652,12 @@ Placement
      - x from 0 to W - S, full height
      - clock root, with the south pins on its edge
    * - north macro row
-     - flush with the core top, orientation R0, port 0 facing south
+     - orientation R0, port 0 facing south. Dictionary banks flush with the core top, run
+       bank 0 27.6 um below it
      - columns 1 to 3 from the west: run bank 0, dictionary banks 0 and 2
    * - south macro row
-     - flush with the core bottom, orientation MX, port 0 facing north
+     - orientation MX, port 0 facing north. Dictionary banks flush with the core bottom,
+       run bank 1 27.6 um above it
      - run bank 1, dictionary banks 1 and 3
    * - macro columns
      - x = W - S, W - S + 743.1 and W - S + 1,486.2 um
@@ -636,30 +673,69 @@ data). The 256-bit structures stay together under columns 2 and 3, next to the d
 capture registers and the east edge. No signal crosses a macro, because the macros block
 met1 to met4. The stream ports therefore lie on the west edge in its southern half, the
 bitmap ports on the east edge within the channel, and the clock, reset, ring and test ports
-on the south edge within the west column, with clk at the southwest corner. The 28 south
-ports share the column's width, so they may stand on every met2 track. The west and east
-pins are on met3.
+on the south edge within the west column less its halo, with clk at the southwest corner.
+The 28 south ports share that width, so they may stand on every met2 track. The west and
+east pins are on met3.
 
-The lanes broadcast their rotated words to every slice of the row builder, and this
-crossbar is the most crowded part of the channel. During global placement a partial
-blockage that allows 40% density covers the channel from x = 1,150 um to the east core
-edge and spreads the crossbar, so that its wires find tracks. The blockage is removed
-before legalization.
+During global placement a partial blockage that allows 40% density covers the channel from
+the middle of column 2 to the east core edge and spreads the crossbar, so that its wires find
+tracks. The blockage is removed before legalization. The placer's inflation of crowded cells
+stops at a density of 0.85, so that the rest of the channel is not packed full.
+
+Every SRAM input but the clocks and the tied pins is driven by a buffer that stands 2 um
+outside the macro's halo, level with its pin, and is held in place. The macro's LEF gives
+its pins no antenna data, so long met4 wires that ended on them broke the side-area ratio in
+sign-off while the router's own check saw nothing. Each reset pin also gets a port buffer,
+which the general port buffering passes over because the pin feeds an asynchronous clear.
+
+The tie cells (conb_1) and the and2_0 cells carry one site of padding on either side at
+every legalization, because their implant shapes break the npc.2 rule beside some
+neighbours.
 
 Clock structure
 ===============
 
-clk enters at the southwest corner and reaches every register and the clock pins of the six
-macros. A placed trunk runs from the root north up the west column to the channel's centre
-line and east along the channel to its centre, about 1,700 um with one buffer about every
-500 um (about 0.3 ns each at ss), so it arrives at about 1.1 ns. There it splits into
-balanced branches of equal length and equal buffering to five taps, one for the west column,
-one for each macro column and one for the east end. The longest branch, to the east end,
-sets their length at about 1,100 um, and every tap arrives at 2.0 +/- 0.1 ns. The west
-column is fed from the end of the west branch, not from the trunk that passes it. Below the
-taps the clock tree is built by the tool with a skew bound, about 1.0 ns from tap to leaf.
+clk enters at the southwest corner and reaches every register, the clock gates and the
+clock pins of the six macros. The flow places the trunk, the branches and the clock gates
+itself, and the tool builds the trees below the taps.
 
-.. list-table:: Clock targets, at every corner
+A clkbuf_16 beside the clock pin drives the whole trunk, north up the middle of the west column
+to the channel's centre line and east along that line to the split at the core's centre,
+about 1,700 um. A clkbuf_16 stage costs about 0.3 ns at ss before any wire, while 1,000 um
+of trunk wire adds about 0.13 ns, so repeaters on the trunk would cost more than they save.
+At the split each tap has a clkbuf_16 of its own, which drives one branch net to the tap's
+clkbuf_16 buffer, so every tap is reached through the same three cells. The five taps serve
+the west column, the three macro columns, which end at the centre lines of the gaps, and the
+east end, the last 280 um of the core. Each tap buffer stands at the centre of its sinks
+within the channel, and the west tap in the west column on the channel's centre line. The
+trunk and the branches route on met3 and met4 with double spacing at normal width. Double
+width made the extracted taps later, because its capacitance cost the clkbuf_16 stages more
+than its lower resistance saved.
+
+Every clock gate of clk is an sdlclkp_4. A gate whose registers lie under several taps gets
+a copy for each further tap, and a group of more than 64 registers under one tap is halved
+along its longer side until every part holds 64 or fewer. A copy shares its original's
+enable and test enable nets. Each gate belongs to the tap of its registers' centre and
+stands in rows of four beside a second tap buffer on the same branch, so that the tree above
+the gates does not pass through the tree of the ungated registers.
+
+Below the tap buffers and the gates the tool builds the trees with a skew bound of 0.25 ns
+and sink clusters of up to 64 pins. It builds the gated nets first, so that the trees of the
+tap buffers are balanced against them. The taps whose registers arrive early then wait
+behind delay cells placed between the branch and the tap buffer, which keeps driving its
+tree. The cells are added one at a time while a tap's registers arrive on average more than
+60 ps before those of the latest tap. A cell is kept only if the tap then stays within 60 ps
+after the latest and its last register arrives no later than the deepest tree's.
+
+The tree differs from the plan in three ways:
+
+* the taps are matched by the arrival of their registers and are not held at 2.0 +/- 0.1 ns,
+  so their own arrival varies from tap to tap,
+* the branches have the same cells but not the same length, because each branch is one net
+  and the router takes its shortest path,
+* the clock gates stand at their taps, several copies to a gate, and not among their logic.
+
+.. list-table:: Clock targets, at every corner, on the extracted final layout
    :header-rows: 1
    :widths: 50 50
 
@@ -669,13 +745,13 @@ taps the clock tree is built by the tool with a skew bound, about 1.0 ns from ta
      - at most 3.5 ns
    * - skew over all sinks, macros included
      - at most 0.7 ns
-   * - tap arrival
-     - 2.0 +/- 0.1 ns
    * - registers on port paths
      - within 0.3 ns of the mean arrival
 
-ring_clk serves only the ring and its synchronizers, near the southwest corner, in a small
-tree of its own. Port budgets count from the mean clock arrival at the registers.
+The README gives the measured insertion, skew, port register offsets and tap arrivals of the
+current build. ring_clk serves only the ring and its synchronizers, near the southwest
+corner, in a small tree of its own that the tool builds. Port budgets count from the mean
+clock arrival at the registers.
 
 Power grid
 ==========
@@ -723,10 +799,15 @@ load the drop is I x rho x L / (8 x w), where I is the net's current, rho = 0.02
 square for met5, L the strap length (the die width) and w the total strap width of the net.
 The macros of column 2 draw their current close to the middle, which raises the effective
 current from I / 8 = 4.2 mA to about 4.6 mA, so the 15 mV share needs w of at least 20 um.
-The grid gives each net 38 or 39 straps, about 122 um, for an estimated met5 drop of about
-2.4 mV. A met1 rail (0.26 ohm per um) between stripes 55.2 um apart drops well under 1 mV
+The grid gives each net 40 or 41 straps, about 130 um, for an estimated met5 drop of about
+2.3 mV. A met1 rail (0.26 ohm per um) between stripes 55.2 um apart drops well under 1 mV
 even at three times the average current density, so the stripe pitch is set by routing and
 not by IR drop.
+
+Sign-off's IR drop analysis feeds VPWR and VGND only where the chip's grid will, at both
+ends of every full-width met5 strap of the net, 1.6 um in from the die edge. These points
+are written from the final layout's DEF before each sign-off run, so they follow the
+outline.
 
 Budgets
 =======
@@ -744,14 +825,11 @@ Budgets
      - the data is valid 0.53 ns after the falling edge at the typical corner, taken as
        0.58 ns with 10% added, so it arrives about 7.25 ns after the rising edge. The macro
        has a typical view only, so the figure is an estimate and the margin is kept wide.
-       The run banks' read data also crosses up to about 1 mm of margin and gap wiring.
+       The run banks' read data also travels round the macro and through the gaps, up to
+       about 1 mm, through the buffers beside the read pins.
    * - parser and run decoder loops
      - at least 1.3 ns (10%) of slack at ss after placement
      - the ECO adds a code to the parser's length decode, inside the loop
-   * - clock
-     - taps 2.0 +/- 0.1 ns, taps to leaves about 1.0 ns, 0.5 ns margin to the insertion
-       limit
-     - one trunk buffer about every 500 um
    * - static IR drop
      - 15 mV each for met5, met4 with vias, and met1 rails
      - about 61 mW, of which the macros take 36 mW
