@@ -5,6 +5,8 @@ file mkdir $reports
 set max_insertion 3.5
 set max_skew 0.7
 set max_port_offset 0.3
+set max_pin_slew 0.150
+set pin_slew_corner tt
 
 set layout [file join $build 3_cts.odb]
 if {[info exists ::env(BMD_CLOCK_DB)]} {
@@ -174,6 +176,36 @@ foreach clock [get_clocks *] {
       fail [format "%s at %s: port register %s %.3f ns from the mean, over %.1f ns" $clock_name $corner $worst_register $worst_offset $max_port_offset]
     }
   }
+}
+
+# slew at the clock pins of the registers and macros, both edges. A pin that no clock reaches (a macro's tied
+# read clock) is left out; a clocked pin whose slew cannot be read fails. Every corner takes the slow RC rules
+# here, so the typical figure reads some 10 % above one extracted with the nominal rules.
+set pin_count 0
+set pins_over 0
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} continue
+  incr pin_count
+  with_output_to_variable text [list report_slews -scenes $pin_slew_corner -digits 4 $pin]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    fail "no clock slew read at [get_full_name $pin]"
+    continue
+  }
+  set slew [expr {max($rise, $fall)}]
+  if {$slew > $max_pin_slew} { incr pins_over }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+out [format "clock-pin slew at %s: %.3f ns at %s, %d of %d pins over %.3f ns" $pin_slew_corner $worst_slew $worst_slew_pin $pins_over $pin_count $max_pin_slew]
+if {$pin_count == 0} {
+  fail "no clocked register or macro pin found for the clock-pin slew"
+}
+if {$worst_slew > $max_pin_slew} {
+  fail [format "clock-pin slew %.3f ns at %s on %s, over %.3f ns" $worst_slew $pin_slew_corner $worst_slew_pin $max_pin_slew]
 }
 
 # clock slew at every pin of the tree, where the constraints limit it

@@ -316,14 +316,20 @@ foreach inst [$block getInsts] {
 }
 set ring_net [[$block findBTerm ring_clk] getNet]
 
-# tree below the taps, with a bound on skew
+# tree below the taps, with a bound on skew and on the slew at the registers
 set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set max_skew 0.25
-set cluster_size 64
+# A clkbuf_16 edge grows by about 1 ns per pF at tt, so a leaf that keeps its registers within 0.13 ns at tt
+# drives about 0.11 pF: some 30 registers over 80 um. The tree builder times the slow corner, where the
+# same edges are about 1.5 times slower, so the sink limit is given at ss.
+set cluster_size 32
+set cluster_diameter 80
+set max_sink_slew 0.20
+set tree_options [list -buf_list $tree_cells -max_skew $max_skew -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -max_sink_slew $max_sink_slew]
 # the gated nets come first, so that the trees of the gates' tap buffers are balanced against them
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $max_skew -sink_clustering_size $cluster_size
-clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets [list [$ring_net getName]]] -buf_list $tree_cells \
-  -max_skew $max_skew -sink_clustering_size $cluster_size
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets [list [$ring_net getName]]] {*}$tree_options
 
 # clock arrival at a pin in the slow corner, midway between early and late
 proc arrival {pin {corner ss}} {
