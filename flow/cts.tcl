@@ -7,7 +7,7 @@ read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # estimates from the extraction rules; the layer values of the technology LEF make clock stages look twice as fast
 set_extraction_rules_file $rc_rules
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use $dont_use_cells
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set block [ord::get_db_block]

@@ -7,7 +7,7 @@ read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # estimates from the extraction rules; the technology LEF's layer values give about half the delay of long nets
 set_extraction_rules_file $rc_rules
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use $dont_use_cells
 
 # channel between the macro rows, inside the halos
 set block [ord::get_db_block]

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # estimates from the extraction rules; the layer values of the technology LEF make clock stages look twice as fast
 set_extraction_rules_file $rc_rules
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use $dont_use_cells
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 proc timing_line {label} {

@@ -80,8 +80,10 @@ set tap_reach 15.0
 
 # tied macro pins, by group along the macro edges: the die edge, the east edge near port 0, the mask pins
 set tie_cell sky130_fd_sc_hd__conb_1
-# cells whose implant shapes break npc.2 against some neighbours get a site of padding on each side
-set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+# tie cells break npc.2 against some neighbours, so they get a site of padding on each side;
+# and2_0 broke it across rows too, so it is not used at all
+set padded_cells {sky130_fd_sc_hd__conb_1}
+set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set tie_groups {
   outer {^(addr1\[[01]\]|clk1|csb1)$}
   inner {^addr1\[[2-8]\]$}
