@@ -8,6 +8,9 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 read_lef -tech $::env(SYNTH_TECH_LEF)
 
+# and2_0's implant shape breaks the npc.2 spacing rule against cells in the next row
+set_dont_use sky130_fd_sc_hd__and2_0
+
 # registers pair by name with the rtl, never stored inverted
 set_design_rules -same_polarity
 set_register_policy keep
