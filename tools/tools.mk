@@ -4,6 +4,8 @@ SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy sim
 EQ := eqcheck
+# the open tool that checks antennas on the routed DEF
+ANTENNA_CHECK := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # synthesis
 SYNTH_SDC := constraints/bmd_func.sdc
@@ -29,8 +31,11 @@ $(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(BUILD)/cts.sha256
 $(BUILD)/4_groute.odb $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha256
 	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
+$(BUILD)/5_antenna.odb $(BUILD)/5_antenna.def &: $(BUILD)/antenna.sha256
+	BMD_BUILD=$(BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(BUILD)/logs/5_antenna.log flow/antenna.tcl
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/final.sha256
-	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/6_final.log flow/final.tcl
+	BMD_BUILD=$(BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
 # clock report of a layout stage in both modes; a stage whose report fails keeps no pass mark
 $(BUILD)/reports/clock_%.pass: $(BUILD)/%.odb flow/clock_report.tcl $(SDC)
