@@ -13,6 +13,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS := $(BUILD)/views
 SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEWS)/$(SRAM).lef
+CELL_LEF := $(VIEWS)/sky130_fd_sc_hd.lef
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/bmd_func.sdc constraints/bmd_shift.sdc
@@ -22,7 +23,7 @@ SETTINGS := flow/settings.tcl
 HANDOFF := $(BUILD)/handoff
 CORNERS := ss tt ff
 
-.PHONY: all synth floorplan place cts route final gds views handoff views-handoff eqcheck picture signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff eqcheck picture signoff-early signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -36,9 +37,9 @@ define stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
 endef
 
-views: $(SRAM_LIB) $(SRAM_LEF)
+views: $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
 
-$(SRAM_LIB) $(SRAM_LEF) &: flow/make_views.py
+$(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) &: flow/make_views.py
 	python3 flow/make_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS)
 
 # synthesis
@@ -50,7 +51,7 @@ $(BUILD)/synth/inputs.sha256: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 # floorplan: outline, macros, pins, taps, power grid, scan flops
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl) $(SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl) $(SDC) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) FORCE
 	$(stamp)
 
 # global placement, scan stitching and detailed placement
@@ -71,15 +72,31 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/route.sha256: $(BUILD)/3_cts.odb $(SETTINGS) flow/route.tcl $(SDC) FORCE
 	$(stamp)
 
+# antenna check of the routed layout by the open tool, and diodes, buffers or new routes until it is clean
+antenna: $(BUILD)/5_antenna.odb
+
+$(BUILD)/antenna.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/antenna.tcl flow/antenna_check.tcl $(CELL_LEF) $(SRAM_LEF) $(SDC) FORCE
+	$(stamp)
+
+# the open tool's antenna check on any DEF of the layout: make antenna-check ANTENNA_DEF=FILE
+ANTENNA_DEF ?= $(BUILD)/6_final.def
+
+antenna-check: $(CELL_LEF) $(SRAM_LEF)
+	@mkdir -p $(BUILD)/logs
+	BMD_BUILD=$(BUILD) BMD_ANTENNA_DEF=$(ANTENNA_DEF) BMD_ANTENNA_REPORT=$(BUILD)/reports/antenna_check.rpt \
+		$(ANTENNA_CHECK) flow/antenna_check.tcl > $(BUILD)/logs/antenna_check.log 2>&1 || { tail $(BUILD)/logs/antenna_check.log; exit 1; }
+	@grep '^antenna check' $(BUILD)/logs/antenna_check.log
+	@grep -q '^antenna check: 0 nets' $(BUILD)/logs/antenna_check.log
+
 # final database, DEF and layout stream with the cells' and the SRAM's layouts
 final: $(BUILD)/6_final.def $(BUILD)/reports/6_final.pass $(BUILD)/reports/clock_6_final.pass
 
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/final.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/final.tcl flow/gds_pins.py $(SDC) FORCE
+$(BUILD)/final.sha256: $(BUILD)/5_antenna.odb $(SETTINGS) flow/final.tcl flow/antenna_check.tcl flow/gds_pins.py $(CELL_LEF) $(SDC) FORCE
 	$(stamp)
 
-# the final report lists every miss of timing, routing rules, antennas and wiring
+# the final report lists every miss of timing, routing rules, antennas of both checks and wiring
 $(BUILD)/reports/6_final.pass: $(BUILD)/6_final.def
 	@grep -E '^(setup|hold|router|antenna|wiring|FAIL)' $(BUILD)/reports/6_final.rpt
 	@! grep -q '^FAIL' $(BUILD)/reports/6_final.rpt
@@ -210,7 +227,7 @@ ci-eqcheck: eqcheck
 
 ci-early: signoff-early
 
-ci-floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def $(SRAM_LEF)
+ci-floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def $(SRAM_LEF) $(CELL_LEF)
 	BMD_BUILD=$(BUILD) python3 flow/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/2_place.def
 
 clean:

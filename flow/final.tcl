@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 file mkdir $reports
 
 read_libraries
-read_db [file join $build 5_route.odb]
+read_db [file join $build 5_antenna.odb]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -22,6 +22,17 @@ set final_odb [file join $build 6_final.odb]
 set final_def [file join $build 6_final.def]
 write_db $final_odb
 write_def $final_def
+
+# the open tool's antenna check on the DEF, which sign-off's check follows; the router's own misses met4 faults
+set ::env(BMD_ANTENNA_DEF) $final_def
+set ::env(BMD_ANTENNA_REPORT) [file join $reports 6_final_antenna_open.rpt]
+set open_log [file join $reports 6_final_antenna_open.log]
+set open_antennas -1
+if {![catch {exec {*}$::env(BMD_ANTENNA_CHECK) [file join $root flow antenna_check.tcl] > $open_log 2>@1}]} {
+  set channel [open $open_log]
+  regexp -line {^antenna check: ([0-9]+) nets in violation} [read $channel] -> open_antennas
+  close $channel
+}
 
 # layout stream with the cells' and the SRAM's own layouts
 set final_gds [file join $build 6_final.gds]
@@ -47,11 +58,18 @@ puts $channel [format "setup wns ss %.3f ff %.3f" $setup_ss $setup_ff]
 puts $channel [format "hold wns ss %.3f ff %.3f" $hold_ss $hold_ff]
 puts $channel "router rule violations $violations"
 puts $channel "antenna violations $antennas"
+if {$open_antennas < 0} {
+  puts $channel "antenna violations, open tool: not checked, see $open_log"
+  puts $channel "FAIL antenna check of the open tool did not run"
+} else {
+  puts $channel "antenna violations, open tool $open_antennas"
+}
 puts $channel "wiring faults $wiring"
 foreach {label value limit} [list "setup at ss" $setup_ss 0 "setup at ff" $setup_ff 0 "hold at ss" $hold_ss 0 "hold at ff" $hold_ff 0] {
   if {$value < $limit} { puts $channel [format "FAIL %s %.3f ns" $label $value] }
 }
-foreach {label count} [list "router rule violations" $violations "antenna violations" $antennas "wiring faults" $wiring] {
+foreach {label count} [list "router rule violations" $violations "antenna violations" $antennas \
+    "antenna violations of the open tool" $open_antennas "wiring faults" $wiring] {
   if {$count > 0} { puts $channel "FAIL $count $label" }
 }
 close $channel

@@ -126,6 +126,13 @@ foreach {bank column row pattern} $macros {
     [expr {fmod([um [$box yMax]], $macro_grid)}]]
 }
 
+# a tie net to a pin in the rowless margin beside a macro would otherwise take the top signal layer
+# all the way to the nearest row, and a 400 um run there is more than any number of diodes can allow
+set top_layer [[ord::get_db_tech] findLayer $top_signal_layer]
+foreach strip [rowless_strips $block] {
+  odb::dbObstruction_create $block $top_layer {*}$strip
+}
+
 # rows and taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell

@@ -21,7 +21,8 @@ set threads 4
 set kit [file join $::env(PDK_ROOT) sky130A libs.ref]
 set cells_dir [file join $kit sky130_fd_sc_hd]
 set tech_lef [file join $cells_dir techlef sky130_fd_sc_hd__nom.tlef]
-set cell_lef [file join $cells_dir lef sky130_fd_sc_hd.lef]
+# run-time copy of the cell LEF; the kit's gives the antenna diode a gate area that it does not have
+set cell_lef [file join $views sky130_fd_sc_hd.lef]
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef [file join $views $sram.lef]
 set sram_lib [file join $views ${sram}_TT_1p8V_25C.lib]
@@ -92,6 +93,7 @@ set tie_groups {
 
 # routing layers; met5 carries the supply straps only
 set signal_layers met1-met4
+set top_signal_layer met4
 set clock_layers met3-met4
 set supply_layer met5
 set pin_layer_horizontal met3
@@ -140,6 +142,12 @@ set crossbar_density 40
 # the west column holds the south pins and the clock root; its logic spills into the channel
 set min_west_column 90.0
 
+# antenna repair after routing: margin on the side-area ratio, diodes per net before other means
+set antenna_margin 0.10
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_max_diodes 6
+set antenna_rounds 3
+
 # stage results
 set floorplan_odb [file join $build 1_floorplan.odb]
 set floorplan_def [file join $build 1_floorplan.def]
@@ -154,4 +162,23 @@ proc read_libraries {} {
     read_liberty -corner $corner $::corner_lib($corner)
     read_liberty -corner $corner $::sram_lib
   }
+}
+
+# die margins beside a macro edge that lies on the core's east or west edge hold no rows, so a tie
+# net to a pin there would run its whole length on the top signal layer; that layer is kept out of them
+proc rowless_strips {block} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] >= [$core xMax] && [$box xMax] < [$die xMax]} {
+      lappend strips [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+    }
+    if {[$box xMin] <= [$core xMin] && [$box xMin] > [$die xMin]} {
+      lappend strips [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+    }
+  }
+  return $strips
 }
