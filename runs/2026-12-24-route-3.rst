@@ -115,10 +115,21 @@ To repeat the check on any routed DEF, run
 ``make antenna-check ANTENNA_DEF=FILE``. On the layout before the repair it
 lists five nets and fails.
 
+A whole run of the flow from the same netlist, with the run-time cell LEF and
+the blockage in the floorplan, left the antenna stage nothing to do: its check
+found no net in the first round. That run used the clock stage as it now
+stands, so its timing is not comparable with the table above::
+
+    setup wns ss 0.351 ff 3.784
+    hold wns ss 0.403 ff 0.084
+    router rule violations 0
+    antenna violations 0
+    antenna violations, open tool 0
+    wiring faults 0
+
 Not checked
 -----------
 
-Sign-off itself was not run on the repaired layout. The blockage in the
-floorplan and the run-time cell LEF were taken through a whole run of the flow
-only as far as noted in the list of runs. The tie-cell and buffer branches of
-the stage were not needed here and have not been run.
+Sign-off itself was not run on either layout. The tie-cell and buffer branches
+of the stage were not needed and have not been run. The met4 blockage stays in
+the final DEF as a layer blockage in the die margin.
