@@ -846,7 +846,14 @@ short_run_enable. The base revision already has:
 * the ring segment flop of bit 4 (short_run_enable), without its shadow and synchronizer.
 
 The ECO adds the shadow flop, its two-flop synchronizer and the decode of the short code,
-under 150 cells and three flops. Spare gates are placed near the parser after global
-placement. The ECO runs on the routed base database with the clock tree and the macros
+under 150 cells and three flops. Spare gates near the parser, to be placed after global
+placement, are not yet part of the base flow. The ECO runs on the routed base database with the clock tree and the macros
 frozen, and moves at most 300 placed cells. Its new flops join existing clock leaves and
 scan chains.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2af98c3. A later change needs a reason from a report, a review
+finding or a failing test, named in its commit. The frozen netlist has 23,001 cells and
+258,628 um2 of standard cells with scan flops.

@@ -21,3 +21,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-23,place-7 40% 80 um,synthesis of the current RTL,23016,4_groute,,,,overflow,,,
 2026-12-24,route-3 antenna stage on the routed 36% layout,synthesis of the current RTL,not read,6_final,0.871,not read,0.077,not read,0,not read,not read
 2026-12-24,route-3 whole run with the run-time cell LEF and the margin blockage,synthesis of the current RTL,not read,6_final,0.351,not read,0.084,not read,0,not read,not read
+2026-12-24,signoff-1 final layout of 2af98c3,synthesis of the current RTL,23001,6_final,0.806,0.000,0.083,0,0,320814,80
