@@ -23,7 +23,7 @@ SETTINGS := flow/settings.tcl
 HANDOFF := $(BUILD)/handoff
 CORNERS := ss tt ff
 
-.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff eqcheck picture signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff equiv picture signoff-early signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,7 +118,7 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 # equivalence of the last placed netlist with the rtl
-eqcheck: $(EQ_DIR)/pass
+equiv: $(EQ_DIR)/pass
 
 # picture of the placed layout
 picture: $(BUILD)/layout.png
@@ -195,7 +195,7 @@ signoff-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
 
 # continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := model sources synth place placed-check eqcheck early floorplan-check
+CI_STEPS := model sources synth place placed-check equiv early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -223,7 +223,7 @@ ci-placed-check: $(BUILD)/2_place.def $(SRAM_LEF)
 	PLACED_DEF=$(BUILD)/2_place.def SRAM_LEF=$(SRAM_LEF) openroad -no_init -no_splash -exit .ci/check_placed.tcl > $(BUILD)/logs/placed_check.log 2>&1; \
 	status=$$?; grep -E '^(FAULT|checked)' $(BUILD)/logs/placed_check.log; test $$status -eq 0
 
-ci-eqcheck: eqcheck
+ci-equiv: equiv
 
 ci-early: signoff-early
 
