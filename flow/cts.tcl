@@ -192,6 +192,84 @@ foreach tap $taps {
   puts [format "cts: %-7s tap at %7.1f %6.1f for %4d sinks and %2d clock gates" $tap $x $y [llength $sinks($tap)] [llength $gates($tap)]]
 }
 
+# the strips between a run bank and the core edge are reached from the channel only round the macro. The router
+# took up to 1,800 um there for gated nets that the placement estimate took straight across the macro in 600 um,
+# so the sinks of a strip, and the gates whose registers lie in it, hang from a tap buffer of their own at the
+# strip's end beside the gap. That tap is fed from the branch of the nearest tap; a branch buffer of its own at
+# the split loaded the trunk and made every branch 0.15 to 0.19 ns later once routed.
+proc register_point {gate} {
+  set total_x 0.0
+  set total_y 0.0
+  set count 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set box [[$load getInst] getBBox]
+    set total_x [expr {$total_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set total_y [expr {$total_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    incr count
+  }
+  expr {$count ? [list [expr {$total_x / $count}] [expr {$total_y / $count}]] : ""}
+}
+
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  if {$y0 > $channel_y && $y1 < $core_y1 - 1} {
+    dict set strips north_strip [list $x0 $y1 $x1 $core_y1]
+  } elseif {$y1 < $channel_y && $y0 > $core_y0 + 1} {
+    dict set strips south_strip [list $x0 $core_y0 $x1 $y0]
+  }
+}
+set gap [expr {[lindex $column_x0 1] - [lindex $column_x1 0]}]
+dict for {strip box} $strips {
+  lassign $box x0 y0 x1 y1
+  set gates($strip) {}
+  set strip_sinks($strip) {}
+  foreach tap $taps {
+    set kept {}
+    foreach iterm $gates($tap) {
+      set point [register_point [$iterm getInst]]
+      lassign $point x y
+      if {$point eq "" || $x < $x0 - $macro_halo || $x > $x1 + $macro_halo || $y < $y0 || $y > $y1} {
+        lappend kept $iterm
+        continue
+      }
+      lappend gates($strip) $iterm
+      set gate_point([[$iterm getInst] getName]) [list $x [expr {min(max($y, $y0 + 4), $y1 - 4)}]]
+    }
+    set gates($tap) $kept
+
+    # registers and macro clock pins in the strip, the macro's edge included
+    set kept {}
+    foreach iterm $sinks($tap) {
+      set box [$iterm getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$x < $x0 - $macro_halo || $x > $x1 + $macro_halo || $y < $y0 - 1 || $y > $y1 + 1} {
+        lappend kept $iterm
+        continue
+      }
+      lappend strip_sinks($strip) $iterm
+    }
+    set sinks($tap) $kept
+  }
+
+  set tap_point($strip) [list [expr {$x1 + $gap / 2}] [expr {($y0 + $y1) / 2}]]
+  set nearest {}
+  foreach tap $taps {
+    lassign $tap_point($tap) x y
+    lappend nearest [list $tap [expr {abs($x - [lindex $tap_point($strip) 0]) + abs($y - [lindex $tap_point($strip) 1])}]]
+  }
+  set strip_feed($strip) [lindex [lsort -real -index 1 $nearest] 0 0]
+  puts [format "cts: %-11s tap at %7.1f %6.1f for %2d clock gates and %d sinks, on the %s branch" $strip {*}$tap_point($strip) \
+    [llength $gates($strip)] [llength $strip_sinks($strip)] $strip_feed($strip)]
+}
+
 # buffers of the trunk and branches, placed by hand
 proc clock_buffer {name master x y input} {
   set cell [$::db findMaster $master]
@@ -287,6 +365,28 @@ foreach tap $taps {
     }
   }
   puts [format "cts: %-7s branch of %.0f um" $tap [distance $split $tap_point($tap)]]
+}
+
+# strip taps and their gates
+dict for {strip box} $strips {
+  if {![llength $gates($strip)] && ![llength $strip_sinks($strip)]} continue
+  set branch [[[$block findInst clk_$strip_feed($strip)_1] findITerm X] getNet]
+  set net [clock_buffer clk_${strip}_tap $tap_cell_master {*}$tap_point($strip) $branch]
+  lappend gate_nets [$net getName]
+  lappend groups $strip
+  foreach iterm $gates($strip) {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    lassign $gate_point([$inst getName]) x y
+    $inst setLocation [expr {[dbu $x] - [$box getDX] / 2}] [expr {[dbu $y] - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach iterm $strip_sinks($strip) {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 # double spacing on the trunk and branches, which route on the clock layers. With double width as well the
