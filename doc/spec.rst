@@ -719,8 +719,14 @@ enable and test enable nets. Each gate belongs to the tap of its registers' cent
 stands in rows of four beside a second tap buffer on the same branch, so that the tree above
 the gates does not pass through the tree of the ungated registers.
 
+The strips between the run banks and the core edge have a tap of their own at the strip's
+end beside the gap between macro columns 1 and 2, fed from the column 2 branch. The strip's
+registers, its gates, placed among those registers, and the run banks' clock pins hang from
+it, so that no gated net goes round a run bank.
+
 Below the tap buffers and the gates the tool builds the trees with a skew bound of 0.25 ns
-and sink clusters of up to 64 pins. It builds the gated nets first, so that the trees of the
+and leaf clusters of at most 32 sinks within 80 um, under a sink slew limit of 0.20 ns at
+ss, which keeps every clock pin under 150 ps at tt. It builds the gated nets first, so that the trees of the
 tap buffers are balanced against them. The taps whose registers arrive early then wait
 behind delay cells placed between the branch and the tap buffer, which keeps driving its
 tree. The cells are added one at a time while a tap's registers arrive on average more than

@@ -22,3 +22,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,route-3 antenna stage on the routed 36% layout,synthesis of the current RTL,not read,6_final,0.871,not read,0.077,not read,0,not read,not read
 2026-12-24,route-3 whole run with the run-time cell LEF and the margin blockage,synthesis of the current RTL,not read,6_final,0.351,not read,0.084,not read,0,not read,not read
 2026-12-24,signoff-1 final layout of 2af98c3,synthesis of the current RTL,23001,6_final,0.806,0.000,0.083,0,0,320814,80
+2026-12-24,signoff-2 final layout of 8ac70f5,synthesis of the current RTL,23001,6_final,1.187,0.000,0.095,0,0,319419,80
