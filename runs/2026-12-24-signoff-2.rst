@@ -1,9 +1,9 @@
 Sign-off 2: the clock within its limits
 =======================================
 
-After sign-off 1 the only miss of the sign-off command's own checks was none,
-and of the project's checks the clock insertion (3.790 ns at ss against
-3.5 ns) and the utilization. The fifth clock build (clock tree 5) gave the
+Sign-off 1 passed every check of the sign-off command, and of the project's
+own checks it missed the clock insertion (3.790 ns at ss against 3.5 ns) and
+the utilization. The fifth clock build (clock tree 5) gave the
 strips beside the run banks a tap of their own, so that the gated nets of the
 run queue's count registers no longer go round run bank 0. The layout of
 commit 8ac70f5 was rebuilt from an empty build folder and signed off again
