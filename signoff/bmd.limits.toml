@@ -83,3 +83,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_output_gbps"
 min = 4.8
+
+# outline at the specified 45% utilization of the frozen netlist (258,628 um2 of cells with scan flops):
+# a 2:1 core of about 2,182 x 1,091 um, with 5 um margins east and west and 50 um north and south
+[[goal]]
+figure = "die_area_um2"
+max = 2620000
