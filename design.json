@@ -13,6 +13,7 @@
     "rtl/bmd_lane.sv",
     "rtl/bmd_run_queue.sv",
     "rtl/bmd_run_decoder.sv",
+    "rtl/bmd_row_group.sv",
     "rtl/bmd_row.sv",
     "rtl/bmd_out.sv",
     "rtl/bmd_status.sv",

@@ -198,10 +198,25 @@ module bmd
   );
 
   // placement lanes
+  logic [31:0]            placed_word;
+  logic                   placed_word_clk;
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][31:0] lane_word;
   logic [LANES-1:0][2:0]  lane_slice;
   logic [LANES-1:0][4:0]  lane_split;
+
+  // one tile row register for all lanes, loaded with every non-empty fetch, and
+  // each lane rotates it by its own registered split
+  bmd_clock_gate u_placed_word_gate (
+    .clk(clk),
+    .enable(fd_valid && !fd_empty),
+    .scan_en(scan_en),
+    .gated_clk(placed_word_clk)
+  );
+
+  always_ff @(posedge placed_word_clk) begin
+    placed_word <= tile_word;
+  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     bmd_lane #(
@@ -216,7 +231,7 @@ module bmd
       .fd_pitch(fd_pitch),
       .fd_first(fd_first),
       .fd_count_m1(fd_count_m1),
-      .tile_word(tile_word),
+      .placed_word(placed_word),
       .lane_valid(lane_valid[k]),
       .lane_word(lane_word[k]),
       .lane_slice(lane_slice[k]),
@@ -254,10 +269,16 @@ module bmd
     .idle(run_idle)
   );
 
-  logic                mask_valid;
-  logic                mask_ready;
-  logic [ROW_BITS-1:0] mask;
-  logic                decoder_idle;
+  logic       mask_valid;
+  logic       mask_ready;
+  logic [8:0] run_start0;
+  logic [8:0] run_end0;
+  logic [8:0] run_start1;
+  logic [8:0] run_end1;
+  logic       run_first;
+  logic       partial_load;
+  logic       mask_load;
+  logic       decoder_idle;
 
   bmd_run_decoder u_run_decoder (
     .clk(clk),
@@ -271,16 +292,23 @@ module bmd
     .rq_row_end(rq_row_end),
     .mask_valid(mask_valid),
     .mask_ready(mask_ready),
-    .mask(mask),
+    .run_start0(run_start0),
+    .run_end0(run_end0),
+    .run_start1(run_start1),
+    .run_end1(run_end1),
+    .run_first(run_first),
+    .partial_load(partial_load),
+    .mask_load(mask_load),
     .idle(decoder_idle)
   );
 
   // row builder
-  logic                row_valid;
-  logic                row_ready;
-  logic [ROW_BITS-1:0] row_data;
-  logic                row_last;
-  logic                row_idle;
+  logic        row_valid;
+  logic        row_ready;
+  logic        row_last;
+  logic        row_idle;
+  logic [1:0]  word;
+  logic [63:0] row_word;
 
   bmd_row u_row (
     .clk(clk),
@@ -295,16 +323,23 @@ module bmd
     .lane_split(lane_split),
     .mask_valid(mask_valid),
     .mask_ready(mask_ready),
-    .mask(mask),
+    .run_start0(run_start0),
+    .run_end0(run_end0),
+    .run_start1(run_start1),
+    .run_end1(run_end1),
+    .run_first(run_first),
+    .partial_load(partial_load),
+    .mask_load(mask_load),
     .cfg_invert(cfg[CFG_INVERT]),
     .cfg_runs_off(cfg[CFG_RUNS_OFF]),
     .cfg_refs_off(cfg[CFG_REFS_OFF]),
     .row_valid(row_valid),
     .row_ready(row_ready),
-    .row_data(row_data),
     .row_last(row_last),
     .row_taken(row_taken),
-    .idle(row_idle)
+    .idle(row_idle),
+    .word(word),
+    .row_word(row_word)
   );
 
   // output port
@@ -318,8 +353,9 @@ module bmd
     .scan_en(scan_en),
     .row_valid(row_valid),
     .row_ready(row_ready),
-    .row_data(row_data),
     .row_last(row_last),
+    .word(word),
+    .row_word(row_word),
     .out_data(out_data),
     .out_valid(out_valid),
     .out_last(out_last),

@@ -7,8 +7,9 @@ module bmd_out
 
   input  logic                row_valid,
   output logic                row_ready,
-  input  logic [ROW_BITS-1:0] row_data,
   input  logic                row_last,
+  output logic [1:0]          word,
+  input  logic [63:0]         row_word,
 
   output logic [63:0]         out_data,
   output logic                out_valid,
@@ -21,13 +22,13 @@ module bmd_out
 );
 
   // word pump
-  logic [1:0]  word;
   logic        pump;
   logic [63:0] pump_data;
   logic        pump_end;
   logic        pump_last;
 
-  assign pump_data = row_data[64*word +: 64];
+  // the row groups select the word
+  assign pump_data = row_word;
   assign pump_end = (word == 2'd3);
   assign pump_last = pump_end && row_last;
 

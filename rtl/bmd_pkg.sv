@@ -4,6 +4,8 @@ package bmd_pkg;
   parameter int LANES = 10;
   parameter int ROW_BITS = 256;
   parameter int SLICES = ROW_BITS / 32;
+  parameter int GROUPS = SLICES;
+  parameter int GROUP_BITS = ROW_BITS / SLICES / GROUPS;
   parameter int REF_QUEUE = 8;
   parameter int ACTIVE_REFS = 16;
   parameter int ROW_INDEX_BITS = 13;

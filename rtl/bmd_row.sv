@@ -16,7 +16,13 @@ module bmd_row
 
   input  logic                   mask_valid,
   output logic                   mask_ready,
-  input  logic [ROW_BITS-1:0]    mask,
+  input  logic [8:0]             run_start0,
+  input  logic [8:0]             run_end0,
+  input  logic [8:0]             run_start1,
+  input  logic [8:0]             run_end1,
+  input  logic                   run_first,
+  input  logic                   partial_load,
+  input  logic                   mask_load,
 
   input  logic                   cfg_invert,
   input  logic                   cfg_runs_off,
@@ -24,10 +30,12 @@ module bmd_row
 
   output logic                   row_valid,
   input  logic                   row_ready,
-  output logic [ROW_BITS-1:0]    row_data,
   output logic                   row_last,
   output logic                   row_taken,
-  output logic                   idle
+  output logic                   idle,
+
+  input  logic [1:0]             word,
+  output logic [63:0]            row_word
 );
 
   // tag aligned with the lane registers
@@ -47,55 +55,8 @@ module bmd_row
     end
   end
 
-  // slice routing of each lane
-  logic [LANES-1:0][31:0]      upper_word;
-  logic [LANES-1:0][31:0]      lower_word;
-  logic [LANES-1:0][SLICES-1:0] upper_select;
-  logic [LANES-1:0][SLICES-1:0] lower_select;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int b = 0; b < 32; b++) begin
-        upper_word[k][b] = lane_word[k][b] && b >= int'(lane_split[k]);
-        lower_word[k][b] = lane_word[k][b] && b < int'(lane_split[k]);
-      end
-      for (int s = 0; s < SLICES; s++) begin
-        upper_select[k][s] = lane_valid[k] && int'(lane_slice[k]) == s;
-        lower_select[k][s] = lane_valid[k] && int'(lane_slice[k]) + 1 == s;
-      end
-    end
-  end
-
-  // slice or of all lanes
-  logic [ROW_BITS-1:0] contribution;
-
-  always_comb begin
-    contribution = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int k = 0; k < LANES; k++) begin
-        contribution[32*s +: 32] = contribution[32*s +: 32] | ({32{upper_select[k][s]}} & upper_word[k]) | ({32{lower_select[k][s]}} & lower_word[k]);
-      end
-    end
-  end
-
-  // accumulator
-  logic                accumulating;
-  logic [ROW_BITS-1:0] accumulator;
-  logic [ROW_BITS-1:0] image_sum;
-  logic                accumulator_clk;
-
-  assign image_sum = ({ROW_BITS{accumulating}} & accumulator) | contribution;
-
-  bmd_clock_gate u_accumulator_gate (
-    .clk(clk),
-    .enable(tag_valid && !tag_last),
-    .scan_en(scan_en),
-    .gated_clk(accumulator_clk)
-  );
-
-  always_ff @(posedge accumulator_clk) begin
-    accumulator <= image_sum;
-  end
+  // accumulator control
+  logic accumulating;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,30 +71,10 @@ module bmd_row
   logic [1:0]          image_last;
   logic                image_write;
   logic                image_read;
-  logic [ROW_BITS-1:0] image [2];
   logic                image_done;
   logic                image_move;
 
   assign image_done = tag_valid && tag_last;
-
-  for (genvar i = 0; i < 2; i++) begin : g_image
-    logic image_clk;
-
-    bmd_clock_gate u_gate (
-      .clk(clk),
-      .enable(image_done && image_write == 1'(i)),
-      .scan_en(scan_en),
-      .gated_clk(image_clk)
-    );
-
-    logic [ROW_BITS-1:0] entry;
-
-    always_ff @(posedge image_clk) begin
-      entry <= image_sum;
-    end
-
-    assign image[i] = entry;
-  end
 
   assign mask_ready = image_valid[image_read] && (!row_valid || row_ready);
   assign image_move = mask_ready && mask_valid;
@@ -157,25 +98,48 @@ module bmd_row
     end
   end
 
-  // row value
-  logic [ROW_BITS-1:0] tile_image;
-  logic [ROW_BITS-1:0] row_value;
-  logic                row_clk;
+  // bit groups
+  for (genvar q = 0; q < GROUPS; q++) begin : g_group
+    logic [LANES-1:0][GROUP_BITS-1:0] lane_bits;
+    logic [2*GROUP_BITS-1:0]          word_bits;
 
-  assign tile_image = image[image_read];
-  assign row_value = (tile_image & {ROW_BITS{!cfg_refs_off}}) ^ (mask & {ROW_BITS{!cfg_runs_off}}) ^ {ROW_BITS{cfg_invert}};
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      assign lane_bits[k] = lane_word[k][q*GROUP_BITS +: GROUP_BITS];
+    end
 
-  bmd_clock_gate u_row_gate (
-    .clk(clk),
-    .enable(image_move),
-    .scan_en(scan_en),
-    .gated_clk(row_clk)
-  );
+    bmd_row_group #(
+      .GROUP(q)
+    ) u_group (
+      .clk(clk),
+      .scan_en(scan_en),
+      .lane_valid(lane_valid),
+      .lane_bits(lane_bits),
+      .lane_slice(lane_slice),
+      .lane_split(lane_split),
+      .accumulating(accumulating),
+      .accumulator_load(tag_valid && !tag_last),
+      .image_load({image_done && image_write, image_done && !image_write}),
+      .image_read(image_read),
+      .row_load(image_move),
+      .run_start0(run_start0),
+      .run_end0(run_end0),
+      .run_start1(run_start1),
+      .run_end1(run_end1),
+      .run_first(run_first),
+      .partial_load(partial_load),
+      .mask_load(mask_load),
+      .cfg_invert(cfg_invert),
+      .cfg_runs_off(cfg_runs_off),
+      .cfg_refs_off(cfg_refs_off),
+      .word(word),
+      .word_bits(word_bits)
+    );
 
-  always_ff @(posedge row_clk) begin
-    row_data <= row_value;
+    assign row_word[q*GROUP_BITS +: GROUP_BITS] = word_bits[GROUP_BITS-1:0];
+    assign row_word[32 + q*GROUP_BITS +: GROUP_BITS] = word_bits[2*GROUP_BITS-1:GROUP_BITS];
   end
 
+  // row handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= 1'b0;

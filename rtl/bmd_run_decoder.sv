@@ -12,7 +12,13 @@ module bmd_run_decoder
   input  logic                rq_row_end,
   output logic                mask_valid,
   input  logic                mask_ready,
-  output logic [ROW_BITS-1:0] mask,
+  output logic [8:0]          run_start0,
+  output logic [8:0]          run_end0,
+  output logic [8:0]          run_start1,
+  output logic [8:0]          run_end1,
+  output logic                run_first,
+  output logic                partial_load,
+  output logic                mask_load,
   output logic                idle
 );
 
@@ -21,12 +27,6 @@ module bmd_run_decoder
   // positions clip at the row end, so x never needs more than 9 bits
   function automatic logic [8:0] clip(input logic [10:0] position);
     clip = (position > {2'b0, ROW_LIMIT}) ? ROW_LIMIT : position[8:0];
-  endfunction
-
-  function automatic logic [ROW_BITS-1:0] below(input logic [8:0] limit);
-    for (int i = 0; i < ROW_BITS; i++) begin
-      below[i] = 9'(i) < limit;
-    end
   endfunction
 
   // offsets within the transfer
@@ -109,19 +109,12 @@ module bmd_run_decoder
     end
   end
 
-  // mask accumulation
-  logic                commit;
-  logic                first;
-  logic [ROW_BITS-1:0] ranges;
-  logic [ROW_BITS-1:0] partial;
-  logic [ROW_BITS-1:0] row_value;
-  logic                partial_clk;
-  logic                mask_clk;
+  // mask accumulation, whose partial and mask registers are in the row groups
+  logic commit;
+  logic first;
 
   assign advance = ~(position_valid & position_row_end & mask_valid & ~mask_ready);
   assign commit = position_valid & advance;
-  assign ranges = (below(end0_q) & ~below(start0_q)) | (below(end1_q) & ~below(start1_q));
-  assign row_value = (first ? '0 : partial) | ranges;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,28 +124,13 @@ module bmd_run_decoder
     end
   end
 
-  bmd_clock_gate u_partial_gate (
-    .clk(clk),
-    .enable(commit & ~position_row_end),
-    .scan_en(scan_en),
-    .gated_clk(partial_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    partial <= row_value;
-  end
-
-  // hand-over register, loaded once a row
-  bmd_clock_gate u_mask_gate (
-    .clk(clk),
-    .enable(commit & position_row_end),
-    .scan_en(scan_en),
-    .gated_clk(mask_clk)
-  );
-
-  always_ff @(posedge mask_clk) begin
-    mask <= row_value;
-  end
+  assign run_start0 = start0_q;
+  assign run_end0 = end0_q;
+  assign run_start1 = start1_q;
+  assign run_end1 = end1_q;
+  assign run_first = first;
+  assign partial_load = commit & ~position_row_end;
+  assign mask_load = commit & position_row_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
