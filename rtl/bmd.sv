@@ -205,19 +205,6 @@ module bmd
   logic [LANES-1:0][2:0]  lane_slice;
   logic [LANES-1:0][4:0]  lane_split;
 
-  // one tile row register for all lanes, loaded with every non-empty fetch, and
-  // each lane rotates it by its own registered split
-  bmd_clock_gate u_placed_word_gate (
-    .clk(clk),
-    .enable(fd_valid && !fd_empty),
-    .scan_en(scan_en),
-    .gated_clk(placed_word_clk)
-  );
-
-  always_ff @(posedge placed_word_clk) begin
-    placed_word <= tile_word;
-  end
-
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     bmd_lane #(
       .INDEX(k)
@@ -231,7 +218,7 @@ module bmd
       .fd_pitch(fd_pitch),
       .fd_first(fd_first),
       .fd_count_m1(fd_count_m1),
-      .placed_word(placed_word),
+      .tile_word(tile_word),
       .lane_valid(lane_valid[k]),
       .lane_word(lane_word[k]),
       .lane_slice(lane_slice[k]),

@@ -11,7 +11,7 @@ module bmd_lane #(
   input  logic [7:0]  fd_pitch,
   input  logic [3:0]  fd_first,
   input  logic [3:0]  fd_count_m1,
-  input  logic [31:0] placed_word,
+  input  logic [31:0] tile_word,
 
   output logic        lane_valid,
   output logic [31:0] lane_word,
@@ -23,7 +23,8 @@ module bmd_lane #(
   logic [11:0] position;
   logic        copy_valid;
   logic        place;
-  logic        position_clk;
+  logic [31:0] rotated;
+  logic        word_clk;
 
   // copy position
   assign copy = {1'b0, fd_first} + 5'(INDEX);
@@ -31,14 +32,18 @@ module bmd_lane #(
   assign copy_valid = copy <= {1'b0, fd_count_m1};
   assign place = fd_valid && !fd_empty && copy_valid && position[11:8] == '0;
 
+  // rotation left by position mod 32
+  assign rotated = (tile_word << position[4:0]) | (tile_word >> (6'd32 - 6'(position[4:0])));
+
   bmd_clock_gate u_gate (
     .clk(clk),
     .enable(place),
     .scan_en(scan_en),
-    .gated_clk(position_clk)
+    .gated_clk(word_clk)
   );
 
-  always_ff @(posedge position_clk) begin
+  always_ff @(posedge word_clk) begin
+    lane_word <= rotated;
     lane_slice <= position[7:5];
     lane_split <= position[4:0];
   end
@@ -50,8 +55,5 @@ module bmd_lane #(
       lane_valid <= place;
     end
   end
-
-  // rotation left by position mod 32, after the registers
-  assign lane_word = (placed_word << lane_split) | (placed_word >> (6'd32 - 6'(lane_split)));
 
 endmodule
