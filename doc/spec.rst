@@ -43,17 +43,19 @@ Structure
      - ``bmd_lane`` (LANES instances)
      - copy position, clip, rotation of the tile row, slice index
    * - row builder
-     - ``bmd_row``
-     - 256-bit accumulator of eight 32-pixel slices, run mask, configuration, row register
+     - ``bmd_row``, ``bmd_row_group`` (GROUPS instances)
+     - row controls, and eight bit groups that each hold four bits of every 32-pixel slice:
+       lane decode, accumulator, two images, run mask, configuration, row register and
+       output word selection
    * - run queue
      - ``bmd_run_queue``
      - two SRAM banks ping-ponged by band, write packer, row run counts, read sequencer
    * - run decoder
      - ``bmd_run_decoder``
-     - two runs a cycle into a 256-bit mask per row
+     - two runs a cycle into registered start and end positions, position loop
    * - output
      - ``bmd_out``
-     - four 64-bit words a row, output flops
+     - word counter, skid and output flops for four 64-bit words a row
    * - ring
      - ``bmd_ring``
      - ring_clk segment, configuration shadow, snapshot request
@@ -76,6 +78,10 @@ Structure
      - 10
      - placement lanes, copies placed per fetch (6 to 10 allowed, the count whose netlist
        came nearest to the planned size at the first synthesis)
+   * - GROUPS
+     - 8
+     - bit groups of the row builder, GROUP_BITS = ROW_BITS / SLICES / GROUPS = 4 bits of
+       each slice a group
    * - REF_QUEUE
      - 8
      - entries of the reference queue
@@ -256,7 +262,17 @@ builder has no room for its image.
        (position mod 32).
    * - S4
      - Each slice ORs in the bits of every valid lane word that fall into it. Bits of a word
-       below its split belong to the next slice and are dropped beyond slice 7.
+       below its split belong to the next slice and are dropped beyond slice 7. Each bit
+       group does this for its own bits.
+
+The row builder is divided into eight bit groups. Row bit j = 32s + b lies in slice s and
+in group b / 4, so group q holds bits 4q to 4q + 3 of every slice, 32 row bits. Bit b of a
+lane word reaches group b / 4 only, and output word w takes bit b of slices 2w and 2w + 1, so
+the selection of an output bit stays inside its group. Each group decodes the upper and
+lower slice of every lane from its valid, slice and split, and has its own clock gates for
+the accumulator, each image, the row register, and the mask's partial and hand-over
+registers. The tag, image and row controls, the run decoder's position loop and the output
+unit's word counter exist once and are broadcast to the groups.
 
 Contributions reach the accumulator in issue order, so one accumulator serves every row. It
 starts afresh after a tagged fetch.
@@ -264,7 +280,9 @@ starts afresh after a tagged fetch.
 The run queue writes each band's entries into a run bank and keeps the run count of every
 row in flops. The run decoder takes two runs of one row a cycle, so a row of n runs takes
 ceil(n / 2) cycles and a row with no run one cycle. Its position loop closes in one cycle.
-Start and end positions are registered, and the mask is accumulated per row.
+Start and end positions are registered and sent to every bit group, which accumulates its
+part of the row's mask. Pixel j = 32s + b lies below a bound e when s < e[8:5], or s = e[8:5]
+and b < e[4:0].
 
 After its tagged fetch a row image waits for the run mask of the same row. The row builder
 then forms the row value and hands it to the output unit, which sends one word a cycle while
@@ -549,7 +567,7 @@ the column's traffic, run bank 0's control pins and the channel meet.
 Utilization is the synthesized standard-cell area A, with every flop counted as its scan
 flop, over the core less the macros and their 10 um placement halos on every side that does
 not touch the core edge. The specified utilization is 45%. The floorplan is built at 35%,
-because the lane crossbar does not route in the channel that 45% leaves (section
+because the row builder as first built did not route in the channel that 45% leaves (section
 `Utilization`_). With its halos a dictionary bank of column 2 blocks 703.1 x 426.54 um, one
 of column 3, flush with the east edge, 693.1 x 426.54 um, and a run bank, with halos above
 and below, 703.1 x 436.54 um. The flow takes A from the netlist, so the height follows the
@@ -606,20 +624,26 @@ tap cells and the macros over the core.
 Utilization
 -----------
 
-The lanes broadcast ten rotated 32-bit words, each with its slice and split fields, to all
-eight slices of the row builder. Every vertical cut through the row builder therefore
-carries about 400 crossbar nets beside the row's own buses, and this is the most crowded
-part of the channel. At 45% the channel under columns 2 and 3, where the crossbar lies, is
-about 238 um tall. Three attempts at that utilization overflowed in global routing: the
-plain floorplan, a density limit over the crossbar, and the 50 um margins, the last with
-2,261 tracks of overflow once the clock tree and its repair were in. A sweep from 30% to
-40% with west columns of 80 to 120 um routed clean up to 36%, stopped at the clock tree at
-38% and overflowed at 40%. The run records Placement 4, Placement 6 and Placement 7 give
-these results. The floorplan is built at 35% with the 90 um west column, which routes clean
-with the inset run banks and the buffers of section `Placement`_, and the specified 45%
-remains open. Reaching it needs fewer long wires across the row builder, for example the
-rotation repeated at each slice pair so that only the tile word and the lanes' positions
-cross the row.
+As first built, the row builder was laid out by slice. The lanes broadcast ten rotated
+32-bit words, each with its slice and split fields, to all eight slices, the run mask came
+as a 256-bit bus from the run decoder, and the row register fed the output unit's 256-bit
+word mux. Every vertical cut through the row builder of the placed design was crossed by
+900 to 970 signal nets, and this was the most crowded part of the channel. At 45% the
+channel under columns 2 and 3 is about 238 um tall. Three attempts at that utilization
+overflowed in global routing: the plain floorplan, a density limit over the crossbar, and
+the 50 um margins, the last with 2,261 tracks of overflow once the clock tree and its repair
+were in. A sweep from 30% to 40% with west columns of 80 to 120 um routed clean up to 36%,
+stopped at the clock tree at 38% and overflowed at 40%. The run records Placement 4,
+Placement 6 and Placement 7 give these results. The floorplan is built at 35% with the 90 um
+west column.
+
+The row builder is now built by bit group (section `Pipeline`_), and each group's mask and
+word selection are local. The cut count of the document Netlist checks (section Group
+boundaries), taken on the synthesized netlist with the groups in order along the row
+builder, finds at most 568 nets across a group boundary, against 1,146 across a slice
+boundary of the netlist before.
+Most of the 568 are broadcast lane fields, run bounds and controls. The groups have not yet
+been placed, and the specified 45% remains open until a layout at that utilization routes.
 
 Margins
 -------
@@ -863,3 +887,7 @@ RTL freeze
 The RTL is frozen at commit 2af98c3. A later change needs a reason from a report, a review
 finding or a failing test, named in its commit. The frozen netlist has 23,001 cells and
 258,628 um2 of standard cells with scan flops.
+
+The bit groups of the row builder were built after the freeze, because Placement 4, 6 and 7
+overflowed at 45%. The synthesized netlist with the groups has 22,694 cells and 258,316 um2
+of standard cells with scan flops.
