@@ -64,18 +64,20 @@ module bmd_parser
   logic                      format_stop;
 
   // length decode
-  logic [3:0]            header;
-  logic [SHIFT_BITS-1:0] token_length;
-  logic                  header_complete;
-  logic                  token_complete;
-  logic                  token_row;
-  logic                  token_run;
-  logic                  token_ref;
-  logic                  token_tile;
-  logic                  token_band;
-  logic                  token_stripe;
-  logic                  token_ends_row;
-  logic [1:0]            token_runs;
+  // the decode's length, completion and class outputs are kept as nets of their own, so that
+  // a later revision's short run pair can be added to the routed layout at these points
+  logic [3:0]                       header;
+  (* keep *) logic [SHIFT_BITS-1:0] token_length;
+  logic                             header_complete;
+  (* keep *) logic                  token_complete;
+  (* keep *) logic                  token_row;
+  (* keep *) logic                  token_run;
+  logic                             token_ref;
+  logic                             token_tile;
+  logic                             token_band;
+  logic                             token_stripe;
+  logic                             token_ends_row;
+  (* keep *) logic [1:0]            token_runs;
 
   assign header = buffer[BUFFER_BITS-1 -: 4];
 
