@@ -19,11 +19,14 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/bmd_func.sdc constraints/bmd_shift.sdc
 SETTINGS := flow/settings.tcl
 
-# hand-off views of the final layout, with timing views at every corner
-HANDOFF := $(BUILD)/handoff
+# hand-off views of the final layout of one level: make handoff LEVEL=$(TOP)_eco for the ECO revision
+LEVEL ?= $(TOP)
+LEVEL_BUILD := $(if $(filter $(TOP),$(LEVEL)),$(BUILD),build/$(LEVEL))
+HANDOFF := $(LEVEL_BUILD)/handoff
 CORNERS := ss tt ff
+MODES := func shift
 
-.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff equiv picture signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture signoff-early signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,20 +105,36 @@ $(BUILD)/reports/6_final.pass: $(BUILD)/6_final.def
 	@! grep -q '^FAIL' $(BUILD)/reports/6_final.rpt
 	touch $@
 
-# hand-off views: layout, abstract, netlists, constraints of both modes, and Liberty and SPEF of each corner
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v _func.sdc _shift.sdc) \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+# hand-off views: layout, abstract and netlists, SPEF of each corner, and Liberty and SDC of each mode at each corner
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v) \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib $(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_SCRIPTS := $(addprefix flow/handoff_,abstract.tcl parasitics.tcl timing.tcl sdc.tcl)
+
+# the ECO level's layout is built by its own targets, so its hand-off first stops on a missing database
+ifneq ($(LEVEL),$(TOP))
+handoff handoff-check: level-database
+endif
 
 handoff: $(HANDOFF_VIEWS)
 
 views-handoff: handoff
 
-$(HANDOFF)/inputs.sha256: $(BUILD)/6_final.odb $(SETTINGS) flow/handoff_abstract.tcl flow/handoff_timing.tcl $(SDC) $(SRAM_LIB) FORCE
+level-database:
+	@test -f $(LEVEL_BUILD)/6_final.odb -a -f $(LEVEL_BUILD)/6_final.gds || \
+		{ echo "$(LEVEL): no final layout in $(LEVEL_BUILD) (6_final.odb, 6_final.gds); make eco-final builds it"; exit 1; }
+
+$(HANDOFF)/inputs.sha256: $(LEVEL_BUILD)/6_final.odb $(SETTINGS) $(HANDOFF_SCRIPTS) $(SDC) $(SRAM_LIB) FORCE
 	$(stamp)
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
+$(HANDOFF)/$(TOP).gds: $(LEVEL_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# what each view holds: pins, corners, clock-to-output order of the models, reference registers of the constraints
+handoff-check: $(HANDOFF_VIEWS) flow/check_handoff.py
+	python3 flow/check_handoff.py --level $(LEVEL_BUILD) --design $(TOP) > $(LEVEL_BUILD)/reports/handoff_check.rpt; \
+		status=$$?; grep -E '^(FAULT|handoff check)' $(LEVEL_BUILD)/reports/handoff_check.rpt; exit $$status
 
 # equivalence of the last placed netlist with the rtl
 equiv: $(EQ_DIR)/pass

@@ -7,6 +7,10 @@ if {[info exists ::env(BMD_BUILD)]} {
   set build [file join $root build $design]
 }
 set views [file join $build views]
+# a later level of the layout (the ECO) reads the base build's run-time views
+if {[info exists ::env(BMD_VIEWS)]} {
+  set views [file normalize $::env(BMD_VIEWS)]
+}
 set netlist [file join $build synth $design.v]
 if {[info exists ::env(BMD_NETLIST)]} {
   set netlist [file normalize $::env(BMD_NETLIST)]
@@ -15,6 +19,7 @@ set func_sdc [file join $root constraints ${design}_func.sdc]
 if {[info exists ::env(BMD_SDC)]} {
   set func_sdc [file normalize $::env(BMD_SDC)]
 }
+set shift_sdc [file join $root constraints ${design}_shift.sdc]
 set threads 4
 
 # kit views
@@ -33,6 +38,9 @@ set corners {ss ff tt}
 set corner_lib(ss) [file join $cells_dir lib sky130_fd_sc_hd__ss_100C_1v60.lib]
 set corner_lib(ff) [file join $cells_dir lib sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set corner_lib(tt) [file join $cells_dir lib sky130_fd_sc_hd__tt_025C_1v80.lib]
+set corner_rc(ss) max
+set corner_rc(ff) min
+set corner_rc(tt) nom
 
 # outline
 set site unithd
@@ -162,6 +170,13 @@ proc read_libraries {} {
     read_liberty -corner $corner $::corner_lib($corner)
     read_liberty -corner $corner $::sram_lib
   }
+}
+
+# one corner alone, for the views that the top times at that corner
+proc read_corner {corner} {
+  define_corners $corner
+  read_liberty -corner $corner $::corner_lib($corner)
+  read_liberty -corner $corner $::sram_lib
 }
 
 # die margins beside a macro edge that lies on the core's east or west edge hold no rows, so a tie
