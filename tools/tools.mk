@@ -37,21 +37,39 @@ $(BUILD)/5_antenna.odb $(BUILD)/5_antenna.def &: $(BUILD)/antenna.sha256
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/final.sha256
 	BMD_BUILD=$(BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
-# clock report of a layout stage in both modes; a stage whose report fails keeps no pass mark
-$(BUILD)/reports/clock_%.pass: $(BUILD)/%.odb flow/clock_report.tcl $(SDC)
+# clock report of a layout stage of a level in both modes; a stage whose report fails keeps no pass mark
+$(LEVEL_BUILD)/reports/clock_%.pass: $(LEVEL_BUILD)/%.odb flow/clock_report.tcl $(SDC)
 	rm -f $@
+	mkdir -p $(LEVEL_BUILD)/logs
 	for mode in func shift; do \
-		BMD_BUILD=$(BUILD) BMD_CLOCK_DB=$< BMD_MODE=$$mode $(PNR) -log $(BUILD)/logs/clock_$*_$$mode.log flow/clock_report.tcl > /dev/null || status=1; \
-		grep -E '^(clk|ring_clk|FAIL|clock)' $(BUILD)/reports/clock_$*_$$mode.rpt; \
+		BMD_BUILD=$(LEVEL_BUILD) BMD_VIEWS=$(VIEWS) BMD_CLOCK_DB=$< BMD_MODE=$$mode \
+			$(PNR) -log $(LEVEL_BUILD)/logs/clock_$*_$$mode.log flow/clock_report.tcl > /dev/null || status=1; \
+		grep -E '^(clk|ring_clk|FAIL|clock)' $(LEVEL_BUILD)/reports/clock_$*_$$mode.rpt; \
 	done; exit $${status:-0}
 	touch $@
 
-# hand-off views: abstract, netlists and constraints in one session, then the timing views of each corner in a session of its own
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc &: $(HANDOFF)/inputs.sha256
-	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/handoff_abstract.log flow/handoff_abstract.tcl
+# hand-off views of a level: abstract and netlists in one session, then each corner's SPEF, and each mode's
+# Liberty and SDC at each corner, in a session of their own with that corner alone
+HANDOFF_RUN = mkdir -p $(LEVEL_BUILD)/logs && BMD_BUILD=$(LEVEL_BUILD) BMD_VIEWS=$(VIEWS)
+handoff_view = $(HANDOFF_RUN) BMD_CORNER=$* BMD_MODE=$(2) $(PNR) -log $(LEVEL_BUILD)/logs/handoff_$(1)_$(2)_$*.log flow/handoff_$(1).tcl
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.sha256
-	BMD_BUILD=$(BUILD) BMD_CORNER=$* $(PNR) -log $(BUILD)/logs/handoff_$*.log flow/handoff_timing.tcl
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v &: $(HANDOFF)/inputs.sha256
+	$(HANDOFF_RUN) $(PNR) -log $(LEVEL_BUILD)/logs/handoff_abstract.log flow/handoff_abstract.tcl
+
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.sha256
+	$(HANDOFF_RUN) BMD_CORNER=$* $(PNR) -log $(LEVEL_BUILD)/logs/handoff_parasitics_$*.log flow/handoff_parasitics.tcl
+
+$(HANDOFF)/$(TOP)_func_%.lib: $(HANDOFF)/$(TOP)_%.spef
+	$(call handoff_view,timing,func)
+
+$(HANDOFF)/$(TOP)_shift_%.lib: $(HANDOFF)/$(TOP)_%.spef
+	$(call handoff_view,timing,shift)
+
+$(HANDOFF)/$(TOP)_func_%.sdc: $(HANDOFF)/$(TOP)_%.spef
+	$(call handoff_view,sdc,func)
+
+$(HANDOFF)/$(TOP)_shift_%.sdc: $(HANDOFF)/$(TOP)_%.spef
+	$(call handoff_view,sdc,shift)
 
 # netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
@@ -60,8 +78,9 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 
 # equivalence of a netlist with the rtl; the scan outputs are taken off both sides and scan_en is held low
 # the checker refuses paths through links, so it runs in the real folder with its inputs one level below
-EQ_DIR = $(BUILD)/eqcheck
+# each netlist has a folder of its own, so that a pass of one is never taken for another
 EQ_NETLIST ?= $(BUILD)/2_place.v
+EQ_DIR = $(BUILD)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 
 $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
 	rm -rf $(EQ_DIR)
@@ -89,7 +108,12 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
 		"threads: $(THREADS)" \
 		"report_json: 'report.json'" \
 		"log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && $(EQ) --config job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQ) --config job.yaml; status=$$?; \
+	case $$status in \
+		0) echo "equivalence: PASS, $(EQ_NETLIST)";; \
+		2) echo "equivalence: FAIL, no answer (exit 2) on $(EQ_NETLIST), see $(EQ_DIR)/eqcheck.log"; exit 1;; \
+		*) echo "equivalence: FAIL (exit $$status) on $(EQ_NETLIST), see $(EQ_DIR)/eqcheck.log"; exit 1;; \
+	esac
 	touch $@
 
 # four-state gate-level run from unknown, without timing: $(call SIM_GATES,FILE_LIST,TOP)
