@@ -164,36 +164,48 @@ scan-check: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 	@tests/netlist/xcheck.sh $(CHECK_NETLIST) $(CHECK_DIR)/reset $(call SIM_GATES,$(CHECK_DIR)/reset/files.f,reset_x_tb)
 
-# sign-off: every stage to GDS, the hand-off views, the sign-off command and the project's own checks of the
-# final layout, each step logged to build/bmd/logs/signoff-STEP.log
-SIGNOFF_STEPS := layout views final-report clock-report run floorplan-check scan-check xcheck
+# sign-off of both levels: the base from the RTL to GDS and the ECO revision on the base's database, each with its
+# equivalence, hand-off views, sign-off command and own checks; one line a step, each logged to
+# build/bmd/logs/signoff-LEVEL-STEP.log, and one count over both levels
+SIGNOFF_ECO := $(TOP)_eco
+SIGNOFF_ECO_BUILD := build/$(SIGNOFF_ECO)
+SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report run floorplan-check scan-check xcheck) \
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report run scan-check xcheck)
 
-# a step after a failed layout is not run, because its prerequisites would start the failed stage again
+# a step after a failed layout is not run, because its prerequisites would start the failed stage again;
+# the ECO is made on the base's database, so a failed base layout stops both levels
 signoff:
-	@mkdir -p $(BUILD)/logs; passed=0; failed=0; built=1; \
-	for step in $(SIGNOFF_STEPS); do \
-		log=$(BUILD)/logs/signoff-$$step.log; \
-		if [ $$built = 0 ]; then failed=$$((failed + 1)); echo "signoff-$$step: FAIL, not run without a layout"; continue; fi; \
-		if $(MAKE) --no-print-directory signoff-$$step > $$log 2>&1; then \
-			passed=$$((passed + 1)); verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1); \
-			echo "signoff-$$step: PASS$${verdict:+ ($$verdict)}"; \
+	@mkdir -p $(BUILD)/logs; passed=0; failed=0; blocked=""; \
+	for pair in $(SIGNOFF_STEPS); do \
+		level=$${pair%%:*}; step=$${pair#*:}; target=signoff-$$level-$$step; log=$(BUILD)/logs/$$target.log; \
+		case " $$blocked " in *" $$level "*) failed=$$((failed + 1)); echo "$$target: FAIL, not run without a layout"; continue;; esac; \
+		if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+			passed=$$((passed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: )' $$log | tail -n 1); \
+			echo "$$target: PASS$${verdict:+ ($$verdict)}"; \
 		else \
-			failed=$$((failed + 1)); echo "signoff-$$step: FAIL, see $$log"; \
-			if [ $$step = layout ]; then built=0; fi; \
+			failed=$$((failed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: )' $$log | tail -n 1); \
+			echo "$$target: FAIL$${verdict:+ ($$verdict)}, see $$log"; \
+			if [ $$step = layout ]; then blocked="$$blocked $$level"; [ $$level = $(TOP) ] && blocked="$$blocked $(SIGNOFF_ECO)"; fi; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	exit $$((failed > 0))
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: $(foreach pair,$(SIGNOFF_STEPS),signoff-$(subst :,-,$(pair)))
 
-signoff-layout: gds
+# base level
+signoff-$(TOP)-layout: gds
 
-signoff-views: handoff
+# the routed netlist against the rtl; no answer from the checker is a failure
+signoff-$(TOP)-equiv: $(BUILD)/6_final.v
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(BUILD)/6_final.v
 
-signoff-final-report: $(BUILD)/reports/6_final.pass
+signoff-$(TOP)-views:
+	$(MAKE) --no-print-directory handoff-check LEVEL=$(TOP)
 
-signoff-clock-report: $(BUILD)/reports/clock_6_final.pass
+signoff-$(TOP)-final-report: $(BUILD)/reports/6_final.pass
+
+signoff-$(TOP)-clock-report: $(BUILD)/reports/clock_6_final.pass
 
 # sign-off feeds the supplies at both ends of the met5 straps of the final layout
 signoff/$(TOP)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
@@ -201,17 +213,42 @@ signoff/$(TOP)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 # the configuration names the files of build/bmd
-signoff-run: signoff/$(TOP)_power.toml
+signoff-$(TOP)-run: signoff/$(TOP)_power.toml
 	@test "$(BUILD)" = build/$(TOP) || { echo "signoff/$(TOP).toml judges build/$(TOP), not $(BUILD)"; exit 1; }
 	signoff run signoff/$(TOP).toml
 
-signoff-floorplan-check: ci-floorplan-check
+signoff-$(TOP)-floorplan-check: ci-floorplan-check
 
-signoff-scan-check:
+signoff-$(TOP)-scan-check:
 	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(BUILD)/6_final.v
 
-signoff-xcheck:
+signoff-$(TOP)-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
+
+# ECO level: its layout (build/bmd_eco/6_final.odb, .def, .gds) and its equivalence come from the ECO targets
+signoff-$(SIGNOFF_ECO)-layout:
+	$(MAKE) --no-print-directory eco-final
+	@test -f $(SIGNOFF_ECO_BUILD)/6_final.odb -a -f $(SIGNOFF_ECO_BUILD)/6_final.gds || \
+		{ echo "eco-final left no 6_final.odb and 6_final.gds in $(SIGNOFF_ECO_BUILD)"; exit 1; }
+
+signoff-$(SIGNOFF_ECO)-equiv:
+	$(MAKE) --no-print-directory eco-equiv
+
+signoff-$(SIGNOFF_ECO)-views:
+	$(MAKE) --no-print-directory handoff-check LEVEL=$(SIGNOFF_ECO)
+
+signoff-$(SIGNOFF_ECO)-clock-report:
+	$(MAKE) --no-print-directory $(SIGNOFF_ECO_BUILD)/reports/clock_6_final.pass LEVEL=$(SIGNOFF_ECO)
+
+signoff-$(SIGNOFF_ECO)-run:
+	signoff run signoff/$(SIGNOFF_ECO).toml
+
+# the gate-level checks read the ECO's hand-off netlist, which the views step writes from its final database
+signoff-$(SIGNOFF_ECO)-scan-check:
+	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(SIGNOFF_ECO_BUILD)/handoff/$(TOP).v CHECK_DIR=$(SIGNOFF_ECO_BUILD)/checks
+
+signoff-$(SIGNOFF_ECO)-xcheck:
+	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(SIGNOFF_ECO_BUILD)/handoff/$(TOP).v CHECK_DIR=$(SIGNOFF_ECO_BUILD)/checks
 
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := model sources synth place placed-check equiv early floorplan-check
