@@ -9,12 +9,19 @@ the register ring passes through the four copies in a daisy chain. These notes g
 the chip's floorplan, clock tree, power grid and timing need from the block. The function
 is specified in Gizycko-BMD specification and the ports in Gizycko-BMD interface.
 
+Two revisions of the block are delivered. The base revision parses the stream as
+specified, and the ECO revision adds the short run pair, enabled by a ring bit (section
+ECO revision). Both have the same outline, pins, supply straps and ring length, so a chip
+takes either one without a change to its floorplan. All four copies of a chip are of one
+revision.
+
 Views
 =====
 
-The hand-off views are written from the final layout into ``build/bmd/handoff/`` by
-``make handoff``. The layout itself is also kept as ``build/bmd/6_final.gds`` and the routed
-DEF as ``build/bmd/6_final.def``.
+The hand-off views are written from the final layout by ``make handoff``, for the base
+revision into ``build/bmd/handoff/`` and, with ``LEVEL=bmd_eco``, for the ECO revision into
+``build/bmd_eco/handoff/``. The file names are the same in both folders, and the cell is
+``bmd`` in both.
 
 .. list-table::
    :header-rows: 1
@@ -30,74 +37,89 @@ DEF as ``build/bmd/6_final.def``.
      - ``bmd.v``
    * - the same netlist with the supply connections
      - ``bmd_power.v``
-   * - constraints (SDC) of the func and shift modes
-     - ``bmd_func.sdc``, ``bmd_shift.sdc``
-   * - timing models (Liberty), one for each corner
-     - ``bmd_ss.lib``, ``bmd_tt.lib``, ``bmd_ff.lib``
    * - parasitics (SPEF), one for each corner
      - ``bmd_ss.spef``, ``bmd_tt.spef``, ``bmd_ff.spef``
+   * - timing models (Liberty) of func, one for each corner
+     - ``bmd_func_ss.lib``, ``bmd_func_tt.lib``, ``bmd_func_ff.lib``
+   * - timing models (Liberty) of scan shift, one for each corner
+     - ``bmd_shift_ss.lib``, ``bmd_shift_tt.lib``, ``bmd_shift_ff.lib``
+   * - constraints (SDC) of func, one for each corner
+     - ``bmd_func_ss.sdc``, ``bmd_func_tt.sdc``, ``bmd_func_ff.sdc``
+   * - constraints (SDC) of scan shift, one for each corner
+     - ``bmd_shift_ss.sdc``, ``bmd_shift_tt.sdc``, ``bmd_shift_ff.sdc``
 
-The abstract closes met1 to met4 over the whole block. Its signal pins stand on their own
-layers at the block edge, and its supply pins are the met5 straps (section Supplies).
-
-Each corner is extracted with the PDK's RC rules of its own kind, and its timing model is
-written in a session that holds that corner alone.
+Each corner is extracted with the PDK's RC rules of its own kind. Its timing models and
+constraints are written in sessions that hold that corner alone and read its SPEF, one
+session for each mode and view. With several corners in one session the fast model would
+take the slow corner's clock-to-output, and the constraints would refer to a register
+chosen for all corners at once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 18 32
+   :widths: 12 30 14 44
 
    * - Corner
      - Cell library
      - RC rules
-     - Liberty library name
+     - Liberty library names
    * - ss
      - ss_100C_1v60
      - max
-     - bmd_ss_100C_1v60
+     - bmd_func_ss_100C_1v60, bmd_shift_ss_100C_1v60
    * - tt
      - tt_025C_1v80
      - nom
-     - bmd_tt_025C_1v80
+     - bmd_func_tt_025C_1v80, bmd_shift_tt_025C_1v80
    * - ff
      - ff_n40C_1v95
      - min
-     - bmd_ff_n40C_1v95
+     - bmd_func_ff_n40C_1v95, bmd_shift_ff_n40C_1v95
 
-The timing models are written from the functional constraints without their driving cells,
+The timing models are written from the block's constraints without their driving cells,
 because the top drives the ports with its own cells and a driving cell in the block's
-constraints would be counted into every arc. They hold func, so scan_en and test_mode have
-no arcs and neither has scan_in. Path exceptions that name an end point are left out of the
-models, so scan_out keeps its clock-to-output arcs although func does not time it. The shift
-mode has no model of its own, and the top times its scan links on the netlist with the SPEF.
+constraints would be counted into every arc. The func models hold scan_en and test_mode at
+0, so scan_in has no arcs there. Path exceptions that name an end point are left out of the
+models, so scan_out keeps its clock-to-output arcs in func although func does not time it.
+The shift models hold both at 1 and add the setup and hold arcs of scan_in, so the top can
+time chains that pass through several copies without the block's netlist.
 
-The SDC files hold the block's own constraints with every port budget referred to one
-register clock pin, the one whose arrival lies nearest the mean arrival of its clock on the
-extracted layout. They time the block's netlist with its SPEF, and must be written again
-with every new layout.
+The SDC files hold the block's own constraints, for timing the block's netlist with its
+SPEF. They must be written again with every new layout. The extraction stops on any open or
+short, so the models and the SPEF can only be written from a layout that routed clean.
 
-The extraction stops on any open or short, so the timing models and the SPEF can only be
-written from a layout that routed clean.
+``make handoff-check`` opens every view and fails when the abstract, the netlist and the
+models disagree on a port, when a model's library, voltage or temperature is not its
+corner's, when a clock-to-output or clock tree arc is not faster at each faster corner, when
+the SPEF capacitance does not fall from ss to ff, or when an SDC refers a clock to another
+register than the one its corner's session measured.
 
 The SRAM macro has a typical view only, and the block times it at every corner with a
-wider derate. No port path passes through a macro, so the port timing of the Liberty
-models does not rest on that view. The block's internal timing at ss and ff does, and is
-an estimate.
+wider derate. No port path passes through a macro, so the port timing of the models does
+not rest on that view. The block's internal timing at ss and ff does, and is an estimate.
 
-Outline and pins
-================
+Placement
+=========
 
 The block is a rectangle whose size is derived in Gizycko-BMD specification, section
-Floorplan. The core's width is the macro span and the west column, and its height follows
-from the synthesized area at the built utilization, which together keep the core close to
-2:1. The die adds margins of 5 um on the west and east and 50 um on the north and south,
-each rounded up to whole sites or rows, and its height grows by less than one 6.9 um step
-when the core is aligned to the routing grid. Because the north and south margins are ten
-times the west and east ones, the die is not 2:1 but about 1.8:1. The README's table gives
-the die and core of the current build, and the LEF of the delivered build gives the exact
-size. Pins stand on the block edge, and no pin is placed on the north edge.
+Floorplan. The LEF of the delivered build gives the exact size, and the figures below are
+those of run record Hand-off 1.
 
 .. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die (LEF SIZE)
+     - 2,269.64 x 1,232.5 um
+   * - core
+     - 2,259.52 x 1,123.36 um
+   * - margins from core to die
+     - 5 um west and east, 50 um north and south, rounded to whole sites and rows
+   * - layers used by the block
+     - met1 to met4 everywhere, met5 for the supply straps only
+
+.. list-table:: Pins
    :header-rows: 1
    :widths: 28 52 20
 
@@ -114,56 +136,98 @@ size. Pins stand on the block edge, and no pin is placed on the north edge.
      - clk at the southwest corner, then ring_clk, rst_n, ring_rst_n, the ring ports,
        test_mode, scan_en, scan_in and scan_out from west to east
      - met2
+   * - north
+     - none
+     -
 
-The south ports stand close together, on every met2 track if need be, so the top should
-fan them out south of the block before it turns them.
+The pins suit four copies in one column, each in the same orientation, with the
+deframer's links arriving from the west and the row drivers' links leaving to the east.
+The north edge of one copy then faces the south edge of the next, and the channel between
+them carries that copy's south ports and the ring link to its neighbour. The south ports
+stand close together, on every met2 track if need be, so the top must fan them out south of
+the block before it turns them. A mirrored copy works as well, but its pins then lie on the
+mirrored edges, and its ring and clock links must be balanced like the others'
+(section Clocks).
 
-Supplies
-========
-
-The supply pins are the met5 straps of VPWR and VGND, which run horizontally across the
-full width of the block and end at its west and east edges. The top must join every strap
-at both ends, because the grid is sized for feeding from both ends and the worst drop then
-lies near the middle. The block's IR drop sign-off feeds each net at exactly these points,
-so its figure does not hold for a strap that the top leaves unjoined at one end. The SRAMs'
-vccd1 and vssd1 are joined to VPWR and VGND inside the block, so the block has one supply
-pair.
-
-The static IR drop limit and its shares are given in Gizycko-BMD specification, section
-Power grid. That limit is the block's share, counted from the strap ends to the cell rails.
-The drop of the chip's grid up to the strap ends is not part of it and must be held within
-the top's own share.
+* No top-level routing may cross the block on met1 to met4. The block uses these layers
+  everywhere, including the margins between its macros and its edges.
+* met5 over the block carries only the block's own supply straps. The top's met5 grid
+  joins them at the west and east edges and does not cross the block.
+* The top's wires reach the pins from outside the block, on the pin's own layer.
 
 Clocks
 ======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 34 50
-
-   * - Clock
-     - Sinks
-     - Targets at every corner, from the pin
-   * - clk
-     - every clk register, the clock gates and the clock pins of the six SRAMs
-     - insertion delay at most 3.5 ns, skew at most 0.7 ns, macros included
-   * - ring_clk
-     - the ring and its synchronizers
-     - none of its own, a small tree near the southwest corner
-
-clk and ring_clk are asynchronous to each other, and every crossing between them is
-synchronized inside the block. The top needs no relation between them.
+clk and ring_clk enter at the south edge in the west column, clk at the southwest corner.
+Inside the block a clkbuf_16 beside the clk pin drives the trunk, and every register, clock
+gate and SRAM clock pin hangs from it (Gizycko-BMD specification, section Clock structure).
+The two clocks are asynchronous to each other, and every crossing between them is
+synchronized inside the block, so the top needs no relation between them.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the
-clock pin. The top must therefore treat the block's clock pin as a sink with the block's
-insertion delay behind it, and balance the registers that drive and take the block's ports
-to the mean arrival inside the block, using the measured insertion delay of the delivered
-build. Each copy's stream and bitmap links are its own, so the four copies' clk pins need
-balancing only where the top's own logic serves more than one copy.
+clock pin. The top must therefore treat each copy's clock pin as a sink with the block's
+insertion behind it. Its own registers on a copy's stream and bitmap links are balanced to
+the mean arrival inside that copy, which is the clock pin's arrival plus the mean insertion
+below. The copies are identical, so the top keeps its four siblings in step by giving their
+clk pins one arrival, and their ring_clk pins one arrival. ring_dout comes straight from a
+flop and feeds the next copy's ring_din, so a copy whose ring_clk pin arrives later than
+that of the copy before it, by more than the link's hold margin in the models, misses hold
+on that link. The top balances those pins or adds delay on the links.
 
-The ring passes from ring_dout of one copy to ring_din of the next on ring_clk. ring_dout
-comes straight from a flop, so the top must balance ring_clk over the four copies, or add
-delay on these links, for them to meet hold.
+.. list-table:: Clock arrival inside each copy, from its clock pin
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Clock
+     - Corner
+     - Mean at the registers (ns), run record Hand-off 1
+     - Earliest sink (ns), clock report
+     - Latest sink (ns), clock report
+     - Skew (ns), clock report
+   * - clk
+     - ss
+     - 3.316
+     - 3.106
+     - 3.469
+     - 0.363
+   * - clk
+     - tt
+     - 1.802
+     - 1.772
+     - 2.020
+     - 0.248
+   * - clk
+     - ff
+     - 1.177
+     - 1.204
+     - 1.407
+     - 0.202
+   * - ring_clk
+     - ss
+     - 2.150
+     - 2.126
+     - 2.163
+     - 0.037
+   * - ring_clk
+     - tt
+     - 1.173
+     - 1.185
+     - 1.212
+     - 0.027
+   * - ring_clk
+     - ff
+     - 0.767
+     - 0.797
+     - 0.819
+     - 0.021
+
+The mean arrivals are those of the hand-off sessions, with each corner's own RC rules and a
+buf_2 driving the clock pin, and they are the ones that the SDC files refer to. The other
+columns are the project's clock report of the same layout (run record Sign-off 2), which
+extracts with the maximum RC rules at every corner and counts the SRAM clock pins, so its
+tt and ff figures read later. The block's clock limits are an insertion of at most 3.5 ns
+and a skew of at most 0.7 ns at every corner, macros included. The timing models carry the
+clock tree arcs of both clocks for the top's tree builder.
 
 Port timing
 ===========
@@ -208,6 +272,122 @@ section Ports.
      - none
      - held for the whole mode
 
+In the SDC files every input and output delay names a reference pin, the clock pin of the
+register whose arrival lies nearest its clock's mean arrival. That register differs from
+corner to corner, so each corner has its own SDC. The register of one corner lies 7 to
+28 ps from the mean at the other corners. The single register that the earlier hand-off
+chose across all three corners lay 2.2 ps early at ss, 1.4 ps late at tt and 4.9 ps late at
+ff. Both modes refer to the same registers.
+
+.. list-table:: Reference registers, run record Hand-off 1
+   :header-rows: 1
+   :widths: 12 10 48 15 15
+
+   * - Clock
+     - Corner
+     - Register clock pin
+     - Mean arrival (ns)
+     - Offset (ps)
+   * - clk
+     - ss
+     - ``u_sched.descriptor_s2[19]$_DFF_PP0_/CLK``
+     - 3.316
+     - +0.03
+   * - clk
+     - tt
+     - ``u_run_queue.read_valid$_DFF_PP0_/CLK``
+     - 1.802
+     - +0.01
+   * - clk
+     - ff
+     - ``u_row.accumulator[110]$_DFF_P_/CLK``
+     - 1.177
+     - 0.00
+   * - ring_clk
+     - ss
+     - ``u_ring.segment[19]$_DFFE_PP0P_/CLK``
+     - 2.150
+     - +2.19
+   * - ring_clk
+     - tt
+     - ``u_ring.segment[38]$_DFFE_PP0P_/CLK``
+     - 1.173
+     - -0.81
+   * - ring_clk
+     - ff
+     - ``u_ring.segment[25]$_DFFE_PP0P_/CLK``
+     - 0.767
+     - +0.31
+
+The registers follow the layout, so another build names others. The ECO revision's SDC
+files name its own.
+
+Supplies
+========
+
+The supply pins are the met5 straps of VPWR and VGND, which run horizontally across the
+full width of the block and end at its west and east edges. The top must join every strap
+at both ends, because the grid is sized for feeding from both ends and the worst drop then
+lies near the middle. The block's IR drop sign-off feeds each net at exactly these points,
+1.6 um in from the die edge, so its figure does not hold for a strap that the top leaves
+unjoined at one end. The SRAMs' vccd1 and vssd1 are joined to VPWR and VGND inside the
+block, so the block has one supply pair.
+
+The chip's static IR drop limit is 3% of the supply on each rail, 54 mV at 1.8 V, from the
+chip's supply pins to the cell rails. The block's part runs from its strap ends to its cell
+rails.
+
+.. list-table:: Static IR drop of one copy, run record Sign-off 2
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - limit on each rail
+     - 54 mV (3% of 1.8 V)
+   * - block, strap ends to cell rails, worse rail
+     - 3.0 mV (0.17% of 1.8 V)
+   * - block's share of the limit
+     - 5.6%
+   * - left for the chip's grid, supply pins to strap ends
+     - 51.0 mV
+   * - power of one copy at tt on the workload
+     - 82.8 mW, 52.7 mW of it in the SRAMs (estimate)
+
+The four copies each draw their own current from the chip's grid, so the 3.0 mV is not
+added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
+within the 51.0 mV that remains, with every copy drawing its current at once. The SRAM
+power rests on the macro's typical view and is an estimate.
+
+Register ring
+=============
+
+The ring passes through the four copies in series. The ring master drives ring_din of the
+first copy, each copy's ring_dout drives ring_din of the next, and the last copy's ring_dout
+returns to the master. ring_shift, ring_capture and ring_update go to all four copies at
+once, so every copy acts on the same ring_clk edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Four copies
+   * - segment length
+     - 49 bits a copy, 196 bits in the chain
+   * - read
+     - one capture, six idle ring_clk edges, then 196 shifts
+   * - write
+     - 196 shifts, then one update
+   * - position of copy k's bit b after the last shift
+     - the bit shifted in at step 49 x (3 - k) + b + 1, counting from 1, with copy 0 first
+       in the chain
+
+The first bit shifted out comes from the last copy in the chain. A read and a write can be
+combined by shifting the new values in while the captured ones come out. The wait after a
+capture, the snapshot and the command order are given in Gizycko-BMD interface, section
+Register ring.
+
 Resets
 ======
 
@@ -217,21 +397,21 @@ Resets
 
    * - Pin
      - Domain
-     - Rule
+     - Minimum length
    * - rst_n
      - clk
-     - Active low, asserted asynchronously and released through a two-flop synchronizer.
-       It must be held low for at least three clk cycles while clk runs.
+     - 3 clk cycles with clk running
    * - ring_rst_n
      - ring_clk
-     - Active low, asserted asynchronously and released through a two-flop synchronizer.
-       It must be held low for at least three ring_clk cycles while ring_clk runs, and clk
-       must run at least as fast as ring_clk meanwhile.
+     - 3 ring_clk cycles with ring_clk running, and clk at least as fast as ring_clk
+       meanwhile
 
-Either reset can be driven from the chip's reset tree without a synchronizer of the top's
-own. The two need no order. rst_n leaves the tile dictionary undefined, so the stream after
-it must load its tiles again, and the configuration survives it. What each reset clears is
-given in Gizycko-BMD specification, section Resets.
+Each reset is active low, asserted asynchronously and released through a two-flop
+synchronizer inside the block, so either reset can be driven from the chip's reset tree
+without a synchronizer of the top's own. The four copies can share one rst_n net and one
+ring_rst_n net, and the two resets need no order. rst_n leaves the tile dictionary
+undefined, so the stream after it must load its tiles again, and the configuration survives
+it. What each reset clears is given in Gizycko-BMD specification, section Resets.
 
 Scan
 ====
@@ -261,46 +441,42 @@ Scan
 
 Chains 0 to 7 (scan_in[7:0] to scan_out[7:0]) are on clk and chain 8 is on ring_clk. Every
 chain stays within one clock, so the block needs no lockup latch. The top may join the
-copies' chains of the same clock in series, but a join between a clk chain and a ring_clk
-chain needs a lockup latch of the top's own. With test_mode = 1 the reset pins act on the
-registers directly, so the tester must hold both high while it shifts. The scan check of
-the layout netlist (``make scan-check``) traces every chain and gives its length.
+copies' chains of the same clock in series, and times those links with the shift models,
+but a join between a clk chain and a ring_clk chain needs a lockup latch of the top's own.
+With test_mode = 1 the reset pins act on the registers directly, so the tester must hold
+both high while it shifts. The scan check of the layout netlist (``make scan-check``) traces
+every chain and gives its length.
 
 In func the top must hold scan_en and test_mode at 0. scan_in is then ignored, and
 scan_out carries no function.
 
-Keep-outs
-=========
+ECO revision
+============
 
-* No top-level routing may cross the block on met1 to met4. The block uses these layers
-  everywhere, including the margins between its macros and its edges.
-* met5 over the block carries only the block's own supply straps. The top's met5 grid
-  joins them at the west and east edges and does not cross the block.
-* The top's wires reach the pins from outside the block, on the pin's own layer.
+The ECO revision decodes the reserved header 1111 as a short run pair when the ring's
+configuration bit 4, short_run_enable, is 1. The bit resets to 0, and with it clear the
+header is a format error, as in the base revision. The ECO adds the bit's shadow flop on
+ring_clk and its two-flop synchronizer into clk, and keeps the outline, the pins, the supply
+straps and the ring length of 49 bits a copy.
 
-ECO provisions
-==============
+Ring software enables the pair in every copy with one write: 196 shifts that bring a 1 into
+bit 4 of each copy's segment, with the other configuration bits as wanted, then an update.
+Like the other configuration bits, the new value reaches the parser only between stripes,
+so the first stripe that starts after the update may use the code. A capture returns the
+bit from the shadow in the ECO revision and 0 in the base revision, so software can tell
+the revisions apart by writing the bit, capturing and reading it back. Data preparation
+must not use code 1111 for a base-revision chip, or while the bit is clear, because the
+block then stops with a format error.
 
-The block is prepared for one ECO that adds the short run pair under the reserved header
-1111. The base revision already contains:
-
-* the decode of the reserved code, which gives a format error,
-* the ring segment flop of bit 4 (short_run_enable), which reads 0 after a capture,
-* the two-entry write path of RUN2, which the short pair reuses.
-
-The ECO is made on the routed block with the clock tree and the macros fixed, so it keeps
-the outline, the pins, the supply straps and the ring length of 49 bits a copy. The top
-needs the new views but no change to its floorplan, clocks or ring sequence. Ring software
-enables the short pair by writing bit 4, and data preparation must not use code 1111 for a
-base-revision chip, where it stops the block with a format error.
+The ECO revision's views are written from its own final layout, so the top must take its
+Liberty, SPEF and SDC files and not the base revision's.
 
 Status
 ======
 
-The block is not yet signed off. ``make signoff`` builds every stage from the RTL to the
-GDS, writes the hand-off views, and runs the sign-off command and the project's own checks
-of the final layout (the final report, the clock report, the floorplan check, the scan shift
-and the reset state). It prints one line for each step and a count of those passed and
-failed, and fails if any step fails. The README holds the current results against every
-target (timing, clock insertion and skew, utilization, IR drop and the sign-off checks) and
-the open items, and these notes copy none of its figures because they change with each build.
+``make signoff`` builds both revisions to GDS, the base from the RTL and the ECO revision on
+the base's final database, and for each runs the equivalence check of the routed netlist,
+writes and checks the hand-off views, runs the sign-off command and the project's own checks
+of the final layout. It prints one line for each step, ends with one count of passed and
+failed steps over both revisions, and fails if any step fails. The README holds the current
+results against every target and the open items.
