@@ -63,5 +63,16 @@ wrong register). A model written with all three corners loaded in the router did
 the slow clock-to-output at ff (2.33 ns on out_valid against 7.01 ns at ss), so the trap
 could not be reproduced with this router.
 
-Not checked: the ECO revision's views, whose database does not exist yet. Its hand-off stops
+``make signoff`` on this layout counts 7 steps passed and 9 failed. The routed
+equivalence ends with no answer (exit 2), as before, and now fails its step. A trial job
+that also names both resets, held three cycles, ended the same way after 655 s. The
+sign-off command passes every check but lock, because the committed limits file differs
+from the locked one. The seven steps of the ECO revision fail or are not run, since there
+is no eco-final target yet.
+
+With the base's final database copied into the ECO level's folder as a stand-in, the ECO
+level's views, their check, its clock report and both gate-level checks passed, and its SDC
+files equalled the base's.
+
+Not checked: the ECO revision's own views, whose database does not exist yet. Its hand-off stops
 with the missing database's name, and ``make signoff`` counts its steps as failed.
