@@ -19,11 +19,14 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/bmd_func.sdc constraints/bmd_shift.sdc
 SETTINGS := flow/settings.tcl
 
-# hand-off views of the final layout, with timing views at every corner
-HANDOFF := $(BUILD)/handoff
+# hand-off views of the final layout of one level: make handoff LEVEL=$(TOP)_eco for the ECO revision
+LEVEL ?= $(TOP)
+LEVEL_BUILD := $(if $(filter $(TOP),$(LEVEL)),$(BUILD),build/$(LEVEL))
+HANDOFF := $(LEVEL_BUILD)/handoff
 CORNERS := ss tt ff
+MODES := func shift
 
-.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff equiv picture signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture signoff-early signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,20 +105,36 @@ $(BUILD)/reports/6_final.pass: $(BUILD)/6_final.def
 	@! grep -q '^FAIL' $(BUILD)/reports/6_final.rpt
 	touch $@
 
-# hand-off views: layout, abstract, netlists, constraints of both modes, and Liberty and SPEF of each corner
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v _func.sdc _shift.sdc) \
-	$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+# hand-off views: layout, abstract and netlists, SPEF of each corner, and Liberty and SDC of each mode at each corner
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v) \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib $(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_SCRIPTS := $(addprefix flow/handoff_,abstract.tcl parasitics.tcl timing.tcl sdc.tcl)
+
+# the ECO level's layout is built by its own targets, so its hand-off first stops on a missing database
+ifneq ($(LEVEL),$(TOP))
+handoff handoff-check: level-database
+endif
 
 handoff: $(HANDOFF_VIEWS)
 
 views-handoff: handoff
 
-$(HANDOFF)/inputs.sha256: $(BUILD)/6_final.odb $(SETTINGS) flow/handoff_abstract.tcl flow/handoff_timing.tcl $(SDC) $(SRAM_LIB) FORCE
+level-database:
+	@test -f $(LEVEL_BUILD)/6_final.odb -a -f $(LEVEL_BUILD)/6_final.gds || \
+		{ echo "$(LEVEL): no final layout in $(LEVEL_BUILD) (6_final.odb, 6_final.gds); make eco-final builds it"; exit 1; }
+
+$(HANDOFF)/inputs.sha256: $(LEVEL_BUILD)/6_final.odb $(SETTINGS) $(HANDOFF_SCRIPTS) $(SDC) $(SRAM_LIB) FORCE
 	$(stamp)
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/6_final.gds
+$(HANDOFF)/$(TOP).gds: $(LEVEL_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# what each view holds: pins, corners, clock-to-output order of the models, reference registers of the constraints
+handoff-check: $(HANDOFF_VIEWS) flow/check_handoff.py
+	python3 flow/check_handoff.py --level $(LEVEL_BUILD) --design $(TOP) > $(LEVEL_BUILD)/reports/handoff_check.rpt; \
+		status=$$?; grep -E '^(FAULT|handoff check)' $(LEVEL_BUILD)/reports/handoff_check.rpt; exit $$status
 
 # equivalence of the last placed netlist with the rtl
 equiv: $(EQ_DIR)/pass
@@ -145,36 +164,48 @@ scan-check: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 	@tests/netlist/xcheck.sh $(CHECK_NETLIST) $(CHECK_DIR)/reset $(call SIM_GATES,$(CHECK_DIR)/reset/files.f,reset_x_tb)
 
-# sign-off: every stage to GDS, the hand-off views, the sign-off command and the project's own checks of the
-# final layout, each step logged to build/bmd/logs/signoff-STEP.log
-SIGNOFF_STEPS := layout views final-report clock-report run floorplan-check scan-check xcheck
+# sign-off of both levels: the base from the RTL to GDS and the ECO revision on the base's database, each with its
+# equivalence, hand-off views, sign-off command and own checks; one line a step, each logged to
+# build/bmd/logs/signoff-LEVEL-STEP.log, and one count over both levels
+SIGNOFF_ECO := $(TOP)_eco
+SIGNOFF_ECO_BUILD := build/$(SIGNOFF_ECO)
+SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report run floorplan-check scan-check xcheck) \
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report run scan-check xcheck)
 
-# a step after a failed layout is not run, because its prerequisites would start the failed stage again
+# a step after a failed layout is not run, because its prerequisites would start the failed stage again;
+# the ECO is made on the base's database, so a failed base layout stops both levels
 signoff:
-	@mkdir -p $(BUILD)/logs; passed=0; failed=0; built=1; \
-	for step in $(SIGNOFF_STEPS); do \
-		log=$(BUILD)/logs/signoff-$$step.log; \
-		if [ $$built = 0 ]; then failed=$$((failed + 1)); echo "signoff-$$step: FAIL, not run without a layout"; continue; fi; \
-		if $(MAKE) --no-print-directory signoff-$$step > $$log 2>&1; then \
-			passed=$$((passed + 1)); verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1); \
-			echo "signoff-$$step: PASS$${verdict:+ ($$verdict)}"; \
+	@mkdir -p $(BUILD)/logs; passed=0; failed=0; blocked=""; \
+	for pair in $(SIGNOFF_STEPS); do \
+		level=$${pair%%:*}; step=$${pair#*:}; target=signoff-$$level-$$step; log=$(BUILD)/logs/$$target.log; \
+		case " $$blocked " in *" $$level "*) failed=$$((failed + 1)); echo "$$target: FAIL, not run without a layout"; continue;; esac; \
+		if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+			passed=$$((passed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: )' $$log | tail -n 1); \
+			echo "$$target: PASS$${verdict:+ ($$verdict)}"; \
 		else \
-			failed=$$((failed + 1)); echo "signoff-$$step: FAIL, see $$log"; \
-			if [ $$step = layout ]; then built=0; fi; \
+			failed=$$((failed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: )' $$log | tail -n 1); \
+			echo "$$target: FAIL$${verdict:+ ($$verdict)}, see $$log"; \
+			if [ $$step = layout ]; then blocked="$$blocked $$level"; [ $$level = $(TOP) ] && blocked="$$blocked $(SIGNOFF_ECO)"; fi; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	exit $$((failed > 0))
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: $(foreach pair,$(SIGNOFF_STEPS),signoff-$(subst :,-,$(pair)))
 
-signoff-layout: gds
+# base level
+signoff-$(TOP)-layout: gds
 
-signoff-views: handoff
+# the routed netlist against the rtl; no answer from the checker is a failure
+signoff-$(TOP)-equiv: $(BUILD)/6_final.v
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(BUILD)/6_final.v
 
-signoff-final-report: $(BUILD)/reports/6_final.pass
+signoff-$(TOP)-views:
+	$(MAKE) --no-print-directory handoff-check LEVEL=$(TOP)
 
-signoff-clock-report: $(BUILD)/reports/clock_6_final.pass
+signoff-$(TOP)-final-report: $(BUILD)/reports/6_final.pass
+
+signoff-$(TOP)-clock-report: $(BUILD)/reports/clock_6_final.pass
 
 # sign-off feeds the supplies at both ends of the met5 straps of the final layout
 signoff/$(TOP)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
@@ -182,17 +213,42 @@ signoff/$(TOP)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 # the configuration names the files of build/bmd
-signoff-run: signoff/$(TOP)_power.toml
+signoff-$(TOP)-run: signoff/$(TOP)_power.toml
 	@test "$(BUILD)" = build/$(TOP) || { echo "signoff/$(TOP).toml judges build/$(TOP), not $(BUILD)"; exit 1; }
 	signoff run signoff/$(TOP).toml
 
-signoff-floorplan-check: ci-floorplan-check
+signoff-$(TOP)-floorplan-check: ci-floorplan-check
 
-signoff-scan-check:
+signoff-$(TOP)-scan-check:
 	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(BUILD)/6_final.v
 
-signoff-xcheck:
+signoff-$(TOP)-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
+
+# ECO level: its layout (build/bmd_eco/6_final.odb, .def, .gds) and its equivalence come from the ECO targets
+signoff-$(SIGNOFF_ECO)-layout:
+	$(MAKE) --no-print-directory eco-final
+	@test -f $(SIGNOFF_ECO_BUILD)/6_final.odb -a -f $(SIGNOFF_ECO_BUILD)/6_final.gds || \
+		{ echo "eco-final left no 6_final.odb and 6_final.gds in $(SIGNOFF_ECO_BUILD)"; exit 1; }
+
+signoff-$(SIGNOFF_ECO)-equiv:
+	$(MAKE) --no-print-directory eco-equiv
+
+signoff-$(SIGNOFF_ECO)-views:
+	$(MAKE) --no-print-directory handoff-check LEVEL=$(SIGNOFF_ECO)
+
+signoff-$(SIGNOFF_ECO)-clock-report:
+	$(MAKE) --no-print-directory $(SIGNOFF_ECO_BUILD)/reports/clock_6_final.pass LEVEL=$(SIGNOFF_ECO)
+
+signoff-$(SIGNOFF_ECO)-run:
+	signoff run signoff/$(SIGNOFF_ECO).toml
+
+# the gate-level checks read the ECO's hand-off netlist, which the views step writes from its final database
+signoff-$(SIGNOFF_ECO)-scan-check:
+	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(SIGNOFF_ECO_BUILD)/handoff/$(TOP).v CHECK_DIR=$(SIGNOFF_ECO_BUILD)/checks
+
+signoff-$(SIGNOFF_ECO)-xcheck:
+	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(SIGNOFF_ECO_BUILD)/handoff/$(TOP).v CHECK_DIR=$(SIGNOFF_ECO_BUILD)/checks
 
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := model sources synth place placed-check equiv early floorplan-check
