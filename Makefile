@@ -24,6 +24,7 @@ HANDOFF := $(BUILD)/handoff
 CORNERS := ss tt ff
 
 .PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff equiv picture signoff-early signoff ci clean FORCE
+.PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,6 +194,52 @@ signoff-scan-check:
 
 signoff-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
+
+# functional ECO: the patches in eco/ applied to a copy of the tree, the patched rtl synthesized
+# for the equivalence checks, and the routed base layout changed in place under build/bmd_eco
+ECO_BUILD := build/$(TOP)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_TREE := rtl tb model tests doc constraints design.json
+
+# the stage's own rules, left out where a recursive call builds in the ECO folder
+ifneq ($(BUILD),$(ECO_BUILD))
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) design.json
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+
+# the ECO stage on the final base layout, then the base's antenna and final stages on its result
+eco: $(ECO_BUILD)/5_route.odb
+
+eco-final: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/6_final.pass $(ECO_BUILD)/reports/clock_6_final.pass
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/reports/6_final.pass: $(ECO_BUILD)/6_final.def
+	@grep -E '^(setup|hold|router|antenna|wiring|FAIL)' $(ECO_BUILD)/reports/6_final.rpt
+	@! grep -q '^FAIL' $(ECO_BUILD)/reports/6_final.rpt
+	touch $@
+
+# the routed ECO netlist proven equal to the patched rtl
+eco-equiv: $(ECO_BUILD)/6_final.v $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/6_final.v
+
+# macros unmoved and exactly the three new flops, against the base layout
+eco-check: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def
+	python3 tests/netlist/eco_frozen.py --base $(BUILD)/6_final.def --eco $(ECO_BUILD)/6_final.def --flops 3
+
+eco-signoff: $(ECO_BUILD)/6_final.def eco-equiv eco-check
+	signoff run signoff/$(TOP)_eco.toml
+endif
 
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := model sources synth place placed-check equiv early floorplan-check
