@@ -23,6 +23,13 @@ SETTINGS := flow/settings.tcl
 HANDOFF := $(BUILD)/handoff
 CORNERS := ss tt ff
 
+# the functional ECO's copy of the tree with the patches of eco/ applied, and its layout
+ECO_BUILD := build/$(TOP)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_TREE := rtl tb model tests doc constraints design.json
+
 .PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff equiv picture signoff-early signoff ci clean FORCE
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
 .DELETE_ON_ERROR:
@@ -197,11 +204,6 @@ signoff-xcheck:
 
 # functional ECO: the patches in eco/ applied to a copy of the tree, the patched rtl synthesized
 # for the equivalence checks, and the routed base layout changed in place under build/bmd_eco
-ECO_BUILD := build/$(TOP)_eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_TREE := rtl tb model tests doc constraints design.json
 
 # the stage's own rules, left out where a recursive call builds in the ECO folder
 ifneq ($(BUILD),$(ECO_BUILD))

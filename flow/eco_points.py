@@ -186,7 +186,7 @@ class Model:
 
 def find_points(netlist, seed):
     random.seed(seed)
-    values = {net: random.getrandbits(WIDTH) for net in netlist.sources}
+    values = {net: random.getrandbits(WIDTH) for net in sorted(netlist.sources)}
     states = [random.randrange(6) for _ in range(WIDTH)]
     fills = [random.randrange(97) for _ in range(WIDTH)]
     for bit in range(3):
@@ -315,7 +315,10 @@ def main():
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.liberty)
+    # two independent samples, so that a net that agrees by chance is dropped
     points = find_points(netlist, args.seed)
+    for name, (same, inverse) in find_points(netlist, args.seed + 1).items():
+        points[name] = ([net for net in points[name][0] if net in same], [net for net in points[name][1] if net in inverse])
     loads = Loads(netlist)
     cell = 'sky130_fd_sc_hd__'
     cells = []
