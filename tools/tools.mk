@@ -94,3 +94,30 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
 
 # four-state gate-level run from unknown, without timing: $(call SIM_GATES,FILE_LIST,TOP)
 SIM_GATES = $(SIM) -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
+# functional ECO on the final base layout, then the base's antenna and final stages in the ECO folder
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/5_route.odb $(ECO_BUILD)/5_route.def &: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(ECO_SRC)/patched \
+		flow/eco.tcl flow/eco_scan.tcl flow/eco_points.py $(SETTINGS) $(SDC)
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)
+	@mkdir -p $(ECO_BUILD)/logs
+	BMD_BUILD=$(ECO_BUILD) BMD_BASE=$(BUILD) $(PNR) -log $(ECO_BUILD)/logs/5_eco.log flow/eco.tcl
+
+$(ECO_BUILD)/5_antenna.odb $(ECO_BUILD)/5_antenna.def &: $(ECO_BUILD)/5_route.odb flow/antenna.tcl flow/antenna_check.tcl
+	BMD_BUILD=$(ECO_BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(ECO_BUILD)/logs/5_antenna.log flow/antenna.tcl
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds &: $(ECO_BUILD)/5_antenna.odb flow/final.tcl flow/gds_pins.py
+	BMD_BUILD=$(ECO_BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(ECO_BUILD)/logs/6_final.log flow/final.tcl
+
+$(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(ECO_BUILD)/logs/6_final_netlist.tcl
+	$(PNR) -log $(ECO_BUILD)/logs/6_final_netlist.log $(ECO_BUILD)/logs/6_final_netlist.tcl
+
+$(ECO_BUILD)/reports/clock_6_final.pass: $(ECO_BUILD)/6_final.odb flow/clock_report.tcl $(SDC)
+	rm -f $@
+	for mode in func shift; do \
+		BMD_BUILD=$(ECO_BUILD) BMD_CLOCK_DB=$< BMD_MODE=$$mode $(PNR) -log $(ECO_BUILD)/logs/clock_6_final_$$mode.log flow/clock_report.tcl > /dev/null || status=1; \
+		grep -E '^(clk|ring_clk|FAIL|clock)' $(ECO_BUILD)/reports/clock_6_final_$$mode.rpt; \
+	done; exit $${status:-0}
+	touch $@
+endif
