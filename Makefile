@@ -214,6 +214,10 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) design.json
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_TREE) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
+		d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
+		d["bench"]["data"] = [p(f) for f in d["bench"]["data"]]; d["spec"] = p(d["spec"]); d["model"] = p(d["model"]); \
+		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BUILD)/design.json
 	touch $@
 
 eco-synth: $(ECO_SRC)/patched
