@@ -235,9 +235,10 @@ $(ECO_BUILD)/reports/6_final.pass: $(ECO_BUILD)/6_final.def
 	@! grep -q '^FAIL' $(ECO_BUILD)/reports/6_final.rpt
 	touch $@
 
-# the routed ECO netlist proven equal to the patched rtl
+# the routed ECO netlist proven equal to the patched rtl; the ECO folder's layout comes from the ECO stage, never from its own stages
 eco-equiv: $(ECO_BUILD)/6_final.v $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/6_final.v
+	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/6_final.v \
+		-o $(ECO_BUILD)/6_final.v -o $(ECO_BUILD)/6_final.odb
 
 # macros unmoved and exactly the three new flops, against the base layout
 eco-check: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def
