@@ -78,8 +78,8 @@ Results
    * - nets routed again
      -
      - 190
-   * - setup slack at ss
-     - +1.187 ns
+   * - setup slack at ss (final report)
+     - +0.877 ns
      - -2.731 ns
    * - hold slack at ff
      - +0.103 ns
