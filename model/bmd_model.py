@@ -52,6 +52,12 @@ TILE, BAND, STRIPE, RESERVED = 12, 13, 14, 15
 TOKEN_NAMES = {RUN: "RUN", RUN_E: "RUN_E", RUN2: "RUN2", RUN2_E: "RUN2_E", EOR: "EOR",
                REF: "REF", TILE: "TILE", BAND: "BAND", STRIPE: "STRIPE",
                RESERVED: "reserved"}
+
+# the ECO revision gives the reserved code to the short run pair, while short_run_enable is set
+BASE, ECO = "base", "eco"
+REVISIONS = (BASE, ECO)
+SHORT_PAIR = RESERVED
+PAIR_FIELD_BITS = 3
 HEADER_BITS = {RUN: 3, RUN_E: 3, RUN2: 3, RUN2_E: 3, EOR: 3, REF: 3,
                TILE: 4, BAND: 4, STRIPE: 4, RESERVED: 4}
 TOKEN_BITS = {RUN: 19, RUN_E: 19, RUN2: 35, RUN2_E: 35, EOR: 3, REF: 39,
@@ -197,8 +203,11 @@ def row_value(image, mask, config):
 IDLE, HEADER, IN_BAND, BAND_DONE = range(4)
 
 
-def evaluate(words, configs=(), eco=False, tiles=None):
+def evaluate(words, configs=(), revision=BASE, tiles=None):
     """Decode a stream and give every row that leaves, the errors and the counters."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    eco = revision == ECO
     stream = BitStream(words)
     result = Result(input_words=len(words))
     tiles = {} if tiles is None else tiles
@@ -233,12 +242,12 @@ def evaluate(words, configs=(), eco=False, tiles=None):
                 break
             code = stream.take(pos, 4)
 
-        short_pair = code == RESERVED and eco and config.short_run_enable and state == IN_BAND
+        short_pair = code == SHORT_PAIR and eco and config.short_run_enable
         legal = {
             STRIPE: state == IDLE,
             TILE: state == HEADER,
             BAND: state in (HEADER, BAND_DONE),
-            RESERVED: short_pair,
+            RESERVED: short_pair and state == IN_BAND,
         }.get(code, state == IN_BAND)
         if not legal:
             result.format_error = True
@@ -318,9 +327,10 @@ def evaluate(words, configs=(), eco=False, tiles=None):
         elif code in (RUN2, RUN2_E):
             entries = [(stream.take(body, 8), stream.take(body + 8, 8)),
                        (stream.take(body + 16, 8), stream.take(body + 24, 8))]
-        elif code == RESERVED:
-            entries = [(stream.take(body, 3), stream.take(body + 3, 3)),
-                       (stream.take(body + 6, 3), stream.take(body + 9, 3))]
+        elif code == SHORT_PAIR:
+            entries = [(stream.take(body + offset, PAIR_FIELD_BITS),
+                        stream.take(body + offset + PAIR_FIELD_BITS, PAIR_FIELD_BITS))
+                       for offset in (0, 2 * PAIR_FIELD_BITS)]
         else:
             entries = []
         overflow = False
@@ -365,9 +375,9 @@ def evaluate(words, configs=(), eco=False, tiles=None):
     return result
 
 
-def decode(words, eco=False, configs=()):
+def decode(words, revision=BASE, configs=()):
     """Stripe descriptions as the stream gives them."""
-    return evaluate(words, configs, eco).stripes
+    return evaluate(words, configs, revision).stripes
 
 
 @dataclass

@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
-from bmd_model import (BAND, BAND_ROWS, EOR, HEADER_BITS, REF, RESERVED, RUN, RUN2, RUN2_E,
-                       RUN_E, STRIPE, TILE, TILE_ROWS, Ref, Row, Stripe)
+from bmd_model import (BAND, BAND_ROWS, EOR, HEADER_BITS, PAIR_FIELD_BITS, REF, RESERVED, RUN,
+                       RUN2, RUN2_E, RUN_E, SHORT_PAIR, STRIPE, TILE, TILE_ROWS, Ref, Row, Stripe)
 
 ALIGN = -1
 
@@ -34,23 +34,32 @@ def tile_token(ident, pattern):
     return Token(TILE, (ident,), tuple(pattern))
 
 
-def run_tokens(runs):
+def short(first, second):
+    return max(first + second) < 1 << PAIR_FIELD_BITS
+
+
+def run_tokens(runs, pairs=False):
+    """Fewest tokens; with pairs, two runs of 3-bit fields go as SHORT_PAIR, and a row whose
+    last two runs went that way ends with EOR."""
     runs = list(runs)
     if not runs:
         return [Token(EOR)]
     tokens = []
-    while len(runs) > 2:
-        tokens.append(Token(RUN2, runs[0] + runs[1]))
+    while len(runs) > 2 or (pairs and len(runs) == 2 and short(runs[0], runs[1])):
+        kind = SHORT_PAIR if pairs and short(runs[0], runs[1]) else RUN2
+        tokens.append(Token(kind, runs[0] + runs[1]))
         runs = runs[2:]
     if len(runs) == 2:
         tokens.append(Token(RUN2_E, runs[0] + runs[1]))
-    else:
+    elif runs:
         tokens.append(Token(RUN_E, runs[0]))
+    else:
+        tokens.append(Token(EOR))
     return tokens
 
 
-def row_tokens(row):
-    return [ref_token(ref) for ref in row.refs] + run_tokens(row.runs)
+def row_tokens(row, pairs=False):
+    return [ref_token(ref) for ref in row.refs] + run_tokens(row.runs, pairs)
 
 
 def check_stripe(stripe):
@@ -74,14 +83,14 @@ def check_stripe(stripe):
                     raise ValueError(f"run out of range: {gap}, {length}")
 
 
-def stripe_tokens(stripe):
+def stripe_tokens(stripe, pairs=False):
     check_stripe(stripe)
     tokens = [Token(STRIPE, (len(stripe.bands) - 1,))]
     tokens += [tile_token(ident, pattern) for ident, pattern in stripe.tiles]
     for band in stripe.bands:
         tokens.append(Token(BAND))
         for row in band:
-            tokens += row_tokens(row)
+            tokens += row_tokens(row, pairs)
     tokens.append(Token(ALIGN))
     return tokens
 
@@ -128,10 +137,10 @@ def pack(tokens):
     return writer.finish()
 
 
-def encode(stripes):
+def encode(stripes, pairs=False):
     tokens = []
     for stripe in stripes:
-        tokens += stripe_tokens(stripe)
+        tokens += stripe_tokens(stripe, pairs)
     return pack(tokens)
 
 

@@ -6,10 +6,14 @@ import traceback
 from pathlib import Path
 
 import bmd_model as model
-from bmd_model import BAND_ROWS, Config, Ref, Row, Stripe, decode, evaluate, simulate
-from encoder import (PAD_PATTERN, BitWriter, blank_stripe, encode, stripe_tokens, token_bits,
-                     with_early_band, with_early_stripe, with_reserved, with_row_outside_band,
-                     with_tile_in_band, with_token_between_stripes)
+from bmd_model import (BAND_ROWS, ECO, SHORT_PAIR, Config, Ref, Row, Stripe, decode, evaluate,
+                       simulate)
+from encoder import (PAD_PATTERN, BitWriter, Token, blank_stripe, encode, pack,
+                     run_tokens, stripe_tokens, token_bits, with_early_band, with_early_stripe,
+                     with_reserved, with_row_outside_band, with_tile_in_band,
+                     with_token_between_stripes)
+
+ENABLED = Config(short_run_enable=True)
 
 
 def random_stripe(rng, bands):
@@ -187,6 +191,118 @@ def test_first_row_latency():
     # STRIPE, BAND and EOR share the first word and decode in three cycles
     row_end = model.INPUT_TO_PARSER + 2
     assert timing.first_word[0] == row_end + model.L_ISSUE + model.L_OUT
+
+
+def pair_stripe(rows):
+    stripe = blank_stripe()
+    for index, runs in enumerate(rows):
+        stripe.bands[0][index] = Row([], runs)
+    return stripe
+
+
+def test_pair_fields():
+    # STRIPE, BAND and one pair fill the first word; gap0, len0, gap1, len1 = 1, 2, 3, 4
+    words = [(0b1110 << 28) | (0b1101 << 16) | (0b1111 << 12) | 0b001_010_011_100]
+    words += pack([Token(4)] * 32)
+    result = evaluate(words, [ENABLED], ECO)
+    assert result.error_bits == 0 and result.stripes_done == 1
+    assert result.rows[0].value == 0b1111000110
+    assert result.rows[0].runs == 2
+
+
+def test_pair_is_run2():
+    runs = [(7, 7), (0, 0), (5, 1), (6, 2), (0, 7)]
+    stripe = pair_stripe([runs, runs[:2], runs[:4], []])
+    plain = evaluate(encode([stripe]))
+    paired_words = encode([stripe], pairs=True)
+    assert paired_words != encode([stripe])
+    paired = evaluate(paired_words, [ENABLED], ECO)
+    assert [row.value for row in paired.rows] == [row.value for row in plain.rows]
+    assert paired.error_bits == 0 and len(paired.rows) == BAND_ROWS
+    kinds = [token.kind for token in run_tokens(runs[:4], pairs=True)]
+    assert kinds == [SHORT_PAIR, SHORT_PAIR, model.EOR]
+
+
+def test_pair_round_trip():
+    rng = random.Random(13)
+    stripes = []
+    for _ in range(3):
+        stripe = random_stripe(rng, 2)
+        for band in stripe.bands:
+            for row in band:
+                row.runs = [(rng.randrange(8), rng.randrange(8)) if rng.random() < 0.7 else run
+                            for run in row.runs]
+        stripes.append(stripe)
+    words = encode(stripes, pairs=True)
+    assert decode(words, ECO, [ENABLED] * 3) == stripes
+    assert decode(encode(stripes), ECO, [ENABLED] * 3) == stripes
+
+
+def test_pair_needs_enable_and_revision():
+    stripe = pair_stripe([[(1, 1), (2, 2)]] * 4)
+    words = encode([stripe], pairs=True)
+    for revision, config in ((model.BASE, ENABLED), (ECO, Config()), (model.BASE, Config())):
+        result = evaluate(words, [config], revision)
+        assert result.error_bits == 1 and result.rows == [], (revision, config)
+    assert evaluate(words, [ENABLED], ECO).error_bits == 0
+
+    # the enable is read per stripe: set for the first and clear for the second
+    words = encode([stripe, stripe], pairs=True)
+    result = evaluate(words, [ENABLED, Config()], ECO)
+    assert result.error_bits == 1 and result.stripes_done == 1 and len(result.rows) == BAND_ROWS
+
+
+def test_pair_outside_band():
+    stripe = pair_stripe([[(1, 1)]])
+    pair = Token(SHORT_PAIR, (1, 2, 3, 4))
+    for words, rows in ((with_row_outside_band(stripe, 0, pair), 0),
+                        (with_token_between_stripes(stripe, stripe, pair), BAND_ROWS)):
+        result = evaluate(words, [ENABLED, ENABLED], ECO)
+        assert result.error_bits == 1 and len(result.rows) == rows
+
+
+def test_pair_run_overflow():
+    # 1,023 runs, then a pair whose second run is the 1,025th
+    stripe = pair_stripe([[(0, 1)] * 32] * 31 + [[(0, 1)] * 31])
+    tokens = stripe_tokens(stripe)
+    last = [index for index, token in enumerate(tokens) if token.ends_row][-1]
+    tokens = tokens[:last] + [Token(SHORT_PAIR, (0, 1, 0, 1))] + tokens[last:]
+    result = evaluate(pack(tokens), [ENABLED], ECO)
+    assert result.error_bits == 4 and len(result.rows) == 31
+
+
+def test_pair_rows_rate():
+    # a row of n pairs and EOR is n + 1 tokens, and the parser takes one a cycle
+    for count in (1, 3, 4, 8, 16):
+        stripe = pair_stripe([[(1, 2)] * (2 * count)] * BAND_ROWS)
+        result = evaluate(encode([stripe], pairs=True), [ENABLED], ECO)
+        first = simulate(result).first_word
+        gaps = {b - a for a, b in zip(first[8:24], first[9:25])}
+        assert gaps == {max(4, count + 1)}, (count, gaps)
+
+
+def test_pair_check_fails_on_a_bad_stream():
+    # the pair's fields read in the wrong order must change the rows, so a bench that
+    # compares against the model sees a parser that takes gap0 from the wrong bits
+    runs = [(3, 5), (1, 6)]
+    stripe = pair_stripe([runs] * 4)
+    good = evaluate(encode([stripe], pairs=True), [ENABLED], ECO)
+    swapped = pair_stripe([[(5, 3), (1, 6)]] * 4)
+    bad = evaluate(encode([swapped], pairs=True), [ENABLED], ECO)
+    assert [row.value for row in good.rows[:4]] != [row.value for row in bad.rows[:4]]
+    try:
+        assert [row.value for row in bad.rows] == [row.value for row in good.rows]
+    except AssertionError:
+        return
+    raise AssertionError("the row comparison passed a stream with the pair's fields swapped")
+
+
+def test_unknown_revision():
+    try:
+        evaluate(encode([blank_stripe()]), revision="eco2")
+    except ValueError:
+        return
+    raise AssertionError("an unknown revision was accepted")
 
 
 def test_lanes_match_rtl():
