@@ -4,7 +4,7 @@ import random
 import sys
 from pathlib import Path
 
-from bmd_model import (ACTIVE_REFS, BAND_ROWS, HEADER_BITS, LANES, REF, RUN, RUN2_E,
+from bmd_model import (ACTIVE_REFS, BAND_ROWS, BASE, HEADER_BITS, LANES, REF, RUN, RUN2_E,
                        TOKEN_BITS, BitStream, Config, Ref, Row, Stripe, evaluate, simulate)
 from encoder import (Token, blank_stripe, empty_band, encode, pack, replace_row, row_tokens,
                      stripe_tokens, token_bits, with_early_band, with_early_stripe, with_reserved,
@@ -398,14 +398,18 @@ def error_words(words, result):
     return -(-end // 32)
 
 
-def write_hex(path, lines):
-    path.write_text("\n".join([HEADER] + lines) + "\n")
+def write_hex(path, lines, header=HEADER):
+    path.write_text("\n".join([header] + lines) + "\n")
 
 
 def build(name, directory):
     maker, expected = CASES[name]
-    words, configs, timed = maker()
-    result = evaluate(words, configs)
+    return write_case(name, directory, maker(), expected)
+
+
+def write_case(name, directory, made, expected, revision=BASE, header=HEADER):
+    words, configs, timed = made
+    result = evaluate(words, configs, revision)
     out_words = result.words()
 
     if result.error_bits != expected["errors"]:
@@ -417,18 +421,19 @@ def build(name, directory):
         raise AssertionError(f"{name}: {result.stripes_done} stripes, "
                              f"expected {expected['stripes']}")
 
-    write_hex(directory / f"{name}.stream.hex", [f"{word:08x}" for word in words])
+    write_hex(directory / f"{name}.stream.hex", [f"{word:08x}" for word in words], header)
     write_hex(directory / f"{name}.rows.hex",
-              [f"{(int(last) << 64) | data:017x}" for data, last in out_words])
+              [f"{(int(last) << 64) | data:017x}" for data, last in out_words], header)
     write_hex(directory / f"{name}.meta.hex",
               [f"{value:08x}" for value in (len(words), len(out_words), result.error_bits,
-                                            result.row_count, result.stripe_count)])
+                                            result.row_count, result.stripe_count)], header)
     if result.error_bits:
-        write_hex(directory / f"{name}.error.hex", [f"{error_words(words, result):08x}"])
+        write_hex(directory / f"{name}.error.hex", [f"{error_words(words, result):08x}"], header)
     timing = None
     if timed:
         timing = simulate(result)
-        write_hex(directory / f"{name}.timing.hex", [f"{cycle:08x}" for cycle in timing.first_word])
+        write_hex(directory / f"{name}.timing.hex",
+                  [f"{cycle:08x}" for cycle in timing.first_word], header)
     return words, result, timing
 
 
