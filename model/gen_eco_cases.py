@@ -212,7 +212,7 @@ def case_pair_cleared():
     # is then a format error
     rng = random.Random(206)
     tiles = tile_set(rng, [20, 52])
-    first = Stripe(tiles=tiles, bands=[plain_band(rng, [20, 52])])
+    first = Stripe(tiles=tiles, bands=[plain_band(rng, [20, 52]) for _ in range(3)])
     second = Stripe(tiles=[], bands=[plain_band(rng, [20, 52])])
     tokens = stripe_tokens(first, pairs=True)
     tokens += after_row(stripe_tokens(second), 3, [pair(distinct_pair(rng))])
@@ -233,7 +233,7 @@ CASES = {
     "pair_overflow": (case_pair_overflow, dict(rows=31, errors=4)),
     "pair_workload": (case_pair_workload, dict(rows=768, errors=0)),
     "pair_config": (case_pair_config, dict(rows=256, errors=0)),
-    "pair_cleared": (case_pair_cleared, dict(rows=36, errors=1, stripes=1)),
+    "pair_cleared": (case_pair_cleared, dict(rows=100, errors=1, stripes=1)),
     "pair_disabled": (case_pair_disabled, dict(rows=7, errors=1, stripes=0)),
 }
 
