@@ -94,3 +94,6 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
 
 # four-state gate-level run from unknown, without timing: $(call SIM_GATES,FILE_LIST,TOP)
 SIM_GATES = $(SIM) -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
+# four-state RTL bench run from unknown, one run a call: $(call SIM_BENCH,FILE_LIST,TOP,PLUSARGS)
+SIM_BENCH = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) $(3)
