@@ -194,48 +194,50 @@ signoff-scan-check:
 signoff-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
 
-# ECO revision: the rtl and bench patches of eco/ applied to a copy of rtl/ and tb/, and its
-# bench with every run of eco/design.json in both simulators
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := eco/design.json
-SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+# functional ECO: the patches in eco/ applied to a copy of the tree
+ECO_BUILD := build/$(TOP)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE := rtl tb model tests doc constraints design.json
 
 .PHONY: eco-src eco-bench eco-bench-compiled eco-bench-four-state
 
-eco-src: $(ECO_SRC)/applied
+eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/applied: eco/rtl.patch eco/tb.patch $(wildcard rtl/*.sv) $(wildcard tb/*)
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) design.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -s -d $(ECO_SRC) -p1 < eco/rtl.patch
-	patch -s -d $(ECO_SRC) -p1 < eco/tb.patch
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# the ECO bench: every run of eco/design.json in both simulators, from the patched copy's root
+ECO_DESIGN := eco/design.json
+ECO_BENCH := $(abspath $(ECO_BUILD))/bench
+SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
 
 eco-bench: eco-bench-compiled eco-bench-four-state
 
-# the patched copy has no design.json, so its run script takes rtl/*.sv with the package first
-eco-bench-compiled: $(ECO_SRC)/applied
-	cd $(ECO_SRC) && BMD_TB_BUILD=$(abspath $(ECO_DIR))/tb BMD_TB_CASES=$(CURDIR)/tests/cases tb/run.sh
+eco-bench-compiled: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && BMD_TB_BUILD=$(ECO_BENCH)/compiled tb/run.sh
 
-eco-bench-four-state: $(ECO_SRC)/applied $(ECO_DESIGN)
-	@mkdir -p $(ECO_DIR)/logs
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + [sys.argv[2], sys.argv[3]] + d["bench"]["files"]))' \
-		$(ECO_DESIGN) $(SRAM_MODEL) $(ECO_SRC)/tb/cells.v > $(ECO_DIR)/files.f
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) > $(ECO_DIR)/runs.txt
+eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
+	@mkdir -p $(ECO_BENCH)/logs
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+		$(ECO_DESIGN) $(SRAM_MODEL) $(ECO_SRC)/tb/cells.v > $(ECO_BENCH)/files.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) > $(ECO_BENCH)/runs.txt
 	@passed=0; failed=0; \
 	while read -r run; do \
 		name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
-		log=$(ECO_DIR)/logs/$$(echo "$$name" | tr '=,' '__').log; \
-		$(call SIM_BENCH,$(ECO_DIR)/files.f,bmd_tb,$$run +cases=tests/cases +period_ns=13.333) > $$log 2>&1; \
+		log=$(ECO_BENCH)/logs/$$(echo "$$name" | tr '=,' '__').log; \
+		$(call SIM_BENCH,$(ECO_BENCH)/files.f,bmd_tb,$$run +cases=tests/cases +period_ns=13.333) > $$log 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR' $$log; then \
 			passed=$$((passed + 1)); echo "PASS $$name"; \
 		else \
 			failed=$$((failed + 1)); echo "FAIL $$name: $$(grep -m 1 '^ERROR\|BENCH FAIL' $$log || echo "exit $$status, see $$log")"; \
 		fi; \
-	done < $(ECO_DIR)/runs.txt; \
+	done < $(ECO_BENCH)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 

@@ -1,23 +1,23 @@
 {
   "top": "bmd",
   "files": [
-    "build/bmd/eco/src/rtl/bmd_pkg.sv",
-    "build/bmd/eco/src/rtl/bmd_sync.sv",
-    "build/bmd/eco/src/rtl/bmd_reset_sync.sv",
-    "build/bmd/eco/src/rtl/bmd_clock_gate.sv",
-    "build/bmd/eco/src/rtl/bmd_sram.sv",
-    "build/bmd/eco/src/rtl/bmd_in_buffer.sv",
-    "build/bmd/eco/src/rtl/bmd_parser.sv",
-    "build/bmd/eco/src/rtl/bmd_sched.sv",
-    "build/bmd/eco/src/rtl/bmd_dict.sv",
-    "build/bmd/eco/src/rtl/bmd_lane.sv",
-    "build/bmd/eco/src/rtl/bmd_run_queue.sv",
-    "build/bmd/eco/src/rtl/bmd_run_decoder.sv",
-    "build/bmd/eco/src/rtl/bmd_row.sv",
-    "build/bmd/eco/src/rtl/bmd_out.sv",
-    "build/bmd/eco/src/rtl/bmd_status.sv",
-    "build/bmd/eco/src/rtl/bmd_ring.sv",
-    "build/bmd/eco/src/rtl/bmd.sv"
+    "build/bmd_eco/src/rtl/bmd_pkg.sv",
+    "build/bmd_eco/src/rtl/bmd_sync.sv",
+    "build/bmd_eco/src/rtl/bmd_reset_sync.sv",
+    "build/bmd_eco/src/rtl/bmd_clock_gate.sv",
+    "build/bmd_eco/src/rtl/bmd_sram.sv",
+    "build/bmd_eco/src/rtl/bmd_in_buffer.sv",
+    "build/bmd_eco/src/rtl/bmd_parser.sv",
+    "build/bmd_eco/src/rtl/bmd_sched.sv",
+    "build/bmd_eco/src/rtl/bmd_dict.sv",
+    "build/bmd_eco/src/rtl/bmd_lane.sv",
+    "build/bmd_eco/src/rtl/bmd_run_queue.sv",
+    "build/bmd_eco/src/rtl/bmd_run_decoder.sv",
+    "build/bmd_eco/src/rtl/bmd_row.sv",
+    "build/bmd_eco/src/rtl/bmd_out.sv",
+    "build/bmd_eco/src/rtl/bmd_status.sv",
+    "build/bmd_eco/src/rtl/bmd_ring.sv",
+    "build/bmd_eco/src/rtl/bmd.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,7 +47,7 @@
   "bench": {
     "top": "bmd_tb",
     "files": [
-      "build/bmd/eco/src/tb/bmd_tb.sv"
+      "build/bmd_eco/src/tb/bmd_tb.sv"
     ],
     "inc": [],
     "data": [
