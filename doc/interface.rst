@@ -202,7 +202,8 @@ Register ring
 =============
 
 The ring passes through a 49-bit shift segment in the ring_clk domain. Bits 3:0 are backed
-by a configuration shadow, and bits 48:5 show a snapshot of the clk-domain status.
+by a configuration shadow, bits 4:0 in the ECO revision, and bits 48:5 show a snapshot of
+the clk-domain status.
 
 .. list-table:: Ring segment
    :header-rows: 1
@@ -242,9 +243,10 @@ by a configuration shadow, and bits 48:5 show a snapshot of the clk-domain statu
      - short_run_enable
      - 1
      - 0
-     - configuration in the ECO revision. In the base revision the bit has no shadow, and
-       capture loads 0.
-     - makes the reserved header a short run pair (ECO revision)
+     - configuration in the ECO revision, where capture loads its shadow. In the base
+       revision the bit has no shadow, capture loads 0 and update ignores it.
+     - makes the reserved header 1111 a short run pair (ECO revision). While it is 0 the
+       header is a format error, as in the base revision.
    * - 5
      - snapshot_valid
      - 1
@@ -301,8 +303,9 @@ acts.
    * - Command
      - Action at the edge
    * - ring_capture
-     - segment[4:0] takes the shadow (bit 4 reads 0 in the base revision), segment[5]
-       takes 0, bits 48:6 keep their value, and a snapshot request starts.
+     - segment[4:0] takes the shadow (bit 4 reads 0 in the base revision and the shadow of
+       short_run_enable in the ECO revision), segment[5] takes 0, bits 48:6 keep their
+       value, and a snapshot request starts.
    * - ring_update
      - the shadow takes segment[3:0] (segment[4:0] in the ECO revision). The new
        configuration reaches the datapath at the next stripe.
@@ -315,7 +318,7 @@ replace the segment, and after 49 shifts the first bit shifted in stands in bit 
 master shifts 49 times per block in the chain.
 
 A read is a capture, the wait given below, then 49 shifts. A write is 49 shifts
-that bring the new configuration into bits 3:0, then an update. Both can be combined by
+that bring the new configuration into bits 3:0 (4:0 in the ECO revision), then an update. Both can be combined by
 shifting the new values in while the captured ones come out.
 
 Snapshot handshake
@@ -349,7 +352,8 @@ edges, so a capture that follows a complete 49-bit read always finds it idle.
 Configuration changes
 ---------------------
 
-An update takes effect at a stripe boundary. The stripe in progress, and every row of it
+An update takes effect at a stripe boundary, and short_run_enable of the ECO revision
+follows the same rules as the other configuration bits. The stripe in progress, and every row of it
 that has not yet left, keeps the configuration with which it started. An update that has
 passed the synchronizers (three clk cycles) before the next STRIPE token is decoded applies
 to that stripe. One that arrives later applies to the stripe after it. All bits written by
@@ -409,7 +413,8 @@ Requests that meet
      - The load is disarmed and never lands. Bits 48:6 keep their shifted values,
        snapshot_valid reads 0, and the handshake completes on its own.
    * - update during a pending snapshot
-     - The shadow takes segment[3:0] and the load is disarmed. snapshot_valid reads 0.
+     - The shadow takes segment[3:0] (segment[4:0] in the ECO revision) and the load is
+       disarmed. snapshot_valid reads 0.
    * - capture while busy
      - The capture loads bits 5:0 at once, disarms the earlier load and is held pending.
        The earlier handshake completes without a load, and a new request starts once the

@@ -156,9 +156,8 @@ A TILE payload row is 32 stream bits read as a value R whose first bit is R[31].
 pixel j (j = 0 to 31, in increasing x) is R[j].
 
 A run is kept in the run queue as a 16-bit entry {gap, len} with gap in bits 15:8. RUN2
-and RUN2_E give two entries in stream order. The short run pair of the ECO revision gives
-the two entries {5'b0, gap0, 5'b0, len0} and {5'b0, gap1, 5'b0, len1} in the same way as
-RUN2 and does not end the row.
+and RUN2_E give two entries in stream order. The short run pair of the ECO revision is
+given in section `ECO revision`_.
 
 Grammar
 -------
@@ -840,22 +839,124 @@ Budgets
      - 15 mV each for met5, met4 with vias, and met1 rails
      - about 61 mW, of which the macros take 36 mW
 
-ECO provisions
-==============
+ECO revision
+============
 
-The ECO adds the short run pair under the reserved header, enabled by the ring bit
-short_run_enable. The base revision already has:
+The ECO revision adds the short run pair, a row token that carries two short runs in
+16 bits. It is enabled by the configuration bit short_run_enable. The base revision
+parses without it, and both revisions ship. In the ECO revision, with short_run_enable
+at 0, the block behaves exactly as the base revision.
 
-* the reserved header 1111 decoded in the parser's length decode, as a format error,
-* the RUN2 path that writes two run entries in one cycle, which the short pair reuses,
-* configuration that loads only between stripes,
-* the ring segment flop of bit 4 (short_run_enable), without its shadow and synchronizer.
+Short run pair
+--------------
 
-The ECO adds the shadow flop, its two-flop synchronizer and the decode of the short code,
-under 150 cells and three flops. Spare gates near the parser, to be placed after global
-placement, are not yet part of the base flow. The ECO runs on the routed base database with the clock tree and the macros
-frozen, and moves at most 300 placed cells. Its new flops join existing clock leaves and
-scan chains.
+The pair uses the reserved header 1111. The parser's buffer holds the header in
+buffer[95:92], and the fields follow it.
+
+.. list-table:: Short run pair (first stream bit on the left)
+   :header-rows: 1
+   :widths: 16 12 18 54
+
+   * - Field
+     - Bits
+     - Buffer bits
+     - Run entry
+   * - header
+     - 4
+     - 95:92
+     - 1111
+   * - gap0
+     - 3
+     - 91:89
+     - first entry {5'b0, gap0, 5'b0, len0}
+   * - len0
+     - 3
+     - 88:86
+     -
+   * - gap1
+     - 3
+     - 85:83
+     - second entry {5'b0, gap1, 5'b0, len1}
+   * - len1
+     - 3
+     - 82:80
+     -
+
+With short_run_enable at 1 the pair is legal wherever RUN is, which is inside a band's
+rows. It is decoded when the run queue can take it, gives its two entries in stream order
+in the same cycle, exactly as a RUN2 with the same small values would, and does not end
+the row. The runs of a pair count towards the band's 1,024 runs one by one, so a pair
+whose second run is the 1,025th raises run_overflow after its first run has been stored.
+A pair outside a band is a format error, as any row token is.
+
+With short_run_enable at 0 the header 1111 is a format error, detected when the header is
+at the head of the parser, exactly as in the base revision. The same holds in the base
+revision whatever segment bit 4 holds.
+
+The pair is decoded in the parser's length decode, inside the one-cycle loop of the bit
+pointer, and its entries pass the RUN2 path's multiplexer into the run queue.
+
+Enable
+------
+
+short_run_enable is configuration bit 4 (CFG_SHORT_RUN), so the ECO revision has five
+configuration bits (CONFIG_BITS = 5). It is carried exactly as the other four:
+
+* a shadow flop on ring_clk, loaded from segment bit 4 by ring_update and cleared by
+  ring_rst_n,
+* its own two-flop synchronizer into clk (g_cfg_sync[4]), whose first stage samples in
+  every cycle and whose second stage loads only while cfg_load is 1.
+
+A change of the enable therefore takes effect at the next stripe, and the stripe in
+progress keeps the value with which it started. Like the other configuration bits the
+synchronizer is not cleared by rst_n. It loads the shadow during rst_n, so the enable
+survives rst_n, and after ring_rst_n the next stripe starts with the enable at 0.
+
+.. list-table:: Segment bit 4
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Revision
+     - Capture
+     - Update
+   * - base
+     - loads 0
+     - ignores the bit
+   * - ECO
+     - loads the shadow
+     - loads the shadow
+
+In the base revision segment bit 4 is already a flop of the segment, so it shifts like
+every other bit. The ECO revision adds three flops, the shadow and the two synchronizer
+stages, and under 150 cells.
+
+Rate of pairs
+-------------
+
+A pair is one token, so the parser takes at most one pair a cycle and the run decoder
+takes its two runs in one cycle. A row of n pairs that ends with EOR is n + 1 tokens and
+16n + 3 bits, so by the rule of section `Throughput`_ it occupies max(4, n + 1) cycles.
+Three pairs and EOR (six runs, 51 bits) keep one row in four cycles, 4.8 Gb/s. A row of
+sixteen pairs and EOR, which fills a band's 1,024 runs, takes 17 cycles, 1.13 Gb/s. Rows
+built from pairs meet the sustained rate while they stay within the promise of section
+`Throughput`_, where a pair counts as one token of 16 bits and two runs. These figures
+come from the timing model of the reference model, which places every row of the pairs
+cases on the RTL's cycle.
+
+Implementation
+--------------
+
+The ECO runs on the routed base database with the clock tree and the macros frozen, and
+moves at most 300 placed cells. Its new flops join existing clock leaves and scan chains.
+The base revision was prepared for it:
+
+* the reserved header 1111 is decoded in the parser's length decode, as a format error,
+* the RUN2 path writes two run entries in one cycle, which the pair reuses,
+* configuration loads only between stripes,
+* the ring segment flop of bit 4 exists, without its shadow and synchronizer.
+
+Spare gates near the parser, to be placed after global placement, are not yet part of the
+base flow.
 
 RTL freeze
 ==========
