@@ -1,3 +1,47 @@
+diff -ru a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -2,6 +2,10 @@
+ Gizycko-BMD testbench
+ =====================
+ 
++This copy is the testbench of the ECO revision. It writes five configuration bits, expects
++a capture to read bit 4 (short_run_enable) from its shadow, runs every base case with the
++enable clear and adds the runs ``+test=pairs`` and ``+test=pair_resets``.
++
+ ``bmd_tb`` is the self-checking top-level testbench of ``bmd``. It is written from the
+ specification and the interface document, and it sees the design only at its ports. Every
+ stream and every expected result comes from the reference model through the generated
+@@ -124,6 +128,18 @@
+        change; ``one_stripe`` followed by idle input
+    * - ``+test=reserved``
+      - the reserved header gives ``format_error`` in the base revision
++   * - ``+test=pairs``
++     - with short_run_enable set: ``pair_tokens`` free-flowing (words and timing) and then
++       with random input gaps and ``out_ready`` stalls, ``pair_capacity`` (timing),
++       ``pair_overflow``, ``pair_workload`` with its rate (below), ``pair_config`` with the
++       enable written while the output holds each stripe at its middle row, ``pair_cleared``
++       with the enable cleared in its first stripe, and ``pair_disabled`` with the enable
++       clear
++   * - ``+test=pair_resets``
++     - with short_run_enable set: ``rst_n`` alone in the middle of ``pair_tokens``, after
++       which a fresh stream still decodes its pairs, and ``ring_rst_n`` alone in the first
++       stripe of ``pair_cleared``, which keeps its pairs while the second stripe's pair is a
++       format error
+    * - ``+test=table``
+      - ``deep_table`` (8 to 16 references active in most rows, tiles over all 64 numbers,
+        lengths of 1 to 40 rows that end inside the stripe) and ``ref_lead`` (rows of
+@@ -134,7 +150,9 @@
+ Throughput
+ ==========
+ 
+-The workload run prints ``FIGURE output_gbps`` and ``FIGURE cycles``. The figure is the
++The workload run prints ``FIGURE output_gbps`` and ``FIGURE cycles``, and the pairs run
++prints ``FIGURE pair_output_gbps`` and ``FIGURE pair_cycles`` for ``pair_workload`` in the
++same way. The figure is the
+ sustained rate: 256 bits times the rows of each stripe after its first, over the cycles from
+ the first word of the stripe's second row to its ``out_last`` word, both included, at
+ 75 MHz. A stripe starts from a drained pipeline, so its first row leaves as soon as it is
 diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
 --- a/tb/bmd_tb.sv
 +++ b/tb/bmd_tb.sv
