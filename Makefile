@@ -32,6 +32,7 @@ ECO_TREE := rtl tb model tests doc constraints design.json
 
 .PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff views-handoff equiv picture signoff-early signoff ci clean FORCE
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
+.PHONY: eco-bench eco-bench-compiled eco-bench-four-state
 .DELETE_ON_ERROR:
 
 all: place
@@ -209,15 +210,11 @@ signoff-xcheck:
 ifneq ($(BUILD),$(ECO_BUILD))
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) design.json
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) design.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_TREE) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
-		d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
-		d["bench"]["data"] = [p(f) for f in d["bench"]["data"]]; d["spec"] = p(d["spec"]); d["model"] = p(d["model"]); \
-		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BUILD)/design.json
 	touch $@
 
 eco-synth: $(ECO_SRC)/patched
@@ -247,6 +244,36 @@ eco-check: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def
 eco-signoff: $(ECO_BUILD)/6_final.def eco-equiv eco-check
 	signoff run signoff/$(TOP)_eco.toml
 endif
+
+# the ECO bench: every run of eco/design.json in both simulators, from the patched copy's root
+ECO_DESIGN := eco/design.json
+ECO_BENCH := $(abspath $(ECO_BUILD))/bench
+SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+
+eco-bench: eco-bench-compiled eco-bench-four-state
+
+eco-bench-compiled: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && BMD_TB_BUILD=$(ECO_BENCH)/compiled tb/run.sh
+
+eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
+	@mkdir -p $(ECO_BENCH)/logs
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+		$(ECO_DESIGN) $(SRAM_MODEL) $(ECO_SRC)/tb/cells.v > $(ECO_BENCH)/files.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) > $(ECO_BENCH)/runs.txt
+	@passed=0; failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+		log=$(ECO_BENCH)/logs/$$(echo "$$name" | tr '=,' '__').log; \
+		$(call SIM_BENCH,$(ECO_BENCH)/files.f,bmd_tb,$$run +cases=tests/cases +period_ns=13.333) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR' $$log; then \
+			passed=$$((passed + 1)); echo "PASS $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$name: $$(grep -m 1 '^ERROR\|BENCH FAIL' $$log || echo "exit $$status, see $$log")"; \
+		fi; \
+	done < $(ECO_BENCH)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
 
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := model sources synth place placed-check equiv early floorplan-check

@@ -1,6 +1,6 @@
 include = ["signoff/bmd.limits.toml", "signoff/bmd_power.toml"]
-# the patched tree's own description, written by make eco-src with its paths under build/bmd_eco/src
-design = "build/bmd_eco/design.json"
+# the ECO revision's description, whose files are the patched copy under build/bmd_eco/src
+design = "eco/design.json"
 
 [files]
 synth = "build/bmd_eco/synth/bmd.v"

@@ -95,6 +95,9 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
 # four-state gate-level run from unknown, without timing: $(call SIM_GATES,FILE_LIST,TOP)
 SIM_GATES = $(SIM) -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS)
 
+# four-state RTL bench run from unknown, one run a call: $(call SIM_BENCH,FILE_LIST,TOP,PLUSARGS)
+SIM_BENCH = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) $(3)
+
 # functional ECO on the final base layout, then the base's antenna and final stages in the ECO folder
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/5_route.def &: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(ECO_SRC)/patched \
