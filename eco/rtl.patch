@@ -1,5 +1,5 @@
 diff --git a/rtl/bmd.sv b/rtl/bmd.sv
-index 1a7d2f8..9ea0c76 100644
+index 90d24e4..dc746a2 100644
 --- a/rtl/bmd.sv
 +++ b/rtl/bmd.sv
 @@ -108,6 +108,7 @@ module bmd
@@ -11,7 +11,7 @@ index 1a7d2f8..9ea0c76 100644
      .cfg_load(cfg_load),
      .error_stop(error_stop),
 diff --git a/rtl/bmd_parser.sv b/rtl/bmd_parser.sv
-index 89e2aec..b666238 100644
+index c097885..88823e0 100644
 --- a/rtl/bmd_parser.sv
 +++ b/rtl/bmd_parser.sv
 @@ -10,6 +10,7 @@ module bmd_parser
@@ -22,15 +22,15 @@ index 89e2aec..b666238 100644
    input  logic        drained,
    output logic        cfg_load,
    input  logic        error_stop,
-@@ -75,6 +76,7 @@ module bmd_parser
-   logic                  token_band;
-   logic                  token_stripe;
-   logic                  token_ends_row;
-+  logic                  token_short;
-   logic [1:0]            token_runs;
+@@ -77,6 +78,7 @@ module bmd_parser
+   logic                             token_band;
+   logic                             token_stripe;
+   logic                             token_ends_row;
++  logic                             token_short;
+   (* keep *) logic [1:0]            token_runs;
  
    assign header = buffer[BUFFER_BITS-1 -: 4];
-@@ -90,6 +92,7 @@ module bmd_parser
+@@ -92,6 +94,7 @@ module bmd_parser
      token_band = 1'b0;
      token_stripe = 1'b0;
      token_ends_row = 1'b0;
@@ -38,7 +38,7 @@ index 89e2aec..b666238 100644
      token_runs = 2'b00;
      casez (header)
        {HDR_RUN, 1'b?}, {HDR_RUN_E, 1'b?}: begin
-@@ -138,8 +141,16 @@ module bmd_parser
+@@ -140,8 +143,16 @@ module bmd_parser
          token_complete = (fill >= FILL_BITS'(LEN_STRIPE));
          token_stripe = 1'b1;
        end
@@ -57,7 +57,7 @@ index 89e2aec..b666238 100644
        end
      endcase
    end
-@@ -342,8 +353,8 @@ module bmd_parser
+@@ -344,8 +355,8 @@ module bmd_parser
    assign ref_row = row_index;
  
    assign run_valid = (take_token && token_run) ? token_runs : 2'b00;
@@ -69,10 +69,10 @@ index 89e2aec..b666238 100644
  
    assign stripe_start = take_stripe;
 diff --git a/rtl/bmd_pkg.sv b/rtl/bmd_pkg.sv
-index f38851c..c8a243d 100644
+index 771ed2a..77beee6 100644
 --- a/rtl/bmd_pkg.sv
 +++ b/rtl/bmd_pkg.sv
-@@ -9,7 +9,7 @@ package bmd_pkg;
+@@ -11,7 +11,7 @@ package bmd_pkg;
    parameter int ROW_INDEX_BITS = 13;
    parameter int SEGMENT_BITS = 49;
    parameter int SNAPSHOT_BITS = 43;
@@ -81,7 +81,7 @@ index f38851c..c8a243d 100644
  
    // token headers, first stream bit on the left
    parameter logic [2:0] HDR_RUN = 3'b000;
-@@ -21,7 +21,7 @@ package bmd_pkg;
+@@ -23,7 +23,7 @@ package bmd_pkg;
    parameter logic [3:0] HDR_TILE = 4'b1100;
    parameter logic [3:0] HDR_BAND = 4'b1101;
    parameter logic [3:0] HDR_STRIPE = 4'b1110;
@@ -90,7 +90,7 @@ index f38851c..c8a243d 100644
  
    // token lengths in bits
    parameter int LEN_RUN = 19;
-@@ -31,11 +31,13 @@ package bmd_pkg;
+@@ -33,11 +33,13 @@ package bmd_pkg;
    parameter int LEN_TILE_HEAD = 10;
    parameter int LEN_BAND = 4;
    parameter int LEN_STRIPE = 12;
