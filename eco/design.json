@@ -13,6 +13,7 @@
     "build/bmd_eco/src/rtl/bmd_lane.sv",
     "build/bmd_eco/src/rtl/bmd_run_queue.sv",
     "build/bmd_eco/src/rtl/bmd_run_decoder.sv",
+    "build/bmd_eco/src/rtl/bmd_row_group.sv",
     "build/bmd_eco/src/rtl/bmd_row.sv",
     "build/bmd_eco/src/rtl/bmd_out.sv",
     "build/bmd_eco/src/rtl/bmd_status.sv",
