@@ -101,7 +101,7 @@ SIM_BENCH = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) -
 # functional ECO on the final base layout, then the base's antenna and final stages in the ECO folder
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/5_route.def &: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(ECO_SRC)/patched \
-		flow/eco.tcl flow/eco_scan.tcl flow/eco_points.py $(SETTINGS) $(SDC)
+		flow/eco.tcl flow/eco_scan.tcl flow/eco_entries.py $(SETTINGS) $(SDC)
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)
 	@mkdir -p $(ECO_BUILD)/logs
 	BMD_BUILD=$(ECO_BUILD) BMD_BASE=$(BUILD) $(PNR) -log $(ECO_BUILD)/logs/5_eco.log flow/eco.tcl
