@@ -26,7 +26,16 @@ HANDOFF := $(LEVEL_BUILD)/handoff
 CORNERS := ss tt ff
 MODES := func shift
 
+# the functional ECO's copy of the tree with the patches of eco/ applied, and its layout
+ECO_BUILD := build/$(TOP)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_TREE := rtl tb model tests doc constraints design.json
+
 .PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture signoff-early signoff ci clean FORCE
+.PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
+.PHONY: eco-bench eco-bench-compiled eco-bench-four-state
 .DELETE_ON_ERROR:
 
 all: place
@@ -249,6 +258,78 @@ signoff-$(SIGNOFF_ECO)-scan-check:
 
 signoff-$(SIGNOFF_ECO)-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(SIGNOFF_ECO_BUILD)/handoff/$(TOP).v CHECK_DIR=$(SIGNOFF_ECO_BUILD)/checks
+
+# functional ECO: the patches in eco/ applied to a copy of the tree, the patched rtl synthesized
+# for the equivalence checks, and the routed base layout changed in place under build/bmd_eco
+
+# the stage's own rules, left out where a recursive call builds in the ECO folder
+ifneq ($(BUILD),$(ECO_BUILD))
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) design.json
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+
+# the ECO stage on the final base layout, then the base's antenna and final stages on its result
+eco: $(ECO_BUILD)/5_route.odb
+
+eco-final: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/6_final.pass $(ECO_BUILD)/reports/clock_6_final.pass
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/reports/6_final.pass: $(ECO_BUILD)/6_final.def
+	@grep -E '^(setup|hold|router|antenna|wiring|FAIL)' $(ECO_BUILD)/reports/6_final.rpt
+	@! grep -q '^FAIL' $(ECO_BUILD)/reports/6_final.rpt
+	touch $@
+
+# the routed ECO netlist proven equal to the patched rtl; the ECO folder's layout comes from the ECO stage, never from its own stages
+eco-equiv: $(ECO_BUILD)/6_final.v $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/6_final.v \
+		-o $(ECO_BUILD)/6_final.v -o $(ECO_BUILD)/6_final.odb
+
+# macros unmoved and exactly the three new flops, against the base layout
+eco-check: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def
+	python3 tests/netlist/eco_frozen.py --base $(BUILD)/6_final.def --eco $(ECO_BUILD)/6_final.def --flops 3
+
+eco-signoff: $(ECO_BUILD)/6_final.def eco-equiv eco-check
+	signoff run signoff/$(TOP)_eco.toml
+endif
+
+# the ECO bench: every run of eco/design.json in both simulators, from the patched copy's root
+ECO_DESIGN := eco/design.json
+ECO_BENCH := $(abspath $(ECO_BUILD))/bench
+SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+
+eco-bench: eco-bench-compiled eco-bench-four-state
+
+eco-bench-compiled: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && BMD_TB_BUILD=$(ECO_BENCH)/compiled tb/run.sh
+
+eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
+	@mkdir -p $(ECO_BENCH)/logs
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+		$(ECO_DESIGN) $(SRAM_MODEL) $(ECO_SRC)/tb/cells.v > $(ECO_BENCH)/files.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) > $(ECO_BENCH)/runs.txt
+	@passed=0; failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+		log=$(ECO_BENCH)/logs/$$(echo "$$name" | tr '=,' '__').log; \
+		$(call SIM_BENCH,$(ECO_BENCH)/files.f,bmd_tb,$$run +cases=tests/cases +period_ns=13.333) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR' $$log; then \
+			passed=$$((passed + 1)); echo "PASS $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$name: $$(grep -m 1 '^ERROR\|BENCH FAIL' $$log || echo "exit $$status, see $$log")"; \
+		fi; \
+	done < $(ECO_BENCH)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
 
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := model sources synth place placed-check equiv early floorplan-check
