@@ -641,8 +641,16 @@ word selection are local. The cut count of the document Netlist checks (section 
 boundaries), taken on the synthesized netlist with the groups in order along the row
 builder, finds at most 568 nets across a group boundary, against 1,146 across a slice
 boundary of the netlist before.
-Most of the 568 are broadcast lane fields, run bounds and controls. The groups have not yet
-been placed, and the specified 45% remains open until a layout at that utilization routes.
+Most of the 568 are broadcast lane fields, run bounds and controls.
+
+The groups were then placed at 45% on an outline redesigned for them, with 45 um gaps, a
+50 um west column, 45 um margins, the run banks turned so that their read port faces the
+channel and the stream ports in the channel's band (run record Placement 8). The best run
+overflowed by 333 tracks after placement and 615 after the clock tree and its repair. The
+placer spreads every group over the channel, about 450 lane nets cross its middle, and at
+45% the run queue's count table spills into the west column and overfills its vertical
+tracks. Holding the groups or the lanes in boxes made both far worse. The specified 45%
+therefore remains open, and the floorplan is still built at 35% with the outline above.
 
 Margins
 -------
@@ -977,10 +985,12 @@ The base revision was prepared for it:
 * the reserved header 1111 is decoded in the parser's length decode, as a format error,
 * the RUN2 path writes two run entries in one cycle, which the pair reuses,
 * configuration loads only between stripes,
-* the ring segment flop of bit 4 exists, without its shadow and synchronizer.
+* the ring segment flop of bit 4 exists, without its shadow and synchronizer,
+* the length decode's outputs are kept as nets of their own through synthesis
+  (token_length, token_complete, token_row, token_run and token_runs), so that the pair
+  joins the routed layout where every reader takes these values.
 
-Spare gates near the parser, to be placed after global placement, are not yet part of the
-base flow.
+No spare gates are placed.
 
 RTL freeze
 ==========
@@ -990,5 +1000,7 @@ finding or a failing test, named in its commit. The frozen netlist has 23,001 ce
 258,628 um2 of standard cells with scan flops.
 
 The bit groups of the row builder were built after the freeze, because Placement 4, 6 and 7
-overflowed at 45%. The synthesized netlist with the groups has 22,694 cells and 258,316 um2
-of standard cells with scan flops.
+overflowed at 45%, and the parser's length decode outputs were then kept as named nets for
+the short run pair ECO (section `Implementation`_). The RTL is frozen again at commit
+23a351a. Its netlist has 22,727 cells and 258,316 um2 of standard cells with scan flops, and
+the base revision's layout is built from it.
