@@ -357,6 +357,35 @@ def case_config_runs():
     return encode(datapath_stripes(123)), [Config(), Config(runs_off=True)], False
 
 
+# lanes against bit groups and slices
+
+def case_lane_groups():
+    # tile k has pixel k alone in every row, so no copy hides another, and copy c of a row
+    # at x with pitch 4 lands at x + 4c, lane c in slice 1 from x = 0 on
+    rng = random.Random(124)
+    tiles = [(ident, (1 << ident,) * 32) for ident in range(4)]
+    tiles += tile_set(rng, [20, 21])
+    spot = []
+    for row in range(BAND_ROWS):
+        tile = row % 4
+        x = row // 4 if row < 16 else 8 + rng.randrange(24)
+        runs = [(4 * rng.randrange(8), 4 * rng.randrange(1, 8)), (0, 4), (32, 32)]
+        spot.append(Row([Ref(tile, x, 4, LANES, 1)], runs))
+
+    # copies that straddle slice 7, runs ending on group and slice bounds and at 256
+    edge = []
+    for row in range(BAND_ROWS):
+        refs = [Ref(rng.choice([20, 21]), 224 + rng.randrange(32), rng.randrange(1, 9),
+                    LANES, 1)]
+        if row % 2:
+            refs.append(Ref(rng.randrange(4), 32 + rng.randrange(32), 4 * rng.randrange(1, 8),
+                            LANES, 1))
+        runs = [((1, 255),), ((252, 4),), ((32, 32), (32, 32), (32, 128)), ((28, 4), (0, 224)),
+                ((0, 0), (255, 1)), ()][row % 6]
+        edge.append(Row(refs, list(runs)))
+    return encode([Stripe(tiles=tiles, bands=[spot, edge])]), [Config()], False
+
+
 CASES = {
     "tokens": (case_tokens, dict(rows=96, errors=0)),
     "one_stripe": (case_one_stripe, dict(rows=32, errors=0)),
@@ -379,6 +408,7 @@ CASES = {
     "config_runs": (case_config_runs, dict(rows=96, errors=0)),
     "deep_table": (case_deep_table, dict(rows=96, errors=0)),
     "ref_lead": (case_ref_lead, dict(rows=64, errors=0)),
+    "lane_groups": (case_lane_groups, dict(rows=64, errors=0)),
 }
 
 

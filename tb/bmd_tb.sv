@@ -1329,6 +1329,11 @@ module bmd_tb;
     fresh_clk_domain();
     run_case("one_stripe", 0, 0);
     check_case_status();
+
+    // every lane in every slice and split, runs on group and slice bounds
+    fresh_clk_domain();
+    run_case("lane_groups", 2, 2);
+    check_case_status();
   endtask
 
   initial begin
