@@ -7,7 +7,8 @@ requirements. Every finding below has a failing case, and Gizycko-BMD specificat
 every fix. Findings R1 to R11 are from the review of the plan. S1 to S6 are from a second
 round on the unit-level design, before the RTL. L1 to L4 are from a third round on the
 layout of the synthesized design, and changed the floorplan, the clock tree and the
-configuration crossing.
+configuration crossing. A fourth round reviewed the bit-group restructure of the row builder
+and gave L5 to L7.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +212,30 @@ configuration crossing.
        equivalence and RTL checks pass on the routed netlist.
      - run records Clock tree 1, 2 and 3 and Routing 1, clock report of the final layout
        (insertion and skew over all sinks at every corner)
+   * - L5
+     - minor
+     - Copy 8 of a reference at x = 32 with a tile row whose only pixel is 0, so that lane 8
+       lands in slice 1 at split 0 and its bit stays in group 0. With upper_select of lane 8,
+       slice 1 held at 0 in group 0, pixel 32 was lost, and no case of the bench placed lane
+       8 there with its bits in that group, so the mutant survived.
+     - Case lane_groups puts every lane in every slice at splits 0 to 31 with single-pixel
+       tiles, straddles the end of slice 7, and has runs that start or end on group and
+       slice bounds and at 256.
+     - bench run review (case lane_groups), sign-off mutants check
+   * - L6
+     - minor
+     - The specification compared the 568 nets across a group boundary of the new netlist
+       with 1,146 across a slice boundary of the netlist before. By the same group cut the
+       netlist before gives 607 (Netlist checks, section Group boundaries), so the change
+       removes 39 nets at the worst boundary, not half. The count also leaves out the 320
+       lane word nets, each of which reaches one group only.
+     - The section Utilization gives 607 as the figure to compare and names the lane word
+       nets that the count leaves out. Whether 45% routes still needs a layout.
+     - cut count of the netlist checks (section Group boundaries)
+   * - L7
+     - minor
+     - placed_word and placed_word_clk in the top module are declared but neither driven
+       nor read, left from the shared tile row register that was taken out again. Lint
+       reports both as undriven and unused.
+     - Open. The two declarations are to be removed from the RTL.
+     - lint of the RTL (no undriven or unused signal in the top module)

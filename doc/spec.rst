@@ -640,10 +640,14 @@ west column.
 The row builder is now built by bit group (section `Pipeline`_), and each group's mask and
 word selection are local. The cut count of the document Netlist checks (section Group
 boundaries), taken on the synthesized netlist with the groups in order along the row
-builder, finds at most 568 nets across a group boundary, against 1,146 across a slice
-boundary of the netlist before.
-Most of the 568 are broadcast lane fields, run bounds and controls. The groups have not yet
-been placed, and the specified 45% remains open until a layout at that utilization routes.
+builder, finds at most 568 nets across a group boundary. The netlist before the groups,
+with its row-wide registers assigned to bit groups in the same way, gives 607, so the change
+itself removes about 6% of the nets at the worst boundary. The 1,146 of that netlist are
+counted across slice boundaries and are not comparable. Most of the 568 are broadcast lane
+fields, run bounds and controls. A lane word bit reaches one group only, so the count leaves
+out the 320 lane word nets, although each of them runs from its lane register to its own
+group. The groups have not yet been placed, and the specified 45% remains open until a
+layout at that utilization routes.
 
 Margins
 -------
