@@ -639,9 +639,13 @@ west column.
 The row builder is now built by bit group (section `Pipeline`_), and each group's mask and
 word selection are local. The cut count of the document Netlist checks (section Group
 boundaries), taken on the synthesized netlist with the groups in order along the row
-builder, finds at most 568 nets across a group boundary, against 1,146 across a slice
-boundary of the netlist before.
-Most of the 568 are broadcast lane fields, run bounds and controls.
+builder, finds at most 568 nets across a group boundary. The netlist before the groups,
+with its row-wide registers assigned to bit groups in the same way, gives 607, so the change
+itself removes about 6% of the nets at the worst boundary. The 1,146 of that netlist are
+counted across slice boundaries and are not comparable. Most of the 568 are broadcast lane
+fields, run bounds and controls. A lane word bit reaches one group only, so the count leaves
+out the 320 lane word nets, although each of them runs from its lane register to its own
+group.
 
 The groups were then placed at 45% on an outline redesigned for them, with 45 um gaps, a
 50 um west column, 45 um margins, the run banks turned so that their read port faces the
