@@ -211,6 +211,7 @@ proc register_point {gate} {
   expr {$count ? [list [expr {$total_x / $count}] [expr {$total_y / $count}]] : ""}
 }
 
+set gap [expr {[lindex $column_x0 1] - [lindex $column_x1 0]}]
 set strips {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} continue
@@ -220,14 +221,22 @@ foreach inst [$block getInsts] {
   set y0 [um [$box yMin]]
   set y1 [um [$box yMax]]
   if {$y0 > $channel_y && $y1 < $core_y1 - 1} {
-    dict set strips north_strip [list $x0 $y1 $x1 $core_y1]
+    dict set strips north_strip [list $x0 $y1 $x1 $core_y1 [expr {$x1 + $gap / 2}] [expr {($y1 + $core_y1) / 2}]]
   } elseif {$y1 < $channel_y && $y0 > $core_y0 + 1} {
-    dict set strips south_strip [list $x0 $core_y0 $x1 $y0]
+    dict set strips south_strip [list $x0 $core_y0 $x1 $y0 [expr {$x1 + $gap / 2}] [expr {($core_y0 + $y0) / 2}]]
+  }
+  # the west column beside a run bank: its tap stands at the column's mouth on the channel
+  if {$x0 > $core_x0 + 1 && $x0 < $west_end + 1} {
+    set column_x [expr {($core_x0 + $x0 - $macro_halo) / 2}]
+    if {$y0 > $channel_y} {
+      dict set strips north_column [list $core_x0 $y0 [expr {$x0 - $macro_halo}] $core_y1 $column_x [expr {$y0 + 4}]]
+    } else {
+      dict set strips south_column [list $core_x0 $core_y0 [expr {$x0 - $macro_halo}] $y1 $column_x [expr {$y1 - 4}]]
+    }
   }
 }
-set gap [expr {[lindex $column_x0 1] - [lindex $column_x1 0]}]
 dict for {strip box} $strips {
-  lassign $box x0 y0 x1 y1
+  lassign $box x0 y0 x1 y1 tap_x tap_y
   set gates($strip) {}
   set strip_sinks($strip) {}
   foreach tap $taps {
@@ -259,7 +268,7 @@ dict for {strip box} $strips {
     set sinks($tap) $kept
   }
 
-  set tap_point($strip) [list [expr {$x1 + $gap / 2}] [expr {($y0 + $y1) / 2}]]
+  set tap_point($strip) [list $tap_x $tap_y]
   set nearest {}
   foreach tap $taps {
     lassign $tap_point($tap) x y
@@ -530,6 +539,8 @@ set latest [tcl::mathfunc::max {*}[dict values $means]]
 set insertion [tcl::mathfunc::max {*}[dict values $tap_last]]
 puts [format "cts: registers at %.3f ns at most before delay cells, at ss" $insertion]
 foreach tap $groups {
+  # a tap whose registers all hang below clock gates has none of its own to delay
+  if {[dict get $means $tap] == 0.0} continue
   foreach cell $delay_cells {
     while {$latest - [dict get $means $tap] > $tolerance} {
       set added [add_delay $tap $cell]
