@@ -79,6 +79,11 @@ placed design at 50 um steps; the figure is the largest over the channel.
      - not counted
      - 327 tracks
      - 998 tracks
+   * - a6
+     - oh with a 90 um west column (core 2,229.6 x 1,071.7 um, 2.08:1, die 2,619,600 um2) and the west column's clock taps
+     - not counted
+     - 1,524 tracks
+     - 833 tracks
 
 Holding registers in boxes failed both times. With the groups held, the other
 half of the logic was pressed into the west column and the strips beside the
@@ -98,6 +103,11 @@ and its vertical overflow rose to 555 tracks::
 
     [INFO GRT-9038] Overflow: 998 tracks on 881 gcell edges, 881 edges short of tracks.
     [INFO GRT-9011] Tightest area (55.2, 703.8) (82.8, 731.4) um: 339% of what detailed routing can fill
+
+With the wider west column (a6) the lane crossbar no longer overflowed, and all
+of the overflow after placement lay in the west column and the channel's west
+end, where the run queue, the parser and the input buffer stood at 57% density
+in a column of about 150 vertical tracks.
 
 What limits 45%
 ---------------

@@ -23,3 +23,18 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,route-3 whole run with the run-time cell LEF and the margin blockage,synthesis of the current RTL,not read,6_final,0.351,not read,0.084,not read,0,not read,not read
 2026-12-24,signoff-1 final layout of 2af98c3,synthesis of the current RTL,23001,6_final,0.806,0.000,0.083,0,0,320814,80
 2026-12-24,signoff-2 final layout of 8ac70f5,synthesis of the current RTL,23001,6_final,1.187,0.000,0.095,0,0,319419,80
+2026-12-24,place-8 old netlist on the 45% outline,synthesis before the bit groups,23007,2_place,not read,not read,not read,747,not run,2376329,45
+2026-12-24,place-8 p45a bit groups held in boxes,synthesis of the bit groups,22694,2_place,-0.666,-6.587,0.166,47182,not run,2376329,45
+2026-12-24,place-8 v1 bit groups placed freely,synthesis of the bit groups,22694,3_cts,0.730,0.000,0.100,615,not run,2376329,45
+2026-12-24,place-8 keep lanes held between the dictionary columns,synthesis of 23a351a,22727,2_place,not read,not read,not read,11557,not run,2376329,45
+2026-12-24,place-8 a3 west column at 15% density,synthesis of 23a351a,22727,2_place,not read,not read,not read,2405,not run,2376329,45
+2026-12-24,place-8 u42 west column at 15% density at 42%,synthesis of 23a351a,22727,2_place,not read,not read,not read,1633,not run,not read,42
+2026-12-24,place-8 oh lane slice one-hot,synthesis of the one-hot lane select,22934,3_cts,0.124,0.000,0.100,998,not run,2381000,45
+2026-12-24,cts-6 f35 35% outline with the bit groups,synthesis of 23a351a,22727,6_final,1.052,0.000,0.091,0,0,not read,35
+2026-12-24,cts-6 w15 west column at 15% density,synthesis of 23a351a,22727,6_final,0.554,0.000,0.089,0,0,not read,35
+2026-12-24,cts-6 w30 west column at 30% density,synthesis of 23a351a,22727,6_final,0.834,0.000,0.090,0,0,not read,35
+2026-12-24,place-8 a6 one-hot lanes with a 90 um west column at 45%,synthesis of the one-hot lane select,22934,3_cts,not read,not read,not read,833,not run,2389000,45
+2026-12-24,cts-6 c1 west column taps,synthesis of 23a351a,22727,6_final,0.809,0.000,0.104,0,0,not read,35
+2026-12-24,cts-6 c2 sink slew 0.15 ns,synthesis of 23a351a,22727,4_groute,-0.134,-0.211,0.092,12,not run,not read,35
+2026-12-24,cts-6 c3 leaf clusters of 24 within 60 um,synthesis of 23a351a,22727,6_final,not read,not read,not read,0,0,not read,35
+2026-12-24,signoff-3 final layout of 2b434c8,synthesis of 23a351a,22721,6_final,0.889,0.000,0.098,0,0,317779,35
