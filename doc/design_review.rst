@@ -237,5 +237,5 @@ and gave L5 to L7.
      - placed_word and placed_word_clk in the top module are declared but neither driven
        nor read, left from the shared tile row register that was taken out again. Lint
        reports both as undriven and unused.
-     - Open. The two declarations are to be removed from the RTL.
+     - Both declarations removed. Neither had a cell, so the netlist is unchanged.
      - lint of the RTL (no undriven or unused signal in the top module)

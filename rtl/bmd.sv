@@ -198,8 +198,6 @@ module bmd
   );
 
   // placement lanes
-  logic [31:0]            placed_word;
-  logic                   placed_word_clk;
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][31:0] lane_word;
   logic [LANES-1:0][2:0]  lane_slice;
