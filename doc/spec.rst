@@ -1006,5 +1006,6 @@ finding or a failing test, named in its commit. The frozen netlist has 23,001 ce
 The bit groups of the row builder were built after the freeze, because Placement 4, 6 and 7
 overflowed at 45%, and the parser's length decode outputs were then kept as named nets for
 the short run pair ECO (section `Implementation`_). The RTL is frozen again at commit
-23a351a. Its netlist has 22,727 cells and 258,316 um2 of standard cells with scan flops, and
-the base revision's layout is built from it.
+8055eae, which also removes two unused declarations (review finding L7). Its netlist has 22,727
+cells and 258,316 um2 of standard cells with scan flops, and the base revision's layout is
+built from it.
