@@ -56,6 +56,14 @@ proc loads_of {net} {
   return $loads
 }
 
+# the cell pin that drives a net, or NULL for a net driven by a port
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
 proc buffer_master {master} {
   return [regexp {__(buf|clkbuf|dlygate\w*)_\d+$} [$master getName]]
 }
@@ -76,17 +84,6 @@ proc add_cell {name master_name pins} {
   return $inst
 }
 
-# every load of the net moves to the output of the new cell, which reads the net itself
-proc splice {net inst output} {
-  set new [new_net $output]
-  foreach iterm [loads_of $net] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $new
-  }
-  lappend ::touched [$net getName] [$new getName]
-}
-
 # drive strength by the number of loads taken over
 proc sized {function loads} {
   set strength [expr {$loads <= 4 ? 1 : ($loads <= 10 ? 2 : 4)}]
@@ -103,17 +100,18 @@ foreach name $hooks {
   }
 }
 
-# the root of a hook: the net ahead of any buffers that the layout put in front of it
-proc hook_root {name} {
+# the roots of a hook: the net ahead of any buffers that the layout put in front of it, and the
+# outputs of any copies of its driver on the same inputs, which the layout makes to split its loads
+proc hook_roots {name} {
   set net [net_named $name]
   while {1} {
-    set driver [$net getFirstDriverTerm]
+    set driver [driver_of $net]
     if {$driver eq "NULL"} { error "eco: hook $name has no driver" }
     set inst [$driver getInst]
     if {![buffer_master [$inst getMaster]]} break
     set net [[$inst findITerm A] getNet]
   }
-  # a copy of the driver on the same inputs would carry the hook unchanged
+  set roots [list $net]
   set inputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
@@ -125,11 +123,17 @@ proc hook_root {name} {
     foreach {pin input} $inputs {
       if {[[$other findITerm $pin] getNet] ne $input} { set same 0 }
     }
-    if {$same} { error "eco: [$other getName] repeats [$inst getName], the driver of hook $name" }
+    if {!$same} continue
+    foreach output [$other getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend roots [$output getNet] }
+    }
   }
-  puts [format "eco: hook %s at %s, driven by %s (%s), %d loads" $name [$net getName] [$inst getName] \
-    [[$inst getMaster] getName] [llength [loads_of $net]]]
-  return $net
+  foreach root $roots {
+    set driver [[driver_of $root] getInst]
+    puts [format "eco: hook %s at %s, driven by %s (%s), %d loads" $name [$root getName] [$driver getName] \
+      [[$driver getMaster] getName] [llength [loads_of $root]]]
+  }
+  return $roots
 }
 
 # base locations, to count the cells that move
@@ -138,36 +142,273 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# the pair: header 1111 with the enable set
+# the pair: header 1111 with the enable set; the entries' copy starts beside the header gate
 set enable g_cfg_sync\[4\].u_sync.q
-add_cell eco_header sky130_fd_sc_hd__and4_1 [list A u_parser.buffer\[95\] B u_parser.buffer\[94\] \
+add_cell eco_header sky130_fd_sc_hd__and4_4 [list A u_parser.buffer\[95\] B u_parser.buffer\[94\] \
   C u_parser.buffer\[93\] D u_parser.buffer\[92\] X eco_header]
-add_cell eco_pair sky130_fd_sc_hd__and2_2 [list A eco_header B $enable X eco_pair]
-add_cell eco_fill16 sky130_fd_sc_hd__or3_1 [list A u_parser.fill\[4\] B u_parser.fill\[5\] C u_parser.fill\[6\] X eco_fill16]
+add_cell eco_pair sky130_fd_sc_hd__and2_1 [list A eco_header B $enable X eco_pair]
+add_cell eco_not_pair sky130_fd_sc_hd__nand2_1 [list A eco_header B $enable Y eco_not_pair]
+set beside([add_cell eco_pair_far sky130_fd_sc_hd__and2_4 [list A eco_header B $enable X eco_pair_far]]) eco_header
+add_cell eco_fill16 sky130_fd_sc_hd__or3_2 [list A u_parser.fill\[4\] B u_parser.fill\[5\] C u_parser.fill\[6\] X eco_fill16]
+add_cell eco_fill4 sky130_fd_sc_hd__or3_1 [list A u_parser.fill\[2\] B u_parser.fill\[3\] C eco_fill16 X eco_fill4]
 
-# length 16 for the pair: bit 4 set, bit 2 cleared; complete at 16 bits; a run token of two runs
-foreach {name function} {
-  u_parser.token_length[4] or2  u_parser.token_length[2] and2b  u_parser.token_complete mux2
-  u_parser.token_row or2  u_parser.token_run or2  u_parser.token_runs[0] or2  u_parser.token_runs[1] or2
-} {
-  set net [hook_root $name]
-  set output eco_[string map {. _ [ _ ] {}} [string map {u_parser. {}} $name]]
-  set master [sized $function [llength [loads_of $net]]]
-  switch $function {
-    or2   { set pins [list A [$net getName] B eco_pair X $output] }
-    and2b { set pins [list A_N eco_pair B [$net getName] X $output] }
-    mux2  { set pins [list A0 [$net getName] A1 eco_fill16 S eco_pair X $output] }
-  }
-  splice $net [add_cell $output $master $pins] $output
+# the hooks' values in the ECO revision: length 16 for the pair (bit 4 set, bit 2 cleared, bits 1, 3
+# and 5 unchanged), complete at 16 bits, a run token of two runs. Synthesis also takes token_row as
+# the class of three-bit headers, whose header is complete at 3 bits, so the pair sets token_row
+# only from 4 bits on, where both thresholds agree; below that it can be neither taken nor an error.
+# the registers that the RTL's readers of each hook reach
+set changes {
+  u_parser.token_length[1] none   {u_parser.* u_in_buffer.*}
+  u_parser.token_length[2] clear  {u_parser.* u_in_buffer.*}
+  u_parser.token_length[3] none   {u_parser.* u_in_buffer.*}
+  u_parser.token_length[4] set    {u_parser.* u_in_buffer.*}
+  u_parser.token_length[5] none   {u_parser.* u_in_buffer.*}
+  u_parser.token_complete select  *
+  u_parser.token_row row          *
+  u_parser.token_run set          *
+  u_parser.token_runs[0] set      u_run_queue.*
+  u_parser.token_runs[1] set      u_run_queue.*
 }
+set eco_value [dict create]
+set hook_nets {}
+foreach {name change readers} $changes {
+  set copy 0
+  foreach net [hook_roots $name] {
+    lappend hook_nets $net
+    set reaches($net) $readers
+    if {$change eq "none"} {
+      dict set eco_value $net $net
+      continue
+    }
+    set output eco_[string map {. _ [ _ ] {}} [string map {u_parser. {}} $name]]
+    if {$copy > 0} { append output _$copy }
+    incr copy
+    set loads [expr {max(5, [llength [loads_of $net]])}]
+    switch $change {
+      set    { set cell [add_cell $output [sized a21o $loads] [list A1 eco_header A2 $enable B1 [$net getName] X $output]] }
+      row    { set cell [add_cell $output [sized a31o $loads] [list A1 eco_header A2 $enable A3 eco_fill4 B1 [$net getName] X $output]] }
+      clear  { set cell [add_cell $output [sized and2 $loads] [list A [$net getName] B eco_not_pair X $output]] }
+      select { set cell [add_cell $output [sized mux2 $loads] [list A0 [$net getName] A1 eco_fill16 S eco_pair X $output]] }
+    }
+    # beside the hook's driver, so that the base value keeps its short wire
+    set beside($cell) [[[driver_of $net] getInst] getName]
+    dict set eco_value $net [new_net $output]
+  }
+}
+
+# the decode: logic ahead of the hooks. Synthesis and the layout share its gates between the hooks
+# (token_length[1] reads token_row), so decode gates keep reading the base values and only the
+# readers outside get the ECO values, through copies of any decode gate that they share.
+proc combinational {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![$master isSequential]}]
+}
+
+set decode [dict create]
+proc decode_back {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  if {[dict exists $::decode $inst] || ![combinational $inst]} return
+  dict set ::decode $inst 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { decode_back [$iterm getNet] }
+  }
+}
+foreach net $hook_nets { decode_back $net }
+
+# decode nets that depend on a changed hook, and those that depend on token_row
+set dependent [dict create]
+proc depend {net} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {![dict exists $::decode $inst]} continue
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $::eco_value $next] ||
+          [dict exists $::dependent $next]} continue
+      dict set ::dependent $next 1
+      depend $next
+    }
+  }
+}
+dict for {net value} $eco_value {
+  if {$value ne $net} { depend $net }
+}
+set row_nets([net_named u_parser.token_row]) 1
+proc depend_row {net} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {![dict exists $::decode $inst]} continue
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {![$output isOutputSignal] || $next eq "NULL" || ![dict exists $::dependent $next] ||
+          [info exists ::row_nets($next)]} continue
+      set ::row_nets($next) 1
+      depend_row $next
+    }
+  }
+}
+depend_row [net_named u_parser.token_row]
+
+proc eco_net {net} {
+  if {[dict exists $::eco_value $net]} { return [dict get $::eco_value $net] }
+  if {![dict exists $::dependent $net]} { return $net }
+  set inst [[driver_of $net] getInst]
+  set pins {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$input getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      lappend pins $pin eco_[string map {\\ {} [ _ ] {}} [$inst getName]]_$pin
+      lappend outputs $input eco_[string map {\\ {} [ _ ] {}} [$inst getName]]_$pin
+    } else {
+      lappend pins $pin [[eco_net $input] getName]
+    }
+  }
+  add_cell eco_[string map {\\ {} [ _ ] {}} [$inst getName]] [[$inst getMaster] getName] $pins
+  foreach {old name} $outputs { dict set ::eco_value $old [new_net $name] }
+  return [dict get $::eco_value $net]
+}
+
+# registers, macros and ports that a gate's output reaches through logic
+proc sinks {inst} {
+  set found {}
+  set seen [dict create]
+  set stack [list $inst]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack current]
+    foreach output [$current getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] { lappend found [$bterm getName] }
+      foreach iterm [loads_of $net] {
+        set load [$iterm getInst]
+        if {[combinational $load]} { lappend stack $load } else { lappend found [string map {\\ {}} [$load getName]] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# nets that are a function of the header bits alone
+set header_only [dict create]
+foreach bit {92 93 94 95} { dict set header_only [net_named u_parser.buffer\[$bit\]] 1 }
+proc header_only {net} {
+  if {[dict exists $::header_only $net]} { return [dict get $::header_only $net] }
+  dict set ::header_only $net 0
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![combinational [$driver getInst]]} { return 0 }
+  set only 1
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![header_only [$iterm getNet]]} { set only 0 }
+  }
+  dict set ::header_only $net $only
+  return $only
+}
+
+# a gate on hooks alone combines them (token_runs[0] or token_runs[1]) and reads them as a reader does
+proc hooks_only {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    if {![dict exists $::eco_value $net] && ![dict exists $::dependent $net]} { return 0 }
+  }
+  return 1
+}
+
+# readers outside the decode move to the ECO values, except where synthesis or the layout shares a
+# hook with a signal that the pair leaves as it is:
+# - a gate on header bits that are not all hooks is another class of the decode (token_ends_row
+#   reads buffer[93] and token_run)
+# - token_row is also bit 0 of the length, whose gates reach only the buffer, fill and word ready
+# - a simple hook is also data (token_runs[0] is the inverse of buffer[95], which tile data uses),
+#   so a reader of a hook with listed readers must reach one of their registers
+set moves {}
+set kept {}
+set shift_path {u_parser.buffer* u_parser.fill* u_in_buffer.*}
+set work [concat [dict keys $eco_value] [dict keys $dependent]]
+while {[llength $work] > 0} {
+  set work [lassign $work net]
+  set patterns [expr {[info exists reaches($net)] ? $reaches($net) : "*"}]
+  set row [expr {[info exists row_nets($net)]}]
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[dict exists $decode $inst] || $inst in $added} continue
+    set output_net ""
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set output_net [$output getNet] }
+    }
+
+    # buffers and inverters pass the choice on to their own readers
+    if {$output_net ne "" && [regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName]] &&
+        ![dict exists $dependent $output_net]} {
+      dict set dependent $output_net 1
+      if {[info exists reaches($net)]} { set reaches($output_net) $reaches($net) }
+      if {$row} { set row_nets($output_net) 1 }
+      lappend work $output_net
+      continue
+    }
+
+    set reader 1
+    if {$output_net ne "" && [header_only $output_net] && ![hooks_only $inst]} {
+      set reader 0
+    } elseif {$row || $patterns ne "*"} {
+      set sinks [sinks $inst]
+      if {$row} {
+        set reader 0
+        foreach sink $sinks {
+          set shift 0
+          foreach pattern $shift_path {
+            if {[string match $pattern $sink]} { set shift 1 }
+          }
+          if {!$shift} { set reader 1 }
+        }
+      }
+      if {$reader && $patterns ne "*"} {
+        set reader 0
+        foreach sink $sinks {
+          foreach pattern $patterns {
+            if {[string match $pattern $sink]} { set reader 1 }
+          }
+        }
+      }
+    }
+    if {$reader} {
+      lappend moves [list $iterm $net]
+    } else {
+      lappend kept "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $kept] > 0} { puts "eco: loads of a hook that no reader of it needs, left on the base value: $kept" }
+foreach move $moves {
+  lassign $move iterm net
+  set value [eco_net $net]
+  if {$value eq $net} continue
+  $iterm disconnect
+  $iterm connect $value
+  lappend touched [$net getName] [$value getName]
+}
+puts [format "eco: decode of %d gates, %d nets depend on a changed hook, %d readers moved" \
+  [dict size $decode] [dict size $dependent] [llength $moves]]
 
 # run entries of the pair, on the run queue's side of the buffer bits
 set entries [file join $build eco_entries.tcl]
 exec python3 [file join $root flow eco_entries.py] --netlist [file join $base 6_final.v] \
   --liberty $corner_lib(tt) --out $entries >@ stdout
 source $entries
-foreach entry {0 1} {
-  add_cell eco_pair_entry$entry sky130_fd_sc_hd__and2_4 [list A eco_header B $enable X eco_pair_entry$entry]
+# one select buffer for each group of eight entry bits
+foreach entry $eco_entry_cells {
+  foreach {pin net} [lindex $entry 2] {
+    if {[string match eco_pair_entry* $net]} { set selects($net) 1 }
+  }
+}
+foreach select [lsort [array names selects]] {
+  add_cell [string map {eco_pair_entry eco_pair_buffer} $select] sky130_fd_sc_hd__buf_4 [list A eco_pair_far X $select]
 }
 foreach entry $eco_entry_cells {
   lassign $entry name master pins
@@ -183,11 +424,13 @@ foreach entry $eco_entry_moves {
 }
 
 # the three flops, each of its bit 3 neighbour's master and reset
-proc add_flop {name neighbour pins} {
+proc add_flop {name neighbour pins {strength ""}} {
   set old [inst_named $neighbour]
   set reset [$old findITerm RESET_B]
   if {$reset ne "NULL"} { lappend pins RESET_B [[$reset getNet] getName] }
-  set inst [add_cell $name [[$old getMaster] getName] $pins]
+  set master [[$old getMaster] getName]
+  if {$strength ne ""} { regsub {_\d+$} $master _$strength master }
+  set inst [add_cell $name $master $pins]
   if {[$inst findITerm SCD] eq "NULL"} { error "eco: $neighbour is not a scan flop" }
   lappend ::flops $inst
   set ::neighbour($inst) $old
@@ -202,7 +445,8 @@ add_cell eco_shadow_d sky130_fd_sc_hd__mux2_1 [list A0 $shadow A1 u_ring.segment
 add_flop $shadow\$_DFFE_PP0P_ u_ring.cfg_shadow\[3\]\$_DFFE_PP0P_ [list D eco_shadow_d Q $shadow]
 add_flop $stage1\$_DFF_P_ g_cfg_sync\[3\].u_sync.stage1\$_DFF_P_ [list D $shadow Q $stage1]
 add_cell eco_enable_d sky130_fd_sc_hd__mux2_1 [list A0 $enable A1 $stage1 S u_parser.cfg_load X eco_enable_d]
-add_flop $enable\$_DFFE_PP_ g_cfg_sync\[3\].u_sync.q\$_DFFE_PP_ [list D eco_enable_d Q $enable]
+# the enable drives the decode's new gates, so its last stage is a strong flop placed beside them
+set beside([add_flop $enable\$_DFFE_PP_ g_cfg_sync\[3\].u_sync.q\$_DFFE_PP_ [list D eco_enable_d Q $enable] 4]) eco_header
 
 # capture of segment bit 4 reads the shadow; the base's D is 0 in a capture
 set segment [[inst_named u_ring.segment\[4\]\$_DFFE_PP0P_] findITerm D]
@@ -222,7 +466,8 @@ proc net_centre {net exclude} {
   set ys 0
   set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $exclude || [$iterm getInst] in $::added} continue
+    set inst [$iterm getInst]
+    if {$inst eq $exclude || ($inst in $::added && ![info exists ::located($inst)])} continue
     lassign [centre $iterm] x y
     incr xs $x
     incr ys $y
@@ -233,13 +478,14 @@ proc net_centre {net exclude} {
 }
 
 foreach inst $flops {
-  lassign [$neighbour($inst) getLocation] x y
-  $inst setLocation $x $y
+  if {[info exists beside($inst)]} continue
+  $inst setLocation {*}[$neighbour($inst) getLocation]
   $inst setPlacementStatus PLACED
+  set located($inst) 1
 }
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $added {
-    if {$inst in $flops} continue
+    if {$inst in $flops || [info exists beside($inst)] || ($pass > 0 && [$inst getName] eq "eco_header")} continue
     set xs 0
     set ys 0
     set count 0
@@ -255,21 +501,71 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$count > 0} {
       $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
       $inst setPlacementStatus PLACED
+      set located($inst) 1
     }
+  }
+  foreach inst [array names beside] {
+    $inst setLocation {*}[[inst_named $beside($inst)] getLocation]
+    $inst setPlacementStatus PLACED
+    set located($inst) 1
   }
 }
 
-# each new flop on its neighbour's clock leaf, which must be a clock net driven by a clock buffer
-foreach inst $flops {
-  set leaf [[$neighbour($inst) findITerm CLK] getNet]
-  set driver [$leaf getFirstDriverTerm]
-  if {[$leaf getSigType] ne "CLOCK" || $driver eq "NULL" ||
-      ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
-    error "eco: [$neighbour($inst) getName] is not on a clock leaf, so [$inst getName] has none to join"
+# clock leaves: clock nets on register clock pins, with the port that their buffers trace back to
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {__(clkbuf|buf|clkdlybuf\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  [$inst findITerm CLK] connect $leaf
-  lappend touched [$leaf getName]
-  puts [format "eco: %s on leaf %s of %s" [$inst getName] [$leaf getName] [[$driver getInst] getName]]
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} { incr sinks }
+  }
+  if {$sinks > 0} { lappend leaves [list $net [clock_root $net] [centre $driver]] }
+}
+
+# each new flop on its neighbour's leaf, or if placed elsewhere on the nearest leaf of the same clock
+foreach inst $flops {
+  if {![info exists beside($inst)]} {
+    set leaf [[$neighbour($inst) findITerm CLK] getNet]
+    if {[lsearch -index 0 $leaves $leaf] < 0} { error "eco: [$neighbour($inst) getName] is on no clock leaf" }
+    [$inst findITerm CLK] connect $leaf
+    lappend touched [$leaf getName]
+    puts "eco: [$inst getName] on leaf [$leaf getName] of [$neighbour($inst) getName]"
+    continue
+  }
+  set domain [clock_root [[$neighbour($inst) findITerm CLK] getNet]]
+  if {$domain eq ""} { error "eco: the clock of [$neighbour($inst) getName] traces to no clock port" }
+  lassign [centre [$inst findITerm CLK]] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_domain point
+    if {$leaf_domain ne $domain} continue
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no $domain leaf for [$inst getName]" }
+  [$inst findITerm CLK] connect $best
+  lappend touched [$best getName]
+  puts [format "eco: %s on %s leaf %s, driver %.1f um away" [$inst getName] $domain [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
 }
 
 source [file join $root flow eco_scan.tcl]
@@ -331,3 +627,4 @@ puts $channel [format "hold wns at ff %.3f before, %.3f after" $hold_before $hol
 close $channel
 puts [exec cat $report]
 report_checks -path_delay max -corner ss -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 3 >> $report
+report_checks -path_delay min -corner ff -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 3 >> $report

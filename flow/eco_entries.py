@@ -151,20 +151,22 @@ def main():
         mixed += ['%s/%s (buffer bit %d)' % (load.lstrip('\\'), pin, base) for load, pin in shared]
         if not pins:
             sys.exit('eco_entries: no run queue pin found for buffer bit %d' % base)
-        select = 'eco_pair_entry%d' % entry
+        select = 'eco_pair_entry%d_%d' % (entry, bit // 8)
         for inverted in (False, True):
             group = [(load, pin) for load, pin, flag in pins if flag == inverted]
             if not group:
                 continue
             label = 'eco_entry%d_%d%s' % (entry, bit, '_n' if inverted else '')
+            # the selects take over the far end of the buffer bit's tree
+            strength = 2 if len(group) <= 4 else 4
             if source is None and not inverted:
-                cells.append((label, cell + 'and2b_1', {'A_N': select, 'B': old, 'X': label}))
+                cells.append((label, cell + 'and2b_%d' % strength, {'A_N': select, 'B': old, 'X': label}))
             elif source is None:
-                cells.append((label, cell + 'or2b_1', {'A': select, 'B_N': old, 'X': label}))
+                cells.append((label, cell + 'or2b_%d' % strength, {'A': select, 'B_N': old, 'X': label}))
             else:
                 new = '\\u_parser.buffer[%d]' % source
-                kind, out = ('mux2i_1', 'Y') if inverted else ('mux2_1', 'X')
-                cells.append((label, cell + kind, {'A0': old, 'A1': new, 'S': select, out: label}))
+                kind, out = ('mux2i', 'Y') if inverted else ('mux2', 'X')
+                cells.append((label, cell + '%s_%d' % (kind, strength), {'A0': old, 'A1': new, 'S': select, out: label}))
             moves += [(load, pin, label) for load, pin in group]
 
     # decode and enable logic also reaches the entry registers; these loads keep the base value, and
