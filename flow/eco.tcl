@@ -149,8 +149,10 @@ add_cell eco_header sky130_fd_sc_hd__and4_4 [list A u_parser.buffer\[95\] B u_pa
 add_cell eco_pair sky130_fd_sc_hd__and2_1 [list A eco_header B $enable X eco_pair]
 add_cell eco_not_pair sky130_fd_sc_hd__nand2_1 [list A eco_header B $enable Y eco_not_pair]
 set beside([add_cell eco_pair_far sky130_fd_sc_hd__and2_4 [list A eco_header B $enable X eco_pair_far]]) eco_header
-add_cell eco_fill16 sky130_fd_sc_hd__or3_2 [list A u_parser.fill\[4\] B u_parser.fill\[5\] C u_parser.fill\[6\] X eco_fill16]
-add_cell eco_fill4 sky130_fd_sc_hd__or3_1 [list A u_parser.fill\[2\] B u_parser.fill\[3\] C eco_fill16 X eco_fill4]
+add_cell eco_below16 sky130_fd_sc_hd__nor3_2 [list A u_parser.fill\[4\] B u_parser.fill\[5\] C u_parser.fill\[6\] Y eco_below16]
+add_cell eco_fill16 sky130_fd_sc_hd__inv_2 [list A eco_below16 Y eco_fill16]
+add_cell eco_below4_low sky130_fd_sc_hd__nor2_1 [list A u_parser.fill\[2\] B u_parser.fill\[3\] Y eco_below4_low]
+add_cell eco_fill4 sky130_fd_sc_hd__nand2_2 [list A eco_below16 B eco_below4_low Y eco_fill4]
 
 # the hooks' values in the ECO revision: length 16 for the pair (bit 4 set, bit 2 cleared, bits 1, 3
 # and 5 unchanged), complete at 16 bits, a run token of two runs. Synthesis also takes token_row as

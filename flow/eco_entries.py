@@ -107,7 +107,7 @@ class Loads:
                 sinks = self.sinks(load)
                 entry_sinks = [sink for sink in sinks if ENTRY_SINKS.match(sink)]
                 if entry_sinks and len(entry_sinks) == len(sinks):
-                    pins.append((load, pin, inverted))
+                    pins.append((load, pin, inverted, current))
                 elif entry_sinks:
                     shared.append((load, pin))
         return pins, shared
@@ -143,6 +143,9 @@ def main():
     moves = []
     mixed = []
 
+    # the run queue's branches of each buffer bit, by polarity, so that the selects read those
+    # rather than the flop's own net, which carries the parser's loop
+    found = {}
     for entry, bit, base, source in entries():
         old = '\\u_parser.buffer[%d]' % base
         if old not in loads.loads:
@@ -151,18 +154,32 @@ def main():
         mixed += ['%s/%s (buffer bit %d)' % (load.lstrip('\\'), pin, base) for load, pin in shared]
         if not pins:
             sys.exit('eco_entries: no run queue pin found for buffer bit %d' % base)
+        found[base] = pins
+
+    def branch(bit, inverted):
+        nets = sorted(set(net for _, _, flag, net in found.get(bit, []) if flag == inverted))
+        return nets[0] if nets else None
+
+    for entry, bit, base, source in entries():
+        old = '\\u_parser.buffer[%d]' % base
         select = 'eco_pair_entry%d_%d' % (entry, bit // 8)
-        for inverted in (False, True):
-            group = [(load, pin) for load, pin, flag in pins if flag == inverted]
-            if not group:
-                continue
-            label = 'eco_entry%d_%d%s' % (entry, bit, '_n' if inverted else '')
+        groups = {}
+        for load, pin, inverted, net in found[base]:
+            groups.setdefault((inverted, net), []).append((load, pin))
+        for index, ((inverted, net), group) in enumerate(sorted(groups.items())):
+            label = 'eco_entry%d_%d%s%s' % (entry, bit, '_n' if inverted else '', '_%d' % index if index else '')
             # the selects take over the far end of the buffer bit's tree
             strength = 2 if len(group) <= 4 else 4
+            pair_source = branch(source, inverted) if source is not None else None
             if source is None and not inverted:
-                cells.append((label, cell + 'and2b_%d' % strength, {'A_N': select, 'B': old, 'X': label}))
+                cells.append((label, cell + 'and2b_%d' % strength, {'A_N': select, 'B': net, 'X': label}))
             elif source is None:
-                cells.append((label, cell + 'or2b_%d' % strength, {'A': select, 'B_N': old, 'X': label}))
+                cells.append((label, cell + 'or2_%d' % strength, {'A': select, 'B': net, 'X': label}))
+            elif pair_source is not None:
+                cells.append((label, cell + 'mux2_%d' % strength, {'A0': net, 'A1': pair_source, 'S': select, 'X': label}))
+            elif inverted and branch(base, False) and branch(source, False):
+                cells.append((label, cell + 'mux2i_%d' % strength, {'A0': branch(base, False), 'A1': branch(source, False),
+                                                                    'S': select, 'Y': label}))
             else:
                 new = '\\u_parser.buffer[%d]' % source
                 kind, out = ('mux2i', 'Y') if inverted else ('mux2', 'X')
