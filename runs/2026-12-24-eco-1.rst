@@ -1,9 +1,9 @@
 ECO 1: short run pair on the development base (draft)
 =====================================================
 
-The short run pair ECO was run once on a copy of the routed base layout of commit
-388cb6e, to develop the stage. The real run follows on the final base layout, whose
-floorplan is built at 45 %. This record is a draft and the ECO is not signed off.
+The short run pair ECO was run on a copy of the routed base layout of commit 23a351a,
+whose parser keeps its length decode outputs as named nets. The real run follows on the
+final base layout. This record is a draft and the ECO is not signed off.
 
 Cause
 -----
@@ -14,54 +14,69 @@ the change lands in the parser's length decode, and bit 4 gains a shadow registe
 two-flop synchronizer into clk. The RTL change is the patch in ``eco/``, applied to a
 copy of the tree under ``build/bmd_eco/src``.
 
+A first run on an older base found the points to change by simulating the netlist. Its
+equivalence proof failed at ``in_ready``, and setup at ss fell to -2.731 ns through a
+new load on the run ready net.
+
 Change
 ------
 
-Synthesis keeps the registers' names but not the parser's decode signals, so the points
-to change were found by function. Every net of the routed base netlist was simulated on
-4,096 random register states (twice, with different seeds), and the nets whose values
-match a signal of the base RTL were taken. The roots of these nets were spliced:
+The stage now finds the decode's hooks by name in the routed base and stops if one is
+missing (tried on the older base, which has none). Each hook gets its value for the
+pair from one gate beside its driver:
 
 .. list-table::
    :header-rows: 1
 
-   * - signal
-     - nets found
-     - roots spliced
-     - new term
-   * - shift amount, bit 2
-     - 6
-     - 1
-     - cleared for the pair
-   * - shift amount, bit 4
-     - 8
-     - 1
-     - set for the pair
-   * - consume
-     - 11
-     - 2
-     - set when the pair is taken
-   * - format error
-     - 2
-     - 1
-     - cleared for an enabled pair in a band
-   * - second run valid
-     - 3
-     - 1
-     - set when the pair is taken
+   * - hook
+     - value for the pair
+     - gate
+   * - ``token_length[4]``
+     - set
+     - a21o
+   * - ``token_length[2]``
+     - cleared
+     - and2 with the inverted pair
+   * - ``token_length[1]``, ``[3]``, ``[5]``
+     - unchanged
+     - none
+   * - ``token_complete``
+     - fill of 16 bits or more
+     - mux2
+   * - ``token_row``
+     - set once 4 bits are in
+     - a31o
+   * - ``token_run``, ``token_runs[1:0]``
+     - set
+     - a21o
 
-The run entries are selected in front of the run queue's entry registers, on the buffer
-bits whose logic feeds only those registers (97 pins moved). The three new flops copy
-their bit 3 neighbours, with the enable logic in front copied too. Each joins the
-nearest leaf of its own clock (``clknet_leaf_1_ring_clk`` for the shadow,
-``clknet_leaf_9_clk_south_strip_tap_out`` for both synchronizer stages) and the
-shortest scan chain of its domain (chains 8, 0 and 2). A random simulation of the
-changed base netlist against the synthesized patched RTL found every register's next
-state equal, except the run queue's SRAM read data, which that simulation does not
-model.
+The pair is the AND of the four header bits and the enable. The take logic reads
+``token_run``, so the run ready net keeps its base load.
+
+The hooks are not clean cuts in the routed netlist, and three rules follow from the
+proof's findings. Decode gates ahead of the hooks keep reading the base values, because
+``token_length[1]`` reads ``token_row``; where an outside reader shares such a gate, the
+gate is copied (two inverters here). A reader that combines header bits with hooks keeps
+the base value, since it computes another class (``token_ends_row`` reads
+``buffer[93]`` and ``token_run``). A reader of ``token_runs`` must reach the run queue,
+and a reader of ``token_row`` must reach more than the shift path, which is bit 0 of the
+length: the dictionary's write data and two shift gates read ``token_runs[0]`` as the
+inverse of ``buffer[95]``. The layout had also copied the driver of ``token_runs[0]``
+(``rebuffer878``), and the copy is spliced too. Synthesis uses ``token_row`` as the class
+of three-bit headers as well, whose header is complete at 3 bits, so the pair sets it
+only from 4 bits on.
+
+The run entries are selected in front of the run queue's entry registers (96 pins
+moved), and each select reads the run queue's branch of its buffer bit, never the flop's
+own net, which carries the parser's loop. The shadow and the first synchronizer stage
+join their bit 3 neighbours' clock leaves. The last stage drives the new gates, so it is
+a 4x flop beside the header gate, on the nearest leaf of clk. Each new flop joins the
+shortest scan chain of its domain.
 
 Results
 -------
+
+Figures from the final stage's reports:
 
 .. list-table::
    :header-rows: 1
@@ -71,53 +86,53 @@ Results
      - ECO
    * - cells added (3 flops)
      -
-     - 67 (goal at most 150)
+     - 88 (goal at most 150)
    * - cells moved
      -
-     - new cells only, the rest locked around detailed placement
+     - 0 (goal at most 300)
    * - nets routed again
      -
-     - 190
-   * - setup slack at ss (final report)
-     - +0.877 ns
-     - -2.731 ns
-   * - hold slack at ff
-     - +0.103 ns
-     - +0.103 ns
+     - 181
+   * - setup slack at ss, ff
+     - +1.043 ns, +4.328 ns
+     - +1.043 ns, +4.328 ns
+   * - hold slack at ss, ff
+     - +0.396 ns, +0.091 ns
+     - +0.414 ns, +0.091 ns
    * - router rules, antennas (both checks), wiring
      - 0
      - 0
 
-The setup miss is a new path from the run queue's band counters through the run ready
-net, whose weak driver now has a far load (the new take gate beside the parser), and
-through a one-times splice gate on the second run valid net::
+The worst setup path is the base's own, from ``u_run_queue.deliver_row[1]`` to
+``u_run_queue.fetch_band[1]``. The clock report fails only as the base's does (insertion
+of clk at ss 3.641 ns against 3.5 ns). The frozen check finds the six macros in place
+and exactly the three new flops. The ECO stage's own report gives hold at ff as
+-0.344 ns on the path from the new shadow to the first synchronizer stage, because it
+reads the constraints before that register exists. The final stage reads them after, and
+the crossing's exception covers it.
 
-    _19260_/Y (sky130_fd_sc_hd__a21oi_1)     3.159    8.708 ^
-    eco_run_valid1_0/X (sky130_fd_sc_hd__and2b_1)   0.745   13.172 v
-    u_run_queue.port0_data[50]$_DFFE_PP_/D        17.872 v
-    slack -2.731
-
-The splice gates must be sized for the loads they take over, and the run ready net must
-be tapped by a buffer placed beside its driver.
+The routed ECO netlist passes the ECO bench's ``pairs``, ``pair_resets``, ``tokens`` and
+``ring`` runs in the simulator, four-state and without timing.
 
 Equivalence
 -----------
 
-The proof of the routed ECO netlist against the patched RTL fails::
+The proof of the routed ECO netlist against the patched RTL finds no difference but ends
+with no answer (exit 2)::
 
-    Found difference for PO: in_ready (index 0)
-    diagnosis: points that differ, with registers paired by name or behaviour (1): _9120_[0]:data
-    Verdict: NOT-EQUIVALENT (exit 1)
+    diagnosis: no trace: no run was found that reaches a case in which the designs part
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-The random simulation held the parser's state in its legal codes and the fill at 96 bits
-or less, so the nets were matched only there. A net that agrees with the RTL in those
-states but not in the others is the likely cause, and the word ready logic is the first
-suspect.
+The routed base netlist ends the same way against the base RTL (the clock tree record
+3 notes this, with the copies of clock gates as the cause), while its placed netlist is
+proven equal. Before the rules above, the proof found real differences: at the
+dictionary's write data (``token_runs[0]`` shared as data), at the parser's buffer
+registers (bit 0 of the length from ``token_row``), and at the format stop
+(``token_row`` as the three-bit header class).
 
 Not done
 --------
 
-The sign-off command was not run on the ECO layout. The ring run of the base
-testbench fails on the patched RTL, since it writes random values to segment bit 4 and
-expects them to read back as 0. The other nine runs pass unchanged. The frozen check
-script failed, as it should, when asked for two new flops.
+The ECO netlist is not proven equal to the patched RTL; a pass needs the routed base to
+pass first. The whole sign-off run on the ECO layout is in the report of this work, not
+here.
