@@ -158,7 +158,7 @@ add_cell eco_fill4 sky130_fd_sc_hd__nand2_2 [list A eco_below16 B eco_below4_low
 # and 5 unchanged), complete at 16 bits, a run token of two runs. Synthesis also takes token_row as
 # the class of three-bit headers, whose header is complete at 3 bits, so the pair sets token_row
 # only from 4 bits on, where both thresholds agree; below that it can be neither taken nor an error.
-# the registers that the RTL's readers of each hook reach
+# The last column gives the registers that the RTL's readers of each hook reach.
 set changes {
   u_parser.token_length[1] none   {u_parser.* u_in_buffer.*}
   u_parser.token_length[2] clear  {u_parser.* u_in_buffer.*}
