@@ -74,6 +74,8 @@ set touched {}
 proc add_cell {name master_name pins} {
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} { error "eco: no master $master_name" }
+  # a cell may not share its output net's name, which netlist readers refuse
+  if {[lsearch -exact $pins $name] >= 0} { append name _cell }
   set inst [odb::dbInst_create $::block $master [stored $name]]
   foreach {pin net_name} $pins {
     set net [new_net $net_name]
@@ -144,11 +146,11 @@ remove_fillers
 
 # the pair: header 1111 with the enable set; the entries' copy starts beside the header gate
 set enable g_cfg_sync\[4\].u_sync.q
-add_cell eco_header sky130_fd_sc_hd__and4_4 [list A u_parser.buffer\[95\] B u_parser.buffer\[94\] \
-  C u_parser.buffer\[93\] D u_parser.buffer\[92\] X eco_header]
+set header_gate [add_cell eco_header sky130_fd_sc_hd__and4_4 [list A u_parser.buffer\[95\] B u_parser.buffer\[94\] \
+  C u_parser.buffer\[93\] D u_parser.buffer\[92\] X eco_header]]
 add_cell eco_pair sky130_fd_sc_hd__and2_1 [list A eco_header B $enable X eco_pair]
 add_cell eco_not_pair sky130_fd_sc_hd__nand2_1 [list A eco_header B $enable Y eco_not_pair]
-set beside([add_cell eco_pair_far sky130_fd_sc_hd__and2_4 [list A eco_header B $enable X eco_pair_far]]) eco_header
+set beside([add_cell eco_pair_far sky130_fd_sc_hd__and2_4 [list A eco_header B $enable X eco_pair_far]]) $header_gate
 add_cell eco_below16 sky130_fd_sc_hd__nor3_2 [list A u_parser.fill\[4\] B u_parser.fill\[5\] C u_parser.fill\[6\] Y eco_below16]
 add_cell eco_fill16 sky130_fd_sc_hd__inv_2 [list A eco_below16 Y eco_fill16]
 add_cell eco_below4_low sky130_fd_sc_hd__nor2_1 [list A u_parser.fill\[2\] B u_parser.fill\[3\] Y eco_below4_low]
@@ -193,7 +195,7 @@ foreach {name change readers} $changes {
       select { set cell [add_cell $output [sized mux2 $loads] [list A0 [$net getName] A1 eco_fill16 S eco_pair X $output]] }
     }
     # beside the hook's driver, so that the base value keeps its short wire
-    set beside($cell) [[[driver_of $net] getInst] getName]
+    set beside($cell) [[driver_of $net] getInst]
     dict set eco_value $net [new_net $output]
   }
 }
@@ -442,17 +444,27 @@ proc add_flop {name neighbour pins {strength ""}} {
 set flops {}
 set shadow u_ring.cfg_shadow\[4\]
 set stage1 g_cfg_sync\[4\].u_sync.stage1
-add_cell eco_update sky130_fd_sc_hd__and2b_1 {A_N ring_capture B ring_update X eco_update}
+# the ring's command ports, after their input buffers
+proc port_buffered {port} {
+  set net [net_named $port]
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[buffer_master [$inst getMaster]]} { return [[[$inst findITerm X] getNet] getName] }
+  }
+  error "eco: port $port has no input buffer"
+}
+set capture [port_buffered ring_capture]
+add_cell eco_update sky130_fd_sc_hd__and2b_1 [list A_N $capture B [port_buffered ring_update] X eco_update]
 add_cell eco_shadow_d sky130_fd_sc_hd__mux2_1 [list A0 $shadow A1 u_ring.segment\[4\] S eco_update X eco_shadow_d]
 add_flop $shadow\$_DFFE_PP0P_ u_ring.cfg_shadow\[3\]\$_DFFE_PP0P_ [list D eco_shadow_d Q $shadow]
 add_flop $stage1\$_DFF_P_ g_cfg_sync\[3\].u_sync.stage1\$_DFF_P_ [list D $shadow Q $stage1]
 add_cell eco_enable_d sky130_fd_sc_hd__mux2_1 [list A0 $enable A1 $stage1 S u_parser.cfg_load X eco_enable_d]
 # the enable drives the decode's new gates, so its last stage is a strong flop placed beside them
-set beside([add_flop $enable\$_DFFE_PP_ g_cfg_sync\[3\].u_sync.q\$_DFFE_PP_ [list D eco_enable_d Q $enable] 4]) eco_header
+set beside([add_flop $enable\$_DFFE_PP_ g_cfg_sync\[3\].u_sync.q\$_DFFE_PP_ [list D eco_enable_d Q $enable] 4]) $header_gate
 
 # capture of segment bit 4 reads the shadow; the base's D is 0 in a capture
 set segment [[inst_named u_ring.segment\[4\]\$_DFFE_PP0P_] findITerm D]
-add_cell eco_capture sky130_fd_sc_hd__a21o_1 [list A1 ring_capture A2 $shadow B1 [[$segment getNet] getName] X eco_capture_d]
+add_cell eco_capture sky130_fd_sc_hd__a21o_1 [list A1 $capture A2 $shadow B1 [[$segment getNet] getName] X eco_capture_d]
 lappend touched [[$segment getNet] getName]
 $segment disconnect
 $segment connect [new_net eco_capture_d]
@@ -487,7 +499,7 @@ foreach inst $flops {
 }
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $added {
-    if {$inst in $flops || [info exists beside($inst)] || ($pass > 0 && [$inst getName] eq "eco_header")} continue
+    if {$inst in $flops || [info exists beside($inst)] || ($pass > 0 && $inst eq $header_gate)} continue
     set xs 0
     set ys 0
     set count 0
@@ -507,7 +519,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
   }
   foreach inst [array names beside] {
-    $inst setLocation {*}[[inst_named $beside($inst)] getLocation]
+    $inst setLocation {*}[$beside($inst) getLocation]
     $inst setPlacementStatus PLACED
     set located($inst) 1
   }

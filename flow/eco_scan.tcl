@@ -1,4 +1,4 @@
-# new flops joined to the scan chains of their domain, each into the shortest chain there
+# new flops joined to the scan chains of their domain
 proc chain_next {net} {
   set reached {}
   foreach iterm [$net getITerms] {
@@ -43,32 +43,30 @@ for {set chain 0} {$chain < $total} {incr chain} {
 }
 if {$ring_chain < 0} { error "eco: no scan chain holds the ring's registers" }
 
-set taken {}
+# each new flop after the nearest member of its domain's chains whose output feeds the next
+# member directly, so that the chain's end is kept and the new link stays short
 foreach inst $flops {
   set ring [string match u_ring.* [$inst getName]]
-  set best -1
-  for {set chain 0} {$chain < $total} {incr chain} {
-    if {($chain == $ring_chain) != $ring || $chain in $taken} continue
-    if {$best < 0 || [llength [lindex $chains $chain]] < [llength [lindex $chains $best]]} { set best $chain }
-  }
-  if {$best < 0} { error "eco: no scan chain for [$inst getName]" }
-  lappend taken $best
-
-  # after the nearest member whose output feeds the next member directly, so that the chain's end is kept
   lassign [$inst getLocation] x y
-  set members [lindex $chains $best]
+  set best -1
   set after -1
-  for {set index 0} {$index < [llength $members] - 1} {incr index} {
-    set member [lindex $members $index]
-    set next [lindex $members [expr {$index + 1}]]
-    if {[[$next findITerm SCD] getNet] ne [[$member findITerm Q] getNet]} continue
-    lassign [$member getLocation] mx my
-    set distance [expr {abs($mx - $x) + abs($my - $y)}]
-    if {$after < 0 || $distance < $after_distance} {
-      set after $index
-      set after_distance $distance
+  for {set chain 0} {$chain < $total} {incr chain} {
+    if {($chain == $ring_chain) != $ring} continue
+    set members [lindex $chains $chain]
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      set member [lindex $members $index]
+      set next [lindex $members [expr {$index + 1}]]
+      if {[[$next findITerm SCD] getNet] ne [[$member findITerm Q] getNet]} continue
+      lassign [$member getLocation] mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$after < 0 || $distance < $after_distance} {
+        set best $chain
+        set after $index
+        set after_distance $distance
+      }
     }
   }
+  set members [lindex $chains $best]
   if {$after < 0} { error "eco: no place in scan chain $best for [$inst getName]" }
   set member [lindex $members $after]
   set next [lindex $members [expr {$after + 1}]]
