@@ -444,12 +444,16 @@ proc add_flop {name neighbour pins {strength ""}} {
 set flops {}
 set shadow u_ring.cfg_shadow\[4\]
 set stage1 g_cfg_sync\[4\].u_sync.stage1
-# the ring's command ports, after their input buffers
+# the ring's command ports, through a buffer of their own beside each port's input buffer
 proc port_buffered {port} {
   set net [net_named $port]
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
-    if {[buffer_master [$inst getMaster]]} { return [[[$inst findITerm X] getNet] getName] }
+    if {[buffer_master [$inst getMaster]]} {
+      set buffer [add_cell eco_$port sky130_fd_sc_hd__buf_2 [list A [[[$inst findITerm X] getNet] getName] X eco_$port]]
+      set ::beside($buffer) $inst
+      return eco_$port
+    }
   }
   error "eco: port $port has no input buffer"
 }
@@ -458,7 +462,7 @@ add_cell eco_update sky130_fd_sc_hd__and2b_1 [list A_N $capture B [port_buffered
 add_cell eco_shadow_d sky130_fd_sc_hd__mux2_1 [list A0 $shadow A1 u_ring.segment\[4\] S eco_update X eco_shadow_d]
 add_flop $shadow\$_DFFE_PP0P_ u_ring.cfg_shadow\[3\]\$_DFFE_PP0P_ [list D eco_shadow_d Q $shadow]
 add_flop $stage1\$_DFF_P_ g_cfg_sync\[3\].u_sync.stage1\$_DFF_P_ [list D $shadow Q $stage1]
-add_cell eco_enable_d sky130_fd_sc_hd__mux2_1 [list A0 $enable A1 $stage1 S u_parser.cfg_load X eco_enable_d]
+add_cell eco_enable_d sky130_fd_sc_hd__mux2_4 [list A0 $enable A1 $stage1 S u_parser.cfg_load X eco_enable_d]
 # the enable drives the decode's new gates, so its last stage is a strong flop placed beside them
 set beside([add_flop $enable\$_DFFE_PP_ g_cfg_sync\[3\].u_sync.q\$_DFFE_PP_ [list D eco_enable_d Q $enable] 4]) $header_gate
 
