@@ -70,8 +70,10 @@ The run entries are selected in front of the run queue's entry registers (96 pin
 moved), and each select reads the run queue's branch of its buffer bit, never the flop's
 own net, which carries the parser's loop. The shadow and the first synchronizer stage
 join their bit 3 neighbours' clock leaves. The last stage drives the new gates, so it is
-a 4x flop beside the header gate, on the nearest leaf of clk. Each new flop joins the
-shortest scan chain of its domain.
+a 4x flop beside the header gate, on the nearest leaf of clk. Each new flop is linked
+into its domain's scan chains after the nearest member (chains 8, 5 and 1), since the
+shortest chain had put a scan input 1.7 ns of slew away. The enable logic of the shadow
+and the capture gate read the ring's command ports after their input buffers.
 
 Results
 -------
@@ -86,19 +88,19 @@ Figures from the final stage's reports:
      - ECO
    * - cells added (3 flops)
      -
-     - 88 (goal at most 150)
+     - 90 (goal at most 150)
    * - cells moved
      -
      - 0 (goal at most 300)
    * - nets routed again
      -
-     - 181
+     - 183
    * - setup slack at ss, ff
      - +1.043 ns, +4.328 ns
      - +1.043 ns, +4.328 ns
    * - hold slack at ss, ff
      - +0.396 ns, +0.091 ns
-     - +0.414 ns, +0.091 ns
+     - +0.415 ns, +0.091 ns
    * - router rules, antennas (both checks), wiring
      - 0
      - 0
@@ -113,6 +115,17 @@ the crossing's exception covers it.
 
 The routed ECO netlist passes the ECO bench's ``pairs``, ``pair_resets``, ``tokens`` and
 ``ring`` runs in the simulator, four-state and without timing.
+
+The sign-off command's layout and timing checks pass on the ECO layout (macros,
+placement, electrical, slack, antenna, frozen, clocks, routing). Of the goals it counts
+90 cells added, none moved, removed or resized. The die area goal fails as the base's
+pending item does, and the bench's output rate needs the bench, which that run left out::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  frozen       4 of 4 items passed
+    FAIL  goals        2 of 4 items passed
+            fail die_area_um2: 2.7973e+06 (at most 2.62e+06)
 
 Equivalence
 -----------
@@ -134,5 +147,5 @@ Not done
 --------
 
 The ECO netlist is not proven equal to the patched RTL; a pass needs the routed base to
-pass first. The whole sign-off run on the ECO layout is in the report of this work, not
-here.
+pass first. The whole sign-off run (function, decks, power and the rest) had not
+finished with this record.
