@@ -73,7 +73,8 @@ join their bit 3 neighbours' clock leaves. The last stage drives the new gates, 
 a 4x flop beside the header gate, on the nearest leaf of clk. Each new flop is linked
 into its domain's scan chains after the nearest member (chains 8, 5 and 1), since the
 shortest chain had put a scan input 1.7 ns of slew away. The enable logic of the shadow
-and the capture gate read the ring's command ports after their input buffers.
+and the capture gate read the ring's command ports through buffers of their own, placed
+beside the ports' input buffers.
 
 Results
 -------
