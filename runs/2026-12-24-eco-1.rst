@@ -147,6 +147,8 @@ registers (bit 0 of the length from ``token_row``), and at the format stop
 Not done
 --------
 
-The ECO netlist is not proven equal to the patched RTL; a pass needs the routed base to
-pass first. The whole sign-off run (function, decks, power and the rest) had not
-finished with this record.
+The project's own proof of the ECO netlist against the patched RTL has no answer; a pass
+needs the routed base to pass it first. The whole sign-off run on the ECO layout passes
+every check that had finished with this record, its rtl check (proof, and random cycles
+where the proof is incomplete), equiv, gatesim, bench, crossings and lvs among them. Its
+drc, goals and record checks had not finished.
