@@ -149,6 +149,8 @@ Not done
 
 The project's own proof of the ECO netlist against the patched RTL has no answer; a pass
 needs the routed base to pass it first. The whole sign-off run on the ECO layout passes
-every check that had finished with this record, its rtl check (proof, and random cycles
-where the proof is incomplete), equiv, gatesim, bench, crossings and lvs among them. Its
-drc, goals and record checks had not finished.
+29 checks, its rtl check (proof, and random cycles where the proof is incomplete), equiv,
+gatesim, bench, crossings, drc and lvs among them. It fails the die area goal, which the
+base lists as pending but the ECO configuration does not, and the record check, since
+``runs/signoff.csv`` has no row for ``bmd_eco``. Neither is added for a draft on a
+development base.
