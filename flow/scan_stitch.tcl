@@ -80,24 +80,14 @@ foreach domain {clk ring_clk} {
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
     set insts [lmap item $ordered { lindex $item 2 }]
 
-    # the chain ends on a register that reset clears and that loads only when enabled, so that
-    # scan_out stays known after reset; one that loads every cycle takes unknown data at the first
-    # edge. It never ends on a synchronizer's first stage, whose output scan_out would time.
-    set end -1
-    foreach enabled {1 0} {
-      for {set index [expr {[llength $insts] - 1}]} {$index > 0} {incr index -1} {
-        set candidate [lindex $insts $index]
-        set cleared [expr {[$candidate findITerm RESET_B] ne "NULL" || [$candidate findITerm SET_B] ne "NULL"}]
-        if {$enabled && ![string match {*_DFFE_*} [$candidate getName]]} continue
-        if {$cleared && ![string match $sync_first_stage [$candidate getName]]} {
-          set end $index
-          break
-        }
-      }
-      if {$end > 0} break
-    }
-    if {$end < 0} {
-      set end [expr {[llength $insts] - 1}]
+    # the chain ends on a register that reset clears, so that scan_out is known after reset,
+    # and never on a synchronizer's first stage, whose output scan_out would time
+    set end [expr {[llength $insts] - 1}]
+    while {$end > 0} {
+      set candidate [lindex $insts $end]
+      set cleared [expr {[$candidate findITerm RESET_B] ne "NULL" || [$candidate findITerm SET_B] ne "NULL"}]
+      if {$cleared && ![string match $sync_first_stage [$candidate getName]]} break
+      incr end -1
     }
     if {$end < [llength $insts] - 1} {
       set insts [concat [lreplace $insts $end $end] [list [lindex $insts $end]]]
