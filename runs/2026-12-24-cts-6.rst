@@ -111,6 +111,39 @@ buffers that left 12 tracks of overflow after repair.
      - not read
      - not read
 
+Scan chain ends
+---------------
+
+On this layout the four-state reset check finds scan_out[3] and scan_out[4]
+unknown after the first clock edge that follows both resets. Chains 3 and 4
+end on scheduler registers (u_sched.descriptor_s1[25], descriptor_s2[24])
+that reset clears but that load every cycle, so they take unknown data from
+the scheduler's tables at that edge::
+
+    ERROR scan_out[4] is x at 627.0 ns (both resets, clk edge)
+    ERROR scan_out[3] is x at 627.0 ns (both resets, clk edge)
+
+Ending each chain on a reset register that loads only when enabled fixes the
+cause, but the chain ends are chosen after global placement, and the new ends
+moved the repair, the clock tree and the routes after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain ends
+     - result
+   * - nearest reset register (kept)
+     - routed, insertion 3.531 ns, scan_out[3] and scan_out[4] unknown after reset
+   * - nearest enabled reset register, counted back along the chain
+     - one track of global-route overflow at the south dictionary bank's edge (a repair
+       buffer's net through a gcell over the macro), not routed
+   * - enabled reset register nearest the scan_out pin
+     - routed, insertion 3.679 ns and skew 0.527 ns at ss, setup +0.609 ns
+
+The layout keeps the first rule, with the reset check's miss listed in
+signoff/pending beside the insertion. A swap of the chain ends on the routed
+database, which leaves the placement alone, is the way to close it.
+
 Result
 ------
 

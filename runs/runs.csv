@@ -38,3 +38,5 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,cts-6 c2 sink slew 0.15 ns,synthesis of 23a351a,22727,4_groute,-0.134,-0.211,0.092,12,not run,not read,35
 2026-12-24,cts-6 c3 leaf clusters of 24 within 60 um,synthesis of 23a351a,22727,6_final,not read,not read,not read,0,0,not read,35
 2026-12-24,signoff-3 final layout of 2b434c8,synthesis of 23a351a,22721,6_final,0.889,0.000,0.098,0,0,317779,35
+2026-12-24,cts-6 enabled chain ends counted back along the chain,synthesis of 8055eae,22727,4_groute,-0.238,-0.440,0.073,1,not run,not read,35
+2026-12-24,cts-6 enabled chain ends nearest the scan_out pin,synthesis of 8055eae,22727,6_final,0.609,0.000,0.101,0,0,not read,35
