@@ -15,6 +15,25 @@ set db [ord::get_db]
 proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
+# the parser's kept decode nets, where the short run pair ECO joins the layout, and their drivers stay
+# as synthesis built them through every repair from here on; the timing repair had rebuilt one of them
+set eco_hook_pattern {^u_parser\.token_(length|complete|row|run|runs)(\\?\[[0-9]\\?\])?$}
+set eco_hook_count 10
+set hooks 0
+foreach net [$block getNets] {
+  if {![regexp $eco_hook_pattern [$net getName]]} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  incr hooks
+}
+if {$hooks != $eco_hook_count} {
+  error "cts: $hooks of the $eco_hook_count kept decode nets found"
+}
+
 # regions from the core and the macros
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]

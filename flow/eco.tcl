@@ -32,7 +32,33 @@ proc stored {name} {
 
 proc net_named {name} {
   set net [$::block findNet [stored $name]]
+  if {$net eq "NULL"} { set net [net_by_driver $name] }
   if {$net eq "NULL"} { error "eco: no net $name in the base layout" }
+  return $net
+}
+
+# the layout's repair may rename a kept net when it rebuilds its driver's loads; the synthesized
+# netlist then names the cell that drives it, and that cell's output in the layout is the net
+proc net_by_driver {name} {
+  if {![info exists ::synth_drivers]} {
+    set ::synth_drivers {}
+    set channel [open [file join $::base synth $::design.v]]
+    set cell ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s+sky130_fd_sc_hd__\S+\s+(\S+)\s+\($} $line -> cell]} continue
+      if {$cell ne "" && [regexp {^\s+\.(X|Y|Q|Q_N|GCLK)\((\S+)\s*\)} $line -> pin wire]} {
+        dict set ::synth_drivers [string map {\\ {}} $wire] [list $cell $pin]
+      }
+    }
+    close $channel
+  }
+  if {![dict exists $::synth_drivers $name]} { return NULL }
+  lassign [dict get $::synth_drivers $name] cell pin
+  set inst [$::block findInst [stored $cell]]
+  if {$inst eq "NULL"} { return NULL }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { return NULL }
+  puts "eco: $name is [$net getName] in the layout, the output of $cell"
   return $net
 }
 
@@ -97,8 +123,17 @@ set hooks {}
 foreach bit {1 2 3 4 5} { lappend hooks "u_parser.token_length\[$bit\]" }
 lappend hooks u_parser.token_complete u_parser.token_row u_parser.token_run u_parser.token_runs\[0\] u_parser.token_runs\[1\]
 foreach name $hooks {
-  if {[$block findNet [stored $name]] eq "NULL"} {
+  if {[$block findNet [stored $name]] eq "NULL" && [net_by_driver $name] eq "NULL"} {
     error "eco: the base layout has no net $name, so the short run pair has no point to join there"
+  }
+}
+
+# the base's layout holds the hooks and their drivers untouched by its repairs; this stage edits them
+foreach name $hooks {
+  set net [net_named $name]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
   }
 }
 
