@@ -102,6 +102,8 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
 		"coarse_cells: true" \
 		"clock: ['clk', 'ring_clk']" \
 		"control_rule: off" \
+		"registers: paired" \
+		"cloned_gates: allow" \
 		"constants: {scan_en: 0}" \
 		"hints: ['in/hints']" \
 		"budget_wall_s: 900" \
