@@ -249,7 +249,7 @@ signoff-$(SIGNOFF_ECO)-views:
 signoff-$(SIGNOFF_ECO)-clock-report:
 	$(MAKE) --no-print-directory $(SIGNOFF_ECO_BUILD)/reports/clock_6_final.pass LEVEL=$(SIGNOFF_ECO)
 
-signoff-$(SIGNOFF_ECO)-run:
+signoff-$(SIGNOFF_ECO)-run: eco-synth
 	signoff run signoff/$(SIGNOFF_ECO).toml
 
 # the gate-level checks read the ECO's hand-off netlist, which the views step writes from its final database
@@ -289,7 +289,7 @@ $(ECO_BUILD)/reports/6_final.pass: $(ECO_BUILD)/6_final.def
 	touch $@
 
 # the routed ECO netlist proven equal to the patched rtl; the ECO folder's layout comes from the ECO stage, never from its own stages
-eco-equiv: $(ECO_BUILD)/6_final.v $(ECO_SRC)/patched
+eco-equiv: $(ECO_BUILD)/6_final.v $(ECO_SRC)/patched eco-synth
 	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/6_final.v \
 		-o $(ECO_BUILD)/6_final.v -o $(ECO_BUILD)/6_final.odb
 

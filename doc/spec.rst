@@ -757,7 +757,10 @@ the gates does not pass through the tree of the ungated registers.
 The strips between the run banks and the core edge have a tap of their own at the strip's
 end beside the gap between macro columns 1 and 2, fed from the column 2 branch. The strip's
 registers, its gates, placed among those registers, and the run banks' clock pins hang from
-it, so that no gated net goes round a run bank.
+it, so that no gated net goes round a run bank. The west column beside each run bank is
+treated alike: its registers, and the gates whose registers lie in it, hang from a tap at
+the column's mouth on the channel, fed from the west branch, so that no gated net climbs
+the column from a gate in the channel.
 
 Below the tap buffers and the gates the tool builds the trees with a skew bound of 0.25 ns
 and leaf clusters of at most 32 sinks within 80 um, under a sink slew limit of 0.20 ns at
@@ -991,8 +994,9 @@ The base revision was prepared for it:
 * configuration loads only between stripes,
 * the ring segment flop of bit 4 exists, without its shadow and synchronizer,
 * the length decode's outputs are kept as nets of their own through synthesis
-  (token_length, token_complete, token_row, token_run and token_runs), so that the pair
-  joins the routed layout where every reader takes these values.
+  (token_length, token_complete, token_row, token_run and token_runs), and from the clock
+  tree on the layout's repairs leave these nets and their drivers as synthesis built them,
+  so that the pair joins the routed layout where every reader takes these values.
 
 No spare gates are placed.
 

@@ -67,8 +67,10 @@ if {[llength $diodes] > 0 && $diodes ne "0"} {
 extract_parasitics -for_timing -ext_model_file $rc_rules
 timing_line "routed"
 # the routed repair also mends slew and capacitance, which placement-stage repair can leave
-# a few percent over on long routed nets
-repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules]
+# a few percent over on long routed nets; sign-off's extraction read the scan enable's slew at
+# two clock gates 1.2 % over the limit, so the limits are kept with a margin
+repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
+  -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "routed, repaired"
 
 # filler cells, supplies and a last check of the router's rules

@@ -40,3 +40,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,signoff-3 final layout of 2b434c8,synthesis of 23a351a,22721,6_final,0.889,0.000,0.098,0,0,317779,35
 2026-12-24,cts-6 enabled chain ends counted back along the chain,synthesis of 8055eae,22727,4_groute,-0.238,-0.440,0.073,1,not run,not read,35
 2026-12-24,cts-6 enabled chain ends nearest the scan_out pin,synthesis of 8055eae,22727,6_final,0.609,0.000,0.101,0,0,not read,35
+2026-12-24,signoff-4 released base layout,synthesis of 8055eae,22721,6_final,0.520,0.000,0.091,0,0,321750,35
