@@ -2,7 +2,7 @@ Sign-off 4: the released base layout
 ====================================
 
 The base layout of release 1.0 is built by ``make final`` from the committed files of
-commit ef5f5a9 and after (RTL freeze 8055eae, the west column's clock taps, the parser's
+commit 5dea07a (RTL freeze 8055eae, the west column's clock taps, the parser's
 kept decode nets held from the clock stage on, and the routed repair's slew margin). It
 differs from the layout of Sign-off 3 because the decode nets are held through the
 repairs, which the ECO needs: the clock stage's timing repair had rebuilt the driver of
