@@ -102,7 +102,7 @@ Placement
 
 The block is a rectangle whose size is derived in Gizycko-BMD specification, section
 Floorplan. The LEF of the delivered build gives the exact size, and the figures below are
-those of run record Hand-off 1.
+those of run record Sign-off 4, the same outline as run record Hand-off 1.
 
 .. list-table::
    :header-rows: 1
@@ -174,59 +174,61 @@ flop and feeds the next copy's ring_din, so a copy whose ring_clk pin arrives la
 that of the copy before it, by more than the link's hold margin in the models, misses hold
 on that link. The top balances those pins or adds delay on the links.
 
-.. list-table:: Clock arrival inside each copy, from its clock pin
+.. list-table:: Clock arrival inside each copy, from its clock pin, run record Sign-off 4
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
    * - Clock
      - Corner
-     - Mean at the registers (ns), run record Hand-off 1
+     - Mean at the registers (ns), hand-off sessions
      - Earliest sink (ns), clock report
      - Latest sink (ns), clock report
      - Skew (ns), clock report
    * - clk
      - ss
-     - 3.316
-     - 3.106
-     - 3.469
-     - 0.363
+     - 3.378
+     - 3.176
+     - 3.652
+     - 0.477
    * - clk
      - tt
-     - 1.802
-     - 1.772
-     - 2.020
-     - 0.248
+     - 1.836
+     - 1.851
+     - 2.104
+     - 0.252
    * - clk
      - ff
-     - 1.177
-     - 1.204
-     - 1.407
-     - 0.202
+     - 1.203
+     - 1.265
+     - 1.445
+     - 0.180
    * - ring_clk
      - ss
-     - 2.150
-     - 2.126
-     - 2.163
-     - 0.037
+     - 2.109
+     - 2.089
+     - 2.122
+     - 0.033
    * - ring_clk
      - tt
-     - 1.173
-     - 1.185
-     - 1.212
-     - 0.027
+     - 1.147
+     - 1.164
+     - 1.189
+     - 0.024
    * - ring_clk
      - ff
-     - 0.767
-     - 0.797
-     - 0.819
-     - 0.021
+     - 0.753
+     - 0.784
+     - 0.804
+     - 0.019
 
 The mean arrivals are those of the hand-off sessions, with each corner's own RC rules and a
 buf_2 driving the clock pin, and they are the ones that the SDC files refer to. The other
-columns are the project's clock report of the same layout (run record Sign-off 2), which
+columns are the project's clock report of the same layout (run record Sign-off 4), which
 extracts with the maximum RC rules at every corner and counts the SRAM clock pins, so its
 tt and ff figures read later. The block's clock limits are an insertion of at most 3.5 ns
-and a skew of at most 0.7 ns at every corner, macros included. The timing models carry the
+and a skew of at most 0.7 ns at every corner, macros included; the released layout misses
+the insertion at ss by 152 ps, which the top must allow for until it is closed. The timing
+models carry the
 clock tree arcs of both clocks for the top's tree builder.
 
 Port timing
@@ -274,12 +276,12 @@ section Ports.
 
 In the SDC files every input and output delay names a reference pin, the clock pin of the
 register whose arrival lies nearest its clock's mean arrival. That register differs from
-corner to corner, so each corner has its own SDC. The register of one corner lies 7 to
-28 ps from the mean at the other corners. The single register that the earlier hand-off
+corner to corner, so each corner has its own SDC. In run record Hand-off 1 the register of
+one corner lay 7 to 28 ps from the mean at the other corners, and the single register that the earlier hand-off
 chose across all three corners lay 2.2 ps early at ss, 1.4 ps late at tt and 4.9 ps late at
 ff. Both modes refer to the same registers.
 
-.. list-table:: Reference registers, run record Hand-off 1
+.. list-table:: Reference registers, run record Sign-off 4
    :header-rows: 1
    :widths: 12 10 48 15 15
 
@@ -290,34 +292,34 @@ ff. Both modes refer to the same registers.
      - Offset (ps)
    * - clk
      - ss
-     - ``u_sched.descriptor_s2[19]$_DFF_PP0_/CLK``
-     - 3.316
-     - +0.03
+     - ``g_lane[7].u_lane.lane_valid$_DFF_PP0_/CLK``
+     - 3.378
+     - +0.04
    * - clk
      - tt
-     - ``u_run_queue.read_valid$_DFF_PP0_/CLK``
-     - 1.802
-     - +0.01
+     - ``u_row.g_group[4].u_group.accumulator[31]$_DFF_P_/CLK``
+     - 1.836
+     - -0.01
    * - clk
      - ff
-     - ``u_row.accumulator[110]$_DFF_P_/CLK``
-     - 1.177
-     - 0.00
+     - ``u_run_queue.g_table[0].g_row[1].count[7]$_DFF_P_/CLK``
+     - 1.203
+     - +0.01
    * - ring_clk
      - ss
-     - ``u_ring.segment[19]$_DFFE_PP0P_/CLK``
-     - 2.150
-     - +2.19
+     - ``u_ring.segment[24]$_DFFE_PP0P_/CLK``
+     - 2.109
+     - +0.14
    * - ring_clk
      - tt
-     - ``u_ring.segment[38]$_DFFE_PP0P_/CLK``
-     - 1.173
-     - -0.81
+     - ``u_ring.u_ack_sync.q$_DFF_PP0_/CLK``
+     - 1.147
+     - -0.03
    * - ring_clk
      - ff
-     - ``u_ring.segment[25]$_DFFE_PP0P_/CLK``
-     - 0.767
-     - +0.31
+     - ``u_ring.segment[22]$_DFFE_PP0P_/CLK``
+     - 0.753
+     - +0.02
 
 The registers follow the layout, so another build names others. The ECO revision's SDC
 files name its own.
@@ -337,7 +339,7 @@ The chip's static IR drop limit is 3% of the supply on each rail, 54 mV at 1.8 V
 chip's supply pins to the cell rails. The block's part runs from its strap ends to its cell
 rails.
 
-.. list-table:: Static IR drop of one copy, run record Sign-off 2
+.. list-table:: Static IR drop of one copy, run record Sign-off 4
    :header-rows: 1
    :widths: 50 50
 
@@ -346,17 +348,17 @@ rails.
    * - limit on each rail
      - 54 mV (3% of 1.8 V)
    * - block, strap ends to cell rails, worse rail
-     - 3.0 mV (0.17% of 1.8 V)
+     - 2.9 mV (0.16% of 1.8 V)
    * - block's share of the limit
-     - 5.6%
+     - 5.4%
    * - left for the chip's grid, supply pins to strap ends
-     - 51.0 mV
+     - 51.1 mV
    * - power of one copy at tt on the workload
-     - 82.8 mW, 52.7 mW of it in the SRAMs (estimate)
+     - 83.3 mW, 52.7 mW of it in the SRAMs (estimate)
 
-The four copies each draw their own current from the chip's grid, so the 3.0 mV is not
+The four copies each draw their own current from the chip's grid, so the 2.9 mV is not
 added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
-within the 51.0 mV that remains, with every copy drawing its current at once. The SRAM
+within the 51.1 mV that remains, with every copy drawing its current at once. The SRAM
 power rests on the macro's typical view and is an estimate.
 
 Register ring
