@@ -137,8 +137,26 @@ foreach name $hooks {
   }
 }
 
+proc combinational {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![$master isSequential]}]
+}
+
+# output functions of a master, by pin
+proc master_function {master} {
+  set cell [lindex [get_lib_cells */[$master getName]] 0]
+  if {$cell eq ""} { return [$master getName] }
+  set function {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "output"} { lappend function [get_property $pin name] [get_property $pin function] }
+  }
+  return $function
+}
+
 # the roots of a hook: the net ahead of any buffers that the layout put in front of it, and the
-# outputs of any copies of its driver on the same inputs, which the layout makes to split its loads
+# outputs of any copies of its driver on the same inputs, which the layout makes to split its loads.
+# A copy is matched by its function, since the repair sizes it for its own loads (an inv_1 beside
+# an inv_2 driver).
 proc hook_roots {name} {
   set net [net_named $name]
   while {1} {
@@ -153,9 +171,10 @@ proc hook_roots {name} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
   }
+  set function [master_function [$inst getMaster]]
   foreach iterm [loads_of [lindex $inputs 1]] {
     set other [$iterm getInst]
-    if {$other eq $inst || [$other getMaster] ne [$inst getMaster]} continue
+    if {$other eq $inst || ![combinational $other] || [master_function [$other getMaster]] ne $function} continue
     set same 1
     foreach {pin input} $inputs {
       if {[[$other findITerm $pin] getNet] ne $input} { set same 0 }
@@ -238,11 +257,6 @@ foreach {name change readers} $changes {
 # the decode: logic ahead of the hooks. Synthesis and the layout share its gates between the hooks
 # (token_length[1] reads token_row), so decode gates keep reading the base values and only the
 # readers outside get the ECO values, through copies of any decode gate that they share.
-proc combinational {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master getType] eq "CORE" && ![$master isSequential]}]
-}
-
 set decode [dict create]
 proc decode_back {net} {
   set driver [driver_of $net]
