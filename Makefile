@@ -235,8 +235,9 @@ signoff-$(TOP)-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
 
 # ECO level: its layout (build/bmd_eco/6_final.odb, .def, .gds) and its equivalence come from the ECO targets
+# the layout alone; its clock report is a step of its own, so that a missed clock limit leaves the other checks to run
 signoff-$(SIGNOFF_ECO)-layout:
-	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-gds $(SIGNOFF_ECO_BUILD)/reports/6_final.pass
 	@test -f $(SIGNOFF_ECO_BUILD)/6_final.odb -a -f $(SIGNOFF_ECO_BUILD)/6_final.gds || \
 		{ echo "eco-final left no 6_final.odb and 6_final.gds in $(SIGNOFF_ECO_BUILD)"; exit 1; }
 
