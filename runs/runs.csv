@@ -42,3 +42,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,cts-6 enabled chain ends nearest the scan_out pin,synthesis of 8055eae,22727,6_final,0.609,0.000,0.101,0,0,not read,35
 2026-12-24,signoff-4 released base layout,synthesis of 8055eae,22721,6_final,0.520,0.000,0.091,0,0,321750,35
 2026-12-24,eco-2 short run pair on the released base,synthesis of the patched RTL,22692,6_final,0.520,0.000,0.091,0,0,322620,35
+2026-12-24,release-1 both levels under the release bars,synthesis of 8055eae and of the patched RTL,22721,6_final,0.520,0.000,0.091,0,0,321750,35
