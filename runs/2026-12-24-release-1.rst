@@ -141,5 +141,5 @@ count::
 The four failures are the clock reports and the four-state reset checks of both levels,
 listed in signoff/pending. ``make signoff`` from a clean checkout, which would also
 rebuild both layouts, was not run in this round; the continuous-integration run passed in
-a fresh clone of commit 410fed2 (8 passed, 0 failed).
+a fresh clone of commit 410fed2 and again of commit 1caac3b (8 passed, 0 failed).
 
