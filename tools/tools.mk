@@ -31,8 +31,11 @@ $(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(BUILD)/cts.sha256
 $(BUILD)/4_groute.odb $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha256
 	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
+$(BUILD)/5_closure.odb $(BUILD)/5_closure.def &: $(BUILD)/closure.sha256
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/5_closure.log flow/closure.tcl
+
 $(BUILD)/5_antenna.odb $(BUILD)/5_antenna.def &: $(BUILD)/antenna.sha256
-	BMD_BUILD=$(BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(BUILD)/logs/5_antenna.log flow/antenna.tcl
+	BMD_BUILD=$(BUILD) BMD_ROUTED=$(BUILD)/5_closure.odb BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(BUILD)/logs/5_antenna.log flow/antenna.tcl
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/final.sha256
 	BMD_BUILD=$(BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(BUILD)/logs/6_final.log flow/final.tcl
