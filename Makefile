@@ -33,7 +33,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_TREE := rtl tb model tests doc constraints design.json
 
-.PHONY: all synth floorplan place cts route antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture signoff-early signoff ci clean FORCE
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
 .PHONY: eco-bench eco-bench-compiled eco-bench-four-state
 .DELETE_ON_ERROR:
@@ -84,10 +84,16 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/route.sha256: $(BUILD)/3_cts.odb $(SETTINGS) flow/route.tcl $(SDC) FORCE
 	$(stamp)
 
+# closure on the routed layout: scan chains that end on a register loading every cycle end on an enabled one
+closure: $(BUILD)/5_closure.odb
+
+$(BUILD)/closure.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/closure.tcl $(SDC) FORCE
+	$(stamp)
+
 # antenna check of the routed layout by the open tool, and diodes, buffers or new routes until it is clean
 antenna: $(BUILD)/5_antenna.odb
 
-$(BUILD)/antenna.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/antenna.tcl flow/antenna_check.tcl $(CELL_LEF) $(SRAM_LEF) $(SDC) FORCE
+$(BUILD)/antenna.sha256: $(BUILD)/5_closure.odb $(SETTINGS) flow/antenna.tcl flow/antenna_check.tcl $(CELL_LEF) $(SRAM_LEF) $(SDC) FORCE
 	$(stamp)
 
 # the open tool's antenna check on any DEF of the layout: make antenna-check ANTENNA_DEF=FILE

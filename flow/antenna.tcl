@@ -4,7 +4,12 @@ set work [file join $build antenna]
 file mkdir $work
 
 read_libraries
-read_db [file join $build 5_route.odb]
+# the routed layout: the base's closure stage, or the ECO's route
+set routed [file join $build 5_route.odb]
+if {[info exists ::env(BMD_ROUTED)]} {
+  set routed [file normalize $::env(BMD_ROUTED)]
+}
+read_db $routed
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
