@@ -107,7 +107,7 @@ proc scan_next {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD" && [scan_flop $inst]} {
         lappend found $iterm
-      } elseif {[regexp {__(buf|dlygate|clkbuf|inv|clkinv)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {__(buf|clkbuf|dly|clkdlybuf|inv|clkinv)} [[$inst getMaster] getName]]} {
         set output [[driver_pin $inst] getNet]
         if {$output ne "NULL"} { lappend nets $output }
       }
@@ -121,7 +121,7 @@ proc scan_source {net} {
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
     if {[scan_flop $inst]} { return $inst }
-    if {![regexp {__(buf|dlygate|clkbuf|inv|clkinv)} [[$inst getMaster] getName]]} { return "" }
+    if {![regexp {__(buf|clkbuf|dly|clkdlybuf|inv|clkinv)} [[$inst getMaster] getName]]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
 }
@@ -131,7 +131,7 @@ proc remove_unloaded {net} {
     set driver [driver_of $net]
     if {$driver eq "" || [llength [$net getITerms]] > 1} return
     set inst [$driver getInst]
-    if {![regexp {__(buf|dlygate|inv|clkinv)} [[$inst getMaster] getName]]} return
+    if {![regexp {__(buf|dly|clkdlybuf|inv|clkinv)} [[$inst getMaster] getName]]} return
     set input [[$inst findITerm A] getNet]
     out "  buffer [$inst getName] drives nothing and is removed"
     odb::dbInst_destroy $inst
