@@ -5,7 +5,7 @@
 # scan_out is unknown in functional mode. Where a chain ends on such a register, an enabled cleared register
 # of the same chain becomes its last, with the placement left as it is; the touched nets are routed again and
 # timing is repaired on extracted wires as in the route stage. A choice of the clock's delay cells and gate
-# feeds on this database was tried as well and left out (runs/2026-12-24-closure-1.rst).
+# feeds on this database was tried as well and left out (runs/2026-12-24-cts-7.rst).
 source [file join [file dirname [info script]] settings.tcl]
 file mkdir $reports
 
