@@ -537,8 +537,12 @@ scan_out[7:0]) and the ring_clk domain into one (index 8), so no chain crosses b
 clocks and no lockup latch is needed. The chains are stitched in the layout after the first
 global placement, each through the flops of one strip of the die, the strips following each
 other from west to east. Every chain ends on a register that its domain's reset clears, and
-never on the first stage of a synchronizer. scan_out is therefore known once the resets
-have acted, and it is never driven by a flop that can go metastable. Each scan input passes
+never on the first stage of a synchronizer. The stitch chooses the nearest such register;
+a register that reset clears but that loads every cycle takes unknown data at the first
+edge after reset, so the closure stage on the routed database ends each chain whose last
+register has no load enable on the nearest enabled cleared register of the same chain
+instead, and feeds the port's own cells from a new buffer beside it. scan_out is therefore
+known once the resets have acted, and it is never driven by a flop that can go metastable. Each scan input passes
 through its port buffer and then two delay cells (dlygate4sd3_1) before the chain's first
 flop, because in shift mode the input reaches that flop long before its late clock and
 would otherwise miss hold. Every clock gate is an sdlclkp cell with SCE on scan_en, so
