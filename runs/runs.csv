@@ -43,3 +43,8 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,signoff-4 released base layout,synthesis of 8055eae,22721,6_final,0.520,0.000,0.091,0,0,321750,35
 2026-12-24,eco-2 short run pair on the released base,synthesis of the patched RTL,22692,6_final,0.520,0.000,0.091,0,0,322620,35
 2026-12-24,release-1 both levels under the release bars,synthesis of 8055eae and of the patched RTL,22721,6_final,0.520,0.000,0.091,0,0,321750,35
+2026-12-24,cts-7 exp1 gates driven from their taps,synthesis of 8055eae,22721,6_final,0.673,0.000,0.088,0,0,not read,35
+2026-12-24,cts-7 exp2 and no delay cells before the gates' taps,synthesis of 8055eae,22721,6_final,0.566,0.000,0.094,0,0,not read,35
+2026-12-24,cts-7 exp3 and delay cells before shallow gates,synthesis of 8055eae,22721,6_final,1.105,0.000,0.087,0,0,not read,35
+2026-12-24,cts-7 exp4 and copies of spread gates,synthesis of 8055eae,22721,4_groute,not read,not read,not read,1,not run,not read,35
+2026-12-24,release-2 make signoff on a clean checkout of a2bbcc3,synthesis of 8055eae and of the patched RTL,22721,6_final,0.520,0.000,0.091,0,0,321767,35
