@@ -57,3 +57,5 @@ lock to compare in the clean checkout (``N/A lock``), since the lock is compared
 specification's locked limits lie beside the project; the locked files in signoff/ are the same as in
 run record Release 1. ``signoff run --release`` was not run on these layouts; its verdicts on the
 layouts of commit 7a0eab9 are in run record Release 1.
+
+Continuous integration (``.ci/run``) passed in a fresh clone of commit 31cb27c: 8 passed, 0 failed.
