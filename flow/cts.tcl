@@ -215,7 +215,8 @@ foreach tap $taps {
 # took up to 1,800 um there for gated nets that the placement estimate took straight across the macro in 600 um,
 # so the sinks of a strip, and the gates whose registers lie in it, hang from a tap buffer of their own at the
 # strip's end beside the gap. That tap is fed from the branch of the nearest tap; a branch buffer of its own at
-# the split loaded the trunk and made every branch 0.15 to 0.19 ns later once routed.
+# the split loaded the trunk and made every branch 0.15 to 0.19 ns later once routed. A strip beside a run bank
+# of the first column is fed round the bank's west end instead (below).
 proc register_point {gate} {
   set total_x 0.0
   set total_y 0.0
@@ -356,11 +357,37 @@ for {set leg 0} {$leg < $trunk_legs} {incr leg} {
 set split_net $net
 puts [format "cts: trunk of %.0f um in %d legs, split at %.1f %.1f" $trunk_length $trunk_legs {*}$split]
 
+# The gates of a tap are split by their registers' centre into parts of at most gates_per_tap gates whose
+# centres lie within part_spread (half the perimeter of their box). Each part stands in rows of four beside a
+# tap buffer of its own at the centre of its registers, so that a gate's tree starts where its registers are:
+# with every gate of a tap in rows beside the tap, the clock ran from the split back west to the column's tap
+# and east again to registers 500 um away, under three buffer levels below the gate (run record Clock tree 7).
+# The rows keep edge_margin from the channel's edges, where the macros' pins leave few routing tracks; rows
+# 6 um from the edge overflowed global routing by one track beside the south run bank (run record Clock tree 8).
+set gates_per_tap 24
+set part_spread 250.0
+set edge_margin 30.0
+proc split_gates {items} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= $::gates_per_tap && ($dx + $dy <= $::part_spread || [llength $items] < 2)} {
+    return [list $items]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_gates [lrange $sorted 0 $half-1]] [split_gates [lrange $sorted $half end]]
+}
+
 # branches: each tap has its own clkbuf_16 at the split, which drives the branch to the tap buffer
 set branch_cell sky130_fd_sc_hd__clkbuf_16
 set tap_cell_master sky130_fd_sc_hd__clkbuf_16
 set tap_nets {}
 set gate_nets {}
+# nets of the gates' tap buffers, which drive their gates with no tree between
+set direct_nets {}
 set groups {}
 foreach tap $taps {
   set branch [clock_buffer clk_${tap}_1 $branch_cell {*}$split $split_net]
@@ -372,24 +399,46 @@ foreach tap $taps {
     $iterm connect $net
   }
 
-  # the clock gates stand in rows of four around a tap buffer of their own on the same branch, so that the
-  # tree above them is not built through the tree of the registers that have no gate
+  # the clock gates hang from tap buffers of their own on the same branch, so that the tree above them is not
+  # built through the tree of the registers that have no gate. Each gates' tap buffer drives its part's gates
+  # directly and gets no tree of its own: a leaf buffer between tap and gate cost every gated tree about
+  # 0.26 ns at ss, and the gated trees are the deepest.
   if {[llength $gates($tap)]} {
-    lassign $tap_point($tap) x y
-    set rows [expr {([llength $gates($tap)] + 3) / 4}]
-    set tap_point(${tap}_gates) [list [expr {$x + 26}] [expr {$y - 6 + 1.5 * $rows}]]
-    set net [clock_buffer clk_${tap}_gates_tap $tap_cell_master {*}$tap_point(${tap}_gates) $branch]
-    lappend gate_nets [$net getName]
-    lappend groups ${tap}_gates
-    set index 0
+    set items {}
     foreach iterm $gates($tap) {
-      set column [expr {$index % 4}]
-      set inst [$iterm getInst]
-      $inst setLocation [dbu [expr {$x + 8 + 12 * $column + ($column >= 2 ? 12 : 0)}]] [dbu [expr {$y - 6 + 3 * ($index / 4)}]]
-      $inst setPlacementStatus PLACED
-      $iterm disconnect
-      $iterm connect $net
-      incr index
+      set point [register_point [$iterm getInst]]
+      if {$point eq ""} { set point $tap_point($tap) }
+      lappend items [list $iterm {*}$point]
+    }
+    set part 0
+    foreach part_items [split_gates $items] {
+      set group [expr {$part == 0 ? "${tap}_gates" : "${tap}_gates$part"}]
+      set n [llength $part_items]
+      set mx [expr {[tcl::mathop::+ {*}[lmap item $part_items {lindex $item 1}]] / $n}]
+      set my [expr {[tcl::mathop::+ {*}[lmap item $part_items {lindex $item 2}]] / $n}]
+      set rows [expr {($n + 3) / 4}]
+      set x [expr {min(max($mx - 32, $core_x0 + 2), $core_x1 - 70)}]
+      set y [expr {min(max($my - 1.5 * $rows, $band_y0 + $edge_margin), $band_y1 - $edge_margin - 3 * $rows)}]
+      if {$tap eq "west"} {
+        set x [expr {min($x, $west_end - $macro_halo - 70)}]
+      }
+      set tap_point($group) [list [expr {$x + 26}] [expr {$y - 6 + 1.5 * $rows}]]
+      set net [clock_buffer clk_${group}_tap $tap_cell_master {*}$tap_point($group) $branch]
+      lappend direct_nets [$net getName]
+      lappend groups $group
+      set index 0
+      foreach item $part_items {
+        set iterm [lindex $item 0]
+        set column [expr {$index % 4}]
+        set inst [$iterm getInst]
+        $inst setLocation [dbu [expr {$x + 8 + 12 * $column + ($column >= 2 ? 12 : 0)}]] [dbu [expr {$y - 6 + 3 * ($index / 4)}]]
+        $inst setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $net
+        incr index
+      }
+      puts [format "cts: %-15s %2d gates at %7.1f %6.1f" $group $n {*}$tap_point($group)]
+      incr part
     }
   }
   puts [format "cts: %-7s branch of %.0f um" $tap [distance $split $tap_point($tap)]]
@@ -399,6 +448,17 @@ foreach tap $taps {
 dict for {strip box} $strips {
   if {![llength $gates($strip)] && ![llength $strip_sinks($strip)]} continue
   set branch [[[$block findInst clk_$strip_feed($strip)_1] findITerm X] getNet]
+  lassign [dict get $strips $strip] x0 y0 x1 y1
+  if {[string match *_strip $strip] && abs($x0 - $west_end) < 1} {
+    # A strip beside a run bank of the first column is reached round the bank's west end, from a buffer of its
+    # own on the trunk's west leg. Fed from the split, its tap stood at the strip's east end and the north
+    # strip's tree ran 700 um back west to the run queue's count registers, the latest of the layout once the
+    # gates stood at their registers (3.546 ns at ss, run record Clock tree 8).
+    set tap_point($strip) [list [expr {$x0 + 6}] [expr {($y0 + $y1) / 2}]]
+    set feed_y [expr {min([lindex $tap_point($strip) 1], $channel_y)}]
+    set branch [clock_buffer clk_${strip}_1 $branch_cell [lindex $corner 0] $feed_y $split_net]
+    puts [format "cts: %-11s tap at %7.1f %6.1f, fed from the trunk at %.1f %.1f" $strip {*}$tap_point($strip) [lindex $corner 0] $feed_y]
+  }
   set net [clock_buffer clk_${strip}_tap $tap_cell_master {*}$tap_point($strip) $branch]
   lappend gate_nets [$net getName]
   lappend groups $strip
@@ -560,6 +620,9 @@ puts [format "cts: registers at %.3f ns at most before delay cells, at ss" $inse
 foreach tap $groups {
   # a tap whose registers all hang below clock gates has none of its own to delay
   if {[dict get $means $tap] == 0.0} continue
+  # nor do the gates' taps: the estimate reads the gated trees up to 0.33 ns early, and once extracted the
+  # gates that had waited behind delay cells held the latest registers
+  if {[string match *_gates* $tap]} continue
   foreach cell $delay_cells {
     while {$latest - [dict get $means $tap] > $tolerance} {
       set added [add_delay $tap $cell]
@@ -574,6 +637,64 @@ foreach tap $groups {
     }
   }
 }
+
+# The gates' taps drive their gates with no tree, so nothing balances a gate's tree against the others. A
+# gate whose latest register lies more than gate_window before the deepest gated tree waits behind delay cells
+# in front of its clock pin, never closer than gate_margin to that tree; the estimate reads the deep trees
+# early, so the window bounds the skew and the margin keeps a delayed gate from becoming the latest.
+set gate_window 0.3
+set gate_margin 0.1
+proc gate_last {gate} {
+  set last 0.0
+  foreach pin [sinks_below [[$gate findITerm GCLK] getNet]] {
+    set time [arrival $pin]
+    if {$time ne ""} { set last [expr {max($last, $time)}] }
+  }
+  return $last
+}
+set direct_gates {}
+foreach name $direct_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend direct_gates [$iterm getInst] }
+  }
+}
+estimate_parasitics -placement
+set deepest 0.0
+foreach gate $direct_gates {
+  set gate_latest([$gate getName]) [gate_last $gate]
+  set deepest [expr {max($deepest, $gate_latest([$gate getName]))}]
+}
+puts [format "cts: deepest tree of the gates on the gates' taps at %.3f ns at ss, estimated" $deepest]
+set gate_delays 0
+foreach gate $direct_gates {
+  set name [$gate getName]
+  foreach cell $delay_cells {
+    while {$deepest - $gate_latest($name) > $gate_window} {
+      set clock [$gate findITerm CLK]
+      set net [$clock getNet]
+      lassign [$gate getLocation] gx gy
+      set delay_name clk_gate_delay$gate_delays
+      set delayed [clock_buffer $delay_name $cell [um $gx] [um $gy] $net]
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $clock disconnect
+      $clock connect $delayed
+      $gate setDoNotTouch $kept
+      estimate_parasitics -placement
+      set trial [gate_last $gate]
+      if {$trial > $deepest - $gate_margin} {
+        remove_delay [list [lindex $clock_buffers end] $net $delayed [list $clock]]
+        estimate_parasitics -placement
+        break
+      }
+      [$block findInst $delay_name] setDoNotTouch 1
+      incr gate_delays
+      set gate_latest($name) $trial
+      puts [format "cts: %-45s %s before the gate, registers at %.3f ns at ss" $name $cell $trial]
+    }
+  }
+}
+puts "cts: $gate_delays delay cells before gates on the gates' taps"
 detailed_placement
 set means [tap_means]
 
