@@ -207,10 +207,13 @@ and gave L5 to L7.
        buffers, and the trunk and branches route at normal width with double spacing.
        Leaf clusters of at most 32 sinks within 80 um keep the clock-pin slew under 150 ps
        at tt, and the strips beside the run banks get a tap of their own so that no gated
-       net goes round a run bank. Extracted at ss the insertion is then 3.469 ns. The
-       project's own equivalence job gives no answer with the gate copies; sign-off's
+       net goes round a run bank. Extracted at ss the insertion was then 3.469 ns, and
+       3.652 ns on later placements. The gates of each tap now stand in parts at their
+       registers' centres, on tap buffers that drive them directly, and the strips of the
+       first macro column are fed from the trunk's west leg: 3.287 ns at ss. The project's
+       own equivalence job takes each copy of a clock gate as its original; sign-off's
        equivalence and RTL checks pass on the routed netlist.
-     - run records Clock tree 1, 2 and 3 and Routing 1, clock report of the final layout
+     - run records Clock tree 1, 2, 3 and 8 and Routing 1, clock report of the final layout
        (insertion and skew over all sinks at every corner)
    * - L5
      - minor

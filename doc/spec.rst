@@ -754,26 +754,36 @@ than its lower resistance saved.
 Every clock gate of clk is an sdlclkp_4. A gate whose registers lie under several taps gets
 a copy for each further tap, and a group of more than 64 registers under one tap is halved
 along its longer side until every part holds 64 or fewer. A copy shares its original's
-enable and test enable nets. Each gate belongs to the tap of its registers' centre and
-stands in rows of four beside a second tap buffer on the same branch, so that the tree above
-the gates does not pass through the tree of the ungated registers.
+enable and test enable nets. Each gate belongs to the tap of its registers' centre. A tap's
+gates are split by their registers' centres into parts of at most 24 gates whose centres lie
+within 250 um (half the perimeter of their box); each part stands in rows of four at the
+centre of its registers, at least 30 um from the channel's edges, beside a tap buffer of its
+own on the tap's branch. That buffer drives its gates directly, with no tree between, and
+the tree above the gates does not pass through the tree of the ungated registers.
 
-The strips between the run banks and the core edge have a tap of their own at the strip's
-end beside the gap between macro columns 1 and 2, fed from the column 2 branch. The strip's
-registers, its gates, placed among those registers, and the run banks' clock pins hang from
-it, so that no gated net goes round a run bank. The west column beside each run bank is
-treated alike: its registers, and the gates whose registers lie in it, hang from a tap at
-the column's mouth on the channel, fed from the west branch, so that no gated net climbs
-the column from a gate in the channel.
+The strips between the run banks and the core edge have a tap of their own, so that no gated
+net goes round a run bank: the strip's registers, its gates, placed among those registers,
+and the run banks' clock pins hang from it. A strip beside a run bank of the first macro
+column is reached round the bank's west end, from a clkbuf_16 of its own on the trunk's
+west leg, and its tap stands at the strip's west end; any other strip's tap stands at the
+strip's end beside the gap and is fed from the nearest tap's branch. The west column beside
+each run bank is treated alike: its registers, and the gates whose registers lie in it, hang
+from a tap at the column's mouth on the channel, fed from the west branch, so that no gated
+net climbs the column from a gate in the channel.
 
 Below the tap buffers and the gates the tool builds the trees with a skew bound of 0.25 ns
 and leaf clusters of at most 32 sinks within 80 um, under a sink slew limit of 0.20 ns at
-ss, which keeps every clock pin under 150 ps at tt. It builds the gated nets first, so that the trees of the
-tap buffers are balanced against them. The taps whose registers arrive early then wait
-behind delay cells placed between the branch and the tap buffer, which keeps driving its
-tree. The cells are added one at a time while a tap's registers arrive on average more than
-60 ps before those of the latest tap. A cell is kept only if the tap then stays within 60 ps
-after the latest and its last register arrives no later than the deepest tree's.
+ss, which keeps every clock pin under 150 ps at tt. It builds the gated nets first, so that
+the trees of the tap buffers are balanced against them. The taps of ungated registers whose
+registers arrive early then wait behind delay cells placed between the branch and the tap
+buffer, which keeps driving its tree. The cells are added one at a time while a tap's
+registers arrive on average more than 60 ps before those of the latest tap. A cell is kept
+only if the tap then stays within 60 ps after the latest and its last register arrives no
+later than the deepest tree's. The gates' taps get no such cells, since the placement
+estimate reads the gated trees up to 0.33 ns early. A gate whose latest register arrives
+more than 0.3 ns before the deepest gated tree waits instead behind delay cells in front of
+its own clock pin, never closer than 0.1 ns to that tree, which bounds the skew between the
+gated trees.
 
 The tree differs from the plan in three ways:
 
@@ -781,7 +791,9 @@ The tree differs from the plan in three ways:
   so their own arrival varies from tap to tap,
 * the branches have the same cells but not the same length, because each branch is one net
   and the router takes its shortest path,
-* the clock gates stand at their taps, several copies to a gate, and not among their logic.
+* the clock gates stand in parts at their registers' centres on tap buffers of their own,
+  several copies to a gate where its registers lie under several taps, and the strips of
+  the first macro column are fed from the trunk's west leg, not from the split.
 
 .. list-table:: Clock targets, at every corner, on the extracted final layout
    :header-rows: 1

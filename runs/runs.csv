@@ -48,3 +48,9 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,cts-7 exp3 and delay cells before shallow gates,synthesis of 8055eae,22721,6_final,1.105,0.000,0.087,0,0,not read,35
 2026-12-24,cts-7 exp4 and copies of spread gates,synthesis of 8055eae,22721,4_groute,not read,not read,not read,1,not run,not read,35
 2026-12-24,release-2 make signoff on a clean checkout of a2bbcc3,synthesis of 8055eae and of the patched RTL,22721,6_final,0.520,0.000,0.091,0,0,321767,35
+2026-12-24,cts-8 fx1 gates in parts at their registers,synthesis of 8055eae,22721,5_closure,0.827,0.000,0.099,1,0,not read,35
+2026-12-24,cts-8 fx2 and a gates' branch buffer per column,synthesis of 8055eae,22721,5_closure,1.165,0.000,0.101,1,0,not read,35
+2026-12-24,cts-8 fx3 and copies of gates spread over 400 um,synthesis of 8055eae,22721,5_closure,1.198,0.000,0.099,1,0,not read,35
+2026-12-24,cts-8 fx4 rows 30 um from the edges and strips fed from the trunk,synthesis of 8055eae,22721,5_closure,0.937,0.000,0.099,0,0,not read,35
+2026-12-24,cts-8 fx5 parts within 400 um,synthesis of 8055eae,22721,5_closure,0.431,0.000,0.105,1,0,not read,35
+2026-12-24,cts-8 base through make at 9e561fe,synthesis of 8055eae,22721,6_final,0.925,0.000,0.098,0,0,not read,35
