@@ -682,6 +682,10 @@ foreach inst [$block getInsts] {
   if {[info exists location([$inst getName])] && [$inst getLocation] ne $location([$inst getName])} { incr moved }
 }
 
+# the constraints again, now that the new registers exist: the crossing's exceptions name the enable's shadow
+# register, and read before it existed they left its path to the synchronizer timed as a same-clock hold path
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $rc_rules
 set setup_after [sta::worst_slack -max -corner ss]
 set hold_after [sta::worst_slack -min -corner ff]
