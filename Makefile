@@ -185,7 +185,7 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 SIGNOFF_ECO := $(TOP)_eco
 SIGNOFF_ECO_BUILD := build/$(SIGNOFF_ECO)
 SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report run floorplan-check scan-check xcheck) \
-	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report run scan-check xcheck)
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report run frozen-check scan-check xcheck)
 
 # a step after a failed layout is not run, because its prerequisites would start the failed stage again;
 # the ECO is made on the base's database, so a failed base layout stops both levels
@@ -258,6 +258,10 @@ signoff-$(SIGNOFF_ECO)-clock-report:
 
 signoff-$(SIGNOFF_ECO)-run: eco-synth
 	signoff run signoff/$(SIGNOFF_ECO).toml
+
+# what the sign-off command's frozen table cannot see: the macros unmoved and exactly three flops added
+signoff-$(SIGNOFF_ECO)-frozen-check:
+	$(MAKE) --no-print-directory eco-check
 
 # the gate-level checks read the ECO's hand-off netlist, which the views step writes from its final database
 signoff-$(SIGNOFF_ECO)-scan-check:
