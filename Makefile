@@ -33,7 +33,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_TREE := rtl tb model tests doc constraints design.json
 
-.PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture doc-pictures signoff-early signoff ci clean FORCE
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
 .PHONY: eco-bench eco-bench-compiled eco-bench-four-state
 .DELETE_ON_ERROR:
@@ -161,6 +161,13 @@ $(BUILD)/layout.png: $(BUILD)/2_place.def
 	printf '%s\n' "read_lef $(TECH_LEF)" "read_lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef" "read_lef $(SRAM_LEF)" \
 		"read_def $<" "save_image -resolution 2 $@" > $(BUILD)/logs/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(BUILD)/logs/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
+
+# the README's picture of the final layout and the specification's picture of the placed one, committed in doc/
+doc-pictures: $(BUILD)/6_final.def $(BUILD)/2_place.def flow/picture.tcl
+	BMD_BUILD=$(BUILD) BMD_PICTURE_DEF=$(BUILD)/6_final.def BMD_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 || { tail $(BUILD)/logs/doc_picture.log; exit 1; }
+	BMD_BUILD=$(BUILD) BMD_PICTURE_DEF=$(BUILD)/2_place.def BMD_PICTURE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl >> $(BUILD)/logs/doc_picture.log 2>&1 || { tail $(BUILD)/logs/doc_picture.log; exit 1; }
 
 # the specification's constraints and taps on the placed design
 signoff-early: $(BUILD)/2_place.def
