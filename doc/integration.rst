@@ -174,7 +174,7 @@ flop and feeds the next copy's ring_din, so a copy whose ring_clk pin arrives la
 that of the copy before it, by more than the link's hold margin in the models, misses hold
 on that link. The top balances those pins or adds delay on the links.
 
-.. list-table:: Clock arrival inside each copy, from its clock pin, run record Sign-off 4
+.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 3
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -186,48 +186,48 @@ on that link. The top balances those pins or adds delay on the links.
      - Skew (ns), clock report
    * - clk
      - ss
-     - 3.378
-     - 3.176
-     - 3.652
-     - 0.477
+     - 3.087
+     - 2.891
+     - 3.287
+     - 0.396
    * - clk
      - tt
-     - 1.836
-     - 1.851
-     - 2.104
-     - 0.252
+     - 1.672
+     - 1.648
+     - 1.910
+     - 0.263
    * - clk
      - ff
-     - 1.203
-     - 1.265
-     - 1.445
-     - 0.180
+     - 1.093
+     - 1.091
+     - 1.328
+     - 0.237
    * - ring_clk
      - ss
-     - 2.109
-     - 2.089
-     - 2.122
-     - 0.033
+     - 2.147
+     - 2.144
+     - 2.154
+     - 0.009
    * - ring_clk
      - tt
-     - 1.147
-     - 1.164
-     - 1.189
-     - 0.024
+     - 1.162
+     - 1.191
+     - 1.202
+     - 0.011
    * - ring_clk
      - ff
-     - 0.753
-     - 0.784
-     - 0.804
-     - 0.019
+     - 0.762
+     - 0.803
+     - 0.814
+     - 0.011
 
 The mean arrivals are those of the hand-off sessions, with each corner's own RC rules and a
 buf_2 driving the clock pin, and they are the ones that the SDC files refer to. The other
-columns are the project's clock report of the same layout (run record Sign-off 4), which
+columns are the project's clock report of the same layout (run record Release 3), which
 extracts with the maximum RC rules at every corner and counts the SRAM clock pins, so its
 tt and ff figures read later. The block's clock limits are an insertion of at most 3.5 ns
-and a skew of at most 0.7 ns at every corner, macros included; the released layout misses
-the insertion at ss by 152 ps, which the top must allow for until it is closed. The timing
+and a skew of at most 0.7 ns at every corner, macros included; the released layout meets
+both, with 3.287 ns and 0.396 ns at ss. The timing
 models carry the
 clock tree arcs of both clocks for the top's tree builder.
 
@@ -281,7 +281,7 @@ one corner lay 7 to 28 ps from the mean at the other corners, and the single reg
 chose across all three corners lay 2.2 ps early at ss, 1.4 ps late at tt and 4.9 ps late at
 ff. Both modes refer to the same registers.
 
-.. list-table:: Reference registers, run record Sign-off 4
+.. list-table:: Reference registers, run record Release 3
    :header-rows: 1
    :widths: 12 10 48 15 15
 
@@ -292,34 +292,34 @@ ff. Both modes refer to the same registers.
      - Offset (ps)
    * - clk
      - ss
-     - ``g_lane[7].u_lane.lane_valid$_DFF_PP0_/CLK``
-     - 3.378
-     - +0.04
+     - ``u_row.g_group[7].u_group.g_image[0].entry[19]$_DFF_P_/CLK``
+     - 3.087
+     - +0.54
    * - clk
      - tt
-     - ``u_row.g_group[4].u_group.accumulator[31]$_DFF_P_/CLK``
-     - 1.836
-     - -0.01
+     - ``u_sched.g_queue[6].entry[7]$_DFF_P_/CLK``
+     - 1.672
+     - +0.32
    * - clk
      - ff
-     - ``u_run_queue.g_table[0].g_row[1].count[7]$_DFF_P_/CLK``
-     - 1.203
-     - +0.01
+     - ``u_row.g_group[7].u_group.g_image[0].entry[31]$_DFF_P_/CLK``
+     - 1.093
+     - 0.00
    * - ring_clk
      - ss
-     - ``u_ring.segment[24]$_DFFE_PP0P_/CLK``
-     - 2.109
-     - +0.14
+     - ``u_ring.segment[47]$_DFFE_PP0P_/CLK``
+     - 2.147
+     - +0.04
    * - ring_clk
      - tt
-     - ``u_ring.u_ack_sync.q$_DFF_PP0_/CLK``
-     - 1.147
-     - -0.03
+     - ``u_ring.segment[32]$_DFFE_PP0P_/CLK``
+     - 1.162
+     - +0.02
    * - ring_clk
      - ff
-     - ``u_ring.segment[22]$_DFFE_PP0P_/CLK``
-     - 0.753
-     - +0.02
+     - ``u_ring_reset.stage1$_DFF_PN0_/CLK``
+     - 0.762
+     - -0.22
 
 The registers follow the layout, so another build names others. The ECO revision's SDC
 files name its own.
@@ -339,7 +339,7 @@ The chip's static IR drop limit is 3% of the supply on each rail, 54 mV at 1.8 V
 chip's supply pins to the cell rails. The block's part runs from its strap ends to its cell
 rails.
 
-.. list-table:: Static IR drop of one copy, run record Sign-off 4
+.. list-table:: Static IR drop of one copy, run record Release 3
    :header-rows: 1
    :widths: 50 50
 
@@ -354,7 +354,7 @@ rails.
    * - left for the chip's grid, supply pins to strap ends
      - 51.1 mV
    * - power of one copy at tt on the workload
-     - 83.3 mW, 52.7 mW of it in the SRAMs (estimate)
+     - 82.3 mW, 52.7 mW of it in the SRAMs (estimate)
 
 The four copies each draw their own current from the chip's grid, so the 2.9 mV is not
 added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
