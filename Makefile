@@ -250,7 +250,7 @@ signoff-$(TOP)-xcheck:
 # ECO level: its layout (build/bmd_eco/6_final.odb, .def, .gds) and its equivalence come from the ECO targets
 # the layout alone; its clock report is a step of its own, so that a missed clock limit leaves the other checks to run
 signoff-$(SIGNOFF_ECO)-layout:
-	$(MAKE) --no-print-directory eco-gds $(SIGNOFF_ECO_BUILD)/reports/6_final.pass
+	$(MAKE) --no-print-directory eco-gds $(SIGNOFF_ECO_BUILD)/reports/5_eco.rpt $(SIGNOFF_ECO_BUILD)/reports/6_final.pass
 	@test -f $(SIGNOFF_ECO_BUILD)/6_final.odb -a -f $(SIGNOFF_ECO_BUILD)/6_final.gds || \
 		{ echo "eco-final left no 6_final.odb and 6_final.gds in $(SIGNOFF_ECO_BUILD)"; exit 1; }
 
@@ -294,10 +294,11 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) design.json
 eco-synth: $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
 
-# the ECO stage on the final base layout, then the base's antenna and final stages on its result
-eco: $(ECO_BUILD)/5_route.odb
+# the ECO stage on the final base layout with its closing report, then the base's antenna and final stages on its result
+eco: $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/reports/5_eco.rpt
 
-eco-final: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/6_final.pass $(ECO_BUILD)/reports/clock_6_final.pass
+eco-final: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/5_eco.rpt $(ECO_BUILD)/reports/6_final.pass \
+	$(ECO_BUILD)/reports/clock_6_final.pass
 
 eco-gds: $(ECO_BUILD)/6_final.gds
 

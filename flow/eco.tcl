@@ -16,15 +16,6 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# the base's slack from its final report, since extraction here would drop the router's patches
-set channel [open [file join $base reports 6_final.rpt]]
-set base_report [read $channel]
-close $channel
-if {![regexp -line {^setup wns ss (\S+) ff (\S+)} $base_report -> setup_before setup_ff_before] ||
-    ![regexp -line {^hold wns ss (\S+) ff (\S+)} $base_report -> hold_ss_before hold_before]} {
-  error "eco: no slack in the base's final report"
-}
-
 # names are stored with their brackets escaped, as the base's are
 proc stored {name} {
   return [string map {\[ \\[ \] \\]} [string map {\\ {}} $name]]
@@ -682,20 +673,8 @@ foreach inst [$block getInsts] {
   if {[info exists location([$inst getName])] && [$inst getLocation] ne $location([$inst getName])} { incr moved }
 }
 
-# the constraints again, now that the new registers exist: the crossing's exceptions name the enable's shadow
-# register, and read before it existed they left its path to the synchronizer timed as a same-clock hold path
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $rc_rules
-set setup_after [sta::worst_slack -max -corner ss]
-set hold_after [sta::worst_slack -min -corner ff]
-set report [file join $reports 5_eco.rpt]
-set channel [open $report w]
+# what the stage changed; the closing report (eco_report.tcl) times the saved layout beside the base
+set channel [open [file join $reports 5_eco_changes.rpt] w]
 puts $channel "short run pair ECO on [file join $base 6_final.odb]"
 puts $channel "cells added [llength $added], flops added [llength $flops], cells moved $moved, nets routed again [llength [lsort -unique $touched]]"
-puts $channel [format "setup wns at ss %.3f before, %.3f after" $setup_before $setup_after]
-puts $channel [format "hold wns at ff %.3f before, %.3f after" $hold_before $hold_after]
 close $channel
-puts [exec cat $report]
-report_checks -path_delay max -corner ss -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 3 >> $report
-report_checks -path_delay min -corner ff -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 3 >> $report
