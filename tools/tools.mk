@@ -6,6 +6,8 @@ SIM := poppy sim
 EQ := eqcheck
 # the open tool that checks antennas on the routed DEF
 ANTENNA_CHECK := openroad -no_init -no_splash -threads $(THREADS) -exit
+# the open extractor that sign-off runs, for reports that stand for it
+EXTRACT := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # synthesis
 SYNTH_SDC := constraints/bmd_func.sdc
@@ -134,6 +136,14 @@ $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/5_route.def &: $(BUILD)/6_final.odb $(BUIL
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)
 	@mkdir -p $(ECO_BUILD)/logs
 	BMD_BUILD=$(ECO_BUILD) BMD_BASE=$(BUILD) $(PNR) -log $(ECO_BUILD)/logs/5_eco.log flow/eco.tcl
+
+# the ECO's closing report: the base's and the ECO's layouts timed on the open extractor's wires
+ECO_REPORT_RUN = BMD_BUILD=$(ECO_BUILD) BMD_BASE=$(BUILD) BMD_EXTRACT="$(EXTRACT)" BMD_REPORT_LAYOUT=$(1) \
+	$(PNR) -log $(ECO_BUILD)/logs/5_eco_report_$(1).log flow/eco_report.tcl
+
+$(ECO_BUILD)/reports/5_eco.rpt: $(ECO_BUILD)/5_route.odb $(BUILD)/6_final.odb flow/eco_report.tcl flow/extract.tcl $(SETTINGS) $(SDC)
+	$(call ECO_REPORT_RUN,base)
+	$(call ECO_REPORT_RUN,eco)
 
 $(ECO_BUILD)/5_antenna.odb $(ECO_BUILD)/5_antenna.def &: $(ECO_BUILD)/5_route.odb flow/antenna.tcl flow/antenna_check.tcl
 	BMD_BUILD=$(ECO_BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(ECO_BUILD)/logs/5_antenna.log flow/antenna.tcl
