@@ -146,3 +146,143 @@ The project's own checks on the ECO layout: the clock report fails as the base's
 (scan_out[3] and scan_out[4]), and scan shift (nine chains, the three new flops on chains
 8, 5 and 1) and the hand-off view check pass.
 
+
+The two extractions on the loop path
+------------------------------------
+
+On the layouts of run record Release 3 the ECO stage's closing report read the worst setup
+path at +0.550 ns at ss, and sign-off read +0.871 ns on the same path, from
+``u_parser.buffer[95]`` through ``eco_header_cell``, ``eco_not_pair_cell`` and
+``eco_token_length_2_cell`` to ``u_parser.buffer[8]``. The whole gap lies in the wires. The
+router's own extraction, read with the kit's rules file for the most RC, gives the ECO layout
+632.7 pF of wire capacitance, where the open extractor that sign-off runs gives 599.1 pF on the
+same DEF with the same rules (base 629.9 against 596.5 pF). Short signal nets carry about
+0.15 fF more for each pin (``_31909_/COUT`` drives 0.63 fF against 0.30 fF), long signal nets
+a few percent more, and the wide clock trunks about 8 % less (``clk_west_1`` drives 294 fF
+against 319 fF). With sign-off's SPEF read into the router's own session, its constraints and
+its three corners, the path reads +0.870 ns, within 2 ps of sign-off.
+
+The path stage by stage, in ns at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - router's extraction
+     - open extractor
+     - sign-off
+   * - clock at ``buffer[95]/CLK`` (launch)
+     - 3.429
+     - 3.535
+     - 3.536
+   * - 21 data stages
+     - 11.913
+     - 11.629
+     - 11.627
+   * - clock at ``buffer[8]/CLK`` (capture)
+     - 16.395
+     - 16.522
+     - 16.522
+   * - clock reconvergence pessimism
+     - 0.238
+     - 0.248
+     - 0.248
+   * - library setup time
+     - 0.341
+     - 0.336
+     - 0.336
+   * - slack
+     - +0.550
+     - +0.870
+     - +0.871
+
+Every data stage is slower on the router's wires, by 4 to 31 ps, and the data path costs
+0.287 ns of the 0.322 ns. The clock arrives later on the open extractor's wires at both ends,
+because the trunks carry more load there. Launch and capture share the west trunk and the
+south column tap, so the clock adds only 0.030 ns to the gap, and the setup time the
+remaining 0.005 ns. The base's worst path (from
+``u_run_queue.deliver_row[2]`` to the run bank's ``csb1``) is launched through the west trunk
+and captured through the north strip, so there the earlier launch on the router's wires
+(0.114 ns) offsets its slower data (0.057 ns) and earlier capture (0.065 ns). The two
+extractions agreed within 10 ps on that path only by this offset.
+
+Each candidate cause was tested on its own:
+
+- Placement estimates are not left on any net: a session that estimates first and then
+  extracts reads +0.550 ns, as one that only extracts does, and after extraction the only
+  driver pins without wires are those that reach no load (270, the same with sign-off's SPEF).
+- No net is stale: the ECO stage's database and the final database read the same slack, and
+  the DEF that sign-off read is byte for byte the final stage's.
+- Both extractions use ``rules.openrcx.sky130A.max.calibre`` at ss, which holds one model. The
+  router's extraction with the LEF's resistances reads +0.566 ns.
+- The constraints, the derates, the shadow register's exceptions, propagated clocks and the
+  reconvergence credit are not involved, since the router's timer with sign-off's SPEF agrees
+  with sign-off.
+- The wiring is the same: the router's extraction of the final DEF, read with the LEFs that
+  sign-off reads, gives +0.544 ns.
+
+None of the router's extraction settings came closer than 0.19 ns to sign-off (its older
+engine versions read +0.674 ns). The open extractor run on the project's own DEF and LEFs
+gives the same wire capacitance as sign-off's SPEF at ss and ff, to the last digit.
+
+Fix
+---
+
+The project's figure was the wrong one, so the ECO's closing report is now a step of its own.
+The ECO stage writes what it changed, and the report step times the base's final layout and the
+ECO's routed layout in the router, each on SPEFs that the open extractor writes from the DEF,
+with the most RC at ss and the least at ff as sign-off takes them. It fails if the extraction
+fails or if any driver that reaches a load is left without extracted wires. It was run alone
+on the ECO database of Release 3, which was not routed again::
+
+    cells added 90, flops added 3, cells moved 0, nets routed again 183
+    wires of both layouts from the open extractor, most RC at ss and least at ff
+    setup wns at ss 0.935 before, 0.870 after
+    hold wns at ff 0.099 before, 0.099 after
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing report before
+     - closing report after
+     - sign-off, Release 3
+   * - setup slack at ss, base
+     - +0.925 ns
+     - +0.935 ns
+     - +0.935 ns
+   * - setup slack at ss, ECO
+     - +0.550 ns
+     - +0.870 ns
+     - +0.871 ns
+   * - slack spent by the ECO at ss
+     - 0.375 ns
+     - 0.065 ns
+     - 0.064 ns
+   * - hold slack at ff, base and ECO
+     - +0.098 ns
+     - +0.099 ns
+     - +0.099 ns
+
+The checks of the new step were seen to fail: the extraction on the placed DEF stops with
+"holds no routed net", and the report stops on a SPEF with every other net left out (15,161
+drivers without wires) and when the extractor exits with an error.
+
+Not changed or not checked
+--------------------------
+
+- The final stage's report and the clock report still take the router's own extraction. The
+  ECO's final report still reads +0.550 ns at ss and the base's +0.925 ns. The clock report of
+  the base's final layout, timed once on the open extractor's SPEFs, reads insertion 3.394 ns
+  at ss against 3.287 ns, skew 0.434 against 0.396 ns and port registers within 0.206 ns of the
+  mean against 0.187 ns. Each stays inside its limit. Only ss was read there.
+- The ECO stage was not run again, so its change counts come from its earlier report of the
+  same database.
+- No field solver was run, so which extraction is closer to the silicon is not known. The
+  report follows the open extractor because sign-off judges with it and the kit's rules are
+  written for it.
+- ``make signoff``, continuous integration and the sign-off command were not run again. The
+  rule change in the tool settings file changes synthesis's input stamp, so the next build
+  synthesizes again before its stamps find the layout stages unchanged.
+- The report step takes about 1 min 40 s, for four extractions, and leaves 244 MB of SPEF in
+  ``build/bmd_eco/parasitics``.
