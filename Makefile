@@ -69,7 +69,7 @@ $(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tc
 # global placement, scan stitching and detailed placement
 place: $(BUILD)/2_place.odb
 
-$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC) FORCE
+$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) flow/reset_tree.tcl $(SDC) FORCE
 	$(stamp)
 
 # clock tree, timing repair at both corners and detailed placement

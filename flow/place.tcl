@@ -100,6 +100,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $pin_buffers SRAM input buffers"
+
+# planned reset tree, which the repair stages keep
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 estimate_parasitics -placement
 repair_design
 

@@ -150,6 +150,21 @@ set crossbar_density 40
 # the west column holds the south pins and the clock root; its logic spills into the channel
 set min_west_column 90.0
 
+# reset tree from the core reset synchronizer, built before repair; the sinks per leaf and the leaf's
+# span (half perimeter) bound a leaf's load, a cluster of fewer than reset_leaf_min sinks joins its
+# nearest neighbour, and each branch buffer drives at most reset_fanout buffers. A buffer further than
+# reset_repeat_length from its driver is reached through a repeater. ring_rst_n's registers lie within
+# reach of their own synchronizer and keep the repair's buffers.
+set reset_synchronizer u_core_reset
+set reset_pins {RESET_B SET_B}
+set reset_leaf_size 56
+set reset_leaf_span 300.0
+set reset_leaf_min 8
+set reset_fanout 8
+set reset_repeat_length 800.0
+set reset_leaf_cell sky130_fd_sc_hd__buf_8
+set reset_branch_cell sky130_fd_sc_hd__buf_16
+
 # antenna repair after routing: margin on the side-area ratio, diodes per net before other means
 set antenna_margin 0.10
 set antenna_diode sky130_fd_sc_hd__diode_2
@@ -196,4 +211,57 @@ proc rowless_strips {block} {
     }
   }
   return $strips
+}
+
+# loads of a net below its non-inverting buffers, and those buffers
+proc reset_loads {net} {
+  set loads {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers $inst
+        lappend nets [$output getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  list $loads $buffers
+}
+
+# the reset synchronizer's output: of the outputs of its registers, and of the cells that they reach past
+# buffers, the one with the most asynchronous set and clear pins below it; with that count
+proc reset_source {block} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match "$::reset_synchronizer.*" [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lappend candidates $iterm
+      foreach load [lindex [reset_loads [$iterm getNet]] 0] {
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend candidates $output }
+        }
+      }
+    }
+  }
+  set source ""
+  set most 0
+  foreach iterm $candidates {
+    set count 0
+    foreach load [lindex [reset_loads [$iterm getNet]] 0] {
+      if {[[$load getMTerm] getName] in $::reset_pins} { incr count }
+    }
+    if {$count > $most} {
+      set source $iterm
+      set most $count
+    }
+  }
+  list $source $most
 }
