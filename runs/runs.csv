@@ -55,3 +55,9 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,cts-8 fx5 parts within 400 um,synthesis of 8055eae,22721,5_closure,0.431,0.000,0.105,1,0,not read,35
 2026-12-24,cts-8 base through make at 9e561fe,synthesis of 8055eae,22721,6_final,0.925,0.000,0.098,0,0,not read,35
 2026-12-24,release-3 make signoff on a clean checkout of d2e92f7,synthesis of 8055eae and of the patched RTL,22721,6_final,0.935,0.000,0.099,0,0,313770,35
+2026-12-24,reset-1 r1 reset clusters of 32 with the root beside the synchronizer,synthesis of 8055eae,22721,6_final,0.416,0.000,0.106,0,0,not read,35
+2026-12-24,reset-1 a reset clusters within 200 um with double spacing,synthesis of 8055eae,22721,4_groute,not read,not read,not read,overflow,not run,not read,35
+2026-12-24,reset-1 b reset clusters of 56 with double spacing,synthesis of 8055eae,22721,6_final,0.010,0.000,0.101,0,0,not read,35
+2026-12-24,reset-1 b2 b without double spacing,synthesis of 8055eae,22721,4_groute,not read,not read,not read,overflow,not run,not read,35
+2026-12-24,reset-1 e reset root at its branches' centre with a feed and repeaters,synthesis of 8055eae,22721,6_final,0.509,0.000,0.105,0,0,not read,35
+2026-12-24,reset-1 f e without double spacing,synthesis of 8055eae,22721,4_groute,not read,not read,not read,overflow,not run,not read,35
