@@ -114,6 +114,18 @@ Run e's reset report::
     slew and load limits: 0 tree pins over
     reset report: pass
 
+Its worst recovery path at ss, from the synchronizer's output::
+
+    Endpoint: u_sched.descriptor_s2[13]$_DFF_PP0_
+     1    0.015    0.158    0.428    4.632 ^ _21026_/X (sky130_fd_sc_hd__mux2_2)
+     1    0.280    0.387    0.377    5.009 ^ reset_feed/X (sky130_fd_sc_hd__buf_16)
+     4    0.316    0.489    0.967    5.976 ^ reset_root/X (sky130_fd_sc_hd__buf_16)
+     1    0.152    0.253    0.505    6.481 ^ reset_repeater_3/X (sky130_fd_sc_hd__buf_16)
+     6    0.446    0.681    0.779    7.260 ^ reset_branch1_3/X (sky130_fd_sc_hd__buf_16)
+    33    0.253    0.624    0.895    8.155 ^ reset_leaf_18/X (sky130_fd_sc_hd__buf_8)
+                   0.625    0.018    8.174 ^ u_sched.descriptor_s2[13]$_DFF_PP0_/RESET_B (sky130_fd_sc_hd__sdfrtp_2)
+                                     8.080   slack (MET)
+
 The final and clock reports::
 
     setup wns ss 0.509 ff 4.105
@@ -177,5 +189,10 @@ Open and unchecked
 - The router's repair estimates that switching neighbours could move three of the tree's long nets
   by up to 0.72 of the supply (the feed's net the worst), with double spacing as without. No check
   of the project or of sign-off judges that, and no crosstalk analysis was run.
-- Only the slack and electrical checks of sign-off were run, not the whole command. The ECO level,
-  the hand-off views and the 45 % floorplan were not built with the tree.
+- Only the slack and electrical checks of sign-off were run, not the whole command. The ECO level
+  and the hand-off views were not built with the tree.
+- The 45 % floorplan of run record Placement 8 was not built. The placement stage was run once on
+  the outline that utilization 0.45 gives with the aspect bound widened to 2.2 (core 2,259.5 x
+  1,049.9 um), where it built 22 leaves and 5 repeaters in 4 to 6 levels and legalized them. That
+  layout went no further. The reset report's slack figures need a built clock tree, so on a placed
+  layout they mean nothing (it read a removal slack of -9.4 ns there).
