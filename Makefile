@@ -81,19 +81,19 @@ $(BUILD)/cts.sha256: $(BUILD)/2_place.odb $(SETTINGS) flow/cts.tcl $(SDC) FORCE
 # global route, antenna repair, detailed route and fill
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/route.sha256: $(BUILD)/3_cts.odb $(SETTINGS) flow/route.tcl $(SDC) FORCE
+$(BUILD)/route.sha256: $(BUILD)/3_cts.odb $(SETTINGS) flow/route.tcl flow/congestion.tcl $(SDC) FORCE
 	$(stamp)
 
 # closure on the routed layout: scan chains that end on a register loading every cycle end on an enabled one
 closure: $(BUILD)/5_closure.odb
 
-$(BUILD)/closure.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/closure.tcl $(SDC) FORCE
+$(BUILD)/closure.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/closure.tcl flow/congestion.tcl $(SDC) FORCE
 	$(stamp)
 
 # antenna check of the routed layout by the open tool, and diodes, buffers or new routes until it is clean
 antenna: $(BUILD)/5_antenna.odb
 
-$(BUILD)/antenna.sha256: $(BUILD)/5_closure.odb $(SETTINGS) flow/antenna.tcl flow/antenna_check.tcl $(CELL_LEF) $(SRAM_LEF) $(SDC) FORCE
+$(BUILD)/antenna.sha256: $(BUILD)/5_closure.odb $(SETTINGS) flow/antenna.tcl flow/antenna_check.tcl flow/congestion.tcl $(CELL_LEF) $(SRAM_LEF) $(SDC) FORCE
 	$(stamp)
 
 # the open tool's antenna check on any DEF of the layout: make antenna-check ANTENNA_DEF=FILE

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] congestion.tcl]
 file mkdir $reports
 set work [file join $build antenna]
 file mkdir $work
@@ -154,6 +155,7 @@ set top_layer [$tech findLayer $top_signal_layer]
 set strip_nets {}
 set split_nets {}
 set history {}
+file delete {*}[glob -nocomplain [file join $reports 5_antenna_round*_congestion.rpt]]
 
 for {set round 0} {1} {incr round} {
   set faults [open_check $round]
@@ -293,7 +295,9 @@ for {set round 0} {1} {incr round} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
+  set congestion [file join $reports 5_antenna_round${round}_congestion.rpt]
+  global_route -end_incremental -congestion_report_file $congestion
+  stop_on_overflow $congestion
   detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
     -output_drc [file join $reports 5_antenna_drc.rpt] -droute_time_limit 3600 -verbose 1
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }

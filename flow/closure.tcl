@@ -7,6 +7,7 @@
 # timing is repaired on extracted wires as in the route stage. A choice of the clock's delay cells and gate
 # feeds on this database was tried as well and left out (runs/2026-12-24-cts-7.rst).
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] congestion.tcl]
 file mkdir $reports
 
 read_libraries
@@ -256,16 +257,24 @@ foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
+set congestion [file join $reports 5_closure_congestion.rpt]
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+stop_on_overflow $congestion
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
   -output_drc [file join $reports 5_closure_drc.rpt] -droute_time_limit 3600 -verbose 1
 extract_parasitics -for_timing -ext_model_file $rc_rules
 timing_line "chain ends routed"
 
-# timing repaired on extracted wires, as in the route stage
+# timing repaired on extracted wires, as in the route stage, with a congestion report of its own
+set repair_congestion [file join $reports 5_closure_repair_congestion.rpt]
+file delete $repair_congestion
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $repair_congestion
 repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "repaired"
+stop_on_overflow $repair_congestion
 
 filler_placement $fillers
 global_connect

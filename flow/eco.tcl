@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] congestion.tcl]
 file mkdir $reports
 set base [file normalize $::env(BMD_BASE)]
 set log_prefix "eco:"
@@ -660,7 +661,10 @@ foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
+set congestion [file join $reports 5_eco_congestion.rpt]
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+stop_on_overflow $congestion
 if {[file exists [file join $root tools eco_route_hook.tcl]]} {
   source [file join $root tools eco_route_hook.tcl]
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] congestion.tcl]
 file mkdir $reports
 
 read_libraries
@@ -22,11 +23,6 @@ proc timing_line {label} {
 set congestion [file join $reports 4_groute_congestion.rpt]
 file delete $congestion
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
-proc stop_on_overflow {congestion} {
-  if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "route: global route overflows, see $congestion"
-  }
-}
 stop_on_overflow $congestion
 estimate_parasitics -global_routing
 timing_line "global route"
@@ -66,12 +62,20 @@ if {[llength $diodes] > 0 && $diodes ne "0"} {
 # timing on extracted wires, repaired where it misses
 extract_parasitics -for_timing -ext_model_file $rc_rules
 timing_line "routed"
+# the routed repair's global routes write the report that was named last, so an empty incremental
+# route names one of their own; on the detailed routes it routes nothing
+set repair_congestion [file join $reports 5_route_repair_congestion.rpt]
+file delete $repair_congestion
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $repair_congestion
+
 # the routed repair also mends slew and capacitance, which placement-stage repair can leave
 # a few percent over on long routed nets; sign-off's extraction read the scan enable's slew at
 # two clock gates 1.2 % over the limit, so the limits are kept with a margin
 repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "routed, repaired"
+stop_on_overflow $repair_congestion
 
 # filler cells, supplies and a last check of the router's rules
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
