@@ -130,12 +130,12 @@ SIM_BENCH = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) -
 # functional ECO on the final base layout, then the base's antenna and final stages in the ECO folder
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/5_route.def &: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(ECO_SRC)/patched \
-		flow/eco.tcl flow/eco_scan.tcl flow/eco_entries.py $(SETTINGS) $(SDC)
+		flow/eco.tcl flow/eco_scan.tcl flow/eco_entries.py flow/congestion.tcl $(SETTINGS) $(SDC)
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)
 	@mkdir -p $(ECO_BUILD)/logs
 	BMD_BUILD=$(ECO_BUILD) BMD_BASE=$(BUILD) $(PNR) -log $(ECO_BUILD)/logs/5_eco.log flow/eco.tcl
 
-$(ECO_BUILD)/5_antenna.odb $(ECO_BUILD)/5_antenna.def &: $(ECO_BUILD)/5_route.odb flow/antenna.tcl flow/antenna_check.tcl
+$(ECO_BUILD)/5_antenna.odb $(ECO_BUILD)/5_antenna.def &: $(ECO_BUILD)/5_route.odb flow/antenna.tcl flow/antenna_check.tcl flow/congestion.tcl
 	BMD_BUILD=$(ECO_BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(ECO_BUILD)/logs/5_antenna.log flow/antenna.tcl
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds &: $(ECO_BUILD)/5_antenna.odb flow/final.tcl flow/gds_pins.py
