@@ -55,3 +55,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,cts-8 fx5 parts within 400 um,synthesis of 8055eae,22721,5_closure,0.431,0.000,0.105,1,0,not read,35
 2026-12-24,cts-8 base through make at 9e561fe,synthesis of 8055eae,22721,6_final,0.925,0.000,0.098,0,0,not read,35
 2026-12-24,release-3 make signoff on a clean checkout of d2e92f7,synthesis of 8055eae and of the patched RTL,22721,6_final,0.935,0.000,0.099,0,0,313770,35
+2026-12-24,route-4 make final at 14155e2 with a congestion check after every global route,synthesis of 8055eae,22721,5_route stopped on the routed repair's report,0.937,0.000,0.099,76,not run,not read,35
