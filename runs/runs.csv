@@ -61,3 +61,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,reset-1 b2 b without double spacing,synthesis of 8055eae,22721,4_groute,not read,not read,not read,overflow,not run,not read,35
 2026-12-24,reset-1 e reset root at its branches' centre with a feed and repeaters,synthesis of 8055eae,22721,6_final,0.509,0.000,0.105,0,0,not read,35
 2026-12-24,reset-1 f e without double spacing,synthesis of 8055eae,22721,4_groute,not read,not read,not read,overflow,not run,not read,35
+2026-12-24,route-4 make final at 14155e2 with a congestion check after every global route,synthesis of 8055eae,22721,5_route stopped on the routed repair's report,0.937,0.000,0.099,76,not run,not read,35
