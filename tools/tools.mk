@@ -53,6 +53,13 @@ $(LEVEL_BUILD)/reports/clock_%.pass: $(LEVEL_BUILD)/%.odb flow/clock_report.tcl 
 	done; exit $${status:-0}
 	touch $@
 
+# reset tree report of the final layout: levels, delays, recovery and removal at ss and ff, limits on its pins
+$(BUILD)/reports/reset_6_final.pass: $(BUILD)/6_final.odb flow/reset_report.tcl flow/settings.tcl $(SDC)
+	rm -f $@
+	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/reset_6_final.log flow/reset_report.tcl > /dev/null || { grep -E '^(FAIL|reset)' $(BUILD)/reports/reset_6_final.rpt; exit 1; }
+	grep -E '^(corner|levels|FAIL|reset report)' $(BUILD)/reports/reset_6_final.rpt
+	touch $@
+
 # hand-off views of a level: abstract and netlists in one session, then each corner's SPEF, and each mode's
 # Liberty and SDC at each corner, in a session of their own with that corner alone
 HANDOFF_RUN = mkdir -p $(LEVEL_BUILD)/logs && BMD_BUILD=$(LEVEL_BUILD) BMD_VIEWS=$(VIEWS)
