@@ -107,7 +107,7 @@ antenna-check: $(CELL_LEF) $(SRAM_LEF)
 	@grep -q '^antenna check: 0 nets' $(BUILD)/logs/antenna_check.log
 
 # final database, DEF and layout stream with the cells' and the SRAM's layouts
-final: $(BUILD)/6_final.def $(BUILD)/reports/6_final.pass $(BUILD)/reports/clock_6_final.pass
+final: $(BUILD)/6_final.def $(BUILD)/reports/6_final.pass $(BUILD)/reports/clock_6_final.pass $(BUILD)/reports/reset_6_final.pass
 
 gds: $(BUILD)/6_final.gds
 

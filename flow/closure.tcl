@@ -93,8 +93,13 @@ foreach inst [$block getInsts] {
 # that one loads every cycle, the chain's enabled cleared register nearest to it becomes the last instead.
 proc scan_flop {inst} { expr {[$inst findITerm SCD] ne "NULL"} }
 proc enabled_cleared {inst} {
-  expr {[$inst findITerm RESET_B] ne "NULL" && [regexp {\$_DFFE_P[PN][01][PN]_$} [$inst getName]] &&
-        ![string match $::sync_first_stage [$inst getName]]}
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  # a register whose clear is tied off by a constant cell is never cleared
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  expr {[regexp {\$_DFFE_P[PN][01][PN]_$} [$inst getName]] && ![string match $::sync_first_stage [$inst getName]]}
 }
 # the register whose scan data input a net reaches through buffers and inverter pairs, and the register that
 # drives a net through them
@@ -271,10 +276,11 @@ set repair_congestion [file join $reports 5_closure_repair_congestion.rpt]
 file delete $repair_congestion
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $repair_congestion
+set before_repair [design_state]
 repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "repaired"
-stop_on_overflow $repair_congestion
+stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]
 
 filler_placement $fillers
 global_connect

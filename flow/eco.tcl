@@ -60,6 +60,24 @@ proc inst_named {name} {
   return $inst
 }
 
+# a register by its RTL name; synthesis appends the kind of flop after a dollar sign
+proc register_named {name} {
+  set prefix "[stored $name]\$"
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "eco: [llength $found] registers named $name in the base layout" }
+  return [lindex $found 0]
+}
+
+# a register's output net, which carries another name where it leaves its unit
+proc register_output {name} {
+  set net [[[register_named $name] findITerm Q] getNet]
+  if {$net eq "NULL"} { error "eco: register $name drives no net" }
+  return [$net getName]
+}
+
 proc new_net {name} {
   set net [$::block findNet [stored $name]]
   if {$net eq "NULL"} { set net [odb::dbNet_create $::block [stored $name]] }
@@ -120,8 +138,14 @@ foreach name $hooks {
   }
 }
 
+# token_length[0] is the same function as token_row in the base, and where synthesis keeps it as a net
+# of its own, some readers of the row class read it; it is a root of token_row
+set row_alias u_parser.token_length\[0\]
+set row_names [list u_parser.token_row]
+if {[$block findNet [stored $row_alias]] ne "NULL"} { lappend row_names $row_alias }
+
 # the base's layout holds the hooks and their drivers untouched by its repairs; this stage edits them
-foreach name $hooks {
+foreach name [concat $hooks [lrange $row_names 1 end]] {
   set net [net_named $name]
   $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
@@ -192,14 +216,17 @@ remove_fillers
 
 # the pair: header 1111 with the enable set; the entries' copy starts beside the header gate
 set enable g_cfg_sync\[4\].u_sync.q
-set header_gate [add_cell eco_header sky130_fd_sc_hd__and4_4 [list A u_parser.buffer\[95\] B u_parser.buffer\[94\] \
-  C u_parser.buffer\[93\] D u_parser.buffer\[92\] X eco_header]]
+set header_gate [add_cell eco_header sky130_fd_sc_hd__and4_4 [list A [register_output u_parser.buffer\[95\]] \
+  B [register_output u_parser.buffer\[94\]] C [register_output u_parser.buffer\[93\]] \
+  D [register_output u_parser.buffer\[92\]] X eco_header]]
 add_cell eco_pair sky130_fd_sc_hd__and2_1 [list A eco_header B $enable X eco_pair]
 add_cell eco_not_pair sky130_fd_sc_hd__nand2_1 [list A eco_header B $enable Y eco_not_pair]
 set beside([add_cell eco_pair_far sky130_fd_sc_hd__and2_4 [list A eco_header B $enable X eco_pair_far]]) $header_gate
-add_cell eco_below16 sky130_fd_sc_hd__nor3_2 [list A u_parser.fill\[4\] B u_parser.fill\[5\] C u_parser.fill\[6\] Y eco_below16]
+add_cell eco_below16 sky130_fd_sc_hd__nor3_2 [list A [register_output u_parser.fill\[4\]] B [register_output u_parser.fill\[5\]] \
+  C [register_output u_parser.fill\[6\]] Y eco_below16]
 add_cell eco_fill16 sky130_fd_sc_hd__inv_2 [list A eco_below16 Y eco_fill16]
-add_cell eco_below4_low sky130_fd_sc_hd__nor2_1 [list A u_parser.fill\[2\] B u_parser.fill\[3\] Y eco_below4_low]
+add_cell eco_below4_low sky130_fd_sc_hd__nor2_1 [list A [register_output u_parser.fill\[2\]] \
+  B [register_output u_parser.fill\[3\]] Y eco_below4_low]
 add_cell eco_fill4 sky130_fd_sc_hd__nand2_2 [list A eco_below16 B eco_below4_low Y eco_fill4]
 
 # the hooks' values in the ECO revision: length 16 for the pair (bit 4 set, bit 2 cleared, bits 1, 3
@@ -223,7 +250,11 @@ set eco_value [dict create]
 set hook_nets {}
 foreach {name change readers} $changes {
   set copy 0
-  foreach net [hook_roots $name] {
+  set roots {}
+  foreach root_name [expr {$name eq "u_parser.token_row" ? $row_names : [list $name]}] {
+    lappend roots {*}[hook_roots $root_name]
+  }
+  foreach net $roots {
     lappend hook_nets $net
     set reaches($net) $readers
     if {$change eq "none"} {
@@ -280,7 +311,7 @@ proc depend {net} {
 dict for {net value} $eco_value {
   if {$value ne $net} { depend $net }
 }
-set row_nets([net_named u_parser.token_row]) 1
+foreach name $row_names { set row_nets([net_named $name]) 1 }
 proc depend_row {net} {
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
@@ -294,7 +325,7 @@ proc depend_row {net} {
     }
   }
 }
-depend_row [net_named u_parser.token_row]
+foreach name $row_names { depend_row [net_named $name] }
 
 proc eco_net {net} {
   if {[dict exists $::eco_value $net]} { return [dict get $::eco_value $net] }
@@ -341,7 +372,7 @@ proc sinks {inst} {
 
 # nets that are a function of the header bits alone
 set header_only [dict create]
-foreach bit {92 93 94 95} { dict set header_only [net_named u_parser.buffer\[$bit\]] 1 }
+foreach bit {92 93 94 95} { dict set header_only [net_named [register_output u_parser.buffer\[$bit\]]] 1 }
 proc header_only {net} {
   if {[dict exists $::header_only $net]} { return [dict get $::header_only $net] }
   dict set ::header_only $net 0
@@ -469,8 +500,11 @@ foreach entry $eco_entry_moves {
 }
 
 # the three flops, each of its bit 3 neighbour's master and reset
+# a new register of the neighbour's kind, named as synthesis names it
 proc add_flop {name neighbour pins {strength ""}} {
-  set old [inst_named $neighbour]
+  set old [register_named $neighbour]
+  regexp {\$.*$} [$old getName] kind
+  set name $name$kind
   set reset [$old findITerm RESET_B]
   if {$reset ne "NULL"} { lappend pins RESET_B [[$reset getNet] getName] }
   set master [[$old getMaster] getName]
@@ -500,15 +534,16 @@ proc port_buffered {port} {
 }
 set capture [port_buffered ring_capture]
 add_cell eco_update sky130_fd_sc_hd__and2b_1 [list A_N $capture B [port_buffered ring_update] X eco_update]
-add_cell eco_shadow_d sky130_fd_sc_hd__mux2_1 [list A0 $shadow A1 u_ring.segment\[4\] S eco_update X eco_shadow_d]
-add_flop $shadow\$_DFFE_PP0P_ u_ring.cfg_shadow\[3\]\$_DFFE_PP0P_ [list D eco_shadow_d Q $shadow]
-add_flop $stage1\$_DFF_P_ g_cfg_sync\[3\].u_sync.stage1\$_DFF_P_ [list D $shadow Q $stage1]
-add_cell eco_enable_d sky130_fd_sc_hd__mux2_4 [list A0 $enable A1 $stage1 S u_parser.cfg_load X eco_enable_d]
+add_cell eco_shadow_d sky130_fd_sc_hd__mux2_1 [list A0 $shadow A1 [register_output u_ring.segment\[4\]] S eco_update X eco_shadow_d]
+add_flop $shadow u_ring.cfg_shadow\[3\] [list D eco_shadow_d Q $shadow]
+add_flop $stage1 g_cfg_sync\[3\].u_sync.stage1 [list D $shadow Q $stage1]
+add_cell eco_enable_d sky130_fd_sc_hd__mux2_4 [list A0 $enable A1 $stage1 S [register_output u_parser.cfg_load] \
+  X eco_enable_d]
 # the enable drives the decode's new gates, so its last stage is a strong flop placed beside them
-set beside([add_flop $enable\$_DFFE_PP_ g_cfg_sync\[3\].u_sync.q\$_DFFE_PP_ [list D eco_enable_d Q $enable] 4]) $header_gate
+set beside([add_flop $enable g_cfg_sync\[3\].u_sync.q [list D eco_enable_d Q $enable] 4]) $header_gate
 
 # capture of segment bit 4 reads the shadow; the base's D is 0 in a capture
-set segment [[inst_named u_ring.segment\[4\]\$_DFFE_PP0P_] findITerm D]
+set segment [[register_named u_ring.segment\[4\]] findITerm D]
 add_cell eco_capture sky130_fd_sc_hd__a21o_1 [list A1 $capture A2 $shadow B1 [[$segment getNet] getName] X eco_capture_d]
 lappend touched [[$segment getNet] getName]
 $segment disconnect

@@ -113,6 +113,18 @@ class Loads:
         return pins, shared
 
 
+def buffer_net(netlist, loads, bit):
+    """The net of a parser buffer bit: the net of that name, or the output of the register of that name
+    where the net leaves the parser under another name."""
+    name = '\\u_parser.buffer[%d]' % bit
+    if name in loads.loads:
+        return name
+    for master, instance, pins in netlist.instances:
+        if instance.startswith(name + '$') and pins.get('Q'):
+            return pins['Q']
+    return None
+
+
 def entries():
     """Run entries of the ECO revision: bit of entry 0 and 1, base source, short-pair source or None for 0."""
     mapping = []
@@ -147,9 +159,9 @@ def main():
     # rather than the flop's own net, which carries the parser's loop
     found = {}
     for entry, bit, base, source in entries():
-        old = '\\u_parser.buffer[%d]' % base
-        if old not in loads.loads:
-            sys.exit('eco_entries: no net %s in the netlist' % old)
+        old = buffer_net(netlist, loads, base)
+        if old is None:
+            sys.exit('eco_entries: no net of u_parser.buffer[%d] in the netlist' % base)
         pins, shared = loads.entry_pins(old)
         mixed += ['%s/%s (buffer bit %d)' % (load.lstrip('\\'), pin, base) for load, pin in shared]
         if not pins:
@@ -161,7 +173,7 @@ def main():
         return nets[0] if nets else None
 
     for entry, bit, base, source in entries():
-        old = '\\u_parser.buffer[%d]' % base
+        old = buffer_net(netlist, loads, base)
         select = 'eco_pair_entry%d_%d' % (entry, bit // 8)
         groups = {}
         for load, pin, inverted, net in found[base]:
@@ -181,7 +193,7 @@ def main():
                 cells.append((label, cell + 'mux2i_%d' % strength, {'A0': branch(base, False), 'A1': branch(source, False),
                                                                     'S': select, 'Y': label}))
             else:
-                new = '\\u_parser.buffer[%d]' % source
+                new = buffer_net(netlist, loads, source)
                 kind, out = ('mux2i', 'Y') if inverted else ('mux2', 'X')
                 cells.append((label, cell + '%s_%d' % (kind, strength), {'A0': old, 'A1': new, 'S': select, out: label}))
             moves += [(load, pin, label) for load, pin in group]

@@ -41,8 +41,14 @@ timing_line "repaired"
 
 # antennas, with a margin on the ratios because the macros' pins carry only an assumed gate area;
 # sign-off's check found two nets a few percent over after a margin of 30
+# the diodes' nets are routed again at once, with a report of their own
+global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
 check_placement
+set antenna_congestion [file join $reports 4_antenna_congestion.rpt]
+file delete $antenna_congestion
+global_route -end_incremental -congestion_report_file $antenna_congestion
+stop_on_overflow $antenna_congestion
 
 set groute_odb [file join $build 4_groute.odb]
 write_db $groute_odb
@@ -53,7 +59,13 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
 
 # antennas again on the detailed routes, with a margin, since sign-off's check read six nets
 # 3 to 6 % over their ratio where this one found none
+# Its jumpers move routed nets, which are routed again at once with a report of their own.
+global_route -start_incremental
 set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30]
+set routed_antenna_congestion [file join $reports 5_antenna_congestion.rpt]
+file delete $routed_antenna_congestion
+global_route -end_incremental -congestion_report_file $routed_antenna_congestion
+stop_on_overflow $routed_antenna_congestion
 if {[llength $diodes] > 0 && $diodes ne "0"} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc [file join $reports 5_route_drc.rpt] -droute_time_limit 3600 -verbose 1
@@ -72,10 +84,11 @@ global_route -end_incremental -congestion_report_file $repair_congestion
 # the routed repair also mends slew and capacitance, which placement-stage repair can leave
 # a few percent over on long routed nets; sign-off's extraction read the scan enable's slew at
 # two clock gates 1.2 % over the limit, so the limits are kept with a margin
+set before_repair [design_state]
 repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "routed, repaired"
-stop_on_overflow $repair_congestion
+stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]
 
 # filler cells, supplies and a last check of the router's rules
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \

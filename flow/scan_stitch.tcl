@@ -60,6 +60,18 @@ if {[llength $strays]} {
   error "scan stitch: [llength $strays] scan flops on no chain clock, such as [lindex $strays 0]"
 }
 
+# a register that reset clears and that has a load enable, which scan_out may follow: its value after reset
+# is known, because it does not load in the first cycle after reset
+proc enabled_cleared {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  # a register whose clear is tied off by a constant cell is never cleared
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  expr {[regexp {\$_DFFE_P[PN][01][PN]_$} [$inst getName]] && ![string match $::sync_first_stage [$inst getName]]}
+}
+
 # columns of equal count from west to east, each walked south to north in rows of alternating direction
 set row_pitch [ord::microns_to_dbu 20.0]
 set chain 0
@@ -67,11 +79,60 @@ foreach domain {clk ring_clk} {
   set count $scan_chains($domain)
   set flops [lsort -integer -index 0 $members($domain)]
   set total [llength $flops]
+  set parts {}
   for {set part 0} {$part < $count} {incr part} {
     set first [expr {$part * $total / $count}]
     set last [expr {($part + 1) * $total / $count - 1}]
+    lappend parts [lrange $flops $first $last]
+  }
+
+  # a column without such a register, as in the row builder, exchanges a flop for the nearest one of another column
+  for {set part 0} {$part < $count} {incr part} {
+    set column [lindex $parts $part]
+    set found 0
+    foreach flop $column {
+      if {[enabled_cleared [lindex $flop 2]]} { incr found }
+    }
+    if {$found} continue
+    set east [lindex [lsort -integer -index 0 $column] end 0]
+    set best ""
+    for {set other 0} {$other < $count} {incr other} {
+      if {$other == $part} continue
+      set index 0
+      set found 0
+      foreach flop [lindex $parts $other] {
+        if {[enabled_cleared [lindex $flop 2]]} { incr found }
+      }
+      if {$found < 2} continue
+      foreach flop [lindex $parts $other] {
+        if {[enabled_cleared [lindex $flop 2]]} {
+          set distance [expr {abs([lindex $flop 0] - $east)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other $index]
+          }
+        }
+        incr index
+      }
+    }
+    if {$best eq ""} {
+      error "scan stitch: chain [expr {$chain + $part}] has no register that reset clears and that loads on an enable"
+    }
+    lassign $best distance other index
+    set moved [lindex $parts $other $index]
+    lset parts $other [lreplace [lindex $parts $other] $index $index]
+    # the other column takes this column's flop nearest to it in return, so that the chains stay balanced
+    set column [lsort -integer -index 0 [lindex $parts $part]]
+    set returned [expr {$other > $part ? [lindex $column end] : [lindex $column 0]}]
+    set column [expr {$other > $part ? [lrange $column 0 end-1] : [lrange $column 1 end]}]
+    lset parts $part [concat $column [list $moved]]
+    lset parts $other [concat [lindex $parts $other] [list $returned]]
+    puts [format "scan stitch: chain %d takes %s from chain %d, %.1f um away" [expr {$chain + $part}] \
+      [[lindex $moved 2] getName] [expr {$chain + $other}] [ord::dbu_to_microns $distance]]
+  }
+
+  foreach column $parts {
     set ordered {}
-    foreach flop [lrange $flops $first $last] {
+    foreach flop $column {
       lassign $flop x y inst
       set band [expr {$y / $row_pitch}]
       set key [expr {$band % 2 ? -$x : $x}]
@@ -80,14 +141,21 @@ foreach domain {clk ring_clk} {
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
     set insts [lmap item $ordered { lindex $item 2 }]
 
-    # the chain ends on a register that reset clears, so that scan_out is known after reset,
-    # and never on a synchronizer's first stage, whose output scan_out would time
+    # the chain ends on a register that reset clears and that loads on an enable, so that scan_out is known
+    # after reset, and never on a synchronizer's first stage, whose output scan_out would time; a chain
+    # with none ends on a cleared register, and the closure stage mends it
     set end [expr {[llength $insts] - 1}]
-    while {$end > 0} {
-      set candidate [lindex $insts $end]
-      set cleared [expr {[$candidate findITerm RESET_B] ne "NULL" || [$candidate findITerm SET_B] ne "NULL"}]
-      if {$cleared && ![string match $sync_first_stage [$candidate getName]]} break
+    while {$end > 0 && ![enabled_cleared [lindex $insts $end]]} {
       incr end -1
+    }
+    if {![enabled_cleared [lindex $insts $end]]} {
+      set end [expr {[llength $insts] - 1}]
+      while {$end > 0} {
+        set candidate [lindex $insts $end]
+        set cleared [expr {[$candidate findITerm RESET_B] ne "NULL" || [$candidate findITerm SET_B] ne "NULL"}]
+        if {$cleared && ![string match $sync_first_stage [$candidate getName]]} break
+        incr end -1
+      }
     }
     if {$end < [llength $insts] - 1} {
       set insts [concat [lreplace $insts $end $end] [list [lindex $insts $end]]]
