@@ -296,6 +296,7 @@ for {set round 0} {1} {incr round} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   set congestion [file join $reports 5_antenna_round${round}_congestion.rpt]
+  clear_route_markers
   global_route -end_incremental -congestion_report_file $congestion
   stop_on_overflow $congestion
   detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \

@@ -264,6 +264,7 @@ foreach name [lsort -unique $touched] {
 }
 set congestion [file join $reports 5_closure_congestion.rpt]
 file delete $congestion
+clear_route_markers
 global_route -end_incremental -congestion_report_file $congestion
 stop_on_overflow $congestion
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
@@ -275,6 +276,7 @@ timing_line "chain ends routed"
 set repair_congestion [file join $reports 5_closure_repair_congestion.rpt]
 file delete $repair_congestion
 global_route -start_incremental
+clear_route_markers
 global_route -end_incremental -congestion_report_file $repair_congestion
 set before_repair [design_state]
 repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \

@@ -68,3 +68,10 @@ proc stop_on_repair_overflow {report changed} {
   }
   puts "congestion: [file tail $report] lists $edges full gcell edges, none crossed by a net of the repair ([dict size $changed] nets)"
 }
+
+# The router writes the markers of an earlier route into a report when its own route stores none, and
+# a database keeps them, so every checked route starts with none left.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+}

@@ -681,15 +681,31 @@ estimate_parasitics -placement
 puts [format "eco: placed, setup wns %.3f at ss, hold wns %.3f at ff" \
   [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
 
-# routes of the touched nets again
-global_route -start_incremental
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+# routes of the touched nets again. Where they meet full gcell edges, the finished wires of the other
+# signal nets across those edges are taken up as well and routed with them, for up to three rounds
 set congestion [file join $reports 5_eco_congestion.rpt]
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
+set rerouted [lsort -unique $touched]
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  foreach name $rerouted {
+    set net [$block findNet [stored $name]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  file delete $congestion
+  clear_route_markers
+  global_route -end_incremental -congestion_report_file $congestion
+  if {![file exists $congestion]} break
+  set channel [open $congestion]
+  set crossing [regexp -all -inline {net:\S+} [read $channel]]
+  close $channel
+  set rerouted {}
+  foreach source [lsort -unique $crossing] {
+    set net [$block findNet [stored [string range $source 4 end]]]
+    # the clock tree stays as it is
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { lappend rerouted [$net getName] }
+  }
+  puts "eco: route round $round left full gcell edges, [llength $rerouted] nets across them taken up"
+}
 stop_on_overflow $congestion
 if {[file exists [file join $root tools eco_route_hook.tcl]]} {
   source [file join $root tools eco_route_hook.tcl]

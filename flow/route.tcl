@@ -22,6 +22,7 @@ proc timing_line {label} {
 # own stop on overflow comes before its last rounds, which cleared 41 tracks beside the south run bank's corner.
 set congestion [file join $reports 4_groute_congestion.rpt]
 file delete $congestion
+clear_route_markers
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
 stop_on_overflow $congestion
 estimate_parasitics -global_routing
@@ -47,6 +48,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
 check_placement
 set antenna_congestion [file join $reports 4_antenna_congestion.rpt]
 file delete $antenna_congestion
+clear_route_markers
 global_route -end_incremental -congestion_report_file $antenna_congestion
 stop_on_overflow $antenna_congestion
 
@@ -64,6 +66,7 @@ global_route -start_incremental
 set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30]
 set routed_antenna_congestion [file join $reports 5_antenna_congestion.rpt]
 file delete $routed_antenna_congestion
+clear_route_markers
 global_route -end_incremental -congestion_report_file $routed_antenna_congestion
 stop_on_overflow $routed_antenna_congestion
 if {[llength $diodes] > 0 && $diodes ne "0"} {
@@ -79,6 +82,7 @@ timing_line "routed"
 set repair_congestion [file join $reports 5_route_repair_congestion.rpt]
 file delete $repair_congestion
 global_route -start_incremental
+clear_route_markers
 global_route -end_incremental -congestion_report_file $repair_congestion
 
 # the routed repair also mends slew and capacitance, which placement-stage repair can leave
