@@ -657,8 +657,66 @@ channel and the stream ports in the channel's band (run record Placement 8). The
 overflowed by 333 tracks after placement and 615 after the clock tree and its repair. The
 placer spreads every group over the channel, about 450 lane nets cross its middle, and at
 45% the run queue's count table spills into the west column and overfills its vertical
-tracks. Holding the groups or the lanes in boxes made both far worse. The specified 45%
+tracks. Holding the groups or the lanes in boxes made both far worse.
+
+A second round (run record Placement 9) kept each unit's cells together through global
+placement. Synthesis kept the module hierarchy across its borders, so that every cell is
+named by its unit, and built each bit group in place, so that it decodes the raw lane fields
+itself and 90 nets reach every group in place of about 800 decoded selects. The groups were
+then held in order on either side of the lanes, and the parser, the run queue and the
+scheduler in that order from the west end, in regions that are removed after global
+placement. With 35 um margins that outline (core 2,189.60 x 1,104.32 um, die 2,584,760
+um\ :sup:`2`) routed with no overflow and no violation, and its base layout passes the
+flow's final, clock and reset reports (setup +0.676 ns at ss, hold +0.099 ns at ff, clock
+insertion 3.138 ns). The functional ECO, however, joins the base at the parser's kept
+decode nets by rules that follow the shape of the flat netlist, and on the parser that the
+kept hierarchy builds the revision it makes is not equivalent to the patched RTL. With the
+parser flat and only the other units held, the layout overflowed again. The specified 45%
 therefore remains open, and the floorplan is still built at 35% with the outline above.
+
+Track budget
+------------
+
+In sky130hd only met1 and met3 run east to west, and the macros block met1 to met4, so every
+net that the placed design spreads along the channel needs a horizontal track at each
+vertical cut it crosses. The router's own grid, read after a global route, gives 20 or 21
+met1 tracks and 11 or 12 met3 tracks to each 6.9 um gcell, about 5% more than the 0.68 um
+pitch of met3 puts there, so the figures below are the router's. Its usage includes the met1
+that cell pins and rails take.
+
+.. list-table:: Worst cut under columns 2 and 3, by the router's count
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Layout
+     - capacity a cut
+     - after placement
+     - after the clock tree
+     - overflow after the tree
+   * - 35%, the built outline (run record Release 3)
+     - 1,228
+     - 1,193 (97%)
+     - 1,196 (97%)
+     - none
+   * - 45%, flat synthesis, placed freely (Placement 8, run v1)
+     - 1,072
+     - 1,092 (102%)
+     - 1,117 (104%)
+     - 615 tracks
+   * - 45%, bit groups built in place and units held in order (Placement 9)
+     - 1,166
+     - 1,074 (92%)
+     - 996 (85%)
+     - none
+
+At the worst cut of run v1 (x = 1,600 um) 1,052 signal nets crossed, mostly lane words and
+the decoded slice and split selects that synthesis shared between the groups. Its clock stage
+added 3,484 cells and removed 1,953: 384 clock buffers, 58 clock gate copies, 2,194 buffers,
+7 delay cells and about 840 gates rebuilt by the timing repair, 150 to 210 new buffers in
+every 200 um of the channel, most of them on the long lane nets and on the run queue's nets
+in the west column. Per-group decode, groups in order beside the lanes and the west end's
+units in the channel take the worst cut to about 910 signal nets, and the tree then adds no
+overflow.
 
 Margins
 -------
