@@ -62,3 +62,10 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,reset-1 e reset root at its branches' centre with a feed and repeaters,synthesis of 8055eae,22721,6_final,0.509,0.000,0.105,0,0,not read,35
 2026-12-24,reset-1 f e without double spacing,synthesis of 8055eae,22721,4_groute,not read,not read,not read,overflow,not run,not read,35
 2026-12-24,route-4 make final at 14155e2 with a congestion check after every global route,synthesis of 8055eae,22721,5_route stopped on the routed repair's report,0.937,0.000,0.099,76,not run,not read,35
+2026-12-24,place-9 attempt 1 cells named by unit and the row builder held in regions,synthesis of 8055eae with the hierarchy kept,22764,2_place,not read,not read,not read,85382,not run,not read,45
+2026-12-24,place-9 attempt 2 bit groups built in place,synthesis of 8055eae with the groups in place,26558,4_groute,1.238,0.000,0.100,1,not run,not read,45
+2026-12-24,place-9 2b dictionary beside the lanes and 35 um margins,synthesis of 8055eae with the groups in place,26558,2_place,not read,not read,not read,6642,not run,not read,45
+2026-12-24,place-9 attempt 3 c4 35 um margins,synthesis of 8055eae with the groups in place,26558,5_route,0.909,0.000,0.105,0,0,not read,45
+2026-12-24,place-9 attempt 3 c6 west end's units in regions and gate copies within 150 um,synthesis of 8055eae with the groups in place,26558,5_route,0.360,0.000,0.096,0,0,not read,45
+2026-12-24,place-9 attempt 3 full6 with the reset tree and the chain-end and gap-tap fixes,synthesis of 8055eae with the groups in place,26564,6_final,0.676,0.000,0.099,0,0,not read,45
+2026-12-24,place-9 x1 parser flat and four units in place,synthesis of 8055eae with four units in place,26424,4_groute,not read,not read,not read,1034 gcells,not run,not read,45
