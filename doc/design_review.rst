@@ -8,7 +8,8 @@ every fix. Findings R1 to R11 are from the review of the plan. S1 to S6 are from
 round on the unit-level design, before the RTL. L1 to L4 are from a third round on the
 layout of the synthesized design, and changed the floorplan, the clock tree and the
 configuration crossing. A fourth round reviewed the bit-group restructure of the row builder
-and gave L5 to L7.
+and gave L5 to L7. A fifth round reviewed the floorplan at the specified 45% of run record
+Placement 9 and the clock structure, and gave L8 to L12.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,45 @@ and gave L5 to L7.
        reports both as undriven and unused.
      - Both declarations removed. Neither had a cell, so the netlist is unchanged.
      - lint of the RTL (no undriven or unused signal in the top module)
+   * - L8
+     - serious
+     - A gated tree may stay without delay cells while its latest register is within 0.3 ns
+       of the deepest gated tree, and each tree may hold 0.25 ns of skew, so a register may
+       arrive 0.55 ns before the latest in the estimate. The estimate reads the gated trees
+       up to 0.33 ns early, so on the extracted layout the spread can reach 0.88 ns, over the
+       0.7 ns limit.
+     - The construction rules bound the skew only in the estimate. The limit is checked on
+       the extracted final layout at every corner over all sinks, macros included, and make
+       final stops above 0.7 ns (run record Release 4 gives the released figure).
+     - clock report of the final layout, run record Release 4
+   * - L9
+     - minor
+     - The track budget gave 11 or 12 met3 tracks a gcell, where the 0.68 um pitch puts 10.15
+       in 6.9 um. By the geometric count the worst cut of the 45% layout after placement is
+       97% full, not 92%.
+     - The figures are the router's own capacity, which decides overflow. The section Track
+       budget says so.
+     - run record Placement 9 (the router's grid), the route stage's congestion reports
+   * - L10
+     - minor
+     - At 45% the core is 1.98:1 but the die, 2,199.72 x 1,175.04 um, is 1.87:1, outside the
+       1.9 to 2.1 band.
+     - The requirement asks for an outline about twice as wide as tall, and the band is the
+       core's by the plan. Margins narrow enough for the die's band would not leave the about
+       30 um that the run banks' port-0 nets need (L11). The 35% die is 1.84:1 for the same
+       reason.
+     - floorplan check (outline band on the core)
+   * - L11
+     - minor
+     - The 45% outline's margins were said to need about 24 um for the turned run banks'
+       port-0 nets, but write data, address and mask are at least 42 nets, about 30 um.
+     - Run record Placement 9 gives 42 nets and about 30 um, which its 35 um margins hold.
+     - route stage's congestion reports of that run (no overflow)
+   * - L12
+     - minor
+     - The per-group decode adds 21,092 um2 of cells, a core 21.4 um taller at 45%, not 16 um.
+       With the 408 rows that the formula asks for the die would be 1,180.48 um tall, and the
+       built 406 rows give 45.7%.
+     - Both dies (2,596,700 and 2,584,760 um2) are within the limit of 2,620,000. The rows are
+       chosen for the grid offset, and 45.7% is within the floorplan check's 1% of 45%.
+     - floorplan check of that run (utilization)
