@@ -785,6 +785,18 @@ its pins no antenna data, so long met4 wires that ended on them broke the side-a
 sign-off while the router's own check saw nothing. Each reset pin also gets a port buffer,
 which the general port buffering passes over because the pin feeds an asynchronous clear.
 
+The core reset synchronizer's output reaches its 826 clear and set pins through a planned
+buffer tree, built after global placement and before any repair. Its pins are grouped along
+the longer side of their spread into leaves of at most 56 pins within 300 um (half the
+perimeter), each driven by a buf_8 at its centre. Branch buffers (buf_16) at the centre of
+at most eight leaves, a root at the centre of the branches and a feed beside the
+synchronizer complete it, with a repeater wherever a buffer stands more than 800 um from its
+driver. The tree's cells and nets are marked so that no repair rebuilds them. The reset
+report of the final layout fails on more than six buffer levels, on levels that differ by
+more than two between pins, on a missed recovery or removal slack at ss or ff, and on a
+missed slew or load limit at a pin of the tree. ring_rst_n reaches its 58 pins through two
+buffers and needs no tree.
+
 The tie cells (conb_1) and the and2_0 cells carry one site of padding on either side at
 every legalization, because their implant shapes break the npc.2 rule beside some
 neighbours.
