@@ -174,7 +174,7 @@ flop and feeds the next copy's ring_din, so a copy whose ring_clk pin arrives la
 that of the copy before it, by more than the link's hold margin in the models, misses hold
 on that link. The top balances those pins or adds delay on the links.
 
-.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 3
+.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 4
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -186,48 +186,48 @@ on that link. The top balances those pins or adds delay on the links.
      - Skew (ns), clock report
    * - clk
      - ss
-     - 3.087
-     - 2.891
-     - 3.287
-     - 0.396
+     - 3.111
+     - 2.837
+     - 3.385
+     - 0.548
    * - clk
      - tt
-     - 1.672
-     - 1.648
-     - 1.910
-     - 0.263
+     - 1.685
+     - 1.619
+     - 1.927
+     - 0.308
    * - clk
      - ff
-     - 1.093
-     - 1.091
+     - 1.103
+     - 1.112
      - 1.328
-     - 0.237
+     - 0.215
    * - ring_clk
      - ss
-     - 2.147
-     - 2.144
-     - 2.154
-     - 0.009
+     - 1.995
+     - 1.983
+     - 2.011
+     - 0.028
    * - ring_clk
      - tt
-     - 1.162
-     - 1.191
-     - 1.202
-     - 0.011
+     - 1.090
+     - 1.110
+     - 1.123
+     - 0.013
    * - ring_clk
      - ff
+     - 0.717
+     - 0.751
      - 0.762
-     - 0.803
-     - 0.814
      - 0.011
 
 The mean arrivals are those of the hand-off sessions, with each corner's own RC rules and a
 buf_2 driving the clock pin, and they are the ones that the SDC files refer to. The other
-columns are the project's clock report of the same layout (run record Release 3), which
+columns are the project's clock report of the same layout (run record Release 4), which
 extracts with the maximum RC rules at every corner and counts the SRAM clock pins, so its
 tt and ff figures read later. The block's clock limits are an insertion of at most 3.5 ns
 and a skew of at most 0.7 ns at every corner, macros included; the released layout meets
-both, with 3.287 ns and 0.396 ns at ss. The timing
+both, with 3.385 ns and 0.548 ns at ss. The timing
 models carry the
 clock tree arcs of both clocks for the top's tree builder.
 
@@ -281,7 +281,7 @@ one corner lay 7 to 28 ps from the mean at the other corners, and the single reg
 chose across all three corners lay 2.2 ps early at ss, 1.4 ps late at tt and 4.9 ps late at
 ff. Both modes refer to the same registers.
 
-.. list-table:: Reference registers, run record Release 3
+.. list-table:: Reference registers, run record Release 4
    :header-rows: 1
    :widths: 12 10 48 15 15
 
@@ -292,34 +292,34 @@ ff. Both modes refer to the same registers.
      - Offset (ps)
    * - clk
      - ss
-     - ``u_row.g_group[7].u_group.g_image[0].entry[19]$_DFF_P_/CLK``
-     - 3.087
-     - +0.54
+     - ``u_sched.g_queue[3].entry[26]$_DFF_P_/CLK``
+     - 3.111
+     - +0.02
    * - clk
      - tt
-     - ``u_sched.g_queue[6].entry[7]$_DFF_P_/CLK``
-     - 1.672
-     - +0.32
+     - ``u_sched.g_queue[2].entry[46]$_DFF_P_/CLK``
+     - 1.685
+     - -0.02
    * - clk
      - ff
-     - ``u_row.g_group[7].u_group.g_image[0].entry[31]$_DFF_P_/CLK``
-     - 1.093
-     - 0.00
+     - ``u_sched.g_table[7].entry[1]$_DFF_P_/CLK``
+     - 1.103
+     - +0.01
    * - ring_clk
      - ss
-     - ``u_ring.segment[47]$_DFFE_PP0P_/CLK``
-     - 2.147
-     - +0.04
+     - ``u_ring.segment[6]$_DFFE_PP0P_/CLK``
+     - 1.995
+     - -0.06
    * - ring_clk
      - tt
-     - ``u_ring.segment[32]$_DFFE_PP0P_/CLK``
-     - 1.162
-     - +0.02
+     - ``u_ring.cfg_shadow[3]$_DFFE_PP0P_/CLK``
+     - 1.090
+     - -0.18
    * - ring_clk
      - ff
-     - ``u_ring_reset.stage1$_DFF_PN0_/CLK``
-     - 0.762
-     - -0.22
+     - ``u_ring.u_ack_sync.stage1$_DFF_PP0_/CLK``
+     - 0.717
+     - +0.02
 
 The registers follow the layout, so another build names others. The ECO revision's SDC
 files name its own.
