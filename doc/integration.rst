@@ -339,7 +339,7 @@ The chip's static IR drop limit is 3% of the supply on each rail, 54 mV at 1.8 V
 chip's supply pins to the cell rails. The block's part runs from its strap ends to its cell
 rails.
 
-.. list-table:: Static IR drop of one copy, run record Release 3
+.. list-table:: Static IR drop of one copy, run record Release 4
    :header-rows: 1
    :widths: 50 50
 
@@ -354,7 +354,7 @@ rails.
    * - left for the chip's grid, supply pins to strap ends
      - 51.1 mV
    * - power of one copy at tt on the workload
-     - 82.3 mW, 52.7 mW of it in the SRAMs (estimate)
+     - 82.2 mW, 52.7 mW of it in the SRAMs (estimate)
 
 The four copies each draw their own current from the chip's grid, so the 2.9 mV is not
 added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
