@@ -215,9 +215,9 @@ without a region. The 45% layout therefore waits for an ECO stage that does not 
 the netlist's shape, for example one that copies the fan-in cones of the changed registers
 from the synthesized patched RTL. The released layout stays at 35%.
 
-The settings of the 45% layout are kept beside this record as runs/2026-12-24-place-9.patch,
-which applies to the commit that adds it (synthesis, settings, floorplan, placement regions,
-clock tree and floorplan check). The flow fixes that hold at any outline (chain ends, the
+The settings of the 45% layout are kept as two patches that apply to the commit that adds
+them: runs/2026-12-24-place-9.patch (settings, floorplan, placement regions, clock tree and
+floorplan check) and, for the synthesis script, tools/place-9-synth.patch. The flow fixes that hold at any outline (chain ends, the
 ECO's register lookups, the congestion checks) are in the flow itself.
 
 What limits 45%
