@@ -18,6 +18,10 @@ set_keep_registers
 
 # sources
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+# every cell is named by its module for the placement regions, and logic is optimized over the borders
+# but for the bit groups, which decode the lane fields themselves so that only the raw fields travel
+set_keep_hierarchy -all -across
+set_keep_hierarchy -in_place bmd_row_group
 link_design
 
 # the rtl places every clock gate; an always-enabled one would otherwise be folded away
@@ -26,12 +30,16 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# the parser's kept decode wires, where the functional ECO joins the layout, stay nets of their own; two
+# of them are equal, and without this one of the two names went
+set_dont_touch [get_nets -hierarchical {*token_length* *token_complete *token_row *token_run *token_runs*}]
+
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # build
 synthesize -stages $out/stages
 write_hints $out/hints
-write_netlist $out/$::env(SYNTH_TOP).v
+write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
 write_register_record $out/registers.tsv
 
 # reports
