@@ -69,13 +69,13 @@ $(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tc
 # global placement, scan stitching and detailed placement
 place: $(BUILD)/2_place.odb
 
-$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) flow/reset_tree.tcl $(SDC) FORCE
+$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) flow/regions.tcl flow/reset_tree.tcl flow/eco_hooks.tcl $(SDC) FORCE
 	$(stamp)
 
 # clock tree, timing repair at both corners and detailed placement
 cts: $(BUILD)/3_cts.odb $(BUILD)/reports/clock_3_cts.pass
 
-$(BUILD)/cts.sha256: $(BUILD)/2_place.odb $(SETTINGS) flow/cts.tcl $(SDC) FORCE
+$(BUILD)/cts.sha256: $(BUILD)/2_place.odb $(SETTINGS) flow/cts.tcl flow/eco_hooks.tcl $(SDC) FORCE
 	$(stamp)
 
 # global route, antenna repair, detailed route and fill

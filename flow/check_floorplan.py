@@ -19,8 +19,8 @@ BUFFERS = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal)")
 INVERTERS = re.compile(r"^sky130_fd_sc_hd__(clk)?inv")
 SETTING_NAMES = [
     "utilization_specified", "macro_width", "macro_height", "column_pitch", "macro_halo",
-    "macro_grid", "macro_grid_offset", "inset_banks", "bank_inset", "tap_cell", "tap_reach", "signal_layers",
-    "supply_layer", "pin_layer_horizontal", "pin_layer_vertical", "clock_pin",
+    "macro_grid", "macro_grid_offset", "macro_grid_tolerance", "inset_banks", "bank_inset", "tap_cell", "tap_reach", "signal_layers",
+    "supply_layer", "flipped_banks", "pin_layer_horizontal", "pin_layer_vertical", "clock_pin",
     "scan_in_port", "scan_out_port", "scan_enable", "sync_first_stage",
     "tech_lef", "cell_lef", "sram", "sram_lef", "macros", "stream_ports",
     "bitmap_ports", "south_ports", "aspect_min", "aspect_max",
@@ -242,6 +242,8 @@ def main():
         inset = float(settings["bank_inset"]) if bank in settings["inset_banks"].split() else 0.0
         want_y = core_y1 - height - inset if row == "north" else core_y0 + inset
         want_orient = "N" if row == "north" else "FS"
+        if bank in settings["flipped_banks"].split():
+            want_orient = {"N": "S", "FS": "FN"}[want_orient]
         ok = (abs(x - want_x) < 0.006 and abs(y - want_y) < 0.006 and part["orient"] == want_orient
               and part["status"] in ("FIXED", "FIRM"))
         top = y + height
@@ -251,7 +253,7 @@ def main():
                    f"planned ({want_x:.3f}, {want_y:.3f}) {want_orient}, top edge {offset:.2f} um above the grid")
         if row == "north":
             target = float(settings["macro_grid_offset"])
-            check.item(f"grid {bank}", abs(offset - target) <= 0.3,
+            check.item(f"grid {bank}", abs(offset - target) <= float(settings["macro_grid_tolerance"]),
                        f"top edge {offset:.2f} um above a multiple of {settings['macro_grid']} um, aim {target}")
         on_grid = all(abs(value * 200 - round(value * 200)) < 1e-6 for value in (x, y))
         check.item(f"manufacturing grid {bank}", on_grid, f"({x:.3f}, {y:.3f})")
@@ -353,7 +355,9 @@ def main():
                    f"{len(names)} ports on the {edge} edge from {low:.1f} to {high:.1f} um on {layer}"
                    + (f", {len(wrong)} elsewhere such as {wrong[0]}" if wrong else ""))
 
-    edge_check("stream", ports(settings["stream_ports"]), "left", core_y0, die[3] / 2,
+    inset = float(settings["bank_inset"])
+    edge_check("stream", ports(settings["stream_ports"]), "left", south_top + inset + halo,
+               north_bottom - inset - halo,
                settings["pin_layer_horizontal"])
     edge_check("bitmap", ports(settings["bitmap_ports"]), "right", south_top + halo, north_bottom - halo,
                settings["pin_layer_horizontal"])

@@ -15,24 +15,9 @@ set db [ord::get_db]
 proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
-# the parser's kept decode nets, where the short run pair ECO joins the layout, and their drivers stay
-# as synthesis built them through every repair from here on; the timing repair had rebuilt one of them
-set eco_hook_pattern {^u_parser\.token_(length|complete|row|run|runs)(\\?\[[0-9]\\?\])?$}
-set eco_hook_count 10
-set hooks 0
-foreach net [$block getNets] {
-  if {![regexp $eco_hook_pattern [$net getName]]} continue
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-  incr hooks
-}
-if {$hooks != $eco_hook_count} {
-  error "cts: $hooks of the $eco_hook_count kept decode nets found"
-}
+# the ECO's kept decode nets, held since placement, stay held
+source [file join [file dirname [info script]] eco_hooks.tcl]
+hold_eco_hooks $block cts
 
 # regions from the core and the macros
 set core [$block getCoreArea]
@@ -77,16 +62,17 @@ proc tap_of {x} {
   return $found
 }
 
-# clock gate copies by tap. A gate whose registers lie under several taps, or number more than 64 under
-# one, gets a copy for each further group, which is split along the longer side of its spread. A copy
-# shares the enable and test enable nets of its original, so the equivalence check proves it as an enable.
+# clock gate copies by tap. A gate whose registers lie under several taps, number more than 64 under one,
+# or spread further than 150 um, gets a copy for each further group, which is split along the longer side
+# of its spread. The tree below the gates sets the insertion of the whole clock, since the other branches
+# are delayed to match, and a spread gate needed four buffer levels. A copy shares the enable and test
+# enable nets of its original, so the equivalence check proves it as an enable.
 set clock_net [$block findNet $clock_pin]
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set copy_size 64
+set copy_spread 150.0
+set copy_least 2
 proc split_loads {loads} {
-  if {[llength $loads] <= $::copy_size} {
-    return [list $loads]
-  }
   set points {}
   foreach load $loads {
     set box [[$load getInst] getBBox]
@@ -94,6 +80,11 @@ proc split_loads {loads} {
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set spread [um [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]]
+  set spread_out [expr {$spread > $::copy_spread && [llength $loads] >= 2 * $::copy_least}]
+  if {[llength $loads] <= $::copy_size && !$spread_out} {
+    return [list $loads]
+  }
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
@@ -255,6 +246,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# a turned run bank has its port-0 clock pin on its east edge near the die edge, 400 um up the gap from the
+# channel, where the column's tree left a slew of 0.2 ns at tt; such a pin gets a tap of its own in the gap
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {abs($x - [um [$box xMax]]) > 2 || ($y > $band_y0 - 100 && $y < $band_y1 + 100)} continue
+    set name [expr {$y > $channel_y ? "north_gap" : "south_gap"}]
+    dict set strips $name [list [expr {$x - 2}] [expr {$y - 2}] [expr {$x + 2}] [expr {$y + 2}] \
+      [expr {$x + $macro_halo + 4}] $y]
+  }
+}
+
 dict for {strip box} $strips {
   lassign $box x0 y0 x1 y1 tap_x tap_y
   set gates($strip) {}
@@ -289,10 +297,14 @@ dict for {strip box} $strips {
   }
 
   set tap_point($strip) [list $tap_x $tap_y]
+  set feed_point $tap_point($strip)
+  if {[string match *_gap $strip]} {
+    set feed_point [list $tap_x [expr {$tap_y > $channel_y ? $band_y1 : $band_y0}]]
+  }
   set nearest {}
   foreach tap $taps {
     lassign $tap_point($tap) x y
-    lappend nearest [list $tap [expr {abs($x - [lindex $tap_point($strip) 0]) + abs($y - [lindex $tap_point($strip) 1])}]]
+    lappend nearest [list $tap [expr {abs($x - [lindex $feed_point 0]) + abs($y - [lindex $feed_point 1])}]]
   }
   set strip_feed($strip) [lindex [lsort -real -index 1 $nearest] 0 0]
   puts [format "cts: %-11s tap at %7.1f %6.1f for %2d clock gates and %d sinks, on the %s branch" $strip {*}$tap_point($strip) \
@@ -458,6 +470,12 @@ dict for {strip box} $strips {
     set feed_y [expr {min([lindex $tap_point($strip) 1], $channel_y)}]
     set branch [clock_buffer clk_${strip}_1 $branch_cell [lindex $corner 0] $feed_y $split_net]
     puts [format "cts: %-11s tap at %7.1f %6.1f, fed from the trunk at %.1f %.1f" $strip {*}$tap_point($strip) [lindex $corner 0] $feed_y]
+  }
+  if {[string match *_gap $strip]} {
+    # the gap's tap is reached from a buffer at the gap's mouth on the channel, so that the branch
+    # carries no wire up the gap
+    set mouth_y [expr {[lindex $tap_point($strip) 1] > $channel_y ? $band_y1 : $band_y0}]
+    set branch [clock_buffer clk_${strip}_1 $branch_cell [lindex $tap_point($strip) 0] $mouth_y $branch]
   }
   set net [clock_buffer clk_${strip}_tap $tap_cell_master {*}$tap_point($strip) $branch]
   lappend gate_nets [$net getName]

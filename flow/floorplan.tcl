@@ -71,15 +71,29 @@ if {$aspect < $aspect_min || $aspect > $aspect_max} {
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
-# rows from the utilization; the core then moves up by whole met1 tracks so that the north
-# macros' top edge sits just above a routing grid line
+# rows from the utilization. The core's lower edge lies on the row grid, so the row count and
+# up to three rows of extra margin are chosen to put the north macros' top edge just above a
+# routing grid line, with the fewest rows changed
 set core_x0 [expr {ceil($core_margin_x / $site_width) * $site_width}]
-set core_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
-set rows [expr {int(round($core_width / $aspect / $row_height))}]
+set margin_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
+set rows_aim [expr {int(round($core_width / $aspect / $row_height))}]
+set best {}
+foreach change {0 -1 1 -2 2 -3 3 -4 4} {
+  foreach extra {0 1 2 3} {
+    set rows [expr {$rows_aim + $change}]
+    set y0 [expr {$margin_y0 + $extra * $row_height}]
+    set offset [expr {fmod($y0 + $rows * $row_height, $macro_grid)}]
+    set error [expr {abs($offset - $macro_grid_offset)}]
+    set error [expr {min($error, $macro_grid - $error)}]
+    if {$best eq "" || $error < [lindex $best 0] - 0.05} {
+      set best [list $error $rows $y0]
+    }
+  }
+}
+lassign $best grid_error rows core_y0
 set core_height [expr {$rows * $row_height}]
-set offset [expr {fmod($core_y0 + $core_height, $macro_grid)}]
-set shift [expr {fmod($macro_grid_offset - $offset + $macro_grid, $macro_grid)}]
-set core_y0 [expr {$core_y0 + round($shift / $track_pitch) * $track_pitch}]
+puts [format "floorplan: %d rows (aim %d), core from %.2f um, top edge %.2f um off the grid aim" \
+  $rows $rows_aim $core_y0 $grid_error]
 
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
@@ -112,7 +126,11 @@ foreach {bank column row pattern} $macros {
     set y [expr {$core_y0 + $inset}]
   }
   set inst $macro_inst($bank)
-  $inst setOrient $orientation($row)
+  set orient $orientation($row)
+  if {$bank in $flipped_banks} {
+    set orient $flipped($orient)
+  }
+  $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   set box [$inst getBBox]
   if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
@@ -206,8 +224,12 @@ set_routing_layers -signal $signal_layers
 set channel_y0 [expr {$south_top + $macro_halo}]
 set channel_y1 [expr {$north_bottom - $macro_halo}]
 set west_end [expr {$core_x0 + $west_column - $macro_halo}]
+# the stream enters the channel straight from the west edge, beside the parser; the west
+# column beside the run banks has no vertical tracks to spare
+set west_channel_y0 [expr {$south_top + $bank_inset + $macro_halo}]
+set west_channel_y1 [expr {$north_bottom - $bank_inset - $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports $stream_ports] \
-  -region [format "left:%.2f-%.2f" [expr {$core_y0 + 20}] [expr {$die_y1 / 2}]]
+  -region [format "left:%.2f-%.2f" [expr {$west_channel_y0 + 5}] [expr {$west_channel_y1 - 5}]]
 set_io_pin_constraint -pin_names [get_ports $bitmap_ports] \
   -region [format "right:%.2f-%.2f" [expr {$channel_y0 + 5}] [expr {$channel_y1 - 5}]]
 # the south pins share the narrow west column, so they stand on every track

@@ -9,31 +9,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $rc_rules
 set_dont_use $dont_use_cells
 
-# channel between the macro rows, inside the halos
 set block [ord::get_db_block]
-set channel_y0 0
-set channel_y1 1e9
-set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMax] < $die_middle} {
-    set channel_y0 [expr {max($channel_y0, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
-  } else {
-    set channel_y1 [expr {min($channel_y1, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}]
-  }
-}
 
-# the lanes' words and the row builder's slices cross here; a lower density leaves their wires tracks
-set core [$block getCoreArea]
-set crossbar_x1 [ord::dbu_to_microns [$core xMax]]
-set crossbar_x0 [expr {$crossbar_x1 - $column_pitch - $macro_width / 2}]
-set crossbar_blockage [create_blockage -region [list $crossbar_x0 $channel_y0 $crossbar_x1 $channel_y1] \
-  -max_density $crossbar_density]
+# the ECO's kept decode nets and their drivers, held before any repair
+source [file join [file dirname [info script]] eco_hooks.tcl]
+hold_eco_hooks $block place
 
-# first global placement; swelling for routes is capped so that the rest of the channel is not packed full
+# first global placement in regions; swelling for routes is capped so that the rest of the channel is not packed full
+source [file join [file dirname [info script]] regions.tcl]
 global_placement -timing_driven -density $place_density -routability_max_density $place_max_density
-odb::dbBlockage_destroy $crossbar_blockage
+foreach {group region} $placement_groups {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -107,8 +95,16 @@ source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 repair_design
 
-# the tie cells break the implant rule beside some neighbours
+# the tie cells break the implant rule beside some neighbours, and the parser's registers keep free
+# sites beside them for the functional ECO in the length decode
 set_placement_padding -masters $padded_cells -left 1 -right 1
+set parser_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp $parser_pattern [$inst getName]]} {
+    lappend parser_registers [$inst getName]
+  }
+}
+set_placement_padding -instances $parser_registers -right $parser_padding
 detailed_placement
 check_placement
 

@@ -44,15 +44,13 @@ set corner_rc(tt) nom
 
 # outline
 set site unithd
-# the specification's 45% left a channel that the lane crossbar could not route
-# (runs/2026-12-23-place-4.rst, -6.rst, -7.rst); the floorplan is built at 35% until that is solved
 set utilization_specified 0.45
-set utilization 0.35
+set utilization 0.45
 set aspect_min 1.9
 set aspect_max 2.1
-# the north and south margins carry the run banks' port 1, whose pins face the die edge
+# the north and south margins carry the run banks' write-port nets round the macros, about 24 um of met3
 set core_margin_x 5.0
-set core_margin_y 50.0
+set core_margin_y 35.0
 set row_height 2.72
 set site_width 0.46
 
@@ -67,19 +65,28 @@ set macros {
 }
 set macro_width 683.1
 set macro_height 416.54
-set column_pitch 743.1
+set column_pitch 728.1
 set orientation(north) R0
 set orientation(south) MX
+# the run banks are read through port 1, whose data and clock pins lie on the macro's top edge, and the
+# read data has only the half cycle after the falling edge. These two are turned so that edge faces the
+# channel, and mirrored east to west as well, so that the write port's data and address, which have a
+# whole cycle, take the path round the macro through the gap to column 2 and not the narrow west column.
+set flipped_banks {run_bank0 run_bank1}
+set flipped(R0) R180
+set flipped(MX) MY
 set macro_halo 10.0
-# the run banks' read data leaves on the edge that faces the die edge; rows between that
+# the run banks' write data leaves on the edge that faces the die edge; rows between that
 # edge and the core edge hold the buffers, since the pins allow about 28 fF of load and the
 # nets run round the macro; 4 x 6.9 um keeps the top edge on the routing grid
 set inset_banks {run_bank0 run_bank1}
 set bank_inset 27.6
 
-# the channel between the macro gaps routed best with each top edge this far above the grid
+# the channel between the macro gaps routed with each top edge from 0.8 to 1.5 um above the
+# 6.9 um grid, and overflowed at 2.5 and 3.6, so the aim is the middle of that window
 set macro_grid 6.9
-set macro_grid_offset 0.8
+set macro_grid_offset 1.15
+set macro_grid_tolerance 0.35
 set track_pitch 0.34
 
 # taps
@@ -145,10 +152,28 @@ set scan_pairs {
 # placement
 set place_density 0.55
 set place_max_density 0.85
-# density over the crossbar of the lanes and the row builder, from the middle of column 2 to the east core edge
-set crossbar_density 40
+# regions held through global placement: the bit groups and the lanes in the channel under columns 2
+# and 3, the run queue's table under column 1
+set lane_pattern {^g_lane\\?\[}
+set group_pattern {^u_row\.g_group\\?\[%d\\?\]\.}
+set groups 8
+set row_region_density 0.55
+set output_reserve 60.0
+# the lanes' centre east of the gap between columns 2 and 3, which leaves the west end's units room
+set row_shift 40.0
+# the west end's units in order from the core's west edge, each with its density
+set west_regions {
+  parser    {^u_parser\.}    0.60
+  run_queue {^u_run_queue\.} 0.60
+  sched     {^u_sched\.}     0.60
+}
+set region_start 0.0
+set region_spacing 5.0
+# free sites right of each parser register, room for the functional ECO in the length decode
+set parser_pattern {^u_parser\.}
+set parser_padding 2
 # the west column holds the south pins and the clock root; its logic spills into the channel
-set min_west_column 90.0
+set min_west_column 50.0
 
 # reset tree from the core reset synchronizer, built before repair; the sinks per leaf and the leaf's
 # span (half perimeter) bound a leaf's load, a cluster of fewer than reset_leaf_min sinks joins its
