@@ -138,6 +138,47 @@ foreach name $hooks {
   }
 }
 
+# The rules below find a hook's readers on the base layout, so they rely on each hook net joining the same
+# cell pins as in the synthesized netlist: placement and every later repair hold the hooks and their
+# drivers. A repair that moved a reader to another net of the same function (the run queue's reader of
+# token_runs[0] had gone to the header bit's inverse) would give an ECO that the proof rejects.
+proc synth_connections {names} {
+  set wanted [dict create]
+  foreach name $names { dict set wanted $name {} }
+  set channel [open [file join $::base synth $::design.v]]
+  set cell ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s+sky130_fd_sc_hd__\S+\s+(\S+)\s+\($} $line -> cell]} continue
+    if {$cell ne "" && [regexp {^\s+\.(\w+)\((\S+)\s*\)} $line -> pin wire]} {
+      set wire [string map {\\ {}} $wire]
+      if {[dict exists $wanted $wire]} { dict lappend wanted $wire "[string map {\\ {}} $cell]/$pin" }
+    }
+  }
+  close $channel
+  return $wanted
+}
+set held_names $hooks
+if {[$block findNet [stored u_parser.token_length\[0\]]] ne "NULL"} { lappend held_names u_parser.token_length\[0\] }
+set moved_hooks {}
+dict for {name expected} [synth_connections $held_names] {
+  set net [$block findNet [stored $name]]
+  if {$net eq "NULL"} {
+    lappend moved_hooks "$name (no net of that name)"
+    continue
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    lappend found "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  }
+  if {[lsort $found] ne [lsort $expected]} {
+    lappend moved_hooks "$name (synthesis: [lsort $expected]; layout: [lsort $found])"
+  }
+}
+if {[llength $moved_hooks] > 0} {
+  error "eco: the base layout's hooks do not join the pins that synthesis gave them: [join $moved_hooks {; }]"
+}
+puts "eco: [llength $held_names] hooks join the same pins as in the synthesized netlist"
+
 # token_length[0] is the same function as token_row in the base, and where synthesis keeps it as a net
 # of its own, some readers of the row class read it; it is a root of token_row
 set row_alias u_parser.token_length\[0\]
@@ -158,54 +199,17 @@ proc combinational {inst} {
   return [expr {[$master getType] eq "CORE" && ![$master isSequential]}]
 }
 
-# output functions of a master, by pin
-proc master_function {master} {
-  set cell [lindex [get_lib_cells */[$master getName]] 0]
-  if {$cell eq ""} { return [$master getName] }
-  set function {}
-  foreach pin [get_lib_pins -of_objects $cell] {
-    if {[get_property $pin direction] eq "output"} { lappend function [get_property $pin name] [get_property $pin function] }
-  }
-  return $function
-}
-
-# the roots of a hook: the net ahead of any buffers that the layout put in front of it, and the
-# outputs of any copies of its driver on the same inputs, which the layout makes to split its loads.
-# A copy is matched by its function, since the repair sizes it for its own loads (an inv_1 beside
-# an inv_2 driver).
+# the root of a hook is its own net. The check above holds it to the pins that synthesis gave it, and
+# synthesis gives the readers of a kept wire that wire, so another net of the same function in the base
+# (the header bit's inverse, equal to token_runs[0]) is no hook: its readers keep their base value.
 proc hook_roots {name} {
   set net [net_named $name]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} { error "eco: hook $name has no driver" }
-    set inst [$driver getInst]
-    if {![buffer_master [$inst getMaster]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  set roots [list $net]
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
-  }
-  set function [master_function [$inst getMaster]]
-  foreach iterm [loads_of [lindex $inputs 1]] {
-    set other [$iterm getInst]
-    if {$other eq $inst || ![combinational $other] || [master_function [$other getMaster]] ne $function} continue
-    set same 1
-    foreach {pin input} $inputs {
-      if {[[$other findITerm $pin] getNet] ne $input} { set same 0 }
-    }
-    if {!$same} continue
-    foreach output [$other getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend roots [$output getNet] }
-    }
-  }
-  foreach root $roots {
-    set driver [[driver_of $root] getInst]
-    puts [format "eco: hook %s at %s, driven by %s (%s), %d loads" $name [$root getName] [$driver getName] \
-      [[$driver getMaster] getName] [llength [loads_of $root]]]
-  }
-  return $roots
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { error "eco: hook $name has no driver" }
+  set inst [$driver getInst]
+  puts [format "eco: hook %s at %s, driven by %s (%s), %d loads" $name [$net getName] [$inst getName] \
+    [[$inst getMaster] getName] [llength [loads_of $net]]]
+  return [list $net]
 }
 
 # base locations, to count the cells that move
