@@ -94,7 +94,12 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 EQ_NETLIST ?= $(BUILD)/2_place.v
 EQ_DIR = $(BUILD)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 
-$(EQ_DIR)/pass: $(EQ_NETLIST) $(RTL) $(SRAM_LIB)
+# the proof runs again when the content of the netlist or the rtl changes, also where make is told to take
+# the netlist as old (the ECO level's -o), which had left a pass of an earlier ECO netlist standing
+$(EQ_DIR).sha256: $(EQ_NETLIST) $(RTL) $(SRAM_LIB) FORCE
+	$(stamp)
+
+$(EQ_DIR)/pass: $(EQ_DIR).sha256
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB) --remove-port scan_out \
