@@ -668,6 +668,44 @@ foreach inst $flops {
 
 source [file join $root flow eco_scan.tcl]
 
+# A base driver that the new loads bring within 15% of its capacitance limit at ss keeps only its base
+# loads, and the new ones move behind a buffer of their own. The entry selects had taken an inv_1 of the
+# run queue's buffer tree to 121 fF against its 115 fF limit in sign-off.
+estimate_parasitics -placement
+set limits [file join $reports 5_eco_capacitance.rpt]
+report_check_types -max_capacitance -max_count 400 -corner ss -digits 4 > $limits
+set channel [open $limits]
+set rows [split [read $channel] \n]
+close $channel
+foreach row $rows {
+  if {![regexp {^(\S+)/(\w+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $row -> driver_name pin limit load slack]} continue
+  if {$slack > 0.15 * $limit} continue
+  set driver [$block findInst [stored $driver_name]]
+  if {$driver eq "NULL" || $driver in $added} continue
+  set net [[$driver findITerm $pin] getNet]
+  set load_pins {}
+  set xs 0
+  set ys 0
+  foreach iterm [loads_of $net] {
+    if {[$iterm getInst] ni $added} continue
+    lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [centre $iterm] x y
+    incr xs $x
+    incr ys $y
+  }
+  if {[llength $load_pins] == 0} continue
+  set count [llength $load_pins]
+  set relief_point [list [ord::dbu_to_microns [expr {$xs / $count}]] [ord::dbu_to_microns [expr {$ys / $count}]]]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -location $relief_point -load_pins $load_pins \
+    -buffer_name eco_relief -net_name eco_relief]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend added $buffer
+  set located($buffer) 1
+  lappend touched [$net getName] [[[$buffer findITerm X] getNet] getName]
+  puts [format "eco: %s at %.1f of %.1f fF, its %d new loads behind %s" $driver_name [expr {$load * 1000}] \
+    [expr {$limit * 1000}] $count [$buffer getName]]
+}
+
 # legal sites for the new cells alone
 set locked {}
 foreach inst [$block getInsts] {
