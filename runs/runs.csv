@@ -70,3 +70,5 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,place-9 attempt 3 full6 with the reset tree and the chain-end and gap-tap fixes,synthesis of 8055eae with the groups in place,26564,6_final,0.676,0.000,0.099,0,0,not read,45
 2026-12-24,place-9 x1 parser flat and four units in place,synthesis of 8055eae with four units in place,26424,4_groute,not read,not read,not read,1034 gcells,not run,not read,45
 2026-12-24,release-4 make signoff on a clean checkout of a1d1eaa (files of 59deddc),synthesis of 8055eae and of the patched RTL,22721,6_final,0.390,0.000,0.092,0,0,314998,35
+2026-12-25,eco-3 base rebuilt with the decode nets held from placement,synthesis of 8055eae with the groups in place,26558,6_final,0.821,0.000,0.092,0,0,321859,45
+2026-12-25,eco-3 ECO on that base with each hook its own net and the capacitance relief,synthesis of the patched RTL with the groups in place,26569,6_final,0.481,0.000,0.092,0,0,322776,45
