@@ -107,10 +107,10 @@ Placement 9 and the clock structure, and gave L8 to L12.
      - minor
      - 45% utilization held only for a 16.6 um halo that the plan did not state, and
        sign-off's utilisation_pct, which counts the macros, would show a far higher figure.
-     - Utilization is defined with 10 um halos, and the README shows both figures. The
-       floorplan is built at 35% with a 90 um west column, and the specified 45% stays open
-       (L1).
-     - floorplan check (utilization by that definition, 45% reported as open)
+     - Utilization is defined with 10 um halos, and the README shows both figures. Release
+       1.0 was built at 35% (L1), and release 1.1 is built at the specified 45% on the
+       outline of run record Placement 9.
+     - floorplan check (utilization by that definition, 45.7% against the aim of 45%)
    * - S1
      - serious
      - A slow stream with rows of one RUN_E each. The decoder held the other half of a run
@@ -166,12 +166,12 @@ Placement 9 and the clock structure, and gave L8 to L12.
        by 2,544 tracks (177% at the lanes), by 1,503 with a 40% density limit over the
        crossbar, and by 2,261 with 50 um margins once the clock tree and its repair were in
        (414% in the 40 um west column).
-     - The floorplan is built at 35% with a 90 um west column, and the density limit over the
-       crossbar is kept for global placement. A sweep from 30% to 40% routed clean up to 36%.
-       The specified 45% stays open. It needs fewer wires across the row builder, for example
-       the rotation repeated at each slice pair, which costs area.
-     - run records Placement 4, Placement 6 and Placement 7, floorplan check (45% reported as
-       open)
+     - Release 1.0 was built at 35% with a 90 um west column. A sweep from 30% to 40% routed
+       clean up to 36%. Release 1.1 reaches 45% with each bit group built in place, so that
+       it decodes the raw lane fields itself, and the units held in order along the channel
+       during global placement.
+     - run records Placement 4, Placement 6, Placement 7 and Placement 9, the route stage's
+       congestion reports, floorplan check (45.7%)
    * - L2
      - serious
      - The run banks' port-1 read data, clock and two address pins face the die edge. With

@@ -102,7 +102,7 @@ Placement
 
 The block is a rectangle whose size is derived in Gizycko-BMD specification, section
 Floorplan. The LEF of the delivered build gives the exact size, and the figures below are
-those of run record Sign-off 4, the same outline as run record Hand-off 1.
+those of run record Release 5, the outline of run record Placement 9.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +111,11 @@ those of run record Sign-off 4, the same outline as run record Hand-off 1.
    * - Item
      - Value
    * - die (LEF SIZE)
-     - 2,269.64 x 1,232.5 um
+     - 2,199.72 x 1,175.04 um
    * - core
-     - 2,259.52 x 1,123.36 um
+     - 2,189.60 x 1,104.32 um
    * - margins from core to die
-     - 5 um west and east, 50 um north and south, rounded to whole sites and rows
+     - 5 um west and east, 35 um north and south, rounded to whole sites and rows
    * - layers used by the block
      - met1 to met4 everywhere, met5 for the supply straps only
 
@@ -126,7 +126,7 @@ those of run record Sign-off 4, the same outline as run record Hand-off 1.
    * - Edge
      - Ports
      - Layer
-   * - west, southern half
+   * - west, level with the channel between the run banks (y = 648 to 681 um)
      - in_data, in_valid, in_ready
      - met3
    * - east, within the channel between the macro rows
@@ -174,7 +174,7 @@ flop and feeds the next copy's ring_din, so a copy whose ring_clk pin arrives la
 that of the copy before it, by more than the link's hold margin in the models, misses hold
 on that link. The top balances those pins or adds delay on the links.
 
-.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 4
+.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 5
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -186,50 +186,49 @@ on that link. The top balances those pins or adds delay on the links.
      - Skew (ns), clock report
    * - clk
      - ss
-     - 3.111
-     - 2.837
-     - 3.385
-     - 0.548
+     - 2.821
+     - 2.663
+     - 2.973
+     - 0.310
    * - clk
      - tt
-     - 1.685
-     - 1.619
-     - 1.927
-     - 0.308
+     - 1.540
+     - 1.517
+     - 1.712
+     - 0.195
    * - clk
      - ff
-     - 1.103
-     - 1.112
-     - 1.328
-     - 0.215
+     - 1.011
+     - 1.045
+     - 1.198
+     - 0.153
    * - ring_clk
      - ss
-     - 1.995
-     - 1.983
-     - 2.011
-     - 0.028
+     - 1.551
+     - 1.543
+     - 1.576
+     - 0.033
    * - ring_clk
      - tt
-     - 1.090
-     - 1.110
-     - 1.123
-     - 0.013
+     - 0.824
+     - 0.848
+     - 0.883
+     - 0.035
    * - ring_clk
      - ff
-     - 0.717
-     - 0.751
-     - 0.762
-     - 0.011
+     - 0.541
+     - 0.566
+     - 0.595
+     - 0.030
 
 The mean arrivals are those of the hand-off sessions, with each corner's own RC rules and a
 buf_2 driving the clock pin, and they are the ones that the SDC files refer to. The other
-columns are the project's clock report of the same layout (run record Release 4), which
+columns are the project's clock report of the same layout (run record Release 5), which
 extracts with the maximum RC rules at every corner and counts the SRAM clock pins, so its
 tt and ff figures read later. The block's clock limits are an insertion of at most 3.5 ns
 and a skew of at most 0.7 ns at every corner, macros included; the released layout meets
-both, with 3.385 ns and 0.548 ns at ss. The timing
-models carry the
-clock tree arcs of both clocks for the top's tree builder.
+both, with 2.973 ns and 0.310 ns at ss. The timing models carry the clock tree arcs of both
+clocks for the top's tree builder.
 
 Port timing
 ===========
@@ -281,7 +280,7 @@ one corner lay 7 to 28 ps from the mean at the other corners, and the single reg
 chose across all three corners lay 2.2 ps early at ss, 1.4 ps late at tt and 4.9 ps late at
 ff. Both modes refer to the same registers.
 
-.. list-table:: Reference registers, run record Release 4
+.. list-table:: Reference registers, run record Release 5
    :header-rows: 1
    :widths: 12 10 48 15 15
 
@@ -292,34 +291,34 @@ ff. Both modes refer to the same registers.
      - Offset (ps)
    * - clk
      - ss
-     - ``u_sched.g_queue[3].entry[26]$_DFF_P_/CLK``
-     - 3.111
-     - +0.02
+     - ``u_run_queue.g_table[1].g_row[29].count[10]$_DFF_P_/CLK``
+     - 2.821
+     - +0.01
    * - clk
      - tt
-     - ``u_sched.g_queue[2].entry[46]$_DFF_P_/CLK``
-     - 1.685
-     - -0.02
+     - ``u_row.g_group[7].u_group.accumulator[6]$_DFF_P_/CLK``
+     - 1.540
+     - +0.03
    * - clk
      - ff
-     - ``u_sched.g_table[7].entry[1]$_DFF_P_/CLK``
-     - 1.103
-     - +0.01
+     - ``u_status.snap_data[11]$_DFF_P_/CLK``
+     - 1.011
+     - -0.01
    * - ring_clk
      - ss
-     - ``u_ring.segment[6]$_DFFE_PP0P_/CLK``
-     - 1.995
-     - -0.06
+     - ``u_ring.segment[40]$_DFFE_PN0P_/CLK``
+     - 1.551
+     - -0.66
    * - ring_clk
      - tt
-     - ``u_ring.cfg_shadow[3]$_DFFE_PP0P_/CLK``
-     - 1.090
-     - -0.18
+     - ``u_ring.segment[40]$_DFFE_PN0P_/CLK``
+     - 0.824
+     - -0.98
    * - ring_clk
      - ff
-     - ``u_ring.u_ack_sync.stage1$_DFF_PP0_/CLK``
-     - 0.717
-     - +0.02
+     - ``u_ring.segment[40]$_DFFE_PN0P_/CLK``
+     - 0.541
+     - -0.37
 
 The registers follow the layout, so another build names others. The ECO revision's SDC
 files name its own.
@@ -339,7 +338,7 @@ The chip's static IR drop limit is 3% of the supply on each rail, 54 mV at 1.8 V
 chip's supply pins to the cell rails. The block's part runs from its strap ends to its cell
 rails.
 
-.. list-table:: Static IR drop of one copy, run record Release 4
+.. list-table:: Static IR drop of one copy, run record Release 5
    :header-rows: 1
    :widths: 50 50
 
@@ -348,17 +347,17 @@ rails.
    * - limit on each rail
      - 54 mV (3% of 1.8 V)
    * - block, strap ends to cell rails, worse rail
-     - 2.9 mV (0.16% of 1.8 V)
+     - 3.5 mV (0.19% of 1.8 V), on VPWR
    * - block's share of the limit
-     - 5.4%
+     - 6.4%
    * - left for the chip's grid, supply pins to strap ends
-     - 51.1 mV
+     - 50.5 mV
    * - power of one copy at tt on the workload
-     - 82.2 mW, 52.7 mW of it in the SRAMs (estimate)
+     - 79.4 mW, 52.7 mW of it in the SRAMs (estimate)
 
-The four copies each draw their own current from the chip's grid, so the 2.9 mV is not
+The four copies each draw their own current from the chip's grid, so the 3.5 mV is not
 added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
-within the 51.1 mV that remains, with every copy drawing its current at once. The SRAM
+within the 50.5 mV that remains, with every copy drawing its current at once. The SRAM
 power rests on the macro's typical view and is an estimate.
 
 Register ring

@@ -9,7 +9,7 @@ valid/ready link on the west edge, and finished rows leave as 64-bit valid/ready
 the east edge towards the row drivers. A daisy-chained register ring holds the
 configuration and reads the counters.
 
-The block is one flat sky130hd block of about 23,000 standard cells (logic_cells of the
+The block is one flat sky130hd block of about 26,500 standard cells (logic_cells of the
 synthesized netlist) and six sky130_sram_2kbyte_1rw1r_32x512_8 macros of 512 words of
 32 bits. It runs on ``clk`` at 75 MHz. The ring runs on ``ring_clk`` at 20 MHz,
 asynchronous to ``clk``. What is seen at the ports and in the ring is specified in the
@@ -559,22 +559,20 @@ utilization fixes the height, so the core is about twice as wide as it is tall.
 Derivation
 ----------
 
-The macro measures 683.1 x 416.54 um. The columns stand at a pitch of 743.1 um, which leaves
-gaps of 60 um for each macro's west-edge control pins and clock. The dictionary banks are
-flush with the top and bottom of the core, the run banks stand inside that line (section
-`Margins`_), and the third column is flush with the core's east edge. The west column holds
-the clock root and the south pins and is at least 90 um wide, the width that keeps the core
-near 2:1 at the utilization below. Narrower west columns overflowed in global routing where
-the column's traffic, run bank 0's control pins and the channel meet.
+The macro measures 683.1 x 416.54 um. The columns stand at a pitch of 728.1 um, which leaves
+gaps of 45 um for each macro's control pins and clock. The dictionary banks are flush with
+the top and bottom of the core, the run banks stand inside that line (section `Margins`_),
+and the third column is flush with the core's east edge. The west column holds the clock
+root and the south pins and is at least 50 um wide. Its logic spills into the channel, which
+the run queue's placement region keeps clear of the column (section `Placement`_).
 
 Utilization is the synthesized standard-cell area A, with every flop counted as its scan
 flop, over the core less the macros and their 10 um placement halos on every side that does
-not touch the core edge. The specified utilization is 45%. The floorplan is built at 35%,
-because the row builder as first built did not route in the channel that 45% leaves (section
-`Utilization`_). With its halos a dictionary bank of column 2 blocks 703.1 x 426.54 um, one
-of column 3, flush with the east edge, 693.1 x 426.54 um, and a run bank, with halos above
-and below, 703.1 x 436.54 um. The flow takes A from the netlist, so the height follows the
-netlist. The values below are those of the current netlist.
+not touch the core edge. The floorplan is built at the specified 45%. With its halos a
+dictionary bank of column 2 blocks 703.1 x 426.54 um, one of column 3, flush with the east
+edge, 693.1 x 426.54 um, and a run bank, with halos above and below, 703.1 x 436.54 um. The
+flow takes A from the netlist, so the height follows the netlist. The values below are
+those of the current netlist.
 
 .. list-table::
    :header-rows: 1
@@ -584,45 +582,45 @@ netlist. The values below are those of the current netlist.
      - Formula
      - Value
    * - macro span
-     - S = 2 x 743.1 + 683.1
-     - 2,169.3 um
+     - S = 2 x 728.1 + 683.1
+     - 2,139.3 um
    * - core width
-     - W = 90 + S, rounded up to whole 0.46 um sites
-     - 2,259.52 um
+     - W = 50 + S, rounded up to whole 0.46 um sites
+     - 2,189.60 um
    * - west column
      - W - S
-     - 90.22 um
+     - 50.30 um
    * - cell area
      - A, measured
-     - about 259,000 um\ :sup:`2`
+     - about 280,000 um\ :sup:`2`
    * - placeable area
-     - P = A / 0.35
-     - 0.739 mm\ :sup:`2`
+     - P = A / 0.45
+     - 0.622 mm\ :sup:`2`
    * - blocked area
      - B = 2 x 703.1 x 436.54 + 2 x (703.1 + 693.1) x 426.54
      - 1.805 mm\ :sup:`2`
    * - core height
      - H = (P + B) / W, in whole 2.72 um rows
-     - about 1,126 um (414 rows)
+     - about 1,109 um (408 rows)
    * - outline
      - W / H, held within 1.9 to 2.1
-     - about 2.01:1
+     - about 1.98:1
    * - channel
      - H - 2 x 416.54 between the dictionary banks, 2 x 27.6 um less between the run banks
-     - about 293 um and 238 um
+     - about 271 um and 216 um
    * - die
-     - W + 2 x 5.06 by H + 2 x 51.68, plus the grid shift below
-     - 2,269.64 x about 1,232 um
+     - W + 2 x 5.06 by H + 2 x 35.36
+     - 2,199.72 x about 1,180 um
 
-The core is then moved up by whole met1 tracks (0.34 um), by less than one 6.9 um step, so
-that the north macros' top edges stand 0.8 um above the 6.9 um routing grid. That is the
-offset at which the channel's routes into the gaps fit best, and the floorplan check accepts
-0.3 um either side of it. Note that the floorplan tool starts the rows on whole rows from the
-die's lower edge, so it takes the core's lower edge up to the next row and the core can lose
-one row at the top. The current build has 413 rows and its north macros' top edges stand
-0.58 um above the grid. The README gives the built outline, the measured area, the
-utilization by this definition and sign-off's utilisation_pct, which counts the cells, the
-tap cells and the macros over the core.
+The core's lower edge lies on the row grid, so the north macros' top edges are brought to
+1.15 um above the 6.9 um routing grid by the choice of the row count and of the margin. The
+flow tries up to four rows more or fewer than H gives and up to three rows of extra south
+margin and keeps the pair that comes nearest. The channel's routes into the gaps routed with
+the top edges from 0.8 to 1.5 um above the grid and overflowed at 2.5 and 3.6 um, and the
+floorplan check accepts 0.35 um either side of the aim. The current build has 406 rows
+(1,104.32 um) and its north macros' top edges stand 1.18 um above the grid. The README gives
+the built outline, the measured area, the utilization by this definition and sign-off's
+utilisation_pct, which counts the cells, the tap cells and the macros over the core.
 
 Utilization
 -----------
@@ -637,8 +635,8 @@ overflowed in global routing: the plain floorplan, a density limit over the cros
 the 50 um margins, the last with 2,261 tracks of overflow once the clock tree and its repair
 were in. A sweep from 30% to 40% with west columns of 80 to 120 um routed clean up to 36%,
 stopped at the clock tree at 38% and overflowed at 40%. The run records Placement 4,
-Placement 6 and Placement 7 give these results. The floorplan is built at 35% with the 90 um
-west column.
+Placement 6 and Placement 7 give these results. Release 1.0 was built at 35% with a 90 um
+west column and 60 um gaps.
 
 The row builder is now built by bit group (section `Pipeline`_), and each group's mask and
 word selection are local. The cut count of the document Netlist checks (section Group
@@ -666,13 +664,12 @@ itself and 90 nets reach every group in place of about 800 decoded selects. The 
 then held in order on either side of the lanes, and the parser, the run queue and the
 scheduler in that order from the west end, in regions that are removed after global
 placement. With 35 um margins that outline (core 2,189.60 x 1,104.32 um, die 2,584,760
-um\ :sup:`2`) routed with no overflow and no violation, and its base layout passes the
-flow's final, clock and reset reports (setup +0.676 ns at ss, hold +0.099 ns at ff, clock
-insertion 3.138 ns). The functional ECO, however, joins the base at the parser's kept
-decode nets by rules that follow the shape of the flat netlist, and on the parser that the
-kept hierarchy builds the revision it makes is not equivalent to the patched RTL. With the
-parser flat and only the other units held, the layout overflowed again. The specified 45%
-therefore remains open, and the floorplan is still built at 35% with the outline above.
+um\ :sup:`2`) routed with no overflow and no violation, and it is the built floorplan.
+
+The ECO first failed on that base, because placement's electrical repair, which ran before
+the kept decode nets were held, had moved the run queue's reader of token_runs[0] to another
+net of the same function. The nets are now held from placement on, and the ECO checks that
+each joins the pins that synthesis gave it (run record ECO 3).
 
 Track budget
 ------------
@@ -693,7 +690,7 @@ that cell pins and rails take.
      - after placement
      - after the clock tree
      - overflow after the tree
-   * - 35%, the built outline (run record Release 3)
+   * - 35%, the outline of release 1.0 (run record Release 3)
      - 1,228
      - 1,193 (97%)
      - 1,196 (97%)
@@ -721,17 +718,19 @@ overflow.
 Margins
 -------
 
-The die extends 5 um beyond the core on the west and east and 50 um on the north and south,
-each rounded up to whole sites or rows. The north and south margins carry the nets of the
-run banks' port 1. Its read data, clock and two of its address pins, 35 a bank, lie on the
-macro edge that faces the die edge, and their nets run round the macro to the west column or
-to the first gap. At the 0.68 um pitch of met3 they need about 24 um. With 25 um margins the
-global route found too few tracks there and sent these nets over the macros.
+The die extends 5 um beyond the core on the west and east and 35 um on the north and south,
+each rounded up to whole sites or rows. The run banks are read through port 1, whose read
+data may drive only about 28 fF and has only the half cycle after the falling clock edge, so
+they are turned to face the channel with that port (section `Placement`_). The north and
+south margins then carry the nets of their write port, whose data, mask and address pins lie
+on the macro edge that faces the die edge. These nets have a whole cycle and run round the
+macro through the gap to column 2, not through the narrow west column. At the 0.68 um pitch
+of met3 they need about 24 um. In release 1.0, 25 um margins left too few tracks for such
+nets and the global route sent them over the macros.
 
-A read pin of the macro may drive only about 28 fF, less than a net round the macro. The run
-banks therefore stand 27.6 um inside the core edge, four steps of the 6.9 um grid so that
-their top edges keep the grid offset, and the rows between their read pins and the core edge
-hold the buffers that repair places on these nets. The dictionary banks stay flush with the
+The run banks stand 27.6 um inside the core edge, four steps of the 6.9 um grid so that
+their top edges keep the grid offset, and the rows between their write-port pins and the
+core edge hold the buffers that drive those pins. The dictionary banks stay flush with the
 core edge. Their parked port-1 pins are tied off through the north and south margins, and
 those on the east edge of the third column through the east margin.
 
@@ -749,35 +748,43 @@ Placement
      - x from 0 to W - S, full height
      - clock root, with the south pins on its edge
    * - north macro row
-     - orientation R0, port 0 facing south. Dictionary banks flush with the core top, run
-       bank 0 27.6 um below it
+     - dictionary banks R0, port 0 facing south, flush with the core top. Run bank 0 R180,
+       port 1 facing south, 27.6 um below the core top
      - columns 1 to 3 from the west: run bank 0, dictionary banks 0 and 2
    * - south macro row
-     - orientation MX, port 0 facing north. Dictionary banks flush with the core bottom,
-       run bank 1 27.6 um above it
+     - dictionary banks MX, port 0 facing north, flush with the core bottom. Run bank 1 MY,
+       port 1 facing north, 27.6 um above the core bottom
      - run bank 1, dictionary banks 1 and 3
    * - macro columns
-     - x = W - S, W - S + 743.1 and W - S + 1,486.2 um
-     - the gaps carry each macro's west-edge control pins and clock
+     - x = W - S, W - S + 728.1 and W - S + 1,456.2 um
+     - the gaps carry the macros' control pins and clocks on their west edges, and the turned
+       run banks' write-port control pins and clock on their east edges
    * - channel
      - between the macro rows
-     - input buffer, parser, ring and status at the west end, scheduler between columns 1
-       and 2, run decoder at column 1, lanes and row builder under columns 2 and 3, output
-       at the east end
+     - input buffer, parser, run queue and scheduler in that order from the west end, ring
+       and status at the west end, run decoder at column 1, lanes and row builder under
+       columns 2 and 3, output at the east end
 
 Only 32-bit buses travel along the channel (tile rows, run words, run positions and write
 data). The 256-bit structures stay together under columns 2 and 3, next to the dictionary
 capture registers and the east edge. No signal crosses a macro, because the macros block
-met1 to met4. The stream ports therefore lie on the west edge in its southern half, the
-bitmap ports on the east edge within the channel, and the clock, reset, ring and test ports
+met1 to met4. The stream ports therefore lie on the west edge level with the channel
+between the run banks, beside the parser, the bitmap ports on the east edge within the channel, and the clock, reset, ring and test ports
 on the south edge within the west column less its halo, with clk at the southwest corner.
 The 28 south ports share that width, so they may stand on every met2 track. The west and
 east pins are on met3.
 
-During global placement a partial blockage that allows 40% density covers the channel from
-the middle of column 2 to the east core edge and spreads the crossbar, so that its wires find
-tracks. The blockage is removed before legalization. The placer's inflation of crowded cells
-stops at a density of 0.85, so that the rest of the channel is not packed full.
+Global placement holds the units in regions of the channel, which are removed before the
+scan chains are stitched and any repair runs. The lanes stand in a region centred 40 um east
+of the gap between columns 2 and 3, next to the dictionary's read data. The eight bit groups
+follow in output order on either side of them, each in a region sized for a density of 0.55,
+and 60 um at the east end are left to the output unit. The parser, the run queue and the
+scheduler follow each other from the west end, each sized for a density of 0.60, so that
+every clock gate's registers stay together. Spread over the strips beside the run banks, the
+scheduler's gates needed four buffer levels below them. The placer's inflation of crowded
+cells stops at a density of 0.85, so that the rest of the channel is not packed full. Each
+parser register keeps two free sites on its east side, which leaves room for the ECO's gates
+in the length decode.
 
 Every SRAM input but the clocks and the tied pins is driven by a buffer that stands 2 um
 outside the macro's halo, level with its pin, and is held in place. The macro's LEF gives
@@ -822,8 +829,11 @@ width made the extracted taps later, because its capacitance cost the clkbuf_16 
 than its lower resistance saved.
 
 Every clock gate of clk is an sdlclkp_4. A gate whose registers lie under several taps gets
-a copy for each further tap, and a group of more than 64 registers under one tap is halved
-along its longer side until every part holds 64 or fewer. A copy shares its original's
+a copy for each further tap, and a group of more than 64 registers under one tap, or one
+that spreads over more than 150 um, is halved along its longer side until every part holds
+64 or fewer within 150 um, with at least two registers a part. The tree below the gates sets
+the insertion of the whole clock, since the other taps are delayed to match it, and a gate
+spread over the channel needed four buffer levels. A copy shares its original's
 enable and test enable nets. Each gate belongs to the tap of its registers' centre. A tap's
 gates are split by their registers' centres into parts of at most 24 gates whose centres lie
 within 250 um (half the perimeter of their box); each part stands in rows of four at the
@@ -839,7 +849,10 @@ west leg, and its tap stands at the strip's west end; any other strip's tap stan
 strip's end beside the gap and is fed from the nearest tap's branch. The west column beside
 each run bank is treated alike: its registers, and the gates whose registers lie in it, hang
 from a tap at the column's mouth on the channel, fed from the west branch, so that no gated
-net climbs the column from a gate in the channel.
+net climbs the column from a gate in the channel. A turned run bank has its port-0 clock pin
+on its east edge, about 400 um up the gap from the channel, where the column's tree left a
+slew of 0.2 ns at tt. That pin has a tap of its own in the gap, fed from a buffer at the
+gap's mouth, so that the branch carries no wire up the gap.
 
 Below the tap buffers and the gates the tool builds the trees with a skew bound of 0.25 ns
 and leaf clusters of at most 32 sinks within 80 um, under a sink slew limit of 0.20 ns at
@@ -1073,6 +1086,8 @@ Implementation
 
 The ECO runs on the routed base database with the clock tree and the macros frozen, and
 moves at most 300 placed cells. Its new flops join existing clock leaves and scan chains.
+Where its new loads bring a base driver within 15% of that driver's capacitance limit at
+ss, they are moved behind a buffer of their own, and the base loads stay as they were.
 The base revision was prepared for it:
 
 * the reserved header 1111 is decoded in the parser's length decode, as a format error,
@@ -1080,9 +1095,10 @@ The base revision was prepared for it:
 * configuration loads only between stripes,
 * the ring segment flop of bit 4 exists, without its shadow and synchronizer,
 * the length decode's outputs are kept as nets of their own through synthesis
-  (token_length, token_complete, token_row, token_run and token_runs), and from the clock
-  tree on the layout's repairs leave these nets and their drivers as synthesis built them,
-  so that the pair joins the routed layout where every reader takes these values.
+  (token_length, token_complete, token_row, token_run and token_runs), and from placement
+  on the layout's repairs leave these nets and their drivers as synthesis built them,
+  so that the pair joins the routed layout where every reader takes these values. The ECO
+  stage stops if any of them joins other pins than in the synthesized netlist.
 
 No spare gates are placed.
 
@@ -1096,6 +1112,8 @@ finding or a failing test, named in its commit. The frozen netlist has 23,001 ce
 The bit groups of the row builder were built after the freeze, because Placement 4, 6 and 7
 overflowed at 45%, and the parser's length decode outputs were then kept as named nets for
 the short run pair ECO (section `Implementation`_). The RTL is frozen again at commit
-8055eae, which also removes two unused declarations (review finding L7). Its netlist has 22,727
-cells and 258,316 um2 of standard cells with scan flops, and the base revision's layout is
-built from it.
+8055eae, which also removes two unused declarations (review finding L7). Synthesized flat, its
+netlist has 22,727 cells and 258,316 um2 of standard cells with scan flops. The base
+revision's layout is built from the netlist that synthesis gives with the hierarchy kept and
+the bit groups built in place (run record Placement 9), which has 26,558 cells and 279,922
+um2, because each group decodes the lane fields itself.
