@@ -168,8 +168,8 @@ Placement 9 and the clock structure, and gave L8 to L12.
        (414% in the 40 um west column).
      - Release 1.0 was built at 35% with a 90 um west column. A sweep from 30% to 40% routed
        clean up to 36%. Release 1.1 reaches 45% with each bit group built in place, so that
-       it decodes the raw lane fields itself, and the units held in order along the channel
-       during global placement.
+       each group decodes the raw lane fields itself, and the units held in order along the
+       channel during global placement.
      - run records Placement 4, Placement 6, Placement 7 and Placement 9, the route stage's
        congestion reports, floorplan check (45.7%)
    * - L2
@@ -181,7 +181,8 @@ Placement 9 and the clock structure, and gave L8 to L12.
        dout1[12] against the pin's limit of 27.6 fF.
      - Margins of 50 um north and south. The run banks stand 27.6 um inside the core edge,
        and the rows between their read pins and the core edge hold the buffers that drive
-       the read data round the macro.
+       the read data round the macro. In release 1.1 the run banks are turned so that port 1
+       faces the channel, and 35 um margins carry the write port's nets (L11).
      - run records Placement 6 and Placement 7, sign-off electrical check (pin capacitance)
    * - L3
      - minor
@@ -282,6 +283,6 @@ Placement 9 and the clock structure, and gave L8 to L12.
      - The per-group decode adds 21,092 um2 of cells, a core 21.4 um taller at 45%, not 16 um.
        With the 408 rows that the formula asks for the die would be 1,180.48 um tall, and the
        built 406 rows give 45.7%.
-     - Both dies (2,596,700 and 2,584,760 um2) are within the limit of 2,620,000. The rows are
+     - Both dies (2,596,700 and 2,584,759 um2) are within the limit of 2,620,000. The rows are
        chosen for the grid offset, and 45.7% is within the floorplan check's 1% of 45%.
      - floorplan check of that run (utilization)

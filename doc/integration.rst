@@ -347,7 +347,7 @@ rails.
    * - limit on each rail
      - 54 mV (3% of 1.8 V)
    * - block, strap ends to cell rails, worse rail
-     - 3.5 mV (0.19% of 1.8 V), on VPWR
+     - 3.45 mV (0.19% of 1.8 V), on VPWR
    * - block's share of the limit
      - 6.4%
    * - left for the chip's grid, supply pins to strap ends
@@ -355,7 +355,7 @@ rails.
    * - power of one copy at tt on the workload
      - 79.4 mW, 52.7 mW of it in the SRAMs (estimate)
 
-The four copies each draw their own current from the chip's grid, so the 3.5 mV is not
+The four copies each draw their own current from the chip's grid, so the 3.45 mV is not
 added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
 within the 50.5 mV that remains, with every copy drawing its current at once. The SRAM
 power rests on the macro's typical view and is an estimate.

@@ -58,21 +58,21 @@ outputs, which carry 25 fF.
    * - in_data
      - in
      - 32
-     - west, southern half
+     - west, level with the channel
      - clk
      - input 6.0 ns
      - func
    * - in_valid
      - in
      - 1
-     - west, southern half
+     - west, level with the channel
      - clk
      - input 6.0 ns
      - func
    * - in_ready
      - out
      - 1
-     - west, southern half
+     - west, level with the channel
      - clk
      - output 6.0 ns
      - func

@@ -9,7 +9,7 @@ valid/ready link on the west edge, and finished rows leave as 64-bit valid/ready
 the east edge towards the row drivers. A daisy-chained register ring holds the
 configuration and reads the counters.
 
-The block is one flat sky130hd block of about 26,500 standard cells (logic_cells of the
+The block is one flat sky130hd block of about 26,600 standard cells (logic_cells of the
 synthesized netlist) and six sky130_sram_2kbyte_1rw1r_32x512_8 macros of 512 words of
 32 bits. It runs on ``clk`` at 75 MHz. The ring runs on ``ring_clk`` at 20 MHz,
 asynchronous to ``clk``. What is seen at the ports and in the ring is specified in the
@@ -563,8 +563,8 @@ The macro measures 683.1 x 416.54 um. The columns stand at a pitch of 728.1 um, 
 gaps of 45 um for each macro's control pins and clock. The dictionary banks are flush with
 the top and bottom of the core, the run banks stand inside that line (section `Margins`_),
 and the third column is flush with the core's east edge. The west column holds the clock
-root and the south pins and is at least 50 um wide. Its logic spills into the channel, which
-the run queue's placement region keeps clear of the column (section `Placement`_).
+root and the south pins and is at least 50 um wide. The run queue's placement region keeps
+its cells in the channel and out of the column (section `Placement`_).
 
 Utilization is the synthesized standard-cell area A, with every flop counted as its scan
 flop, over the core less the macros and their 10 um placement halos on every side that does
@@ -601,15 +601,15 @@ those of the current netlist.
      - 1.805 mm\ :sup:`2`
    * - core height
      - H = (P + B) / W, in whole 2.72 um rows
-     - about 1,109 um (408 rows)
+     - about 1,110 um (408 rows)
    * - outline
      - W / H, held within 1.9 to 2.1
-     - about 1.98:1
+     - about 1.97:1
    * - channel
      - H - 2 x 416.54 between the dictionary banks, 2 x 27.6 um less between the run banks
-     - about 271 um and 216 um
+     - about 277 um and 221 um
    * - die
-     - W + 2 x 5.06 by H + 2 x 35.36
+     - W + 2 x 5.06 by H + 2 x 35.36, plus any rows of extra south margin below
      - 2,199.72 x about 1,180 um
 
 The core's lower edge lies on the row grid, so the north macros' top edges are brought to
@@ -618,7 +618,8 @@ flow tries up to four rows more or fewer than H gives and up to three rows of ex
 margin and keeps the pair that comes nearest. The channel's routes into the gaps routed with
 the top edges from 0.8 to 1.5 um above the grid and overflowed at 2.5 and 3.6 um, and the
 floorplan check accepts 0.35 um either side of the aim. The current build has 406 rows
-(1,104.32 um) and its north macros' top edges stand 1.18 um above the grid. The README gives
+(1,104.32 um, a core of 1.98:1 with channels of 271 um and 216 um) and its north macros' top
+edges stand 1.18 um above the grid. The README gives
 the built outline, the measured area, the utilization by this definition and sign-off's
 utilisation_pct, which counts the cells, the tap cells and the macros over the core.
 
@@ -629,8 +630,8 @@ As first built, the row builder was laid out by slice. The lanes broadcast ten r
 32-bit words, each with its slice and split fields, to all eight slices, the run mask came
 as a 256-bit bus from the run decoder, and the row register fed the output unit's 256-bit
 word mux. Every vertical cut through the row builder of the placed design was crossed by
-900 to 970 signal nets, and this was the most crowded part of the channel. At 45% the
-channel under columns 2 and 3 is about 238 um tall. Three attempts at that utilization
+900 to 970 signal nets, and this was the most crowded part of the channel. On the outline of
+that time, 45% left a channel of about 238 um under columns 2 and 3. Three attempts at that utilization
 overflowed in global routing: the plain floorplan, a density limit over the crossbar, and
 the 50 um margins, the last with 2,261 tracks of overflow once the clock tree and its repair
 were in. A sweep from 30% to 40% with west columns of 80 to 120 um routed clean up to 36%,
@@ -663,13 +664,8 @@ named by its unit, and built each bit group in place, so that it decodes the raw
 itself and 90 nets reach every group in place of about 800 decoded selects. The groups were
 then held in order on either side of the lanes, and the parser, the run queue and the
 scheduler in that order from the west end, in regions that are removed after global
-placement. With 35 um margins that outline (core 2,189.60 x 1,104.32 um, die 2,584,760
+placement. With 35 um margins that outline (core 2,189.60 x 1,104.32 um, die 2,584,759
 um\ :sup:`2`) routed with no overflow and no violation, and it is the built floorplan.
-
-The ECO first failed on that base, because placement's electrical repair, which ran before
-the kept decode nets were held, had moved the run queue's reader of token_runs[0] to another
-net of the same function. The nets are now held from placement on, and the ECO checks that
-each joins the pins that synthesis gave it (run record ECO 3).
 
 Track budget
 ------------
@@ -724,9 +720,9 @@ data may drive only about 28 fF and has only the half cycle after the falling cl
 they are turned to face the channel with that port (section `Placement`_). The north and
 south margins then carry the nets of their write port, whose data, mask and address pins lie
 on the macro edge that faces the die edge. These nets have a whole cycle and run round the
-macro through the gap to column 2, not through the narrow west column. At the 0.68 um pitch
-of met3 they need about 24 um. In release 1.0, 25 um margins left too few tracks for such
-nets and the global route sent them over the macros.
+macro through the gap to column 2, not through the narrow west column. They are at least 42
+nets a bank, which need about 30 um at the 0.68 um pitch of met3. With 25 um margins the
+global route found too few tracks for such nets and sent them over the macros.
 
 The run banks stand 27.6 um inside the core edge, four steps of the 6.9 um grid so that
 their top edges keep the grid offset, and the rows between their write-port pins and the
@@ -768,9 +764,10 @@ Placement
 Only 32-bit buses travel along the channel (tile rows, run words, run positions and write
 data). The 256-bit structures stay together under columns 2 and 3, next to the dictionary
 capture registers and the east edge. No signal crosses a macro, because the macros block
-met1 to met4. The stream ports therefore lie on the west edge level with the channel
-between the run banks, beside the parser, the bitmap ports on the east edge within the channel, and the clock, reset, ring and test ports
-on the south edge within the west column less its halo, with clk at the southwest corner.
+met1 to met4. The stream ports therefore lie on the west edge, level with the channel
+between the run banks and beside the parser. The bitmap ports lie on the east edge within
+the channel, and the clock, reset, ring and test ports on the south edge within the west
+column less its halo, with clk at the southwest corner.
 The 28 south ports share that width, so they may stand on every met2 track. The west and
 east pins are on met3.
 
@@ -832,8 +829,7 @@ Every clock gate of clk is an sdlclkp_4. A gate whose registers lie under severa
 a copy for each further tap, and a group of more than 64 registers under one tap, or one
 that spreads over more than 150 um, is halved along its longer side until every part holds
 64 or fewer within 150 um, with at least two registers a part. The tree below the gates sets
-the insertion of the whole clock, since the other taps are delayed to match it, and a gate
-spread over the channel needed four buffer levels. A copy shares its original's
+the insertion of the whole clock, since the other taps are delayed to match it. A copy shares its original's
 enable and test enable nets. Each gate belongs to the tap of its registers' centre. A tap's
 gates are split by their registers' centres into parts of at most 24 gates whose centres lie
 within 250 um (half the perimeter of their box); each part stands in rows of four at the
@@ -969,7 +965,8 @@ Budgets
        0.58 ns with 10% added, so it arrives about 7.25 ns after the rising edge. The macro
        has a typical view only, so the figure is an estimate and the margin is kept wide.
        The run banks' read data also travels round the macro and through the gaps, up to
-       about 1 mm, through the buffers beside the read pins.
+       about 1 mm, through the buffers beside the read pins, in release 1.0. The turned run
+       banks of release 1.1 read into the channel.
    * - parser and run decoder loops
      - at least 1.3 ns (10%) of slack at ss after placement
      - the ECO adds a code to the parser's length decode, inside the loop
@@ -1098,7 +1095,9 @@ The base revision was prepared for it:
   (token_length, token_complete, token_row, token_run and token_runs), and from placement
   on the layout's repairs leave these nets and their drivers as synthesis built them,
   so that the pair joins the routed layout where every reader takes these values. The ECO
-  stage stops if any of them joins other pins than in the synthesized netlist.
+  stage stops if any of them joins pins other than those that synthesis gave it. A repair
+  before the hold had moved the gate that forms run_valid[0] from token_runs[0] to another
+  net of the same function (run record ECO 3).
 
 No spare gates are placed.
 

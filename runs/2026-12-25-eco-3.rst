@@ -1,11 +1,11 @@
 ECO 3: the short run pair on the 45% base
 =========================================
 
-Run record Placement 9 left the 45% layout routed, but the ECO stage gave a revision that
-the project's proof did not accept (64 points that differ, in the run queue's write index
-and the scheduler). This record finds the cause, fixes it in the base flow and in the ECO
-stage, and applies the ECO to a rebuilt 45% base. The RTL (commit 8055eae), the ECO patches
-and the outline of Placement 9 are unchanged.
+On the 45% layout of run record Placement 9 the ECO stage gave a revision that the project's
+proof did not accept (64 points that differ, in the run queue's write index and the
+scheduler). The cause lay in the base flow, and the fix is in the base flow and in the ECO
+stage. The RTL (commit 8055eae), the ECO patches and the outline of Placement 9 are
+unchanged.
 
 Cause
 -----
@@ -109,15 +109,15 @@ own. On this base that takes one buffer::
 The rerun of ``make eco-final eco-equiv`` then did not run the proof again. The ECO level's
 rule marks its netlist as old, so the pass of the earlier netlist still stood. The proof's
 stamp now follows the content of the netlist and the RTL, and the proof of the new netlist
-passed. With the buffer the ECO adds 98 cells, 3 of them flops, moves none, and reads
-+0.783 ns of setup at ss on the open extractor, and sign-off passes both levels (run record
-Release 5).
+passed. With the buffer the ECO adds 98 cells, 3 of them flops, and moves none. It reads
++0.783 ns of setup at ss in the ECO's closing report (+0.785 ns in sign-off), and sign-off
+passes both levels (run record Release 5).
 
-The rebuilt base itself moved little against Placement 9: setup +0.821 ns and hold +0.092 ns
-in the final report, clock insertion 2.973 ns and skew 0.310 ns at ss in the clock report,
-no overflow in any global route and no router violation. The sign-off runs of both levels
+Against Placement 9 the rebuilt base gained 0.145 ns of setup (+0.821 ns in the final report,
+hold +0.092 ns), and its clock insertion fell by 0.165 ns (2.973 ns at ss, skew 0.310 ns),
+with no overflow in any global route and no router violation. The sign-off runs of both levels
 on this layout are in run record Release 5.
 
-Not checked here: the gate-level runs were a diagnosis on netlists written from the
-databases and are not a step of the flow. Sign-off's gatesim runs the ECO bench on the
-routed ECO netlist and is the check of record.
+The gate-level runs were a diagnosis on netlists written from the databases, not a step of
+the flow. Sign-off's gatesim, which runs the ECO bench on the routed ECO netlist, is the
+check of record.
