@@ -72,3 +72,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-24,release-4 make signoff on a clean checkout of a1d1eaa (files of 59deddc),synthesis of 8055eae and of the patched RTL,22721,6_final,0.390,0.000,0.092,0,0,314998,35
 2026-12-25,eco-3 base rebuilt with the decode nets held from placement,synthesis of 8055eae with the groups in place,26558,6_final,0.821,0.000,0.092,0,0,321859,45
 2026-12-25,eco-3 ECO on that base with each hook its own net and the capacitance relief,synthesis of the patched RTL with the groups in place,26569,6_final,0.481,0.000,0.092,0,0,322776,45
+2026-12-25,release-5 make signoff on a clean checkout of 9545fa0,synthesis of 8055eae with the groups in place and of the patched RTL,26558,6_final,0.821,0.000,0.092,0,0,321859,45
