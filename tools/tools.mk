@@ -174,4 +174,11 @@ $(ECO_BUILD)/reports/clock_6_final.pass: $(ECO_BUILD)/6_final.odb flow/clock_rep
 		grep -E '^(clk|ring_clk|FAIL|clock)' $(ECO_BUILD)/reports/clock_6_final_$$mode.rpt; \
 	done; exit $${status:-0}
 	touch $@
+
+# the base's reset report on the ECO's final layout, which keeps the base's reset tree
+$(ECO_BUILD)/reports/reset_6_final.pass: $(ECO_BUILD)/6_final.odb flow/reset_report.tcl flow/settings.tcl $(SDC)
+	rm -f $@
+	BMD_BUILD=$(ECO_BUILD) $(PNR) -log $(ECO_BUILD)/logs/reset_6_final.log flow/reset_report.tcl > /dev/null || { grep -E '^(FAIL|reset)' $(ECO_BUILD)/reports/reset_6_final.rpt; exit 1; }
+	grep -E '^(corner|levels|FAIL|reset report)' $(ECO_BUILD)/reports/reset_6_final.rpt
+	touch $@
 endif
