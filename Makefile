@@ -191,8 +191,8 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 # build/bmd/logs/signoff-LEVEL-STEP.log, and one count over both levels
 SIGNOFF_ECO := $(TOP)_eco
 SIGNOFF_ECO_BUILD := build/$(SIGNOFF_ECO)
-SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report run floorplan-check scan-check xcheck) \
-	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report run frozen-check scan-check xcheck)
+SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report reset-report run floorplan-check scan-check xcheck) \
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report reset-report run frozen-check scan-check xcheck)
 
 # a step after a failed layout is not run, because its prerequisites would start the failed stage again;
 # the ECO is made on the base's database, so a failed base layout stops both levels
@@ -229,6 +229,8 @@ signoff-$(TOP)-final-report: $(BUILD)/reports/6_final.pass
 
 signoff-$(TOP)-clock-report: $(BUILD)/reports/clock_6_final.pass
 
+signoff-$(TOP)-reset-report: $(BUILD)/reports/reset_6_final.pass
+
 # sign-off feeds the supplies at both ends of the met5 straps of the final layout
 signoff/$(TOP)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
 	python3 flow/power_sources.py $< > $@.next
@@ -262,6 +264,8 @@ signoff-$(SIGNOFF_ECO)-views:
 
 signoff-$(SIGNOFF_ECO)-clock-report:
 	$(MAKE) --no-print-directory $(SIGNOFF_ECO_BUILD)/reports/clock_6_final.pass LEVEL=$(SIGNOFF_ECO)
+
+signoff-$(SIGNOFF_ECO)-reset-report: $(SIGNOFF_ECO_BUILD)/reports/reset_6_final.pass
 
 signoff-$(SIGNOFF_ECO)-run: eco-synth
 	signoff run signoff/$(SIGNOFF_ECO).toml
