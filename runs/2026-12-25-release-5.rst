@@ -121,4 +121,5 @@ Not checked
   trial tree with repeaters every 400 um and branches within 600 um still had two such nets,
   at up to 0.63 of the supply in the closure stage (0.69 in the route stage, against 0.74
   here), so shorter nets alone do not clear the estimate, and the trial was not taken.
-- The reset report is not a step of ``make signoff``.
+- The reset report is not a step of ``make signoff`` here. It is one from run record Release 6
+  on.

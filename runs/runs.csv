@@ -73,3 +73,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-25,eco-3 base rebuilt with the decode nets held from placement,synthesis of 8055eae with the groups in place,26558,6_final,0.821,0.000,0.092,0,0,321859,45
 2026-12-25,eco-3 ECO on that base with each hook its own net and the capacitance relief,synthesis of the patched RTL with the groups in place,26569,6_final,0.481,0.000,0.092,0,0,322776,45
 2026-12-25,release-5 make signoff on a clean checkout of 9545fa0,synthesis of 8055eae with the groups in place and of the patched RTL,26558,6_final,0.821,0.000,0.092,0,0,321859,45
+2026-12-25,release-6 make signoff with the reset report steps on a clean checkout of de8b5b6,synthesis of 8055eae with the groups in place and of the patched RTL,26558,6_final,0.821,0.000,0.092,0,0,321859,45
