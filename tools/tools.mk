@@ -96,7 +96,7 @@ EQ_DIR = $(BUILD)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 
 # the proof runs again when the content of the netlist or the rtl changes, also where make is told to take
 # the netlist as old (the ECO level's -o), which had left a pass of an earlier ECO netlist standing
-$(EQ_DIR).sha256: $(EQ_NETLIST) $(RTL) $(SRAM_LIB) FORCE
+$(EQ_DIR).sha256: $(EQ_NETLIST) $(RTL) $(SRAM_LIB) tools/drop_spares.py FORCE
 	$(stamp)
 
 $(EQ_DIR)/pass: $(EQ_DIR).sha256
@@ -104,7 +104,8 @@ $(EQ_DIR)/pass: $(EQ_DIR).sha256
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/drop_port.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	python3 tools/drop_port.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/with_spares.v
+	python3 tools/drop_spares.py < $(EQ_DIR)/in/with_spares.v > $(EQ_DIR)/in/net.v
 	cp -r $(BUILD)/synth/hints $(EQ_DIR)/in/hints
 	cp $(CELL_LIB_SLOW) $(SRAM_LIB) $(EQ_DIR)/in/
 	printf '%s\n' \
@@ -158,7 +159,7 @@ $(ECO_BUILD)/reports/5_eco.rpt: $(ECO_BUILD)/5_route.odb $(BUILD)/6_final.odb fl
 	$(call ECO_REPORT_RUN,eco)
 
 $(ECO_BUILD)/5_antenna.odb $(ECO_BUILD)/5_antenna.def &: $(ECO_BUILD)/5_route.odb flow/antenna.tcl flow/antenna_check.tcl flow/congestion.tcl
-	BMD_BUILD=$(ECO_BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(ECO_BUILD)/logs/5_antenna.log flow/antenna.tcl
+	BMD_BUILD=$(ECO_BUILD) BMD_METAL_ONLY=$(SPARES) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(ECO_BUILD)/logs/5_antenna.log flow/antenna.tcl
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds &: $(ECO_BUILD)/5_antenna.odb flow/final.tcl flow/gds_pins.py
 	BMD_BUILD=$(ECO_BUILD) BMD_ANTENNA_CHECK="$(ANTENNA_CHECK)" $(PNR) -log $(ECO_BUILD)/logs/6_final.log flow/final.tcl
@@ -182,3 +183,25 @@ $(ECO_BUILD)/reports/reset_6_final.pass: $(ECO_BUILD)/6_final.odb flow/reset_rep
 	grep -E '^(corner|levels|FAIL|reset report)' $(ECO_BUILD)/reports/reset_6_final.rpt
 	touch $@
 endif
+
+# what the ECO revision needs of each spare type: both revisions synthesized with the combinational
+# cells limited to the spare mix, and compared module by module
+SPARE_NEED := $(BUILD)/spare_need
+# the modules whose source the ECO's patch changes, and the synchronizer of which it adds a copy
+SPARE_NEED_MODULES := bmd bmd_parser bmd_ring bmd_sync
+SPARE_NEED_RUN = SYNTH_OUT=$(SPARE_NEED)/$(1) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+	SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_FILES="$(2)" \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SPARE_BARRED="$$(python3 tools/spare_need.py --barred $(CELL_LIB_SLOW) flow/settings.tcl)" \
+	$(SYNTH) tools/spare_need.tcl > $(SPARE_NEED)/$(1).log 2>&1 || { tail -20 $(SPARE_NEED)/$(1).log; exit 1; }
+
+$(SPARE_NEED)/need.rpt: $(RTL) $(ECO_SRC)/patched tools/spare_need.tcl tools/spare_need.py flow/settings.tcl $(SRAM_LIB)
+	@mkdir -p $(SPARE_NEED)
+	$(call SPARE_NEED_RUN,base,$(RTL))
+	$(call SPARE_NEED_RUN,eco,$(ECO_RTL))
+	python3 tools/spare_need.py --base $(SPARE_NEED)/base/cells.txt --eco $(SPARE_NEED)/eco/cells.txt \
+		--modules $(SPARE_NEED_MODULES) > $@
+	tail -n 25 $@
+
+.PHONY: spare-need
+spare-need: $(SPARE_NEED)/need.rpt
