@@ -1,5 +1,9 @@
 TOP := bmd
-BUILD := build/$(TOP)
+# SPARES=1 builds the base with spare cells and its metal-only ECO revision in folders of their own
+SPARES ?= 0
+export BMD_SPARES := $(SPARES)
+VARIANT := $(if $(filter 1,$(SPARES)),_spares)
+BUILD := build/$(TOP)$(VARIANT)
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 
@@ -21,13 +25,13 @@ SETTINGS := flow/settings.tcl
 
 # hand-off views of the final layout of one level: make handoff LEVEL=$(TOP)_eco for the ECO revision
 LEVEL ?= $(TOP)
-LEVEL_BUILD := $(if $(filter $(TOP),$(LEVEL)),$(BUILD),build/$(LEVEL))
+LEVEL_BUILD := $(if $(filter $(TOP),$(LEVEL)),$(BUILD),build/$(TOP)$(VARIANT)_eco)
 HANDOFF := $(LEVEL_BUILD)/handoff
 CORNERS := ss tt ff
 MODES := func shift
 
 # the functional ECO's copy of the tree with the patches of eco/ applied, and its layout
-ECO_BUILD := build/$(TOP)_eco
+ECO_BUILD := build/$(TOP)$(VARIANT)_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
@@ -69,7 +73,7 @@ $(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tc
 # global placement, scan stitching and detailed placement
 place: $(BUILD)/2_place.odb
 
-$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) flow/regions.tcl flow/reset_tree.tcl flow/eco_hooks.tcl $(SDC) FORCE
+$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) flow/regions.tcl flow/reset_tree.tcl flow/eco_hooks.tcl flow/spares.tcl $(SDC) FORCE
 	$(stamp)
 
 # clock tree, timing repair at both corners and detailed placement
@@ -190,7 +194,7 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 # equivalence, hand-off views, sign-off command and own checks; one line a step, each logged to
 # build/bmd/logs/signoff-LEVEL-STEP.log, and one count over both levels
 SIGNOFF_ECO := $(TOP)_eco
-SIGNOFF_ECO_BUILD := build/$(SIGNOFF_ECO)
+SIGNOFF_ECO_BUILD := $(ECO_BUILD)
 SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report reset-report run floorplan-check scan-check xcheck) \
 	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report reset-report run frozen-check scan-check xcheck)
 
@@ -316,9 +320,16 @@ eco-equiv: $(ECO_BUILD)/6_final.v $(ECO_SRC)/patched eco-synth
 	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/6_final.v \
 		-o $(ECO_BUILD)/6_final.v -o $(ECO_BUILD)/6_final.odb
 
-# macros unmoved and exactly the three new flops, against the base layout
+# macros unmoved and exactly the three new flops, against the base layout; a metal-only revision adds no
+# flop, and its final database uses exactly the spares that the ECO stage took
 eco-check: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def
-	python3 tests/netlist/eco_frozen.py --base $(BUILD)/6_final.def --eco $(ECO_BUILD)/6_final.def --flops 3
+	python3 tests/netlist/eco_frozen.py --base $(BUILD)/6_final.def --eco $(ECO_BUILD)/6_final.def \
+		--flops $(if $(filter 1,$(SPARES)),0,3)
+ifeq ($(SPARES),1)
+	python3 flow/spare_report.py --def $(ECO_BUILD)/6_final.def --base $(BUILD)/6_final.def \
+		--expect-used $$(sed -n 's/.*spare cells used \([0-9]*\).*/\1/p' $(ECO_BUILD)/reports/5_eco_changes.rpt) \
+		> $(ECO_BUILD)/reports/spares.rpt; status=$$?; cat $(ECO_BUILD)/reports/spares.rpt; exit $$status
+endif
 
 eco-signoff: $(ECO_BUILD)/6_final.def eco-equiv eco-check
 	signoff run signoff/$(TOP)_eco.toml

@@ -163,6 +163,10 @@ for {set round 0} {1} {incr round} {
   puts "antenna: round $round, [llength $nets] nets in violation: [join $nets {, }]"
   lappend history [list $round [llength $nets] $nets]
   if {[llength $nets] == 0} break
+  # a metal-only revision adds no diode or buffer and keeps its fill
+  if {[info exists ::env(BMD_METAL_ONLY)] && $::env(BMD_METAL_ONLY) eq "1"} {
+    error "antenna: [llength $nets] nets in violation in a metal-only revision, which adds no cell: [join $nets {, }]"
+  }
   if {$round >= $antenna_rounds} {
     error "antenna: [llength $nets] nets still in violation after $antenna_rounds rounds: [join $nets {, }]"
   }

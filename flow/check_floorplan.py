@@ -23,7 +23,7 @@ SETTING_NAMES = [
     "supply_layer", "flipped_banks", "pin_layer_horizontal", "pin_layer_vertical", "clock_pin",
     "scan_in_port", "scan_out_port", "scan_enable", "sync_first_stage",
     "tech_lef", "cell_lef", "sram", "sram_lef", "macros", "stream_ports",
-    "bitmap_ports", "south_ports", "aspect_min", "aspect_max",
+    "bitmap_ports", "south_ports", "aspect_min", "aspect_max", "spare_prefix",
 ]
 
 
@@ -273,11 +273,18 @@ def main():
         w, h = cell_size(cells, part["master"])
         cell_area += w * h
     free = core_width * core_height - blocked
-    utilization = cell_area / free
     target = float(settings["utilization_specified"])
+    # spare cells, placed after global placement, count as cells of the outline
+    spare_area = 0.0
+    for name, part in placed["components"].items():
+        if unescape(name).startswith(settings["spare_prefix"]):
+            w, h = cell_size(cells, part["master"])
+            spare_area += w * h
+    utilization = (cell_area + spare_area) / free
+    spares = f", {spare_area:.0f} um2 of spares, {100 * cell_area / free:.1f}% without them" if spare_area else ""
     check.item("utilization", abs(utilization - target) <= args.tolerance,
-               f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2 "
-               f"less macros and halos), aim {100 * target:.0f}%")
+               f"{100 * utilization:.1f}% ({cell_area + spare_area:.0f} um2 of cells over {free:.0f} um2 "
+               f"less macros and halos{spares}), aim {100 * target:.0f}%")
     placed_area = sum(
         cell_size(cells, part["master"])[0] * cell_size(cells, part["master"])[1]
         for part in placed["components"].values()

@@ -184,6 +184,33 @@ foreach tap $taps {
   set sinks($tap) $kept
 }
 
+# A macro column's tap keeps at most tap_max_sinks ungated sinks, and the easternmost of the rest go to the
+# next tap east. The tree builder gave the column1 tap three buffer levels at 898 sinks where it had given two
+# at 748, and that tap then set the whole clock's insertion 0.36 ns later.
+set tap_max_sinks 800
+foreach tap {column1 column2 column3} next {column2 column3 east} {
+  if {[llength $sinks($tap)] <= $tap_max_sinks} continue
+  set ordered {}
+  foreach iterm $sinks($tap) {
+    set box [$iterm getBBox]
+    lappend ordered [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
+  }
+  set ordered [lsort -real -index 0 $ordered]
+  set sinks($tap) [lmap entry [lrange $ordered 0 [expr {$tap_max_sinks - 1}]] {lindex $entry 2}]
+  foreach entry [lrange $ordered $tap_max_sinks end] {
+    lassign $entry x y iterm
+    lappend sinks($next) $iterm
+    set sum_x($tap) [expr {$sum_x($tap) - $x}]
+    set sum_y($tap) [expr {$sum_y($tap) - $y}]
+    set sum_x($next) [expr {$sum_x($next) + $x}]
+    set sum_y($next) [expr {$sum_y($next) + $y}]
+    incr placed($tap) -1
+    incr placed($next)
+  }
+  puts [format "cts: %d sinks east of %.1f um go from the %s tap to the %s tap" \
+    [expr {[llength $ordered] - $tap_max_sinks}] [lindex $ordered $tap_max_sinks 0] $tap $next]
+}
+
 # each tap sits at the centre of its sinks as placed, gates included, at the channel's height; the west tap
 # stays in the west column, on the channel's centre line
 foreach tap $taps {
@@ -536,6 +563,30 @@ set tree_options [list -buf_list $tree_cells -max_skew $max_skew -sink_clusterin
 # the gated nets come first, so that the trees of the gates' tap buffers are balanced against them
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets [concat $tap_nets $gate_nets [list [$ring_net getName]]] {*}$tree_options
+
+# Every SRAM clock pin has a leaf buffer of its own. Where that leaf leaves the pin's slew over sram_clock_slew
+# at ss in the placement estimate, it grows: a clkbuf_4 left dictionary bank 2 at 0.201 ns here and 0.160 ns
+# at tt once routed, over the 0.15 ns at which the clock pins are held.
+set sram_clock_slew 0.12
+estimate_parasitics -placement
+foreach pin [get_pins -hierarchical *u_macro/clk*] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set driver [[$net getFirstDriverTerm] getInst]
+  while {[get_property $pin slew_max] > $sram_clock_slew &&
+         [regexp {^sky130_fd_sc_hd__clkbuf_(1|2|4|8)$} [[$driver getMaster] getName] -> strength]} {
+    set bigger sky130_fd_sc_hd__clkbuf_[expr {$strength == 1 ? 2 : 2 * $strength}]
+    puts [format "cts: %s at %.3f ns, its leaf %s grows to %s" [get_full_name $pin] [get_property $pin slew_max] \
+      [$driver getName] $bigger]
+    replace_cell [get_cells [$driver getName]] $bigger
+    estimate_parasitics -placement
+  }
+}
+
+# spare flops, free for the tree builder, are held from here on like the spare gates
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
 
 # clock arrival at a pin in the slow corner, midway between early and late
 proc arrival {pin {corner ss}} {

@@ -128,6 +128,130 @@ proc sized {function loads} {
   return sky130_fd_sc_hd__${function}_$strength
 }
 
+# a base with spare cells takes the change in metal: each new cell below becomes the nearest free spare
+# of its function, and no cell is added, moved or removed
+set metal_only $spares_enabled
+set spares_used {}
+if {$metal_only} {
+  set free_spares {}
+  foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]] || [[$inst getMaster] getName] eq $tie_cell} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![[$inst getMaster] isSequential]} { set free 0 }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD} &&
+          ($net eq "NULL" || ![string match $spare_prefix* [$net getName]] || ![regexp {_(low|high)$} [$net getName]])} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend free_spares $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match $spare_prefix* [$net getName]] && [regexp {_(low|high)$} [$net getName]]} { $net setDoNotTouch 0 }
+  }
+  puts "eco: metal-only, [llength $free_spares] free spare cells"
+}
+
+# the clock port that a clock net traces back to through buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {__(clkbuf|buf|clkdlybuf\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc cell_function {master} {
+  regsub {_[0-9]+$} [$master getName] {} function
+  return $function
+}
+
+# a reset pin is tied off when a constant cell drives its net, as the configuration synchronizers' is
+proc reset_class {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return none }
+  set driver [driver_of [$reset getNet]]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::tie_cell} { return tied }
+  return tree
+}
+
+# a new cell as the nearest free spare of its function; a flop also needs the clock and the reset class
+# of its neighbour, since the spare keeps its clock leaf, reset, scan link and enable
+proc map_to_spare {inst} {
+  set function [cell_function [$inst getMaster]]
+  set flop [[$inst getMaster] isSequential]
+  lassign [$inst getLocation] x y
+  if {$flop} {
+    set domain [clock_root [[$::neighbour($inst) findITerm CLK] getNet]]
+    set class [reset_class $::neighbour($inst)]
+  }
+  set best ""
+  foreach spare $::free_spares {
+    if {[cell_function [$spare getMaster]] ne $function} continue
+    if {$flop && ([clock_root [[$spare findITerm CLK] getNet]] ne $domain || [reset_class $spare] ne $class)} continue
+    lassign [$spare getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare $function[expr {$flop ? " on $domain with a $class reset" : ""}] for [$inst getName]"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    if {!($flop && $pin in {CLK RESET_B SCE SCD})} { lappend pins $pin $net }
+    $iterm disconnect
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach {pin net} $pins {
+    set iterm [$best findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL" && [$iterm isOutputSignal]} {
+      # a spare flop's output is a link of its scan chain, whose next input moves to the new net
+      foreach load [$old getITerms] {
+        if {$load eq $iterm} continue
+        $load disconnect
+        $load connect $net
+      }
+      foreach bterm [$old getBTerms] {
+        $bterm disconnect
+        $bterm connect $net
+      }
+      $iterm disconnect
+      odb::dbNet_destroy $old
+    } elseif {$old ne "NULL"} {
+      $iterm disconnect
+      lappend ::touched [$old getName]
+    }
+    $iterm connect $net
+    lappend ::touched [$net getName]
+  }
+  set ::free_spares [lsearch -all -inline -not -exact $::free_spares $best]
+  lappend ::spares_used [list [$best getName] [[$best getMaster] getName] $name]
+  puts [format "eco: %s is spare %s (%s), %.1f um from its place" $name [$best getName] \
+    [[$best getMaster] getName] [ord::dbu_to_microns $best_distance]]
+  # a spare flop takes the register's name, which the constraints' crossing exceptions and the
+  # sign-off configuration's crossing schemes name
+  if {$flop} { $best rename $name }
+  return $best
+}
+
 # hooks of the length decode, kept as named nets in the base
 set hooks {}
 foreach bit {1 2 3 4 5} { lappend hooks "u_parser.token_length\[$bit\]" }
@@ -216,7 +340,7 @@ proc hook_roots {name} {
 foreach inst [$block getInsts] {
   set location([$inst getName]) [$inst getLocation]
 }
-remove_fillers
+if {!$metal_only} { remove_fillers }
 
 # the pair: header 1111 with the enable set; the entries' copy starts beside the header gate
 set enable g_cfg_sync\[4\].u_sync.q
@@ -609,20 +733,23 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-# clock leaves: clock nets on register clock pins, with the port that their buffers trace back to
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {__(clkbuf|buf|clkdlybuf\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+# metal-only: every new cell becomes a spare, taken in the order of the cells above from where the passes
+# placed them, so that the length decode's gates in the parser's loop choose first
+if {$metal_only} {
+  set mapped {}
+  set mapped_flops {}
+  foreach inst $added {
+    set flop [expr {$inst in $flops}]
+    set spare [map_to_spare $inst]
+    lappend mapped $spare
+    if {$flop} { lappend mapped_flops $spare }
   }
-  return ""
+  set added $mapped
+  set flops $mapped_flops
 }
+
+# clock leaves: clock nets on register clock pins, with the port that their buffers trace back to
+if {!$metal_only} {
 
 set leaves {}
 foreach net [$block getNets] {
@@ -667,6 +794,7 @@ foreach inst $flops {
 }
 
 source [file join $root flow eco_scan.tcl]
+}
 
 # A base driver that the new loads bring within 15% of its capacitance limit at ss keeps only its base
 # loads, and the new ones move behind a buffer of their own. The entry selects had taken an inv_1 of the
@@ -699,6 +827,7 @@ foreach row $rows {
   set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -location $relief_point -load_pins $load_pins \
     -buffer_name eco_relief -net_name eco_relief]
   set buffer [$block findInst [get_full_name $buffer]]
+  if {$metal_only} { set buffer [map_to_spare $buffer] }
   lappend added $buffer
   set located($buffer) 1
   lappend touched [$net getName] [[[$buffer findITerm X] getNet] getName]
@@ -706,15 +835,17 @@ foreach row $rows {
     [expr {$limit * 1000}] $count [$buffer getName]]
 }
 
-# legal sites for the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# legal sites for the new cells alone; spares already stand on theirs
+if {!$metal_only} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 global_connect
 
@@ -755,8 +886,10 @@ if {[file exists [file join $root tools eco_route_hook.tcl]]} {
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
   -output_drc [file join $reports 5_eco_drc.rpt] -droute_time_limit 3600 -verbose 1
 
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
-  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+if {!$metal_only} {
+  filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+}
 global_connect
 check_placement
 
@@ -773,5 +906,13 @@ foreach inst [$block getInsts] {
 # what the stage changed; the closing report (eco_report.tcl) times the saved layout beside the base
 set channel [open [file join $reports 5_eco_changes.rpt] w]
 puts $channel "short run pair ECO on [file join $base 6_final.odb]"
-puts $channel "cells added [llength $added], flops added [llength $flops], cells moved $moved, nets routed again [llength [lsort -unique $touched]]"
+if {$metal_only} {
+  puts $channel "metal-only: cells added 0, spare cells used [llength $added], spare flops used [llength $flops], cells moved $moved, nets routed again [llength [lsort -unique $touched]]"
+  foreach entry $spares_used {
+    lassign $entry spare master name
+    puts $channel "spare $spare $master for [string map {\\ {}} $name]"
+  }
+} else {
+  puts $channel "cells added [llength $added], flops added [llength $flops], cells moved $moved, nets routed again [llength [lsort -unique $touched]]"
+}
 close $channel

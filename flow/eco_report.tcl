@@ -81,6 +81,14 @@ puts $channel $changes
 puts $channel "wires of both layouts from the open extractor, most RC at ss and least at ff"
 puts $channel [format "setup wns at ss %.3f before, %.3f after" $setup_before $setup]
 puts $channel [format "hold wns at ff %.3f before, %.3f after" $hold_before $hold]
+
+# the parser's one-cycle loop through the new gates in front of the kept decode nets
+foreach net [lsort [get_nets -quiet {eco_header eco_pair eco_token_*}]] {
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  set slack [get_property $driver slack_max]
+  puts $channel [format "loop through %s (%s): setup slack %.3f" [get_full_name $net] \
+    [get_property [get_cells -of_objects $driver] ref_name] $slack]
+}
 close $channel
 puts [exec cat $report]
 report_checks -path_delay max -corner ss -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \

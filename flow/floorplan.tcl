@@ -50,6 +50,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$twin getWidth]] * [um [$twin getHeight]]}]
 }
 
+# spare cells, placed after global placement, count as cells of the outline
+if {$spares_enabled} {
+  set spare_cells [spare_area $db]
+  puts [format "floorplan: %.0f um2 of synthesized cells and %.0f um2 of spares" $cell_area $spare_cells]
+  set cell_area [expr {$cell_area + $spare_cells}]
+}
+
 # the macros with their halos on the sides that face the core
 set corner_column 3
 set blocked 0.0
@@ -73,7 +80,7 @@ set core_width [expr {$sites * $site_width}]
 
 # rows from the utilization. The core's lower edge lies on the row grid, so the row count and
 # up to three rows of extra margin are chosen to put the north macros' top edge just above a
-# routing grid line, with the fewest rows changed
+# routing grid line, with the fewest rows changed and the utilization held to the specified one
 set core_x0 [expr {ceil($core_margin_x / $site_width) * $site_width}]
 set margin_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
 set rows_aim [expr {int(round($core_width / $aspect / $row_height))}]
@@ -81,6 +88,8 @@ set best {}
 foreach change {0 -1 1 -2 2 -3 3 -4 4} {
   foreach extra {0 1 2 3} {
     set rows [expr {$rows_aim + $change}]
+    set free [expr {$core_width * $rows * $row_height - $blocked}]
+    if {abs($cell_area / $free - $utilization_specified) > $utilization_tolerance} continue
     set y0 [expr {$margin_y0 + $extra * $row_height}]
     set offset [expr {fmod($y0 + $rows * $row_height, $macro_grid)}]
     set error [expr {abs($offset - $macro_grid_offset)}]
@@ -89,6 +98,9 @@ foreach change {0 -1 1 -2 2 -3 3 -4 4} {
       set best [list $error $rows $y0]
     }
   }
+}
+if {$best eq ""} {
+  error "floorplan: no row count within four of $rows_aim keeps the utilization within $utilization_tolerance"
 }
 lassign $best grid_error rows core_y0
 set core_height [expr {$rows * $row_height}]

@@ -23,6 +23,11 @@ foreach {group region} $placement_groups {
   odb::dbRegion_destroy $region
 }
 
+# spare cells for metal-only changes
+if {$spares_enabled} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

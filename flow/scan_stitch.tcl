@@ -192,9 +192,9 @@ foreach domain {clk ring_clk} {
   }
 }
 
-# drivers of the old tie-offs that now drive nothing
+# drivers of the old tie-offs that now drive nothing; spare cells drive nothing until an ECO uses them
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
+  if {[[$inst getMaster] getType] ne "CORE" || [string match $spare_prefix* [$inst getName]]} continue
   set outputs 0
   set loaded 0
   foreach iterm [$inst getITerms] {

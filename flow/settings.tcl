@@ -46,6 +46,8 @@ set corner_rc(tt) nom
 set site unithd
 set utilization_specified 0.45
 set utilization 0.45
+# the outline's row count keeps the utilization within this share of the specified one
+set utilization_tolerance 0.01
 set aspect_min 1.9
 set aspect_max 2.1
 # the north and south margins carry the run banks' write-port nets round the macros, about 24 um of met3
@@ -174,6 +176,63 @@ set parser_pattern {^u_parser\.}
 set parser_padding 2
 # the west column holds the south pins and the clock root; its logic spills into the channel
 set min_west_column 50.0
+
+# spare cells for metal-only changes, placed after global placement when BMD_SPARES is 1. A mix names
+# cell types and counts; a cluster names its mix, the clock of its flops, their reset (the domain's
+# reset tree, or tied off as the configuration synchronizers' is), what places it and how many clusters
+# share that anchor along x: the median of the matching cells, or of the drivers of matching nets. The decode, entry, ring and sync mixes hold the pending short run pair ECO's cells with room
+# to spare, and the reserve mix spreads a general set over every unit of the channel.
+set spares_enabled [expr {[info exists ::env(BMD_SPARES)] && $::env(BMD_SPARES) eq "1"}]
+set spare_prefix spare_
+set spare_mixes {
+  decode  {and4_2 1 and2_2 7 nand2_2 2 nor2_2 2 nor3_2 1 inv_2 2 a21o_2 2 a31o_2 3 mux2_2 1 buf_4 1
+           a21oi_2 1 o21ai_2 1 sdfrtp_1 1}
+  entry   {and2b_2 10 mux2_2 5 mux2i_2 2 or2_2 3 buf_4 2 inv_2 1 nand2_2 1}
+  ring    {sdfrtp_1 2 mux2_2 2 a21o_2 2 and2b_2 2 buf_4 2 inv_2 2 nand2_2 2 nor2_2 2}
+  sync    {sdfrtp_1 3 mux2_2 2 buf_4 1 inv_2 2 nand2_2 2 nor2_2 2}
+  reserve {inv_2 2 buf_4 1 nand2_2 2 nor2_2 2 and2_2 1 or2_2 1 and2b_2 1 a21o_2 1 a21oi_2 1 o21ai_2 1
+           mux2_2 1 xor2_2 1 sdfrtp_1 1}
+}
+set spare_clusters {
+  decode    decode  clk      tied  drivers {^u_parser\.token_(length|complete|row|run|runs)}   3
+  entry     entry   clk      tree  cells   {^u_run_queue\.(port0_data|pending_entry)\\?\[}  4
+  ring      ring    ring_clk tree  cells   {^u_ring\.}                                        1
+  sync      sync    clk      tied  cells   {^g_cfg_sync\\?\[}                                 1
+  status    reserve clk      tree  cells   {^u_status\.}                                      1
+  in_buffer reserve clk      tree  cells   {^u_in_buffer\.}                                   1
+  parser    reserve clk      tree  cells   {^u_parser\.}                                      1
+  run_queue reserve clk      tree  cells   {^u_run_queue\.}                                   2
+  sched     reserve clk      tree  cells   {^u_sched\.}                                       3
+  decoder   reserve clk      tree  cells   {^u_run_decoder\.}                                 1
+  lanes     reserve clk      tree  cells   {^g_lane\\?\[}                                     3
+  group0    reserve clk      tree  cells   {^u_row\.g_group\\?\[0\\?\]\.}                    1
+  group1    reserve clk      tree  cells   {^u_row\.g_group\\?\[1\\?\]\.}                    1
+  group2    reserve clk      tree  cells   {^u_row\.g_group\\?\[2\\?\]\.}                    1
+  group3    reserve clk      tree  cells   {^u_row\.g_group\\?\[3\\?\]\.}                    1
+  group4    reserve clk      tree  cells   {^u_row\.g_group\\?\[4\\?\]\.}                    1
+  group5    reserve clk      tree  cells   {^u_row\.g_group\\?\[5\\?\]\.}                    1
+  group6    reserve clk      tree  cells   {^u_row\.g_group\\?\[6\\?\]\.}                    1
+  group7    reserve clk      tree  cells   {^u_row\.g_group\\?\[7\\?\]\.}                    1
+  output    reserve clk      tree  cells   {^u_out\.}                                         2
+}
+# spares stand in rows of at most this width around their anchor
+set spare_cluster_width 24.0
+
+# area of the spare plan, tie cells included, which the outline counts as cells
+proc spare_area {db} {
+  set area 0.0
+  foreach {cluster mix domain reset kind pattern count} $::spare_clusters {
+    set names [list $::tie_cell]
+    foreach {type number} [dict get $::spare_mixes $mix] {
+      lappend names {*}[lrepeat $number sky130_fd_sc_hd__$type]
+    }
+    foreach name $names {
+      set master [$db findMaster $name]
+      set area [expr {$area + $count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
 
 # reset tree from the core reset synchronizer, built before repair; the sinks per leaf and the leaf's
 # span (half perimeter) bound a leaf's load, a cluster of fewer than reset_leaf_min sinks joins its

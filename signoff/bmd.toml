@@ -1,10 +1,14 @@
 include = ["signoff/bmd.limits.toml", "signoff/bmd_power.toml"]
 design = "design.json"
 
+# the build folder of the base level
+[vars]
+build = "build/bmd"
+
 [files]
-synth = "build/bmd/synth/bmd.v"
-def = "build/bmd/6_final.def"
-gds = "build/bmd/6_final.gds"
+synth = "$build/synth/bmd.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,7 +21,7 @@ sdc = ["constraints/bmd_shift.sdc"]
 # the layout is made with a copy of the kit's view whose inputs carry a gate area, so that the router protects them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/bmd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]

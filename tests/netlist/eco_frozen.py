@@ -42,8 +42,13 @@ def main():
         elif eco[name] != base[name]:
             faults.append('macro %s moved from %s to %s' % (name, base[name][1], eco[name][1]))
 
-    added = sorted(name for name, (master, _) in eco.items() if FLOP.match(master) and name not in base)
-    removed = sorted(name for name, (master, _) in base.items() if FLOP.match(master) and name not in eco)
+    # a spare flop that a metal-only revision renames keeps its master and place, so it is no new flop
+    places = {id(base): set(base.values()), id(eco): set(eco.values())}
+
+    def same_cell(name, part, other):
+        return name in other or part in places[id(other)]
+    added = sorted(name for name, part in eco.items() if FLOP.match(part[0]) and not same_cell(name, part, base))
+    removed = sorted(name for name, part in base.items() if FLOP.match(part[0]) and not same_cell(name, part, eco))
     if len(added) != args.flops:
         faults.append('%d flops added, %d expected: %s' % (len(added), args.flops, ', '.join(added)))
     if removed:
