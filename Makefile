@@ -1,8 +1,9 @@
 TOP := bmd
-# SPARES=1 builds the base with spare cells and its metal-only ECO revision in folders of their own
-SPARES ?= 0
+# the base carries spare cells and the ECO revision is made in metal on them; SPARES=0 builds the base
+# without spares and the ECO revision with new cells, as release 1.1, in folders of their own
+SPARES ?= 1
 export BMD_SPARES := $(SPARES)
-VARIANT := $(if $(filter 1,$(SPARES)),_spares)
+VARIANT := $(if $(filter 1,$(SPARES)),,_nospares)
 BUILD := build/$(TOP)$(VARIANT)
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -272,6 +273,7 @@ signoff-$(SIGNOFF_ECO)-clock-report:
 signoff-$(SIGNOFF_ECO)-reset-report: $(SIGNOFF_ECO_BUILD)/reports/reset_6_final.pass
 
 signoff-$(SIGNOFF_ECO)-run: eco-synth
+	@test "$(ECO_BUILD)" = build/$(SIGNOFF_ECO) || { echo "signoff/$(SIGNOFF_ECO).toml judges build/$(SIGNOFF_ECO), not $(ECO_BUILD)"; exit 1; }
 	signoff run signoff/$(SIGNOFF_ECO).toml
 
 # what the sign-off command's frozen table cannot see: the macros unmoved and exactly three flops added

@@ -9,7 +9,9 @@ round on the unit-level design, before the RTL. L1 to L4 are from a third round 
 layout of the synthesized design, and changed the floorplan, the clock tree and the
 configuration crossing. A fourth round reviewed the bit-group restructure of the row builder
 and gave L5 to L7. A fifth round reviewed the floorplan at the specified 45% of run record
-Placement 9 and the clock structure, and gave L8 to L12.
+Placement 9 and the clock structure, and gave L8 to L12. A sixth round reviewed the spare
+cell plan and the metal-only ECO plan of release 1.2 (specification, sections Spare cells
+and Implementation of the ECO revision) against the requirements, and gave E1 to E14.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +288,120 @@ Placement 9 and the clock structure, and gave L8 to L12.
      - Both dies (2,596,700 and 2,584,759 um2) are within the limit of 2,620,000. The rows are
        chosen for the grid offset, and 45.7% is within the floorplan check's 1% of 45%.
      - floorplan check of that run (utilization)
+   * - E1
+     - serious
+     - The parser's one-cycle loop through the spares. Its worst base path (buffer[95] through
+       token_complete to the shifter) has 1.699 ns of setup slack at ss. One drive-1 mux2 in
+       series on a hook keeps positive slack only within a detour of about 193 um, and two
+       spare levels in series fail even at 10 um. The mapping takes the nearest spare with no
+       timing check.
+     - The decode clusters hold drive-2 gates at the hook drivers' median, and the pending ECO
+       puts one gate in front of each hook, as the stage builds it. The ECO's closing report
+       now times the loop through each new gate in front of a hook at ss, and the final report
+       fails on any negative slack. Routed, the loop keeps 1.112 ns through the header gate and
+       1.287 ns through token_complete on the open extractor.
+     - ECO closing report (loop lines), final report and sign-off slack of the ECO revision
+       (run record ECO 4)
+   * - E2
+     - serious
+     - A repair that moves a reader off a kept decode net (as run_valid[0] was, run record
+       ECO 3) would stop the ECO stage on the base as built, since only the nets and their
+       drivers are held.
+     - No fault in this build: the stage compares each hook's pins with synthesis and stops on
+       any difference, and the base with spares passes it. That check was seen to stop on the
+       Placement 9 base.
+     - ECO stage (hook check, run record ECO 4), run record ECO 3
+   * - E3
+     - moderate
+     - The pair's run entries have no kept hook: the RUN2 entry data could be merged by
+       synthesis or repair into the run queue's write logic.
+     - The entry selects are found by structure on the routed base netlist, on the loads
+       whose logic feeds only the run queue's entry registers (flow/eco_entries.py), and the
+       stage stops when a buffer bit has no such load. The proof and the ECO bench judge the
+       result.
+     - project equivalence proof and sign-off gatesim of the ECO revision
+   * - E4
+     - moderate
+     - The plan holds spares, tie nets and hooks with dont_touch, which makes the database
+       refuse every rewiring of their pins.
+     - The stage releases the free spares, their tie nets and the hooks before it edits them.
+       The plan now says so.
+     - ECO stage run (run record ECO 4)
+   * - E5
+     - moderate
+     - 31 conb_1 tie cells in packed cluster rows, and the npc.2 rule that conb_1 breaks
+       beside some neighbours; a metal-only revision cannot move them later.
+     - Every conb_1 carries one site of placement padding on each side at every
+       legalization, the spare clusters' too, and the cluster rows leave two sites between
+       cells. The kit's DRC deck finds nothing in either GDS.
+     - sign-off drc of both levels (run record Release 7)
+   * - E6
+     - moderate
+     - "About four changes of the pending ECO's size remain" does not hold type by type:
+       after it 1 mux2i, 33 and2b and 31 mux2 are left on the die, and at the west end less
+       than one more change of that profile.
+     - The plan now gives what remains by type (the spare report of the ECO revision) and
+       states that the reserve holds general types for small changes in every unit, with at
+       most one more change of the pending ECO's profile at the west end.
+     - spare report of the ECO revision (make eco-check)
+   * - E7
+     - moderate
+     - A change that needs a type outside the mix (xor3, a flop with set, a latch, a clock
+       gate, a delay cell) has no defined path in the stage.
+     - The stage stops and names the function and the cell that found no spare; it never
+       places a cell. The change is then written from the mix's functions (xor3 as two xor2,
+       a set flop as an sdfrtp with inverters, hold delay from buffers). A latch or a clock
+       gate cannot be made in metal and needs a new base.
+     - ECO stage's stop, seen on a mapping with the and4 spares taken away (run record ECO 4)
+   * - E8
+     - moderate
+     - The project's proof compares a copy of the netlist from which the unused spares are
+       taken out, and the base with its 30 spare flops is not shown to pass on the netlist
+       as built.
+     - Sign-off's equiv and rtl checks pass on both netlists as built, spares included, with
+       scan_en and test_mode at 0. The copy drops only spares whose outputs are unread and
+       flops whose output reaches only scan inputs; the script stops on any other spare.
+     - sign-off equiv and rtl of both levels; drop_spares seen to stop on a netlist in which a
+       spare flop drove a register's D (run record Spares 1)
+   * - E9
+     - minor
+     - One tie cell drives about 53 to 60 inputs, which a fanout limit below 60 would flag,
+       and repair cannot split a held net.
+     - Sign-off's electrical check finds no fanout, capacitance or slew miss on the tie nets
+       (about 0.19 pF against conb_1's 1.92 pF at ss).
+     - sign-off electrical of the base
+   * - E10
+     - minor
+     - mux2i, a31o and and2 are one cell above the larger of the two counts at the west end,
+       and the table gives totals, not counts per cluster.
+     - The counts per cluster are the mixes of the settings and of the cluster table. The
+       margins are accepted: the pending ECO's mapping is complete and its cells lie at most
+       the distances that the ECO's run record gives.
+     - ECO stage's mapping (run record ECO 4)
+   * - E11
+     - minor
+     - The list of changed masks leaves out mcon, the li1-to-met1 contact that every rewired
+       pin needs.
+     - The plan names mcon among the changed masks.
+     - sign-off frozen layers (met5 and via4 unchanged)
+   * - E12
+     - minor
+     - 5,199 um2 of spares does not follow from the mix at drive 1.
+     - The mix is of drive 2, the flops of drive 1, as the plan now states; the floorplan
+       stage measures the area from the cells' LEF.
+     - floorplan stage log
+   * - E13
+     - minor
+     - The decode clusters' flops have their reset tied off, so a later change that needs a
+       cleared state bit in the parser has only the parser's reserve flop and four others at
+       the west end.
+     - Accepted: those flops serve the pending ECO's synchronizer, which rst_n does not clear.
+       The plan lists the limit.
+     - none
+   * - E14
+     - minor
+     - In capture, the spare flop that becomes the synchronizer's first stage samples
+       ring_clk data, as the base's four first stages do.
+     - The scan check shifts through all nine chains of both revisions, with their lengths
+       and order read from each netlist; the crossings check holds scan_en at 0.
+     - scan check of both levels, sign-off crossings

@@ -567,7 +567,7 @@ root and the south pins and is at least 50 um wide. The run queue's placement re
 its cells in the channel and out of the column (section `Placement`_).
 
 Utilization is the synthesized standard-cell area A, with every flop counted as its scan
-flop, over the core less the macros and their 10 um placement halos on every side that does
+flop and the spare cells counted with it (section `Spare cells`_), over the core less the macros and their 10 um placement halos on every side that does
 not touch the core edge. The floorplan is built at the specified 45%. With its halos a
 dictionary bank of column 2 blocks 703.1 x 426.54 um, one of column 3, flush with the east
 edge, 693.1 x 426.54 um, and a run bank, with halos above and below, 703.1 x 436.54 um. The
@@ -591,35 +591,38 @@ those of the current netlist.
      - W - S
      - 50.30 um
    * - cell area
-     - A, measured
-     - about 280,000 um\ :sup:`2`
+     - A, measured, with the spares
+     - about 285,100 um\ :sup:`2`
    * - placeable area
      - P = A / 0.45
-     - 0.622 mm\ :sup:`2`
+     - 0.634 mm\ :sup:`2`
    * - blocked area
      - B = 2 x 703.1 x 436.54 + 2 x (703.1 + 693.1) x 426.54
      - 1.805 mm\ :sup:`2`
    * - core height
      - H = (P + B) / W, in whole 2.72 um rows
-     - about 1,110 um (408 rows)
+     - about 1,114 um (410 rows)
    * - outline
      - W / H, held within 1.9 to 2.1
      - about 1.97:1
    * - channel
      - H - 2 x 416.54 between the dictionary banks, 2 x 27.6 um less between the run banks
-     - about 277 um and 221 um
+     - about 281 um and 226 um
    * - die
      - W + 2 x 5.06 by H + 2 x 35.36, plus any rows of extra south margin below
-     - 2,199.72 x about 1,180 um
+     - 2,199.72 x about 1,186 um
 
 The core's lower edge lies on the row grid, so the north macros' top edges are brought to
 1.15 um above the 6.9 um routing grid by the choice of the row count and of the margin. The
 flow tries up to four rows more or fewer than H gives and up to three rows of extra south
 margin and keeps the pair that comes nearest. The channel's routes into the gaps routed with
 the top edges from 0.8 to 1.5 um above the grid and overflowed at 2.5 and 3.6 um, and the
-floorplan check accepts 0.35 um either side of the aim. The current build has 406 rows
-(1,104.32 um, a core of 1.98:1 with channels of 271 um and 216 um) and its north macros' top
-edges stand 1.18 um above the grid. The README gives
+floorplan check accepts 0.35 um either side of the aim. Of the pairs whose utilization lies
+within one point of 45%, the flow takes the first that comes nearest the aim, trying the
+fewest rows changed first. The current build has 410 rows and one row of extra south margin
+(1,115.20 um, a core of 1.96:1 with channels of 282 um and 227 um) and its north macros' top
+edges stand 0.98 um above the grid. Release 1.1, without spares, had 406 rows (1,104.32 um).
+The README gives
 the built outline, the measured area, the utilization by this definition and sign-off's
 utilisation_pct, which counts the cells, the tap cells and the macros over the core.
 
@@ -805,6 +808,154 @@ The tie cells (conb_1) and the and2_0 cells carry one site of padding on either 
 every legalization, because their implant shapes break the npc.2 rule beside some
 neighbours.
 
+Spare cells
+-----------
+
+The base carries spare cells so that a late functional change is made in metal: the revision
+rewires spares that stand in the base, and keeps every cell, place and fill cell of the base.
+The spares are objects of the layout, not of the RTL. They are created after global placement,
+before the scan chains and the reset tree are built, so that each spare flop joins a chain and
+a reset tree of its clock and no later change touches a clock sink or a chain.
+
+The mix is derived from the pending short run pair ECO first. Its stage maps 97 cells (three of
+them flops) onto spares by function. Both revisions were also synthesized with the
+combinational cells limited to the spare types (make spare-need), and the modules whose source
+the patch changes (the top, the parser, the ring and the synchronizer) needed 81 cells more
+than the base. The clusters at the west end (decode, entry, ring, sync, and the reserve of the
+status, input buffer, parser and run queue) hold, type by type, the larger of the two counts
+with room to spare.
+
+.. list-table:: What the pending ECO needs of each type
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Type
+     - ECO stage's cells
+     - Synthesized cones, added
+     - Spares at the west end
+   * - and2b
+     - 31
+     - 0
+     - 47
+   * - mux2
+     - 18
+     - 9
+     - 32
+   * - or2
+     - 10
+     - 13
+     - 17
+   * - mux2i
+     - 7
+     - 3
+     - 8
+   * - buf
+     - 6
+     - 0
+     - 19
+   * - a21o
+     - 5
+     - 11
+     - 13
+   * - inv, nand2
+     - 4 each
+     - 7, 0
+     - 24, 24
+   * - and2
+     - 3
+     - 25
+     - 26
+   * - a31o, nor2
+     - 2 each
+     - 8, 0
+     - 9, 20
+   * - and4, nor3
+     - 1 each
+     - 0, 2
+     - 3 each
+   * - sdfrtp (flop)
+     - 3
+     - 3
+     - 13
+
+A general reserve of the same kinds, 16 cells a cluster (two inverters, a buffer, two each of
+nand2 and nor2, and one each of and2, or2, and2b, a21o, a21oi, o21ai, mux2, xor2 and a flop),
+stands in every unit of the channel. Every spare gate has drive 2 (the buffers drive 4), and
+every spare flop is an sdfrtp_1, the type of the design's flops with a reset. Two percent of
+the cell count is the usual reserve for a block that expects later changes. With the west
+end's clusters sized for the pending ECO, the reserve of 22 clusters brings the total to 551
+cells, 2.1% of the 26,558 synthesized cells. After the pending ECO the west end keeps room for
+small changes of the general types but for at most one more change of the pending ECO's
+profile (16 and2b, 14 mux2 and one mux2i left there), and the reserve clusters further east
+hold general types only. The spare report of the ECO revision gives what is left by type.
+
+.. list-table:: Clusters, placed by query after global placement
+   :header-rows: 1
+   :widths: 16 12 12 30 30
+
+   * - Cluster
+     - Count
+     - Cells each
+     - Anchor
+     - Flops
+   * - decode
+     - 3
+     - 25
+     - drivers of the parser's kept decode nets
+     - one on clk, reset tied off
+   * - entry
+     - 4
+     - 24
+     - the run queue's entry registers
+     - none
+   * - ring
+     - 1
+     - 16
+     - the ring's registers
+     - two on ring_clk, on ring_rst_n
+   * - sync
+     - 1
+     - 12
+     - the configuration synchronizers
+     - three on clk, reset tied off
+   * - reserve
+     - 22
+     - 16
+     - status, input buffer, parser, run queue (2), scheduler (3), run decoder, lanes (3),
+       each bit group, output unit (2)
+     - one on clk, on the core reset tree
+
+A cluster with several copies splits its anchor's cells into equal parts along x and stands at
+each part's median. Its cells are set in rows of at most 24 um around that point and legalized
+with the rest. Each cluster has one tie cell, whose low output holds every spare input and
+whose high output holds the reset of flops that are tied off, as the configuration
+synchronizers' is, since the pending ECO's synchronizer is not cleared by rst_n. Spare outputs
+are open. The tie cells, as every conb_1, carry one site of placement padding on each side at
+every legalization, and the cluster rows leave two sites between cells. Each spare flop's
+clock pin joins the clock port's net before the tree is built, so
+the tree builder hangs it on an ungated leaf of its tap, and its scan input and output join a
+chain of its clock when the chains are stitched. The gates, the tie cells and the tie nets are
+held from creation through every repair, and the flops from the moment the tree is built,
+since the tree builder stops on a flop that repair may not touch.
+
+A change that needs a function that the mix lacks finds no spare, and the ECO stage stops and
+names the function and the cell. Such a change is written from the mix's functions (an xor3
+as two xor2, a flop with set as a flop with inverters, a hold delay from buffers). A latch or
+a clock gate cannot be made from the mix. The flops of the decode and sync clusters have their
+reset tied off for the pending ECO's synchronizer, so a later change that needs a cleared
+state bit at the west end has the five reserve flops there.
+
+The spares occupy 5,199 um\ :sup:`2` beside the synthesized cells' 279,922 um\ :sup:`2`.
+Counted with the cells, they take the outline of release 1.1 (406 rows) to a utilization of
+46.6%, outside the floorplan check's tolerance of one point, so the outline is derived again
+with the spares in A. The row rule now keeps the utilization within one point of 45% and then takes the nearest
+grid offset: 410 rows and one row of extra south margin (core 2,189.60 x 1,115.20 um, die
+2,199.72 x 1,188.64 um, 2,614,675 um\ :sup:`2` against the locked 2,620,000), with the north
+macros' top edges 0.98 um above the grid. The utilization is 44.8% with the spares and 44.0%
+without them. The worst vertical cut under columns 2 and 3 is crossed by 982 signal nets after
+placement and 948 after the clock tree (flow/cut_count.py on the placed and clock-tree DEFs),
+against 1,014 and 975 in release 1.1, and no global route of the base overflows.
+
 Clock structure
 ===============
 
@@ -863,6 +1014,14 @@ estimate reads the gated trees up to 0.33 ns early. A gate whose latest register
 more than 0.3 ns before the deepest gated tree waits instead behind delay cells in front of
 its own clock pin, never closer than 0.1 ns to that tree, which bounds the skew between the
 gated trees.
+
+A macro column's tap serves at most 800 ungated sinks, and the easternmost of the rest go to
+the next tap east. With the spares' taller outline the column 1 tap had 898 sinks, and the
+tool gave its tree three buffer levels where it had given two at 748, which set the whole
+clock's insertion 0.36 ns later. Every SRAM clock pin has a leaf buffer of its own, and a leaf
+that leaves its pin's slew above 0.12 ns at ss in the placement estimate is made stronger
+(a clkbuf_4 left dictionary bank 2's clock pin at 0.160 ns at tt once routed). Release 1.1's
+tree meets both rules as built.
 
 The tree differs from the plan in three ways:
 
@@ -1081,10 +1240,36 @@ cases on the RTL's cycle.
 Implementation
 --------------
 
-The ECO runs on the routed base database with the clock tree and the macros frozen, and
-moves at most 300 placed cells. Its new flops join existing clock leaves and scan chains.
-Where its new loads bring a base driver within 15% of that driver's capacitance limit at
-ss, they are moved behind a buffer of their own, and the base loads stay as they were.
+The ECO is a metal-only revision on the routed base database with spares (section `Spare
+cells`_). It adds, moves, resizes and removes no instance and changes no fill, so the base's
+front-end masks stand. The stage builds the change as before, cell by cell, and places each
+new cell among the pins that it joins. Each is then taken over by the nearest free spare of its
+function, of whatever drive the spare has, in the order in which the stage built them, so that
+the length decode's gates in the parser's one-cycle loop choose first. A spare is free while
+every input but its clock, reset and scan pins is on its cluster's tie nets. A new flop takes a
+spare flop of its clock whose reset is of the same kind (tied off, or on a reset tree). The
+spare keeps its clock leaf, reset, scan enable and scan input, so no clock sink and no chain
+changes. Its output drives the register's net, and the next scan input of its chain moves
+to that net. The spare flop takes the register's name, which the constraints' crossing
+exceptions and the sign-off configuration's crossing schemes name, so sign-off's frozen
+table sees three flops renamed and lists them as its only exceptions. The stage releases
+the hold on the free spares, their tie nets and the kept decode nets before it rewires them.
+
+Where the new loads bring a base driver within 15% of its capacitance limit at ss, they move
+behind a spare buffer, and the base loads stay as they were. Only the spares' pins and the nets
+that they join are rewired: the spares' tie nets lose their loads, and the nets that gain or
+lose a load are routed again by an incremental global route and a detailed route on met1 to
+met4. met5 carries only the supply straps and via4 joins only them, so neither changes. The
+revision changes the masks of mcon, met1 to met4 and the vias between them, and the frozen
+table of the revision's sign-off configuration holds met5 and via4. The spares' pins join
+wires on met1 to met4, so met4 changes as well: the router takes up the whole route of every
+net that gains or loses a pin, and the new nets take the layer that is free. Of the 341 nets
+whose wires differ from the base in the pending ECO, 105 change on met4 or via3: 38 new nets,
+23 nets of the base that now reach met4, and 44 that ran on it before (run record ECO 4). A metal-only
+revision adds no diode, so the open tool's antenna check on the routed revision must find
+nothing, and the stage stops otherwise. The stage writes the spares that it used, and the
+spares left by type, from the final database (flow/spare_report.py).
+
 The base revision was prepared for it:
 
 * the reserved header 1111 is decoded in the parser's length decode, as a format error,
@@ -1097,9 +1282,13 @@ The base revision was prepared for it:
   so that the pair joins the routed layout where every reader takes these values. The ECO
   stage stops if any of them joins pins other than those that synthesis gave it. A repair
   before the hold had moved the gate that forms run_valid[0] from token_runs[0] to another
-  net of the same function (run record ECO 3).
+  net of the same function (run record ECO 3),
+* spare cells stand at the parser's length decode, the run queue's entry registers, the ring
+  and the configuration synchronizers, with the types and counts that the change needs.
 
-No spare gates are placed.
+The equivalence proofs compare the functional netlist. The project's proof takes unused spares
+out of a copy of the netlist, joining a spare flop's scan link to its next scan input, and
+gives the spare flops that the revision used the register names of the patched RTL.
 
 RTL freeze
 ==========

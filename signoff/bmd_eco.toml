@@ -1,17 +1,25 @@
 include = ["signoff/bmd.limits.toml", "signoff/bmd_power.toml"]
-# the ECO revision's description, whose files are the patched copy under build/bmd_eco/src
+name = "bmd_eco"
+# the ECO revision's description, whose files are the patched copy under the ECO's build folder
 design = "eco/design.json"
 
-[files]
-synth = "build/bmd_eco/synth/bmd.v"
-def = "build/bmd_eco/6_final.def"
-gds = "build/bmd_eco/6_final.gds"
+# the build folders of the ECO revision and of the base it changes
+[vars]
+build = "build/bmd_eco"
+base = "build/bmd"
 
+[files]
+synth = "$build/synth/bmd.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+# a metal-only revision: the base's cells, places and fill, and its top layers, stay as they are
 [frozen]
-start = "build/bmd/6_final.def"
-keep = ["clock_tree", "pins", "outline"]
-except = ["u_ring.cfg_shadow*4*", "g_cfg_sync*4*"]
-reason = "the short run pair ECO adds three flops, the shadow of ring bit 4 and its two-flop synchronizer, each a new sink on an existing leaf of its clock"
+start = "$base/6_final.def"
+keep = ["clock_tree", "pins", "outline", "base_layers", "placement"]
+layers = ["met5", "via4"]
+except = ["u_ring.cfg_shadow*4*", "g_cfg_sync*4*", "spare_ring_1", "spare_sync_1", "spare_decode1_24"]
+reason = "the three spare flops that the revision uses take the register names of the patched RTL (the shadow of ring bit 4 and its two-flop synchronizer), which the constraints and the crossing schemes name; each keeps its master, place, clock leaf, reset and scan link"
 
 [[goal]]
 figure = "cells_moved"
@@ -32,7 +40,7 @@ sdc = ["constraints/bmd_shift.sdc"]
 # the layout is made with a copy of the kit's view whose inputs carry a gate area, so that the router protects them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/bmd_eco/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
