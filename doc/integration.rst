@@ -102,7 +102,7 @@ Placement
 
 The block is a rectangle whose size is derived in Gizycko-BMD specification, section
 Floorplan. The LEF of the delivered build gives the exact size, and the figures below are
-those of run record Release 5, the outline of run record Placement 9.
+those of run record Release 7, the outline of run record Spares 1.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +111,9 @@ those of run record Release 5, the outline of run record Placement 9.
    * - Item
      - Value
    * - die (LEF SIZE)
-     - 2,199.72 x 1,175.04 um
+     - 2,199.72 x 1,188.64 um
    * - core
-     - 2,189.60 x 1,104.32 um
+     - 2,189.60 x 1,115.20 um
    * - margins from core to die
      - 5 um west and east, 35 um north and south, rounded to whole sites and rows
    * - layers used by the block
@@ -126,7 +126,7 @@ those of run record Release 5, the outline of run record Placement 9.
    * - Edge
      - Ports
      - Layer
-   * - west, level with the channel between the run banks (y = 648 to 681 um)
+   * - west, level with the channel between the run banks (y = 640 to 694 um)
      - in_data, in_valid, in_ready
      - met3
    * - east, within the channel between the macro rows
@@ -174,7 +174,7 @@ flop and feeds the next copy's ring_din, so a copy whose ring_clk pin arrives la
 that of the copy before it, by more than the link's hold margin in the models, misses hold
 on that link. The top balances those pins or adds delay on the links.
 
-.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 5
+.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 7
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -186,48 +186,48 @@ on that link. The top balances those pins or adds delay on the links.
      - Skew (ns), clock report
    * - clk
      - ss
-     - 2.821
-     - 2.663
-     - 2.973
-     - 0.310
+     - 3.033
+     - 2.844
+     - 3.198
+     - 0.354
    * - clk
      - tt
-     - 1.540
-     - 1.517
-     - 1.712
-     - 0.195
+     - 1.645
+     - 1.612
+     - 1.872
+     - 0.260
    * - clk
      - ff
-     - 1.011
-     - 1.045
-     - 1.198
-     - 0.153
+     - 1.081
+     - 1.103
+     - 1.319
+     - 0.216
    * - ring_clk
      - ss
-     - 1.551
-     - 1.543
-     - 1.576
-     - 0.033
+     - 1.581
+     - 1.562
+     - 1.588
+     - 0.025
    * - ring_clk
      - tt
-     - 0.824
-     - 0.848
-     - 0.883
-     - 0.035
+     - 0.843
+     - 0.859
+     - 0.891
+     - 0.032
    * - ring_clk
      - ff
-     - 0.541
-     - 0.566
-     - 0.595
-     - 0.030
+     - 0.553
+     - 0.572
+     - 0.601
+     - 0.029
 
 The mean arrivals are those of the hand-off sessions, with each corner's own RC rules and a
 buf_2 driving the clock pin, and they are the ones that the SDC files refer to. The other
-columns are the project's clock report of the same layout (run record Release 5), which
+columns are the project's clock report of the same layout (run record Release 7), which
 extracts with the maximum RC rules at every corner and counts the SRAM clock pins, so its
 tt and ff figures read later. The block's clock limits are an insertion of at most 3.5 ns
 and a skew of at most 0.7 ns at every corner, macros included; the released layout meets
-both, with 2.973 ns and 0.310 ns at ss. The timing models carry the clock tree arcs of both
+both, with 3.198 ns and 0.354 ns at ss. The timing models carry the clock tree arcs of both
 clocks for the top's tree builder.
 
 Port timing
@@ -280,7 +280,7 @@ one corner lay 7 to 28 ps from the mean at the other corners, and the single reg
 chose across all three corners lay 2.2 ps early at ss, 1.4 ps late at tt and 4.9 ps late at
 ff. Both modes refer to the same registers.
 
-.. list-table:: Reference registers, run record Release 5
+.. list-table:: Reference registers, run record Release 7
    :header-rows: 1
    :widths: 12 10 48 15 15
 
@@ -291,34 +291,34 @@ ff. Both modes refer to the same registers.
      - Offset (ps)
    * - clk
      - ss
-     - ``u_run_queue.g_table[1].g_row[29].count[10]$_DFF_P_/CLK``
-     - 2.821
-     - +0.01
+     - ``u_row.g_group[4].u_group.row_data[3]$_DFF_P_/CLK``
+     - 3.033
+     - +0.05
    * - clk
      - tt
-     - ``u_row.g_group[7].u_group.accumulator[6]$_DFF_P_/CLK``
-     - 1.540
-     - +0.03
+     - ``u_sched.g_table[9].entry[16]$_DFF_P_/CLK``
+     - 1.645
+     - 0.00
    * - clk
      - ff
-     - ``u_status.snap_data[11]$_DFF_P_/CLK``
-     - 1.011
-     - -0.01
+     - ``u_sched.g_table[8].entry[8]$_DFF_P_/CLK``
+     - 1.081
+     - -0.00
    * - ring_clk
      - ss
-     - ``u_ring.segment[40]$_DFFE_PN0P_/CLK``
-     - 1.551
-     - -0.66
+     - ``u_ring.segment[39]$_DFFE_PN0P_/CLK``
+     - 1.581
+     - +0.02
    * - ring_clk
      - tt
-     - ``u_ring.segment[40]$_DFFE_PN0P_/CLK``
-     - 0.824
-     - -0.98
+     - ``u_ring.segment[25]$_DFFE_PN0P_/CLK``
+     - 0.843
+     - +0.31
    * - ring_clk
      - ff
-     - ``u_ring.segment[40]$_DFFE_PN0P_/CLK``
-     - 0.541
-     - -0.37
+     - ``u_ring.segment[25]$_DFFE_PN0P_/CLK``
+     - 0.553
+     - -0.02
 
 The registers follow the layout, so another build names others. The ECO revision's SDC
 files name its own.
@@ -338,7 +338,7 @@ The chip's static IR drop limit is 3% of the supply on each rail, 54 mV at 1.8 V
 chip's supply pins to the cell rails. The block's part runs from its strap ends to its cell
 rails.
 
-.. list-table:: Static IR drop of one copy, run record Release 5
+.. list-table:: Static IR drop of one copy, run record Release 7
    :header-rows: 1
    :widths: 50 50
 
@@ -347,17 +347,17 @@ rails.
    * - limit on each rail
      - 54 mV (3% of 1.8 V)
    * - block, strap ends to cell rails, worse rail
-     - 3.45 mV (0.19% of 1.8 V), on VPWR
+     - 3.26 mV (0.18% of 1.8 V), on VPWR
    * - block's share of the limit
-     - 6.4%
+     - 6.0%
    * - left for the chip's grid, supply pins to strap ends
-     - 50.5 mV
+     - 50.7 mV
    * - power of one copy at tt on the workload
-     - 79.4 mW, 52.7 mW of it in the SRAMs (estimate)
+     - 79.6 mW, 52.7 mW of it in the SRAMs (estimate)
 
-The four copies each draw their own current from the chip's grid, so the 3.45 mV is not
+The four copies each draw their own current from the chip's grid, so the 3.26 mV is not
 added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
-within the 50.5 mV that remains, with every copy drawing its current at once. The SRAM
+within the 50.7 mV that remains, with every copy drawing its current at once. The SRAM
 power rests on the macro's typical view and is an estimate.
 
 Register ring
@@ -469,8 +469,13 @@ the revisions apart by writing the bit, capturing and reading it back. Data prep
 must not use code 1111 for a base-revision chip, or while the bit is clear, because the
 block then stops with a format error.
 
-The ECO revision's views are written from its own final layout, so the top must take its
-Liberty, SPEF and SDC files and not the base revision's.
+The ECO revision is made in metal alone on the base's spare cells: it keeps every cell,
+place and fill cell of the base, and changes mcon and met1 to met4 with the vias between
+them. met5 and via4 are unchanged, so the block's supply straps and the top's joints to
+them are the same in both revisions, and a chip taped out with the base takes the revision
+as new metal masks. The abstract (LEF) and the pins are the same. The revision's views are
+written from its own final layout, so the top must take its Liberty, SPEF and SDC files and
+not the base revision's.
 
 Status
 ======

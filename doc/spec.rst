@@ -817,7 +817,7 @@ The spares are objects of the layout, not of the RTL. They are created after glo
 before the scan chains and the reset tree are built, so that each spare flop joins a chain and
 a reset tree of its clock and no later change touches a clock sink or a chain.
 
-The mix is derived from the pending short run pair ECO first. Its stage maps 97 cells (three of
+The mix is derived from the pending short run pair ECO first. Its stage maps 98 cells (three of
 them flops) onto spares by function. Both revisions were also synthesized with the
 combinational cells limited to the spare types (make spare-need), and the modules whose source
 the patch changes (the top, the parser, the ring and the synchronizer) needed 81 cells more
@@ -838,7 +838,7 @@ with room to spare.
      - 0
      - 47
    * - mux2
-     - 18
+     - 20
      - 9
      - 32
    * - or2
@@ -858,7 +858,7 @@ with room to spare.
      - 11
      - 13
    * - inv, nand2
-     - 4 each
+     - 3, 4
      - 7, 0
      - 24, 24
    * - and2

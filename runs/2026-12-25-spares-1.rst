@@ -13,9 +13,10 @@ Spare need
 types and each module built alone. The modules that the patch changes needed 81 cells more than
 the base: and2 25, or2 13, a21o 11, mux2 9, a31o 8, inv 7, mux2i 3, nor3 2 and three flops. The
 other modules differ only where synthesis built them for other times (the scheduler by about 400
-cells both ways), so the count is taken on the changed modules. The ECO stage's own cells, 97 in
-all, were counted from release 1.1's ECO: and2b 31, mux2 18, or2 10, mux2i 7, buf 6, a21o 5, inv
-4, nand2 4, and2 3, a31o 2, nor2 2, nor3 1, and4 1 and three flops.
+cells both ways), so the count is taken on the changed modules. The ECO stage's own cells were
+counted by type on release 1.1's ECO layout: and2b 31, mux2 18, or2 10, mux2i 7, buf 6, a21o 5,
+inv 4, nand2 4, and2 3, a31o 2, nor2 2, nor3 1, and4 1 and three flops. On the base with spares
+the stage built 98 (mux2 20 and inv 3, since its decode copies follow the base's gates).
 
 Build 1
 -------
@@ -112,6 +113,10 @@ check but record, which compared with release 1.1's figures; the recorded run th
 PASS bmd, 29 passed (setup +0.797 ns, hold +0.094 ns, 79.6 mW). The equivalence proof, the scan
 check (9 chains, 5,087 flops) and the four-state reset check passed on its netlists, and the
 floorplan check read 44.8% with the spares.
+
+With the scripts of commit f0d8d99, ``make SPARES=0 final`` rebuilt the flow without spares in
+``build/bmd_nospares``: its floorplan took 406 rows, neither clock tree rule acted, and its final
+DEF equals release 1.1's byte for byte.
 
 Checks written here, each seen to fail on a bad input: ``flow/spare_report.py`` with
 ``--expect-used 98`` on the base (FAULT 0 spares used, 98 expected); ``tools/drop_spares.py`` on a
