@@ -82,10 +82,18 @@ reason; base_layers, pins, outline and the layers met5 and via4 show no change:
 
 met4 changes. The router takes up the whole route of each net that gains or loses a pin and
 routes it again: of the 341 nets whose wires differ from the base, 105 change on met4 or via3
-(38 new nets, 23 nets of the base that now reach met4, 44 that ran on it before). Keeping met4
-would need a route that keeps a touched net's wires and adds only the new branch beside them,
-with the stubs to the spares' tie pins cut away, which the incremental route does not do. That
-was not attempted, and met4 stays among the changed masks.
+(38 new nets, 23 nets of the base that now reach met4, 44 that ran on it before). 34 of the 113
+base nets that gain or lose a pin run on met4 in the base, and 137 nets whose pins did not change
+were routed again: the stage takes up the wires across full gcell edges, and the router moves
+neighbours to make way.
+
+One try at keeping more of the base's wires opened the router's incremental session before the
+stage's edits and destroyed no wire, so that the router would follow the edits itself. The
+router removes the wires of every net whose pins change in a session as well (GRT-1278, 26 nets
+named in the log), and its incremental route then left one gcell edge over capacity, which
+stopped the stage. Keeping met4 would need a route that keeps a touched net's wires, cuts away
+only the stubs to the pins that it loses and adds the new branches below met4, with every other
+net held as it is. The router has no such mode, and met4 stays among the changed masks.
 
 The project's proof of the routed revision against the patched RTL passed (exit 0, register by
 register), and the spare report of its final database reads 98 used and 453 left (mux2i: 1 left,
