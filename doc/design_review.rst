@@ -301,7 +301,7 @@ and Implementation of the ECO revision) against the requirements, and gave E1 to
        fails on any negative slack. Routed, the loop keeps 1.112 ns through the header gate and
        1.287 ns through token_complete on the open extractor.
      - ECO closing report (loop lines), final report and sign-off slack of the ECO revision
-       (run record ECO 4)
+       (run record ECO 5)
    * - E2
      - serious
      - A repair that moves a reader off a kept decode net (as run_valid[0] was, run record
@@ -310,7 +310,7 @@ and Implementation of the ECO revision) against the requirements, and gave E1 to
      - No fault in this build: the stage compares each hook's pins with synthesis and stops on
        any difference, and the base with spares passes it. That check was seen to stop on the
        Placement 9 base.
-     - ECO stage (hook check, run record ECO 4), run record ECO 3
+     - ECO stage (hook check, run record ECO 5), run record ECO 3
    * - E3
      - moderate
      - The pair's run entries have no kept hook: the RUN2 entry data could be merged by
@@ -326,7 +326,7 @@ and Implementation of the ECO revision) against the requirements, and gave E1 to
        refuse every rewiring of their pins.
      - The stage releases the free spares, their tie nets and the hooks before it edits them.
        The plan now says so.
-     - ECO stage run (run record ECO 4)
+     - ECO stage runs (run records ECO 4 and ECO 5)
    * - E5
      - moderate
      - 31 conb_1 tie cells in packed cluster rows, and the npc.2 rule that conb_1 breaks
@@ -352,7 +352,7 @@ and Implementation of the ECO revision) against the requirements, and gave E1 to
        places a cell. The change is then written from the mix's functions (xor3 as two xor2,
        a set flop as an sdfrtp with inverters, hold delay from buffers). A latch or a clock
        gate cannot be made in metal and needs a new base.
-     - ECO stage's stop, seen on a mapping with the and4 spares taken away (run record ECO 4)
+     - ECO stage's stop, seen on a mapping with the and4 spares taken away (run record ECO 5)
    * - E8
      - moderate
      - The project's proof compares a copy of the netlist from which the unused spares are
@@ -377,7 +377,7 @@ and Implementation of the ECO revision) against the requirements, and gave E1 to
      - The counts per cluster are the mixes of the settings and of the cluster table. The
        margins are accepted: the pending ECO's mapping is complete and its cells lie at most
        the distances that the ECO's run record gives.
-     - ECO stage's mapping (run record ECO 4)
+     - ECO stage's mapping (run record ECO 5)
    * - E11
      - minor
      - The list of changed masks leaves out mcon, the li1-to-met1 contact that every rewired

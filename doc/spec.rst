@@ -1265,7 +1265,7 @@ table of the revision's sign-off configuration holds met5 and via4. The spares' 
 wires on met1 to met4, so met4 changes as well: the router takes up the whole route of every
 net that gains or loses a pin, and the new nets take the layer that is free. Of the 341 nets
 whose wires differ from the base in the pending ECO, 105 change on met4 or via3: 38 new nets,
-23 nets of the base that now reach met4, and 44 that ran on it before (run record ECO 4). A metal-only
+23 nets of the base that now reach met4, and 44 that ran on it before (run record ECO 5). A metal-only
 revision adds no diode, so the open tool's antenna check on the routed revision must find
 nothing, and the stage stops otherwise. The stage writes the spares that it used, and the
 spares left by type, from the final database (flow/spare_report.py).

@@ -3,7 +3,7 @@ Release 7: release 1.2 on a clean checkout
 
 ``make signoff`` ran in a fresh clone of commit f0d8d99, whose ``build`` was an empty folder, and
 built both levels from the RTL to GDS: the base with its 551 spare cells (run record Spares 1)
-and the short run pair ECO in metal on its routed database (run record ECO 4). The base's and
+and the short run pair ECO in metal on its routed database (run record ECO 5). The base's and
 the revision's final DEFs came out byte for byte those of the two records' builds.
 
 .. code-block:: text
