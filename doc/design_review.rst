@@ -362,7 +362,7 @@ and Implementation of the ECO revision) against the requirements, and gave E1 to
        scan_en and test_mode at 0. The copy drops only spares whose outputs are unread and
        flops whose output reaches only scan inputs; the script stops on any other spare.
      - sign-off equiv and rtl of both levels; drop_spares seen to stop on a netlist in which a
-       spare flop drove a register's D (run record Spares 1)
+       spare flop drove a register's D (run record Spares 2)
    * - E9
      - minor
      - One tie cell drives about 53 to 60 inputs, which a fanout limit below 60 would flag,

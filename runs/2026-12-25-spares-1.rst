@@ -121,5 +121,5 @@ DEF equals release 1.1's byte for byte.
 Checks written here, each seen to fail on a bad input: ``flow/spare_report.py`` with
 ``--expect-used 98`` on the base (FAULT 0 spares used, 98 expected); ``tools/drop_spares.py`` on a
 netlist in which a spare flop drove a register's D (it stopped and named the load);
-``flow/cut_count.py`` on a DEF without nets. The first proof of the placed netlist with spares had
-no answer (unmatched-registers, 30 spare flops), which ``drop_spares.py`` answers.
+``flow/cut_count.py`` on a DEF without nets.
+The proof of the placed netlist with spares is run record Spares 2.

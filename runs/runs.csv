@@ -79,3 +79,4 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-25,eco-4 attempt 1 metal-only ECO with the spare flops under their spare names,synthesis of the patched RTL with the groups in place,26569,6_final,0.764,0.000,-0.399,0,0,334346,45
 2026-12-25,eco-5 attempt 2 metal-only ECO with the used spare flops renamed,synthesis of the patched RTL with the groups in place,26569,6_final,0.764,0.000,0.067,0,0,334346,45
 2026-12-25,release-7 make signoff on a clean checkout of f0d8d99 with the spares and the metal-only ECO,synthesis of 8055eae with the groups in place and of the patched RTL,26558,6_final,0.764,0.000,0.068,0,0,334346,45
+2026-12-25,spares-2 equivalence of the placed base with the unused spares taken out of the proof's copy,synthesis of 8055eae with the groups in place,26558,2_place,not read,not read,not read,not read,not run,not read,45
