@@ -62,8 +62,33 @@ only the stubs to the pins that it loses and adds the new branches below met4, w
 net held as it is. The router has no such mode, and met4 stays among the changed masks.
 
 The project's proof of the routed revision against the patched RTL passed (exit 0, register by
-register), and the spare report of its final database reads 98 used and 453 left (mux2i: 1 left,
-and2b 33, mux2 29). With the and4 spares taken from the free list, the stage stopped as it
+register), and the spare report of its final database reads 98 used and 453 left:
+
+.. code-block:: text
+
+   spares in build/bmd_eco/6_final.def
+   type           used   left
+   a21o_2            5     25
+   a21oi_2           0     25
+   a31o_2            2      7
+   and2_2            3     40
+   and2b_2          31     33
+   and4_2            1      2
+   buf_4             6     30
+   inv_2             3     55
+   mux2_2           20     29
+   mux2i_2           7      1
+   nand2_2           4     54
+   nor2_2            2     52
+   nor3_2            1      2
+   o21ai_2           0     25
+   or2_2            10     24
+   sdfrtp_1          3     27
+   xor2_2            0     22
+   total            98    453
+   spare report: 98 used, 453 left, PASS
+
+With the and4 spares taken from the free list, the stage stopped as it
 should: ``eco: no free spare sky130_fd_sc_hd__and4 for eco_header_cell``.
 
 Sign-off of this revision on build 2 (``signoff run signoff/bmd_eco.toml`` with the build
