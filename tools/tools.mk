@@ -8,6 +8,8 @@ EQ := eqcheck
 ANTENNA_CHECK := openroad -no_init -no_splash -threads $(THREADS) -exit
 # the open extractor that sign-off runs, for reports that stand for it
 EXTRACT := openroad -no_init -no_splash -threads $(THREADS) -exit
+# crosstalk checks: timer sessions on the router's timing engine, four at a time
+SI_CHECK := PNR="laypnr -no_init -no_splash -threads 2 -exit" flow/si/check.sh
 
 # synthesis
 SYNTH_SDC := constraints/bmd_func.sdc
