@@ -196,8 +196,8 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 # build/bmd/logs/signoff-LEVEL-STEP.log, and one count over both levels
 SIGNOFF_ECO := $(TOP)_eco
 SIGNOFF_ECO_BUILD := $(ECO_BUILD)
-SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report reset-report run floorplan-check scan-check xcheck) \
-	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report reset-report run frozen-check scan-check xcheck)
+SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report reset-report run si-glitch si-delay floorplan-check scan-check xcheck) \
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report reset-report run si-glitch si-delay frozen-check scan-check xcheck)
 
 # a step after a failed layout is not run, because its prerequisites would start the failed stage again;
 # the ECO is made on the base's database, so a failed base layout stops both levels
@@ -207,10 +207,10 @@ signoff:
 		level=$${pair%%:*}; step=$${pair#*:}; target=signoff-$$level-$$step; log=$(BUILD)/logs/$$target.log; \
 		case " $$blocked " in *" $$level "*) failed=$$((failed + 1)); echo "$$target: FAIL, not run without a layout"; continue;; esac; \
 		if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
-			passed=$$((passed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: )' $$log | tail -n 1); \
+			passed=$$((passed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: |glitch check: |crosstalk delay: )' $$log | tail -n 1); \
 			echo "$$target: PASS$${verdict:+ ($$verdict)}"; \
 		else \
-			failed=$$((failed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: )' $$log | tail -n 1); \
+			failed=$$((failed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: |glitch check: |crosstalk delay: )' $$log | tail -n 1); \
 			echo "$$target: FAIL$${verdict:+ ($$verdict)}, see $$log"; \
 			if [ $$step = layout ]; then blocked="$$blocked $$level"; [ $$level = $(TOP) ] && blocked="$$blocked $(SIGNOFF_ECO)"; fi; \
 		fi; \
@@ -246,6 +246,10 @@ signoff-$(TOP)-run: signoff/$(TOP)_power.toml
 	@test "$(BUILD)" = build/$(TOP) || { echo "signoff/$(TOP).toml judges build/$(TOP), not $(BUILD)"; exit 1; }
 	signoff run signoff/$(TOP).toml
 
+# crosstalk glitch and delay bounds of the final layout on the parasitics of sign-off's last run
+signoff-$(TOP)-si-glitch signoff-$(TOP)-si-delay: signoff-$(TOP)-si-%:
+	$(SI_CHECK) $* $(BUILD) build/signoff/$(TOP)/parasitics $(BUILD)/si/$*
+
 signoff-$(TOP)-floorplan-check: ci-floorplan-check
 
 signoff-$(TOP)-scan-check:
@@ -275,6 +279,9 @@ signoff-$(SIGNOFF_ECO)-reset-report: $(SIGNOFF_ECO_BUILD)/reports/reset_6_final.
 signoff-$(SIGNOFF_ECO)-run: eco-synth
 	@test "$(ECO_BUILD)" = build/$(SIGNOFF_ECO) || { echo "signoff/$(SIGNOFF_ECO).toml judges build/$(SIGNOFF_ECO), not $(ECO_BUILD)"; exit 1; }
 	signoff run signoff/$(SIGNOFF_ECO).toml
+
+signoff-$(SIGNOFF_ECO)-si-glitch signoff-$(SIGNOFF_ECO)-si-delay: signoff-$(SIGNOFF_ECO)-si-%:
+	$(SI_CHECK) $* $(SIGNOFF_ECO_BUILD) build/signoff/$(SIGNOFF_ECO)/parasitics $(SIGNOFF_ECO_BUILD)/si/$*
 
 # what the sign-off command's frozen table cannot see: the macros unmoved and exactly three flops added
 signoff-$(SIGNOFF_ECO)-frozen-check:
@@ -368,7 +375,7 @@ eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
 	test $$failed -eq 0 && test $$passed -gt 0
 
 # continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := model sources synth place placed-check equiv early floorplan-check
+CI_STEPS := model sources si-tools synth place placed-check equiv early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -386,6 +393,10 @@ ci-model:
 
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+
+# the crosstalk tools on small nets with known answers and on bad inputs
+ci-si-tools:
+	python3 tests/si/test_si.py
 
 ci-synth: synth
 

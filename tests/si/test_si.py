@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Checks of the crosstalk tools on small nets whose answers are known, and on bad inputs."""
+
+import math
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+root = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(root / "flow" / "si"))
+import glitch  # noqa: E402
+import spef  # noqa: E402
+
+SPEF = """*SPEF "ieee 1481-1999"
+*DESIGN "t"
+*DATE "x"
+*VENDOR "x"
+*PROGRAM "x"
+*VERSION "x"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*NAME_MAP
+*1 victim
+*2 aggressor
+*3 u_buf
+*4 u_flop
+*5 u_nand
+*6 u_load
+*7 root
+*8 u_mux
+
+*PORTS
+clk I
+ring_clk I
+scan_en I
+test_mode I
+
+*D_NET clk 0.001
+*CONN
+*P clk I
+*CAP
+1 clk 0.001
+*END
+
+*D_NET ring_clk 0.001
+*CONN
+*P ring_clk I
+*CAP
+1 ring_clk 0.001
+*END
+
+*D_NET scan_en 0.001
+*CONN
+*P scan_en I
+*CAP
+1 scan_en 0.001
+*END
+
+*D_NET test_mode 0.001
+*CONN
+*P test_mode I
+*CAP
+1 test_mode 0.001
+*END
+
+*D_NET *7 0.002
+*CONN
+*I *8:X O *D sky130_fd_sc_hd__mux2_1
+*I *3:A I *D sky130_fd_sc_hd__buf_8
+*CAP
+1 *8:X 0.001
+2 *3:A 0.001
+*RES
+1 *8:X *3:A 1
+*END
+
+*D_NET *1 {victim_total}
+*CONN
+*I *3:X O *D sky130_fd_sc_hd__buf_8
+*I *4:RESET_B I *D sky130_fd_sc_hd__sdfrtp_1
+*CAP
+1 *3:X 0.001
+2 *4:RESET_B {ground}
+3 *4:RESET_B *2:1 {coupling}
+*RES
+1 *3:X *4:RESET_B 0.5
+*END
+
+*D_NET *2 {aggressor_total}
+*CONN
+*I *5:Y O *D sky130_fd_sc_hd__nand2_1
+*I *6:A I *D sky130_fd_sc_hd__buf_1
+*CAP
+1 *5:Y 0.002
+2 *2:1 0.001
+3 *6:A 0.001
+4 *2:1 *4:RESET_B {coupling}
+*RES
+1 *5:Y *2:1 10
+2 *2:1 *6:A 10
+*END
+"""
+
+
+def write(folder, ground=0.030, coupling=0.020, extra=""):
+    text = SPEF.format(ground=ground, coupling=coupling, victim_total=0.001 + ground + coupling,
+                       aggressor_total=0.004 + coupling) + extra
+    path = Path(folder) / "t.spef"
+    path.write_text(text)
+    return path
+
+
+def run_glitch(folder, spef_file, slew="0.1", hold=None):
+    slews = Path(folder) / "slews.tsv"
+    slews.write_text(f"aggressor\t{slew}\t{slew}\nvictim\t0.1\t0.1\n")
+    sdc = Path(folder) / "t.sdc"
+    sdc.write_text("set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]\n")
+    report = Path(folder) / "glitch.rpt"
+    command = [sys.executable, str(root / "flow/si/glitch.py"), "--spef", f"ss={spef_file}", "--slews", f"ss={slews}",
+               "--hold", str(hold or root / "flow/si/hold.tsv"), "--limits", str(root / "flow/si/limits.tsv"),
+               "--sdc", str(sdc), "--report", str(report)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr, report
+
+
+def lumped(ground, coupling, hold, ramp, supply):
+    capacitance = ground + coupling
+    tau = hold * capacitance
+    return supply * coupling / capacitance * tau / ramp * (1.0 - math.exp(-ramp / tau))
+
+
+failures = []
+
+
+def expect(name, condition, detail=""):
+    print(f"{'pass' if condition else 'FAIL'} {name}{': ' + detail if detail else ''}")
+    if not condition:
+        failures.append(name)
+
+
+with tempfile.TemporaryDirectory() as folder:
+    # a victim of two nodes joined by half an ohm acts as one node of 51 fF, so the bound equals the lumped answer
+    spef_file = write(folder)
+    status, output, report = run_glitch(folder, spef_file)
+    hold = glitch.read_tsv(root / "flow/si/hold.tsv", ("cell", "pin", "corner", "level"))
+    r_low = float(hold[("sky130_fd_sc_hd__buf_8", "X", "ss", "low")]["r_hold_ohm"])
+    expected = lumped(31e-15, 20e-15, r_low, 0.1e-9 / 0.8, 1.60) / 1.60
+    text = report.read_text() if report.exists() else ""
+    found = [line for line in text.splitlines() if line.split()[:3] == ["reset", "ss", "low"]]
+    value = float(found[0].split()[3]) if found else float("nan")
+    expect("lumped victim: bound equals the closed form", abs(value - expected) <= 0.005 * expected + 0.0005,
+           f"{value:.4f} against {expected:.4f}")
+    expect("lumped victim: pass under the limit", status == 0, output.strip().splitlines()[-1] if output.strip() else "")
+
+    # a step aggressor with most of the capacitance coupled breaks the limit
+    spef_file = write(folder, ground=0.005, coupling=0.200)
+    status, output, report = run_glitch(folder, spef_file, slew="0.001")
+    expect("heavy coupling: the check fails", status == 1, output.strip().splitlines()[-1] if output.strip() else "")
+
+    # a line that the reader does not know stops the check
+    spef_file = write(folder, extra="*BOGUS 1\n")
+    status, output, _ = run_glitch(folder, spef_file)
+    expect("unknown SPEF line: error", status == 2 and "unknown line" in output, output.strip()[-120:])
+
+    # a driver without a holding resistance stops the check
+    short = Path(folder) / "hold.tsv"
+    short.write_text("".join(line + "\n" for line in (root / "flow/si/hold.tsv").read_text().splitlines()
+                             if "__buf_8\t" not in line))
+    spef_file = write(folder)
+    status, output, _ = run_glitch(folder, spef_file, hold=short)
+    expect("driver without a model: error", status == 2 and "no holding resistance" in output, output.strip()[-120:])
+
+    # a missing SPEF stops the check
+    status, output, _ = run_glitch(folder, Path(folder) / "missing.spef")
+    expect("missing SPEF: error", status == 2, output.strip()[-120:])
+
+    # coupling grounded at twice its value on the late side and none on the early side
+    spef_file = write(folder)
+    for side, factor in (("late", 2.0), ("early", 0.0)):
+        out = Path(folder) / f"{side}.spef"
+        result = subprocess.run([sys.executable, str(root / "flow/si/couple.py"), "--spef", str(spef_file), "--out", str(out),
+                                 "--side", side], capture_output=True, text=True)
+        nets, _ = spef.read(out)
+        victim = nets["victim"]
+        expect(f"{side} side: coupling grounded x{factor:g}",
+               result.returncode == 0 and not victim.coupling
+               and abs(victim.ground["u_flop:RESET_B"] - (0.030 + factor * 0.020) * 1e-12) < 1e-18,
+               f"{victim.ground.get('u_flop:RESET_B', 0) * 1e15:.3f} fF")
+
+    # windows that cannot overlap count the coupling once
+    windows = Path(folder) / "windows.tsv"
+    windows.write_text("victim\t\tclk\t1.0:2.0\naggressor\t\tclk\t5.0:6.0\n")
+    out = Path(folder) / "late.spef"
+    subprocess.run([sys.executable, str(root / "flow/si/couple.py"), "--spef", str(spef_file), "--out", str(out),
+                    "--side", "late", "--windows", str(windows)], capture_output=True, text=True)
+    nets, _ = spef.read(out)
+    expect("windows apart: coupling once", abs(nets["victim"].ground["u_flop:RESET_B"] - 0.050e-12) < 1e-18)
+    windows.write_text("victim\t\tclk\t1.0:2.0\naggressor\t\tclk\t1.5:6.0\n")
+    subprocess.run([sys.executable, str(root / "flow/si/couple.py"), "--spef", str(spef_file), "--out", str(out),
+                    "--side", "late", "--windows", str(windows)], capture_output=True, text=True)
+    nets, _ = spef.read(out)
+    expect("windows overlapping: coupling twice", abs(nets["victim"].ground["u_flop:RESET_B"] - 0.070e-12) < 1e-18)
+
+print(f"crosstalk tool tests: {len(failures)} failed")
+sys.exit(1 if failures else 0)
