@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Transistor-level tables for the crosstalk glitch analysis: hold.tsv and limits.tsv."""
+"""Transistor-level tables for the crosstalk glitch analysis: hold.tsv, limits.tsv and transfer.tsv."""
 
 import argparse
 import concurrent.futures
@@ -682,7 +682,7 @@ def limit_jobs():
 
 
 def weight(job):
-    if job[0] == "hold":
+    if job[0] in ("hold", "transfer"):
         return 3
     if job[1][2] == "memory_clock":
         return 0
@@ -793,6 +793,135 @@ def hold_group(runner, driver, corner, disturb=False):
     return rows, 1
 
 
+# passed-on glitches
+
+TRANSFER_TESTS = ("logic", "mux_data", "mux_select", "gate_clock")
+TRANSFER_HEIGHTS = np.arange(13) * 0.025
+QUIET_OUTPUT = 0.005
+LIMIT_AGREEMENT = 0.01
+LIMIT_STOP = 0.02
+
+
+def transfer_pins():
+    pins = {}
+    for cell, pin, test in RECEIVERS:
+        if test in TRANSFER_TESTS:
+            pins.setdefault(cell, []).append((pin, test))
+    return pins
+
+
+def transfer_output(cell):
+    outputs = [port for port in std(cell)["ports"] if port in ("X", "Y", "GCLK")]
+    if len(outputs) != 1:
+        raise Failure(f"{cell}: outputs {outputs}")
+    return outputs[0]
+
+
+def transfer_statics(cell, test, pin, level, vdd):
+    """Quiet values of the other inputs, each with the output's quiet level and whether a full swing of the
+    pin must reach the output."""
+    rest = 0 if level == "low" else 1
+    if test == "logic":
+        # the library names inverting outputs Y
+        return [({}, 1 - rest if transfer_output(cell) == "Y" else rest, True)]
+    if test == "mux_data":
+        other = "A1" if pin == "A0" else "A0"
+        return [({other: (1 - rest) * vdd, "S": 0.0 if pin == "A0" else vdd}, rest, True)]
+    if test == "mux_select":
+        return [({"A0": 0.0, "A1": vdd}, rest, True), ({"A0": vdd, "A1": 0.0}, 1 - rest, True)]
+    return [({"GATE": vdd, "SCE": 0.0}, rest, True), ({"GATE": 0.0, "SCE": 0.0}, 0, False)]
+
+
+def add_transfer(bench, cell, pin, test, level, statics, quiet, passes):
+    vdd = bench.vdd
+    rest, sign = rail_and_sign(level, vdd)
+    output = transfer_output(cell).lower()
+    base = edge([(0, 0.0)], 1.0, vdd) if test == "gate_clock" and level == "high" else [(0, rest)]
+
+    # step the input with the limit runs' 10 ps edge rather than sweeping it, because the edge kicks the output
+    # past the rail through the gate-drain capacitance (0.13 of the supply for inv_16 in ss at 0.30, against a
+    # static 0.0005). the last step is a full swing, which shows whether the pin reaches the output.
+    columns = []
+    for height in [*TRANSFER_HEIGHTS, 1.0]:
+        wave = glitch(base, rest, sign, height * vdd, "dc", QUIET)
+        index = bench.cell(cell, {pin: wave, **statics}, load=output)
+        columns.append(bench.probe(f"v(n{index}_{output})"))
+
+    def evaluate(data):
+        what = f"{cell} {pin} {level} with {statics or 'no other input'}"
+        window = (data[:, 0] >= QUIET * 1e-9) & (data[:, 0] <= END * 1e-9)
+        swings = [float(np.max(np.abs(data[window, column + 1] - quiet * vdd))) / vdd for column in columns]
+        # only a move towards the other rail passes a glitch on; the kick past the rail does not
+        toward = [max(float(np.max((data[window, column + 1] - quiet * vdd) * (1 if quiet == 0 else -1))), 0.0) / vdd
+                  for column in columns]
+        if swings[0] >= QUIET_OUTPUT:
+            raise Failure(f"{what}: the output is {swings[0]:.4f} of the supply off its quiet level with no glitch")
+        moved = abs(value_at(data, columns[-1], END * 1e-9) - quiet * vdd) / vdd
+        if passes and moved < 1 - THRESHOLD:
+            raise Failure(f"{what}: a full input swing moves the output by only {moved:.3f} of the supply")
+        if not passes and moved > THRESHOLD:
+            raise Failure(f"{what}: a full input swing moves the blocked output by {moved:.3f} of the supply")
+        return np.maximum.accumulate(toward[:-1]), np.maximum.accumulate(swings[:-1])
+    return evaluate
+
+
+def transfer_group(runner, cell, corner):
+    bench = Bench(f"signal transfer {cell} {corner.name}", corner)
+    evaluators = []
+    for pin, test in TRANSFER_PINS[cell]:
+        for level in ("low", "high"):
+            for statics, quiet, passes in transfer_statics(cell, test, pin, level, corner.vdd):
+                evaluate = add_transfer(bench, cell, pin, test, level, statics, quiet, passes)
+                evaluators.append(((pin, level), evaluate))
+    name = f"transfer_{cell}_{corner.name}"
+    data = runner.run(name, bench.text(name, tran_line("logic")), TIMEOUTS["cell"])
+    worst = {}
+    for key, evaluate in evaluators:
+        outputs = np.array(evaluate(data))
+        worst[key] = np.maximum(worst[key], outputs) if key in worst else outputs
+    rows = []
+    for (pin, level), (outputs, swings) in worst.items():
+        rows += [(full_name(cell), pin, corner.name, level, f"{height:.3f}", f"{output:.4f}", f"{swing:.4f}")
+                 for height, output, swing in zip(TRANSFER_HEIGHTS, outputs, swings)]
+    return rows, 1
+
+
+def check_transfer(transfer_rows, limit_rows):
+    """Compares the passed-on excursion at 30% of the supply with the dc noise limit runs."""
+    limits = {row[:4]: (float(row[5]), float(row[7])) for row in limit_rows if row[4] == "dc"}
+    curves = {}
+    for row in transfer_rows:
+        if float(row[5]) > float(row[6]) + 1e-9:
+            raise Failure(f"transfer {' '.join(row[:5])}: a move towards the other rail of {row[5]} exceeds the swing {row[6]}")
+        curves.setdefault(row[:4], []).append(float(row[6]))
+    compared = 0
+    largest = (0.0, None)
+    for key, outputs in curves.items():
+        if len(outputs) != len(TRANSFER_HEIGHTS) or any(b < a for a, b in zip(outputs, outputs[1:])):
+            raise Failure(f"transfer {' '.join(key)}: {len(outputs)} heights, not a rising curve")
+        if key not in limits:
+            raise Failure(f"transfer {' '.join(key)}: no dc row in the limit table to compare with")
+        limit, response = limits[key]
+        if abs(limit - 0.30) > 1e-9:
+            continue
+        compared += 1
+        difference = outputs[-1] - response
+        if abs(difference) > abs(largest[0]):
+            largest = (difference, key)
+        if abs(difference) > LIMIT_AGREEMENT:
+            print(f"transfer {' '.join(key)}: {outputs[-1]:.4f} at 0.30 against {response:.4f} in the limit run")
+        if abs(difference) > LIMIT_STOP:
+            raise Failure(f"transfer {' '.join(key)}: {outputs[-1]:.4f} at 0.30 differs from the limit run's "
+                          f"{response:.4f} by more than {LIMIT_STOP}")
+    if not compared:
+        raise Failure("no transfer curve has a limit of 0.30 to compare with")
+    print(f"transfer check: {compared} of {len(curves)} curves against the dc limit runs at 0.30, largest "
+          f"difference {largest[0]:+.4f} ({' '.join(largest[1]) if largest[1] else 'none'})")
+
+
+TRANSFER_PINS = transfer_pins()
+
+
 # scale check
 
 def liberty_rise(cell, slew_index, load_index):
@@ -877,6 +1006,26 @@ def self_test(runner):
         failures += 1
     except Failure as error:
         print(f"self-test sdfrtp_1 Q high with a reset during the forced sweep: stops ({error}), as expected")
+
+    # transfer with the mux selecting the other data input
+    vdd = corner.vdd
+    bench = Bench("self-test mux2_1 A0 transfer", corner)
+    cases = []
+    for label, select, should_pass in (("S selecting A0", 0.0, True), ("S selecting A1", vdd, False)):
+        evaluate = add_transfer(bench, "mux2_1", "A0", "mux_data", "low", {"A1": vdd, "S": select}, 0, True)
+        cases.append((label, evaluate, should_pass))
+    name = "self_transfer_mux2_1_A0"
+    data = runner.run(name, bench.text(name, tran_line("mux_data")), TIMEOUTS["cell"])
+    for label, evaluate, should_pass in cases:
+        try:
+            outputs = evaluate(data)[0]
+            verdict = "as expected" if should_pass else "NOT AS EXPECTED"
+            print(f"self-test mux2_1 A0 low transfer with {label}: accepted ({outputs[-1]:.4f} at 0.30), {verdict}")
+            failures += not should_pass
+        except Failure as error:
+            verdict = "NOT AS EXPECTED" if should_pass else "as expected"
+            print(f"self-test mux2_1 A0 low transfer with {label}: stops ({error}), {verdict}")
+            failures += should_pass
     return failures
 
 
@@ -914,13 +1063,17 @@ def main():
     # every group on the pool, longest first
     hold = [("hold", driver, corner) for driver in DRIVERS for corner in CORNERS]
     limits = limit_jobs()
+    transfer = [("transfer", (cell, "/".join(pin for pin, _ in pins)), corner)
+                for cell, pins in TRANSFER_PINS.items() for corner in CORNERS]
     results = {}
     failure = None
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {}
-        for job in sorted(hold + limits, key=weight):
+        for job in sorted(hold + limits + transfer, key=weight):
             if job[0] == "hold":
                 futures[pool.submit(hold_group, runner, job[1], job[2])] = job
+            elif job[0] == "transfer":
+                futures[pool.submit(transfer_group, runner, job[1][0], job[2])] = job
             else:
                 futures[pool.submit(limit_group, runner, *job[1:])] = job
         for future in concurrent.futures.as_completed(futures):
@@ -953,12 +1106,24 @@ def main():
     if len(limit_rows) != expected:
         print(f"characterize: {len(limit_rows)} limit rows, expected {expected}", file=sys.stderr)
         return 1
+    transfer_rows = [row for job in transfer for row in results[job][0]]
+    expected = sum(len(pins) for pins in TRANSFER_PINS.values()) * len(CORNERS) * 2 * len(TRANSFER_HEIGHTS)
+    if len(transfer_rows) != expected:
+        print(f"characterize: {len(transfer_rows)} transfer rows, expected {expected}", file=sys.stderr)
+        return 1
+    try:
+        check_transfer(transfer_rows, limit_rows)
+    except Failure as error:
+        print(f"characterize: {error}", file=sys.stderr)
+        print("characterize: stopped, no table written", file=sys.stderr)
+        return 1
 
     write_table(TABLES / "hold.tsv", ("cell", "pin", "corner", "level", "vdd", "r_hold_ohm", "v_worst"), hold_rows)
     write_table(TABLES / "limits.tsv", ("cell", "pin", "corner", "level", "width_ns", "limit_frac", "criterion",
                                         "worst_response"), limit_rows)
-    print(f"characterize: {len(hold_rows)} holding rows, {len(limit_rows)} limit rows, {runner.ran} runs, "
-          f"{runner.cached} cached, {time.time() - started:.0f} s")
+    write_table(TABLES / "transfer.tsv", ("cell", "pin", "corner", "level", "height", "output", "swing"), transfer_rows)
+    print(f"characterize: {len(hold_rows)} holding rows, {len(limit_rows)} limit rows, {len(transfer_rows)} transfer "
+          f"rows, {runner.ran} runs, {runner.cached} cached, {time.time() - started:.0f} s")
     return 0
 
 

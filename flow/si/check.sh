@@ -67,7 +67,7 @@ if [ "$check" = glitch ]; then
     args+=(--spef "$corner=$parasitics/${spef[$corner]}.spef")
     for mode in func shift free; do args+=(--slews "$corner=$out/slews_${mode}_$corner.tsv"); done
   done
-  $python flow/si/glitch.py "${args[@]}" --hold flow/si/hold.tsv --limits flow/si/limits.tsv \
+  $python flow/si/glitch.py "${args[@]}" --hold flow/si/hold.tsv --limits flow/si/limits.tsv --transfer flow/si/transfer.tsv \
     --sdc constraints/bmd_func.sdc --report "$out/glitch.rpt" --level-name "$(basename "$build")" --cases "$out/cases.json"
   status=$?
   [ $status -eq 2 ] && exit 2
@@ -86,22 +86,26 @@ if [ "$check" != delay ]; then
   exit 2
 fi
 
-# the plain bound first: coupling twice on the late side and none on the early side
+# the plain bound first: coupling twice on the late side and none on the early side; setup and hold
+# at the slow and the fast corner in both modes
+checks="setup:func:ss hold:func:ff setup:shift:ss hold:shift:ff hold:func:ss hold:shift:ss setup:func:ff setup:shift:ff"
+for item in $checks; do
+  IFS=: read -r kind mode corner <<< "$item"
+  echo "session delay $mode $corner $out/bound_${kind}_${mode}_$corner.rpt BMD_SI_CHECK=$kind"
+done | parallel || exit 2
 for pair in func:ss func:ff shift:ss shift:ff; do
   mode=${pair%%:*}; corner=${pair#*:}
-  echo "session delay $mode $corner $out/bound_${mode}_$corner.rpt"
   echo "session windows $mode $corner $out/windows_${mode}_$corner.tsv"
 done | parallel || exit 2
 
 # where the plain bound misses, the windows of the same timing refine it
 status=0
 summary=()
-for pair in func:ss func:ff shift:ss shift:ff; do
-  mode=${pair%%:*}; corner=${pair#*:}
-  bound=$(sed -n 's/^worst \(setup\|hold\) slack \(-\?[0-9.]*\) ns$/\2/p' "$out/bound_${mode}_$corner.rpt")
-  kind=$(sed -n 's/^worst \(setup\|hold\) slack .*/\1/p' "$out/bound_${mode}_$corner.rpt")
-  if [ -z "$bound" ] || [ -z "$kind" ]; then
-    echo "crosstalk delay: FAIL, no worst slack in $out/bound_${mode}_$corner.rpt"
+for item in $checks; do
+  IFS=: read -r kind mode corner <<< "$item"
+  bound=$(sed -n 's/^worst \(setup\|hold\) slack \(-\?[0-9.]*\) ns$/\2/p' "$out/bound_${kind}_${mode}_$corner.rpt")
+  if [ -z "$bound" ]; then
+    echo "crosstalk delay: FAIL, no worst slack in $out/bound_${kind}_${mode}_$corner.rpt"
     exit 2
   fi
   if awk -v s="$bound" 'BEGIN { exit !(s >= 0) }'; then
@@ -109,21 +113,22 @@ for pair in func:ss func:ff shift:ss shift:ff; do
     continue
   fi
   for side in late early; do
+    [ -s "$out/${side}_${mode}_$corner.spef" ] && continue
     $python flow/si/couple.py --spef "$parasitics/${spef[$corner]}.spef" --out "$out/${side}_${mode}_$corner.spef" --side $side \
       --windows "$out/windows_${mode}_$corner.tsv" --report "$out/${side}_${mode}_$corner.txt" > /dev/null || {
       echo "crosstalk delay: FAIL, the coupling of $mode at $corner could not be written"; exit 2; }
   done
-  session delay $mode $corner "$out/windows_${mode}_$corner.rpt" BMD_SI_LATE="$out/late_${mode}_$corner.spef" \
+  session delay $mode $corner "$out/windows_${kind}_${mode}_$corner.rpt" BMD_SI_CHECK=$kind BMD_SI_LATE="$out/late_${mode}_$corner.spef" \
     BMD_SI_EARLY="$out/early_${mode}_$corner.spef" || exit 2
-  rm -f "$out/late_${mode}_$corner.spef" "$out/early_${mode}_$corner.spef"
-  refined=$(sed -n 's/^worst \(setup\|hold\) slack \(-\?[0-9.]*\) ns$/\2/p' "$out/windows_${mode}_$corner.rpt")
+  refined=$(sed -n 's/^worst \(setup\|hold\) slack \(-\?[0-9.]*\) ns$/\2/p' "$out/windows_${kind}_${mode}_$corner.rpt")
   if [ -z "$refined" ]; then
-    echo "crosstalk delay: FAIL, no worst slack in $out/windows_${mode}_$corner.rpt"
+    echo "crosstalk delay: FAIL, no worst slack in $out/windows_${kind}_${mode}_$corner.rpt"
     exit 2
   fi
   summary+=("$kind $mode $corner: $bound ns (bound), $refined ns (windows)")
   awk -v s="$refined" 'BEGIN { exit !(s >= 0) }' || status=1
 done
+rm -f "$out"/late_*.spef "$out"/early_*.spef
 {
   echo "crosstalk delay $(basename "$build")"
   printf '%s\n' "${summary[@]}"

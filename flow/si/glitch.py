@@ -25,11 +25,15 @@ import victims  # noqa: E402
 
 SUPPLY = {"ss": 1.60, "tt": 1.80, "ff": 1.95}
 LEVELS = ("low", "high")
-# slews in the timing are read from 10% to 90%; the ramp that reaches the same slope runs 1/0.8 of that
-RAMP_PER_SLEW = 1.0 / 0.8
+# The library reads slews from 20% to 80%. Real edges were at most 0.824 of the supply per slew at their
+# steepest (design review, X10), so the ramp rises 0.85 of the supply per slew and lasts 1/0.85 slews.
+RAMP_PER_SLEW = 1.0 / 0.85
 # nodes without capacitance get this much, so that the network's matrices stay regular
 NODE_FLOOR_F = 1e-19
 WIDTHS = (0.02, 0.05, 0.1, 0.2, 0.5, 1.0, 2.0, 5.0)
+# the holding resistance is the cell's only up to this excursion at its output, so a bound above it at the
+# driver's own pin leaves the model's range and fails
+HOLDING_RANGE = 0.30
 # drivers that a transistor-level deck holds at a level by their inputs alone
 HOLDABLE = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|inv|clkinv|mux2|conb)_\d+$")
 
@@ -87,6 +91,103 @@ def port_driver(sdc):
     if len(found) != 1:
         raise CheckError(f"{sdc}: expected one set_driving_cell for all inputs, found {len(found)}")
     return found[0]
+
+
+def read_transfer(path):
+    """Output excursion against input height for each cell, pin, corner and level, heights rising."""
+    table = {}
+    for key, row in read_tsv(path, ("cell", "pin", "corner", "level", "height")).items():
+        table.setdefault(key[:4], []).append((float(row["height"]), float(row["output"])))
+    for points in table.values():
+        points.sort()
+    return table
+
+
+def passed_on(transfer, limits, cell, pin, corner, level, height):
+    """The excursion that a glitch of the given height at a cell's input leaves at its output."""
+    points = transfer.get((cell, pin, corner, level))
+    if points:
+        for top, output in points:
+            if top >= height - 1e-9:
+                return output
+        return points[-1][1]
+    # cells without a transfer row (flops) pass on at most what their criterion allowed at the limit
+    found = [float(row["worst_response"]) for key, row in limits.items() if key[:4] == (cell, pin, corner, level)]
+    if not found:
+        raise CheckError(f"no transfer or limit row for {short(cell)}/{pin} at {corner}, level {level}")
+    return max(found)
+
+
+INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+
+
+def propagate(rows, nets, classes, transfer, limits, corner):
+    """Adds to every row of a victim net the excursion that its driver passes on from glitches at its inputs,
+    net by net from the roots of the trees down."""
+    by_pin = {}
+    by_net = {}
+    for row in rows:
+        if row["corner"] != corner:
+            continue
+        by_net.setdefault(row["net"], []).append(row)
+        by_pin[(row["net"], row["receiver"], row["level"])] = row
+    pin_net = {}
+    for name in classes:
+        for node, _, cell in nets[name].loads():
+            pin_net[node] = name
+    upstream = {}
+    for name in classes:
+        drivers = nets[name].driver()
+        if len(drivers) != 1 or drivers[0][2] is None:
+            continue
+        node, _, cell = drivers[0]
+        upstream[name] = (cell, victims.split_pin(node)[0])
+    inputs = {}
+    for load, net in pin_net.items():
+        inputs.setdefault(victims.split_pin(load)[0], []).append((victims.split_pin(load)[1], net, load))
+    done = {}
+
+    def total(name, depth=0):
+        if name in done:
+            return done[name]
+        if depth > 200:
+            raise CheckError(f"the victim trees loop through {name}")
+        extra = {level: 0.0 for level in LEVELS}
+        if name in upstream:
+            cell, inst = upstream[name]
+            for pin, source, load in inputs.get(inst, []):
+                total(source, depth + 1)
+                for level in LEVELS:
+                    levels_in = LEVELS if pin == "S" else ((("high" if level == "low" else "low"),) if INVERTING.match(cell) else (level,))
+                    for level_in in levels_in:
+                        row = by_pin.get((source, load.replace(":", "/"), level_in))
+                        if row is None:
+                            continue
+                        extra[level] = max(extra[level], passed_on(transfer, limits, cell, pin, corner, level_in, row["bound"]))
+        for row in by_net.get(name, []):
+            row["passed"] = extra[row["level"]]
+            row["bound"] += extra[row["level"]]
+        done[name] = extra
+        return extra
+
+    for name in classes:
+        total(name)
+
+
+def constant_by_structure(nets, name, inputs, seen=None):
+    """Whether a net is driven by a tie cell, or by a cell whose every input is such a net."""
+    seen = set() if seen is None else seen
+    if name in seen:
+        return True
+    seen.add(name)
+    drivers = nets[name].driver()
+    if len(drivers) != 1 or drivers[0][2] is None:
+        return False
+    node, _, cell = drivers[0]
+    if re.match(r"sky130_fd_sc_hd__conb_\d+$", cell):
+        return True
+    feeding = inputs.get(victims.split_pin(node)[0], [])
+    return bool(feeding) and all(constant_by_structure(nets, net, inputs, seen) for net in feeding)
 
 
 def short(cell):
@@ -179,6 +280,7 @@ def peaks(values, shape, weights, rows, slowest):
     coarse = numpy.concatenate(([0.0], numpy.geomspace(1e-15, 12.0 * slowest, 96)))
     decay = numpy.exp(-numpy.outer(values, coarse))
     out = numpy.empty((len(rows), weights.shape[1]))
+    when = numpy.empty((len(rows), weights.shape[1]))
     for index, row in enumerate(rows):
         part = shape[row][:, None] * weights
         wave = part.T @ decay
@@ -188,7 +290,9 @@ def peaks(values, shape, weights, rows, slowest):
         fine = low[:, None] + (high - low)[:, None] * numpy.linspace(0.0, 1.0, 33)[None, :]
         refined = numpy.einsum("mk,mkg->kg", part, numpy.exp(-values[:, None, None] * fine[None, :, :]))
         out[index] = numpy.maximum(wave.max(axis=1), refined.max(axis=1))
-    return out
+        when[index] = numpy.where(refined.max(axis=1) >= wave.max(axis=1),
+                                  fine[numpy.arange(len(best)), refined.argmax(axis=1)], coarse[best])
+    return out, when
 
 
 def aligned(values, shape, modal, ramps, rows):
@@ -233,6 +337,7 @@ def limit_for(limits, cell, pin, corner, level, width_ns):
 def check(args):
     hold = read_tsv(args.hold, ("cell", "pin", "corner", "level"))
     limits = read_tsv(args.limits, ("cell", "pin", "corner", "level", "width_ns"))
+    transfer = read_transfer(args.transfer)
     port_cell, port_pin = port_driver(args.sdc)
     port_cell = port_cell if port_cell.startswith("sky130_") else f"sky130_fd_sc_hd__{port_cell}"
     spefs = dict(item.split("=", 1) for item in args.spef)
@@ -255,6 +360,11 @@ def check(args):
         slews = merge_slews([read_slews(path) for path in slew_files[corner]])
         classes = victims.classify(nets)
         out_net = victims.index(nets)
+        inputs = {}
+        for net in nets.values():
+            for load_node, _, load_cell in net.loads():
+                if load_cell is not None:
+                    inputs.setdefault(victims.split_pin(load_node)[0], []).append(net.name)
         for name, (kind, root) in sorted(classes.items()):
             victim = Victim(nets[name], node_net)
             node, _, cell = victim.driver
@@ -279,6 +389,8 @@ def check(args):
             names = []
             for n in sorted(victim.aggressors):
                 if slews.get(n, (None, None)) == (None, None):
+                    if not constant_by_structure(nets, n, inputs):
+                        raise CheckError(f"neighbour {n} of {name} has no transition in the timing, but no tie cell holds it")
                     quiet.add(n)
                 else:
                     names.append(n)
@@ -306,17 +418,18 @@ def check(args):
                         ramps.append(0.0)
                     else:
                         ramps.append(slew * RAMP_PER_SLEW)
-                rows_index = [victim.nodes[r[0]] for r in receivers]
+                rows_index = [victim.nodes[r[0]] for r in receivers] + [victim.nodes[node]]
                 modal, weights = coefficients(values, shape, charges, ramps)
                 # every exponential is at most 1 after the ramp, so the sum of the weights' sizes bounds each peak;
                 # a net far below every limit by that keeps it, and only the others are sampled
                 rough = numpy.abs(shape[rows_index][:, :, None] * weights[None, :, :]).sum(axis=1)
-                floor = min(limit_for(limits, c, p, corner, level, 0.0) for _, c, p in receivers) * supply
+                floor = min([limit_for(limits, c, p, corner, level, 0.0) for _, c, p in receivers] + [HOLDING_RANGE]) * supply
                 if rough.sum(axis=1).max() <= 0.5 * floor:
                     own = rough
+                    when = numpy.zeros_like(rough)
                     waves, times = None, None
                 else:
-                    own = peaks(values, shape, weights, rows_index, 1.0 / values.min())
+                    own, when = peaks(values, shape, weights, rows_index, 1.0 / values.min())
                     waves, times = aligned(values, shape, modal, ramps, rows_index)
                 bounds = own.sum(axis=1)
                 cases[(name, corner, level)] = dict(
@@ -326,6 +439,11 @@ def check(args):
                     receivers=[dict(node=rn, name=rn.replace(":", "/"), cell_full=rc, pin=rp, bound=float(bounds[r]) / supply,
                                     aligned=(float(waves[r].max()) if waves is not None else float(bounds[r])) / supply)
                                for r, (rn, rc, rp) in enumerate(receivers)])
+                # each aggressor's own peak time at the worst receiving pin, from the start of its ramp
+                worst = int(numpy.argmax(bounds[:len(receivers)]))
+                for k, item in enumerate(cases[(name, corner, level)]["aggressors"]):
+                    item["peak_s"] = float(ramps[k] + when[worst][k])
+                cases[(name, corner, level)]["worst_receiver"] = worst
                 for r, (load_node, load_cell, load_pin) in enumerate(receivers):
                     if waves is None:
                         width, top = 0.0, bounds[r]
@@ -337,6 +455,13 @@ def check(args):
                                      bound=bounds[r] / supply, aligned=top / supply, width=width,
                                      limit=limit_for(limits, load_cell, load_pin, corner, level, width),
                                      aggressors=[(names[k], own[r][k] / supply, ramps[k] / RAMP_PER_SLEW * 1e9) for k in order]))
+                d = len(receivers)
+                rows.append(dict(net=name, kind=kind, corner=corner, level=level, driver=short(cell), hold=hold_ohm,
+                                 receiver=f"{node.replace(':', '/')} (driver, holding range)", cell=short(cell), pin=pin,
+                                 bound=bounds[d] / supply, aligned=(waves[d].max() if waves is not None else bounds[d]) / supply,
+                                 width=0.0, limit=HOLDING_RANGE,
+                                 aggressors=[(names[k], own[d][k] / supply, ramps[k] / RAMP_PER_SLEW * 1e9) for k in numpy.argsort(-own[d])[:4]]))
+        propagate(rows, nets, classes, transfer, limits, corner)
     return rows, passive, stepped, quiet, cases
 
 
@@ -346,6 +471,7 @@ def main():
     parser.add_argument("--slews", action="append", required=True)
     parser.add_argument("--hold", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--transfer", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--level-name", default="")
@@ -358,12 +484,12 @@ def main():
         return 2
     failing = [r for r in rows if r["bound"] > r["limit"]]
     lines = [f"glitch check {args.level_name}".rstrip(),
-             f"victim pins: {len(rows)} (net, corner, level, receiver); passive loads left out: {passive} diodes and unloaded cells",
+             f"victim pins: {len(rows)} (net, corner, level, and each receiving pin or the driver's own pin); passive loads left out: {passive} diodes and unloaded cells",
              f"neighbours with no transition in any mode's timing, left out as aggressors: {len(quiet)}" + (f" ({', '.join(sorted(quiet)[:8])}{' ...' if len(quiet) > 8 else ''})" if quiet else ""),
              f"aggressors with one transition missing from the timing, taken as steps: {len(stepped)}" + (f" ({', '.join(sorted(stepped)[:8])}{' ...' if len(stepped) > 8 else ''})" if stepped else ""),
              ""]
     lines.append("worst by class and corner (bound and limit as a fraction of the corner's supply)")
-    lines.append("class  corner level  bound  aligned width_ns limit  margin  net / receiver / driver / hold ohm")
+    lines.append("class  corner level  bound  aligned width_ns limit  margin   over  net / receiver / driver / hold ohm")
     for kind in ("clock", "reset", "test"):
         for corner in sorted({r["corner"] for r in rows}):
             for level in LEVELS:
@@ -371,13 +497,14 @@ def main():
                 if not some:
                     continue
                 worst = max(some, key=lambda r: r["bound"] - r["limit"])
-                lines.append(f"{kind:6} {corner:6} {level:5} {worst['bound']:6.3f} {worst['aligned']:7.3f} {worst['width']:8.3f} {worst['limit']:5.2f} {worst['limit'] - worst['bound']:+7.3f}  "
+                over = sum(1 for r in some if r["bound"] > r["limit"])
+                lines.append(f"{kind:6} {corner:6} {level:5} {worst['bound']:6.3f} {worst['aligned']:7.3f} {worst['width']:8.3f} {worst['limit']:5.2f} {worst['limit'] - worst['bound']:+7.3f} {over:6d}  "
                              f"{worst['net']} / {worst['receiver']} ({worst['cell']}/{worst['pin']}) / {worst['driver']} / {worst['hold']:.0f}")
     lines.append("")
     lines.append("worst 25 pins: aggressors with their own peak (fraction) and slew (ns)")
     for r in sorted(rows, key=lambda r: r["bound"] - r["limit"], reverse=True)[:25]:
         lines.append(f"{r['kind']} {r['corner']} {r['level']} {r['net']} -> {r['receiver']} ({r['cell']}/{r['pin']}): bound {r['bound']:.3f} aligned {r['aligned']:.3f} "
-                     f"width {r['width']:.3f} ns limit {r['limit']:.2f}, driver {r['driver']} {r['hold']:.0f} ohm")
+                     f"width {r['width']:.3f} ns limit {r['limit']:.2f}, driver {r['driver']} {r['hold']:.0f} ohm, passed on from its inputs {r.get('passed', 0.0):.3f}")
         for name, peak, slew in r["aggressors"]:
             lines.append(f"    {name} {peak:.3f} slew {slew:.3f}")
     verdict = f"glitch check: {'FAIL' if failing else 'PASS'}, {len(failing)} of {len(rows)} victim pins above their limit"

@@ -37,8 +37,9 @@ if {$mode eq "free"} {
 set_propagated_clock [all_clocks]
 
 if {$task eq "slews"} {
-  # each net's fastest transitions at its driver, with the coupling counted once to ground
-  read_spef -corner $corner $spef_file
+  # each net's fastest transitions at its driver; aggressors that switch together do not slow each
+  # other, so their coupling counts for nothing
+  read_spef -corner $corner -coupling_reduction_factor 0.0 $spef_file
   set channel [open $out w]
   puts $channel "# slews of $mode at $corner from $spef_file, ns"
   set drivers [concat [get_pins -hierarchical -filter "direction == output" *] [all_inputs]]
@@ -111,10 +112,13 @@ if {$task eq "windows"} {
     set clock [lindex $owners 0]
     set period [get_property $clock period]
     set spans {}
+    # arrivals are read at half the swing, so an edge starts moving up to a slew before its arrival
     if {$tree ne ""} {
-      lappend spans [list $early_rise [expr {$late_rise + $slew_rise}]] [list $early_fall [expr {$late_fall + $slew_fall}]]
+      lappend spans [list [expr {$early_rise - $slew_rise}] [expr {$late_rise + $slew_rise}]] \
+        [list [expr {$early_fall - $slew_fall}] [expr {$late_fall + $slew_fall}]]
     } else {
-      set early [::tcl::mathfunc::min {*}[lsearch -all -inline -not [list $early_rise $early_fall] {}]]
+      set slew [::tcl::mathfunc::max {*}[lsearch -all -inline -not [list $slew_rise $slew_fall] {}]]
+      set early [expr {[::tcl::mathfunc::min {*}[lsearch -all -inline -not [list $early_rise $early_fall] {}]] - $slew}]
       set late [::tcl::mathfunc::max {*}[lsearch -all -inline -not [list [expr {$late_rise + $slew_rise}] [expr {$late_fall + $slew_fall}]] {}]]
       lappend spans [list $early $late]
     }
@@ -142,7 +146,7 @@ if {$task eq "windows"} {
   exit 0
 }
 
-set check [expr {$corner eq "ff" ? "min" : "max"}]
+set check [dict get {setup max hold min} $::env(BMD_SI_CHECK)]
 set kind [dict get {max setup min hold} $check]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
 set channel [open $out w]

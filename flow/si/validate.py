@@ -58,7 +58,7 @@ def driver_inputs(cell, pin, level):
     return None
 
 
-def deck(case, net, node_net, pins, out):
+def deck(case, net, node_net, pins, out, alignment):
     corner, temperature, supply = CORNERS[case["corner"]]
     level = case["level"]
     names = {}
@@ -68,7 +68,7 @@ def deck(case, net, node_net, pins, out):
             names[name] = f"n{len(names) + 1}"
         return names[name]
 
-    lines = [f"* crosstalk glitch of {case['net']} at {case['corner']}, quiet level {level}",
+    lines = [f"* crosstalk glitch of {case['net']} at {case['corner']}, quiet level {level}, aggressors {alignment}",
              f".option scale=1e-6 method=gear",
              f".lib {MODELS} {corner}",
              f".include {CELLS}",
@@ -80,6 +80,10 @@ def deck(case, net, node_net, pins, out):
         if value > 0.0:
             lines.append(f"cg{index} {node(name)} 0 {value:.6g}")
     ramps = {a["net"]: a["ramp_s"] for a in case["aggressors"]}
+    # together: every ramp starts at once; peaks: each ramp starts so that its own peak at the worst
+    # receiving pin comes at one time
+    latest = max(a["peak_s"] for a in case["aggressors"])
+    delays = {a["net"]: (latest - a["peak_s"] if alignment == "peaks" else 0.0) for a in case["aggressors"]}
     sources = {}
     start, end = (0.0, supply) if level == "low" else (supply, 0.0)
     t0 = 0.1e-9
@@ -90,7 +94,8 @@ def deck(case, net, node_net, pins, out):
         if aggressor not in sources:
             sources[aggressor] = f"a{len(sources) + 1}"
             ramp = max(ramps[aggressor], 1e-12)
-            lines.append(f"v{sources[aggressor]} {sources[aggressor]} 0 pwl(0 {start} {t0:.6g} {start} {t0 + ramp:.6g} {end})")
+            begin = t0 + delays[aggressor]
+            lines.append(f"v{sources[aggressor]} {sources[aggressor]} 0 pwl(0 {start} {begin:.6g} {start} {begin + ramp:.6g} {end})")
         lines.append(f"cc{index} {node(own)} {sources[aggressor]} {value:.6g}")
     if set(sources) != set(ramps):
         raise ValidateError(f"{case['net']}: aggressors {sorted(set(ramps) - set(sources))[:4]} have no coupling in the SPEF")
@@ -126,7 +131,7 @@ def deck(case, net, node_net, pins, out):
             else:
                 terminals.append("0")
         lines.append(f"xr{index} {' '.join(terminals)} {rcell}")
-    span = case["span_s"]
+    span = case["span_s"] + max(delays.values())
     step = max(1e-12, span / 4000)
     lines += [f".tran {step:.3g} {t0 + span:.6g}",
               ".control",
@@ -167,7 +172,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = ["ngspice runs of the worst victims against the glitch bound (fractions of the corner's supply)",
-             "class  corner level  net -> receiver: ngspice, linear with aligned ramps, bound"]
+             "class  corner level aggressors  net -> receiver: ngspice, linear with ramps starting together, bound"]
     failures = 0
     try:
         cases = json.loads(Path(args.cases).read_text())
@@ -176,22 +181,25 @@ def main():
         loaded = {}
         if not cases:
             raise ValidateError("no cases to run")
+        (out / ".spiceinit").write_text("set ngbehavior=hsa\nset ng_nomodcheck\nset num_threads=1\n")
         decks = []
         for index, case in enumerate(cases):
             if case["corner"] not in loaded:
                 loaded[case["corner"]] = spef.read(spefs[case["corner"]])
             nets, node_net = loaded[case["corner"]]
-            decks.append(deck(case, nets[case["net"]], node_net, pins, out / f"case{index}"))
+            for alignment in ("together", "peaks"):
+                decks.append((case, alignment, f"case{index}_{alignment}",
+                              deck(case, nets[case["net"]], node_net, pins, out / f"case{index}_{alignment}", alignment)))
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            results = list(pool.map(lambda item: simulate(item[1][0], out / f"case{item[0]}"), enumerate(decks)))
-        for case, (text, probes, supply), rows in zip(cases, decks, results):
+            results = list(pool.map(lambda item: simulate(item[3][0], out / item[2]), decks))
+        for (case, alignment, _, (text, probes, supply)), rows in zip(decks, results):
             for r, receiver in enumerate(case["receivers"]):
                 values = [row[r + 1] for row in rows]
                 rest = 0.0 if case["level"] == "low" else supply
                 peak = max(abs(v - rest) for v in values) / supply
                 ok = receiver["bound"] >= peak
                 failures += 0 if ok else 1
-                lines.append(f"{case['kind']:6} {case['corner']:6} {case['level']:5}  {case['net']} -> {receiver['name']}: "
+                lines.append(f"{case['kind']:6} {case['corner']:6} {case['level']:5} {alignment:8}  {case['net']} -> {receiver['name']}: "
                              f"{peak:.3f}, {receiver['aligned']:.3f}, {receiver['bound']:.3f}{'' if ok else '  BOUND BELOW NGSPICE'}")
     except (ValidateError, spef.SpefError, OSError, KeyError, ValueError, IndexError) as error:
         lines.append(f"glitch bound against ngspice: FAIL, {error}")
@@ -199,7 +207,7 @@ def main():
         print(lines[-1])
         return 2
     verdict = (f"glitch bound against ngspice: {'FAIL' if failures else 'PASS'}, "
-               f"{failures} of {sum(len(c['receivers']) for c in cases)} receiving pins above the bound in {len(cases)} runs")
+               f"{failures} of {2 * sum(len(c['receivers']) for c in cases)} receiving pins above the bound in {len(decks)} runs")
     lines.append(verdict)
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

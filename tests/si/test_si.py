@@ -126,6 +126,7 @@ def run_glitch(folder, spef_file, slew="0.1", hold=None):
     report = Path(folder) / "glitch.rpt"
     command = [sys.executable, str(root / "flow/si/glitch.py"), "--spef", f"ss={spef_file}", "--slews", f"ss={slews}",
                "--hold", str(hold or root / "flow/si/hold.tsv"), "--limits", str(root / "flow/si/limits.tsv"),
+               "--transfer", str(root / "flow/si/transfer.tsv"),
                "--sdc", str(sdc), "--report", str(report)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr, report
@@ -152,7 +153,7 @@ with tempfile.TemporaryDirectory() as folder:
     status, output, report = run_glitch(folder, spef_file)
     hold = glitch.read_tsv(root / "flow/si/hold.tsv", ("cell", "pin", "corner", "level"))
     r_low = float(hold[("sky130_fd_sc_hd__buf_8", "X", "ss", "low")]["r_hold_ohm"])
-    expected = lumped(31e-15, 20e-15, r_low, 0.1e-9 / 0.8, 1.60) / 1.60
+    expected = lumped(31e-15, 20e-15, r_low, 0.1e-9 * glitch.RAMP_PER_SLEW, 1.60) / 1.60
     text = report.read_text() if report.exists() else ""
     found = [line for line in text.splitlines() if line.split()[:3] == ["reset", "ss", "low"]]
     value = float(found[0].split()[3]) if found else float("nan")
@@ -164,6 +165,26 @@ with tempfile.TemporaryDirectory() as folder:
     spef_file = write(folder, ground=0.005, coupling=0.200)
     status, output, report = run_glitch(folder, spef_file, slew="0.001")
     expect("heavy coupling: the check fails", status == 1, output.strip().splitlines()[-1] if output.strip() else "")
+
+    # coupling at the driver's own pin, far from the receiver behind 2 kohm: the driver's pin leaves the
+    # holding range although the receiver stays under its limit
+    text = write(folder, ground=0.030, coupling=0.120).read_text()
+    text = text.replace("3 *4:RESET_B *2:1", "3 *3:X *2:1").replace("4 *2:1 *4:RESET_B", "4 *2:1 *3:X")
+    text = text.replace("1 *3:X *4:RESET_B 0.5", "1 *3:X *4:RESET_B 2000").replace("2 *4:RESET_B 0.03", "2 *4:RESET_B 0.4")
+    spef_file = Path(folder) / "t.spef"
+    spef_file.write_text(text)
+    status, output, report = run_glitch(folder, spef_file, slew="0.001")
+    rows = report.read_text().split("worst 25 pins")[-1].splitlines() if report.exists() else []
+    failing = [line for line in rows if " bound " in line and float(line.split(" bound ")[1].split()[0]) > 0.30]
+    expect("coupling at the driver: fails on the holding range",
+           status == 1 and failing and all("(driver, holding range)" in line for line in failing),
+           output.strip().splitlines()[-1] if output.strip() else "")
+
+    # a neighbour without a transition that no tie cell holds stops the check
+    spef_file = write(folder)
+    slews = Path(folder) / "slews.tsv"
+    status, output, _ = run_glitch(folder, spef_file, slew="-")
+    expect("untimed neighbour without a tie: error", status == 2 and "no tie cell holds it" in output, output.strip()[-120:])
 
     # a line that the reader does not know stops the check
     spef_file = write(folder, extra="*BOGUS 1\n")
