@@ -273,6 +273,15 @@ section Ports.
      - none
      - held for the whole mode
 
+The block's crosstalk checks (Gizycko-BMD specification, section Signal integrity) take every
+input as driven by a buf_2 at its pin. On the quiet inputs (clk, ring_clk, rst_n, ring_rst_n,
+scan_en and test_mode) that driver is all that holds the net against its neighbours inside the
+block, with a holding resistance of up to 804 ohm low and 2,727 ohm high at ff. The top must
+drive each of them with a cell that holds at least as strongly, and check its own wire up to the
+pin. A buf_1 at scan_en raised the glitch on its net from 0.292 to 0.366 of the supply at ff on
+release 1.2 (design review, row X11). Inside the block clk and ring_clk each reach a clkbuf_16
+beside their pins over nets at twice the layer spacing.
+
 In the SDC files every input and output delay names a reference pin, the clock pin of the
 register whose arrival lies nearest its clock's mean arrival. That register differs from
 corner to corner, so each corner has its own SDC. In run record Hand-off 1 the register of

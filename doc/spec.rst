@@ -1107,6 +1107,160 @@ ends of every full-width met5 strap of the net, 1.6 um in from the die edge. The
 are written from the final layout's DEF before each sign-off run, so they follow the
 outline.
 
+Signal integrity
+================
+
+Crosstalk is judged on the final layout of each level with the parasitics of sign-off's own
+extraction, coupling capacitance kept, at the three corners that sign-off times: ss with maximum
+RC, tt with nominal RC and ff with minimum RC. Two project checks run after sign-off in
+``make signoff``, a glitch check and a crosstalk-delay check, on both levels.
+
+Victims
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Class
+     - Nets
+   * - clock
+     - every net of the clk and ring_clk trees, from the port through buffers, inverters, delay
+       cells and the clock gates (CLK to GCLK) to each register, latch and SRAM clock pin
+   * - reset
+     - every net that reaches a RESET_B or SET_B pin through buffers, from the first driver that is
+       not a buffer: the core and ring reset trees from their bypass muxes, spare flops included,
+       the nets from each synchronizer to its mux and the tie-offs of the synchronizers' own flops
+   * - test
+     - every net from the scan_en and test_mode ports through buffers and inverters to the scan
+       enables (SCE) of the flops and clock gates and the selects of the reset bypass muxes
+
+Antenna diodes and inverters whose output drives nothing load a victim but receive nothing.
+
+Glitch
+------
+
+Each victim is held at each of its quiet levels while every coupled neighbour switches towards
+the other rail. The victim is the linear RC network of its extracted resistors, ground
+capacitance and coupling capacitors. Each aggressor is an ideal ramp from rail to rail. Its slope
+is 0.85 of the supply per slew, where the slew (20% to 80% in the library) is the net's fastest
+at that corner over the func and shift modes and a free mode without case analysis, timed with
+the coupling counted at no value, since neighbours that switch together do not slow each other.
+Real edges reached at most 0.824 of the supply per slew at their steepest (review row X10).
+The driver is replaced by a resistor to its rail, the holding resistance R_hold, which is the
+largest V / I(V) of the cell's output current over excursions V up to 30% of the supply
+(ngspice, the kit's models and the library's cell netlist). Up to that excursion the cell sinks
+or sources at least the resistor's current, so the linear network's voltages lie at or above
+the cell's as long as the driver's own pin stays within 30%. The check therefore also bounds the
+glitch at the driver's pin and fails a net where it passes 0.30. Receiver pin capacitance and
+the driver's own output capacitance are left out, which only raises the result. A tie cell
+holds its one level.
+
+The network's response to one ramp is a sum of decaying exponentials after the ramp ends and
+rises monotonically during it (the conductance matrix is an M-matrix). The check takes each
+aggressor's own peak at every receiving pin and sums them over the aggressors. The sum bounds the
+glitch whatever the aggressors' alignment, and so also the case where all switch at once. A
+net whose sum of modal weights (itself a bound) stays below half the lowest limit of its pins is
+not sampled further. The glitch width at a pin is the width at half height of the response when
+all aggressors start together.
+
+A glitch at a buffer's, inverter's, mux's or clock gate's input passes on, attenuated, to the
+net that the cell drives. ngspice gives each such cell's output move towards its other rail
+against the height of a held input step (from 0 to 0.30 of the supply), and the check adds to
+every pin of a victim net the move that its driver passes on from the bounds at its own inputs,
+tree by tree from the roots. A flop, which has no such curve, passes on the largest output move
+of its noise-limit runs. The move past the rail that an inverter's output makes on a fast edge
+(up to 0.13 of the supply) does not pass a glitch on and is not counted.
+
+A neighbour to which the timing brings no transition in any mode, the free mode included (a tie
+net or a spare cell's output), never switches and is no aggressor. The check confirms that a tie
+cell drives each such net, directly or through cells whose every input is such a net, and stops
+otherwise. The report counts them.
+
+The bound is shown against transistor level on the worst victim of each class, corner (ss, ff)
+and level whose driver a deck can hold by its inputs alone. The ngspice deck holds the net's
+extracted resistors and capacitors, its coupling capacitors to one ramp source for each
+aggressor, the driving cell's netlist and every receiving cell's netlist, with the kit's
+simulator settings. It runs twice: with every ramp starting together, and with each ramp
+delayed so that its own peak at the worst receiving pin comes at one time, which is the worst
+alignment. The check fails if the bound lies below the simulated peak at any receiving pin.
+
+Noise limits
+------------
+
+A receiving pin's limit is the largest glitch, as a fraction of the corner's supply, that the
+cell tolerates at that width, capped at 0.30. ngspice runs of each receiving cell give it for
+triangular glitches with half-height widths of 0.02 to 5 ns and for a step, at each corner and
+level. The check takes the smallest limit over every characterized width at or above the
+glitch's width, and the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Receiving pin
+     - Tolerated when
+   * - buffer, inverter and delay cell A, mux data and select
+     - the output moves by at most 10% of the supply
+   * - flop CLK, RESET_B and SET_B
+     - the flop keeps its value, with D at the other value, and Q moves by at most 10%
+   * - flop SCE
+     - a glitch centred on a rising clock edge leaves the value that the quiet level selects
+   * - clock gate CLK and SCE
+     - GCLK moves by at most 10%, the latch keeps its state and no pulse is added or lost
+   * - SRAM clk0 and clk1
+     - the control logic's clock, enable and register outputs move by at most 10%, with chip select
+       at both values
+
+Every pin tolerates 0.30 except inverter inputs at a low level held for the full step: inv_6,
+inv_8 and inv_12 at ss (0.29, 0.265 and 0.245), inv_8 and inv_12 at tt (0.295 and 0.275) and
+inv_12 at ff (0.295). The memory's bank and address registers, which its internal clock drives,
+are not part of the runs.
+
+Crosstalk delay
+---------------
+
+Setup and hold at ss and at ff are timed again in both modes with each coupling capacitor
+grounded at twice its value on the late side and not at all on the early side (for setup the launch clock
+and data late and the capture clock early, for hold the reverse), with the constraints and
+derates of sign-off. Launch and capture of a setup check are a period apart, so the shared clock
+path's neighbours can switch differently at the two edges. The setup figure therefore takes back
+the crosstalk share of the clock reconvergence credit, so that only the credit of the plain
+parasitics remains. That share is bounded by the largest growth of any clock pin's early-to-late
+spread. Paths within 0.5 ns of that bound are timed again exactly, and the others are counted
+with it. A hold check's launch and capture share one edge and one switching of the shared nets,
+so hold keeps the full credit.
+
+Where this bound misses, it is refined with the switching windows of the same timing and nothing
+else. A net's window runs, in its clock's period, from its earliest arrival less its slew to its
+latest arrival plus its slew, since an edge starts to move before it reaches half the swing. A net of a clock tree switches at its rise and fall windows, and a net without
+arrival or slew is constant in that mode. Two nets whose windows cannot overlap count each other
+once, as a grounded capacitor. Nets of different clocks, or with no clock, always overlap. On the
+late side two nets of one clock tree count each other once, since they switch in one direction.
+No aggressor is dropped otherwise.
+
+Design measures
+---------------
+
+Neighbours add the most delay to long nets with slow edges, so every repair stage holds signal
+slews to 0.75 ns, half the constraints' limit, and keeps 0.15 ns of extra hold slack for the
+crosstalk that can delay a capture clock. Every clock net routes at twice the layer spacing,
+since the clock's coupling to data decides the crosstalk share of the spread between launch and
+capture.
+
+A glitch grows with the victim's wire resistance and its share of capacitance on neighbours,
+against the driver's holding resistance. So:
+
+- the buffers and inverters of the test and reset trees take the strongest size of their kind
+  (buf_16, bufbuf_16, clkbuf_16, inv_16, clkinv_16) after each repair up to the global route's,
+  and the reset tree's leaves are buf_16;
+- repeaters cut the test trees' nets, after placement, into runs of at most 200 um;
+- the reset trees' nets route on met3 and met4, whose wider pitch and lower resistance reduce a
+  long branch's glitch at its far end;
+- ring_clk enters through a clkbuf_16 beside its pin, and the nets from the clk and ring_clk
+  ports to their first buffers, which only the chip's driver holds, route at twice the spacing
+  (Gizycko-BMD integration, section Port timing).
+
 Budgets
 =======
 
