@@ -5,14 +5,16 @@ import sys
 
 # The equivalence check compares the functional netlist. Unused spare cells are taken out of a copy of a
 # structural netlist: a gate only where no output is connected, and a flop only where its output reaches
-# nothing but scan inputs, whose load is then joined to the flop's own scan input. A spare that an ECO has
-# used stays.
+# nothing but scan inputs and antenna diodes, whose loads are then joined to the flop's own scan input. A
+# spare that an ECO has used stays.
 SCAN_OUTPUT_PORT = 'scan_out'
 CONTROL_PINS = {'CLK', 'RESET_B', 'SCE', 'SCD'}
 INSTANCE = re.compile(r'^ (sky130_fd_sc_hd__\w+) (\\\S+ |\S+) \((.*?)\);\n', re.M | re.S)
 PIN = re.compile(r'\.(\w+)\((\\\S+ |[^()\s]*)\s*\)')
 # a scan link may pass hold buffers on its way to the next scan input
 BUFFER = re.compile(r'sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)\w*$')
+# an antenna diode on the link is a passive load, which goes with the link to the flop's scan input
+DIODE = re.compile(r'sky130_fd_sc_hd__diode_\d+$')
 
 
 def main():
@@ -50,7 +52,8 @@ def main():
             continue
         if 'Q' in pins:
             others = [load for load in loads.get(pins['Q'], []) if load[0] != name]
-            if any(pin != 'SCD' and not (pin == 'A' and BUFFER.match(masters[inst])) for inst, pin in others):
+            if any(pin != 'SCD' and not (pin == 'A' and BUFFER.match(masters[inst]))
+                   and not (pin == 'DIODE' and DIODE.match(masters[inst])) for inst, pin in others):
                 sys.exit('drop_spares: the output of %s reaches %s' % (name, others))
             joined[pins['Q']] = pins['SCD']
         removed.add(name)
