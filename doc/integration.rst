@@ -279,8 +279,7 @@ scan_en and test_mode) that driver is all that holds the net against its neighbo
 block, with a holding resistance of up to 804 ohm low and 2,727 ohm high at ff. The top must
 drive each of them with a cell that holds at least as strongly, and check its own wire up to the
 pin. A buf_1 at scan_en raised the glitch on its net from 0.292 to 0.366 of the supply at ff on
-release 1.2 (design review, row X11). Inside the block clk and ring_clk each reach a clkbuf_16
-beside their pins over nets at twice the layer spacing.
+release 1.2 (design review, row X11).
 
 In the SDC files every input and output delay names a reference pin, the clock pin of the
 register whose arrival lies nearest its clock's mean arrival. That register differs from

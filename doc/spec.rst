@@ -1242,24 +1242,20 @@ No aggressor is dropped otherwise.
 Design measures
 ---------------
 
-Neighbours add the most delay to long nets with slow edges, so every repair stage holds signal
-slews to 0.75 ns, half the constraints' limit, and keeps 0.15 ns of extra hold slack for the
-crosstalk that can delay a capture clock. Every clock net routes at twice the layer spacing,
-since the clock's coupling to data decides the crosstalk share of the spread between launch and
-capture.
+Release 1.2's layout takes no measure for crosstalk beyond its earlier ones: the reset tree's
+feed, root, branch and repeater nets and the clock trunk's and branches' nets at twice
+the spacing. Both checks fail on it (run records Crosstalk 1 and Crosstalk 4), and release 1.2
+stands with those misses.
 
-A glitch grows with the victim's wire resistance and its share of capacitance on neighbours,
-against the driver's holding resistance. So:
-
-- the buffers and inverters of the test and reset trees take the strongest size of their kind
-  (buf_16, bufbuf_16, clkbuf_16, inv_16, clkinv_16) after each repair up to the global route's,
-  and the reset tree's leaves are buf_16;
-- repeaters cut the test trees' nets, after placement, into runs of at most 200 um;
-- the reset trees' nets route on met3 and met4, whose wider pitch and lower resistance reduce a
-  long branch's glitch at its far end;
-- ring_clk enters through a clkbuf_16 beside its pin, and the nets from the clk and ring_clk
-  ports to their first buffers, which only the chip's driver holds, route at twice the spacing
-  (Gizycko-BMD integration, section Port timing).
+Three attempts at fixes (run records Crosstalk 2 and Crosstalk 3) closed the crosstalk delay
+with signal slews held to 0.75 ns in every repair, 0.15 ns of extra hold slack and every clock
+net at twice the spacing, but none brought the glitch within 0.30 of the supply: the strongest
+drivers, repeaters on the test trees, the reset trees on met3 and met4 and spacing left worst
+glitches of 0.60 to 0.66 of the supply at ff on the scan enable's tree. A glitch grows with the victim's share of capacitance on its
+neighbours once the net is long against the aggressors' edges, and with the holding resistance
+times that coupling once it is short, so a further attempt needs every quiet net short (runs of
+about 100 um, after the clock tree's gate copies and every repair) and its coupling share below
+0.3 at ff, by shielding or wider spacing, rather than stronger drivers alone.
 
 Budgets
 =======

@@ -13,14 +13,12 @@ if {[info exists ::env(BMD_ROUTED)]} {
 read_db $routed
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set block [ord::get_db_block]
-route_quiet_nets $block
 set db [ord::get_db]
 set tech [ord::get_db_tech]
 set check_script [file join $root flow antenna_check.tcl]
@@ -244,11 +242,7 @@ for {set round 0} {1} {incr round} {
       set diode [odb::dbInst_create $block $diode_master $diode_name]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
-      # the reset tree's nets are held from the repairs, not from their own diodes
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
       [$diode findITerm DIODE] connect $net
-      $net setDoNotTouch $held
       lappend added $diode_name
     }
     lappend touched $name

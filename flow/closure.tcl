@@ -14,7 +14,6 @@ read_libraries
 read_db [file join $build 5_route.odb]
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $rc_rules
@@ -22,7 +21,6 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set block [ord::get_db_block]
-route_quiet_nets $block
 
 set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -281,10 +279,10 @@ global_route -start_incremental
 clear_route_markers
 global_route -end_incremental -congestion_report_file $repair_congestion
 set before_repair [design_state]
-repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
+repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "repaired"
-reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_closure_repair_drc.rpt]
+stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]
 
 filler_placement $fillers
 global_connect

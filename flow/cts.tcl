@@ -522,25 +522,11 @@ dict for {strip box} $strips {
   }
 }
 
-# ring_clk enters through a root buffer beside its pin, so that the port's net, which only the chip's
-# driver holds, stays short (specification, section Signal integrity)
-set ring_port_net [[$block findBTerm ring_clk] getNet]
-set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
-set ring_x [expr {min(max(([um [$ring_box xMin]] + [um [$ring_box xMax]]) / 2, $core_x0 + 5), $core_x1 - 5)}]
-set ring_y [expr {min(max(([um [$ring_box yMin]] + [um [$ring_box yMax]]) / 2, $core_y0 + 5), $core_y1 - 5)}]
-set ring_sinks [$ring_port_net getITerms]
-set ring_net [clock_buffer ring_clk_root sky130_fd_sc_hd__clkbuf_16 $ring_x $ring_y $ring_port_net]
-foreach iterm $ring_sinks {
-  $iterm disconnect
-  $iterm connect $ring_net
-}
-
 # double spacing on the trunk and branches, which route on the clock layers. With double width as well the
 # extracted taps were about 0.17 ns later at ss, because the wider wire's capacitance cost more than its
 # lower resistance saved.
 create_ndr -name clock_trunk -width *1 -spacing *2
 assign_ndr -ndr clock_trunk -net [$clock_net getName]
-assign_ndr -ndr clock_trunk -net [$ring_port_net getName]
 foreach inst $clock_buffers {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
 }
@@ -561,6 +547,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$gated getNet] getName]
   }
 }
+set ring_net [[$block findBTerm ring_clk] getNet]
 
 # tree below the taps, with a bound on skew and on the slew at the registers
 set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -783,15 +770,13 @@ set means [tap_means]
 # constraints again, now with port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair at both corners: setup at ss, hold at ff with a margin for extraction and crosstalk
+# repair at both corners: setup at ss, hold at ff with a margin for extraction
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin [expr {$crosstalk_hold_margin + 0.05}]
-puts "cts: [size_holding_drivers $block] drivers of quiet nets at their strongest size"
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 

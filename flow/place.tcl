@@ -98,10 +98,7 @@ puts "place: $pin_buffers SRAM input buffers"
 source [file join [file dirname [info script]] reset_tree.tcl]
 
 estimate_parasitics -placement
-set_max_transition $signal_max_slew [current_design]
 repair_design
-puts "place: [cut_quiet_nets $block] repeaters on the test trees' nets"
-puts "place: [size_holding_drivers $block] drivers of quiet nets at their strongest size"
 
 # the tie cells break the implant rule beside some neighbours, and the parser's registers keep free
 # sites beside them for the functional ECO in the length decode

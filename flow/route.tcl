@@ -6,7 +6,6 @@ read_libraries
 read_db [file join $build 3_cts.odb]
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # estimates from the extraction rules; the layer values of the technology LEF make clock stages look twice as fast
@@ -23,12 +22,6 @@ proc timing_line {label} {
 # own stop on overflow comes before its last rounds, which cleared 41 tracks beside the south run bank's corner.
 set congestion [file join $reports 4_groute_congestion.rpt]
 file delete $congestion
-create_ndr -name quiet_spacing -spacing $quiet_spacing
-foreach net [quiet_nets [ord::get_db_block] ports] { assign_ndr -ndr quiet_spacing -net [$net getName] }
-# every clock net at twice the spacing, since the clock's coupling to data decides the crosstalk share
-# of the launch-to-capture spread
-if {$clock_spacing} { assign_ndr -ndr quiet_spacing -all_clocks }
-puts "route: [route_quiet_nets [ord::get_db_block]] nets of the $quiet_layer_kinds trees on $quiet_layers"
 clear_route_markers
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
 stop_on_overflow $congestion
@@ -39,10 +32,7 @@ timing_line "global route"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin [expr {$crosstalk_hold_margin + 0.05}]
-puts "route: [size_holding_drivers [ord::get_db_block]] drivers of quiet nets at their strongest size"
-foreach net [quiet_nets [ord::get_db_block] ports] { assign_ndr -ndr quiet_spacing -net [$net getName] }
-route_quiet_nets [ord::get_db_block]
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -99,10 +89,10 @@ global_route -end_incremental -congestion_report_file $repair_congestion
 # a few percent over on long routed nets; sign-off's extraction read the scan enable's slew at
 # two clock gates 1.2 % over the limit, so the limits are kept with a margin
 set before_repair [design_state]
-repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
+repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "routed, repaired"
-reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_route_repair_drc.rpt]
+stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]
 
 # filler cells, supplies and a last check of the router's rules
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \

@@ -101,31 +101,6 @@ set tie_cell sky130_fd_sc_hd__conb_1
 # tie cells break npc.2 against some neighbours, so they get a site of padding on each side;
 # and2_0 broke it across rows too, so it is not used at all
 set padded_cells {sky130_fd_sc_hd__conb_1}
-# Neighbours add the most delay to long nets with slow edges, so every repair holds signal slews to
-# this limit, well inside the constraints' 1.5 ns, and keeps extra hold slack for the crosstalk that
-# can delay a capture clock (specification, section Signal integrity)
-set signal_max_slew 0.75
-set crosstalk_hold_margin 0.15
-# The scan enable, test mode and reset trees are quiet nets whose glitches upset registers. Their
-# buffers and inverters take the strongest size of their kind, so that they hold the nets. The clock
-# ports' nets up to their first buffer, held by the chip's driver alone, route at twice the spacing.
-# With the reset or test trees at that spacing too, the routed repair overflowed the row builder's
-# channel (run record Crosstalk 2).
-set holding_sizes {buf 16 bufbuf 16 clkbuf 16 inv 16 clkinv 16}
-set quiet_spacing *2
-# The reset trees' nets run on met3 and met4, whose wider pitch and lower resistance cut a long
-# net's glitch at its far end: a reset branch of 800 um on met1 and met2 reached 0.387 of the
-# supply at ff. The test trees stay on every signal layer, since on met3 and met4 as well their
-# hundreds of nets cost the crossbar about 0.8 ns of setup slack at sign-off; repeaters cut them into
-# runs of at most quiet_wire_length instead, as a scan enable net of 20 pins had 580 ohm of wire
-# to its last pin and 60 % of its capacitance on its neighbours (run record Crosstalk 2).
-set quiet_layers met3-met4
-set quiet_layer_kinds {reset}
-set quiet_wire_length 200
-# every clock net at twice the spacing, since the clock's coupling to data decides the crosstalk
-# share of the launch-to-capture spread
-set clock_spacing 1
-
 set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set tie_groups {
   outer {^(addr1\[[01]\]|clk1|csb1)$}
@@ -271,8 +246,7 @@ set reset_leaf_span 300.0
 set reset_leaf_min 8
 set reset_fanout 8
 set reset_repeat_length 800.0
-# the leaves are of the strongest buffer, so that they hold their nets against neighbours' glitches
-set reset_leaf_cell sky130_fd_sc_hd__buf_16
+set reset_leaf_cell sky130_fd_sc_hd__buf_8
 set reset_branch_cell sky130_fd_sc_hd__buf_16
 
 # antenna repair after routing: margin on the side-area ratio, diodes per net before other means
@@ -374,97 +348,4 @@ proc reset_source {block} {
     }
   }
   list $source $most
-}
-
-# nets of the test and reset trees and the clock ports' nets, or of the kinds named
-proc quiet_nets {block {kinds {test reset ports}}} {
-  set found {}
-  set queue {}
-  if {"test" in $kinds} {
-    foreach port [list $::scan_enable test_mode] {
-      lappend queue [[$block findBTerm $port] getNet]
-    }
-  }
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $found [$net getName]]} continue
-    dict set found [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} continue
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend queue [$pin getNet] }
-      }
-    }
-  }
-  foreach inst [expr {"reset" in $kinds ? [$block getInsts] : {}}] {
-    foreach name $::reset_pins {
-      set iterm [$inst findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      while {![dict exists $found [$net getName]]} {
-        dict set found [$net getName] $net
-        set driver [$net getFirstDriverTerm]
-        if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} break
-        set source [$driver getInst]
-        if {![regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[$source getMaster] getName]]} break
-        set input [$source findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set net [$input getNet]
-      }
-    }
-  }
-  foreach port [expr {"ports" in $kinds ? {clk ring_clk} : {}}] {
-    set net [[$block findBTerm $port] getNet]
-    dict set found [$net getName] $net
-  }
-  dict values $found
-}
-
-# the nets of the kinds of quiet_layer_kinds on the quiet layers
-proc route_quiet_nets {block} {
-  if {$::quiet_layers eq ""} { return 0 }
-  set names {}
-  foreach net [quiet_nets $block $::quiet_layer_kinds] { lappend names [$net getName] }
-  if {![llength [info procs quiet_net_layers]]} {
-    if {![info exists ::env(BMD_PNR_HOOKS)]} { error "route_quiet_nets: BMD_PNR_HOOKS names no file of the tool's hooks" }
-    source $::env(BMD_PNR_HOOKS)
-  }
-  quiet_net_layers $::quiet_layers $names
-  return [llength $names]
-}
-
-# repeaters that cut the test trees' nets into runs of at most quiet_wire_length; every other net is
-# held for the repair
-proc cut_quiet_nets {block} {
-  if {$::quiet_wire_length <= 0} { return 0 }
-  set quiet {}
-  foreach net [quiet_nets $block test] { dict set quiet [$net getName] 1 }
-  set held {}
-  foreach net [$block getNets] {
-    if {[dict exists $quiet [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  set before [llength [$block getInsts]]
-  repair_design -max_wire_length $::quiet_wire_length
-  foreach net $held { $net setDoNotTouch 0 }
-  expr {[llength [$block getInsts]] - $before}
-}
-
-# the quiet nets' buffers and inverters at their strongest size
-proc size_holding_drivers {block} {
-  set resized 0
-  foreach net [quiet_nets $block] {
-    set driver [$net getFirstDriverTerm]
-    if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv)_([0-9]+)$} $master -> kind size]} continue
-    set strongest [dict get $::holding_sizes $kind]
-    if {$size >= $strongest || [$inst isDoNotTouch]} continue
-    replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__${kind}_$strongest
-    incr resized
-  }
-  return $resized
 }
