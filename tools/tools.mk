@@ -1,7 +1,5 @@
 # tool commands, each pinned to four threads
 THREADS := 4
-# procs of the layout tool's own commands that the flow's scripts call
-export BMD_PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy sim
