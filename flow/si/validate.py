@@ -58,6 +58,9 @@ def driver_inputs(cell, pin, level):
     return None
 
 
+GRID_S = 1e-13
+
+
 def deck(case, net, node_net, pins, out, alignment):
     corner, temperature, supply = CORNERS[case["corner"]]
     level = case["level"]
@@ -93,9 +96,12 @@ def deck(case, net, node_net, pins, out, alignment):
             continue
         if aggressor not in sources:
             sources[aggressor] = f"a{len(sources) + 1}"
-            ramp = max(ramps[aggressor], 1e-12)
-            begin = t0 + delays[aggressor]
-            lines.append(f"v{sources[aggressor]} {sources[aggressor]} 0 pwl(0 {start} {begin:.6g} {start} {begin + ramp:.6g} {end})")
+            # The ramps start and end on a grid of 0.1 ps, each at most 0.1 ps shorter than its slew gives, which
+            # only steepens it. With a ramp ending at 160.774 ps one deck of release 1.2 stopped at that time
+            # with the simulator's "timestep too small"; on the grid it ran.
+            begin = round((t0 + delays[aggressor]) / GRID_S) * GRID_S
+            ramp = max(int(max(ramps[aggressor], 1e-12) / GRID_S), 1) * GRID_S
+            lines.append(f"v{sources[aggressor]} {sources[aggressor]} 0 pwl(0 {start} {begin:.7g} {start} {begin + ramp:.7g} {end})")
         lines.append(f"cc{index} {node(own)} {sources[aggressor]} {value:.6g}")
     if set(sources) != set(ramps):
         raise ValidateError(f"{case['net']}: aggressors {sorted(set(ramps) - set(sources))[:4]} have no coupling in the SPEF")
