@@ -11,7 +11,10 @@ configuration crossing. A fourth round reviewed the bit-group restructure of the
 and gave L5 to L7. A fifth round reviewed the floorplan at the specified 45% of run record
 Placement 9 and the clock structure, and gave L8 to L12. A sixth round reviewed the spare
 cell plan and the metal-only ECO plan of release 1.2 (specification, sections Spare cells
-and Implementation of the ECO revision) against the requirements, and gave E1 to E14.
+and Implementation of the ECO revision) against the requirements, and gave E1 to E14. A
+seventh round reviewed the crosstalk method and its limits (specification, section Signal
+integrity) against the requirements, by working cases on the final layouts of release 1.2 with
+their SPEF and ngspice, and gave X1 to X16.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +408,115 @@ and Implementation of the ECO revision) against the requirements, and gave E1 to
      - The scan check shifts through all nine chains of both revisions, with their lengths
        and order read from each netlist; the crossings check holds scan_en at 0.
      - scan check of both levels, sign-off crossings
+   * - X1
+     - serious
+     - The transistor-level runs started every aggressor at once, which is not the worst
+       alignment: on a net with distributed RC the aggressors' peaks at a pin come at
+       different times, and a run with them aligned could exceed the bound unseen.
+     - Each validation deck runs twice, with the ramps together and with each ramp delayed so
+       that its own peak at the worst receiving pin falls at one time. The bound stayed at or
+       above both.
+     - glitch check's ngspice step on both levels (run records Crosstalk 3 and Crosstalk 4)
+   * - X2
+     - moderate
+     - A clock leaf routed beside a bus that switches on the same edge: its arrival moves
+       with the bus's direction.
+     - None needed: the leaf's pin arrival with the bus switching read 184.8 to 191.0 ps,
+       within the delay check's span of 182.4 ps (coupling at no value) to 192.0 ps (at twice
+       its value), and the glitch on it was 0.046 of the supply.
+     - crosstalk-delay check of both levels
+   * - X3
+     - moderate
+     - The hold path with the least slack, timed with its capture clock's coupling at twice
+       its value.
+     - None needed: on clk_trunk_0_out the capture side's loads of 430.1 fF (twice), 248.0 fF
+       (none) and 339.1 fF (once) are the ones that the check times, and keeping the full
+       reconvergence credit for hold holds, since launch and capture share one edge.
+     - crosstalk-delay check of both levels
+   * - X4
+     - serious
+     - The holding resistance is the largest V / I(V) for excursions up to 0.30 of the
+       supply; a glitch above that at the driver's own pin leaves the range where the
+       resistor bounds the cell (net6065: 0.378 at the cell against 0.373 linear).
+     - The check bounds the glitch at the driver's own pin and fails a net where it passes
+       0.30, whatever its receivers read.
+     - crosstalk tool test "coupling at the driver: fails on the holding range"; glitch check
+   * - X5
+     - moderate
+     - Coupling at twice and at no value is not a bound on crosstalk delay: on net3907 an
+       aggressor switching the same way took 47.4 ps off, against 74.5 ps with the coupling
+       at no value, but opposite switching on strong aggressors moved the victim by 2.5 to 2.9
+       times the coupling's charge.
+     - Accepted as the method that the requirements name; the factor of two is the
+       requirements' own. Listed as a weakness in the README.
+     - none
+   * - X6
+     - moderate
+     - A switching window that opens at the earliest arrival misses the part of the edge that
+       starts before half the swing: the windowed hold slack fell from -0.058 to -0.092 ns and
+       setup from -0.603 to -0.684 ns when the windows opened a slew earlier.
+     - A window now opens at the earliest arrival less the slew and closes at the latest
+       arrival plus the slew.
+     - crosstalk tool tests "windows apart" and "windows overlapping"; crosstalk-delay check
+   * - X7
+     - moderate
+     - Hold was timed at ff alone; at ss the clock's share of coupling is larger.
+     - The check times setup and hold at both ss and ff in both modes, eight timings (hold at
+       ss read -0.245 ns with the bound and +0.089 ns with windows on release 1.2).
+     - crosstalk-delay check of both levels
+   * - X8
+     - moderate
+     - Aggressor slews were taken from the timing with coupling once, which slows them:
+       timed with coupling at no value 789 rather than 319 pins miss and the worst trunk pin
+       reads 0.318 rather than 0.286.
+     - The aggressors' slews come from the timing with coupling at no value.
+     - glitch check of both levels
+   * - X9
+     - minor
+     - The ngspice runs did not take the kit's simulator settings, which moved buf_8's holding
+       resistance from 681.8 to 699.7 ohm.
+     - Characterization and validation decks run with the kit's settings (.spiceinit,
+       ngbehavior hsa).
+     - characterization tables; glitch check's ngspice step
+   * - X10
+     - moderate
+     - The library's slews run from 20 % to 80 %, so a ramp over the full slew is too slow.
+     - The ramp's slope is 0.85 of the supply per slew; real edges reached at most 0.824.
+     - glitch check of both levels
+   * - X11
+     - moderate
+     - The quiet inputs are held only by the chip's driver, which the check takes as buf_2;
+       with buf_1 at scan_en its net's glitch rose from 0.292 to 0.366 at ff.
+     - The integration notes state the holding resistance that the top's drivers must meet
+       and that the top checks its own wire up to the pin.
+     - Gizycko-BMD integration, section Port timing; glitch check of both levels
+   * - X12
+     - minor
+     - Receiver pin capacitance is left out of the network.
+     - None needed: in 3,427 cases with the pins' capacitance added the peak was lower.
+     - none
+   * - X13
+     - moderate
+     - Neighbours without a transition in any mode are dropped as aggressors, which is right
+       only if they are truly constant.
+     - The check confirms that a tie cell drives each of them, directly or through cells
+       whose every input is such a net, and stops otherwise; on release 1.2 all were.
+     - crosstalk tool test "untimed neighbour without a tie"
+   * - X14
+     - serious
+     - A glitch at a tree cell's input passes on to the net that it drives (inv_16 passed 9 %
+       at a 0.30 input), which the per-net check did not add.
+     - Each buffer's, inverter's, mux's and clock gate's output move against its input's held
+       step is characterized, and the check adds it to the driven net's pins, tree by tree.
+     - glitch check of both levels
+   * - X15
+     - minor
+     - The setup figure takes back the crosstalk share of the reconvergence credit using the
+       rise spread; the fall spread could be larger.
+     - None needed: the largest fall spread, 0.650 ns, lies within the rise bound of 0.862 ns.
+     - crosstalk-delay check of both levels
+   * - X16
+     - minor
+     - The SRAM's own pins as aggressors on the clock and reset nets.
+     - None needed: their contribution is at most 0.004 of the supply.
+     - glitch check of both levels
