@@ -1183,7 +1183,8 @@ extracted resistors and capacitors, its coupling capacitors to one ramp source f
 aggressor, the driving cell's netlist and every receiving cell's netlist, with the kit's
 simulator settings. It runs twice: with every ramp starting together, and with each ramp
 delayed so that its own peak at the worst receiving pin comes at one time, which is the worst
-alignment. The check fails if the bound lies below the simulated peak at any receiving pin.
+alignment. The ramps start and end on a 0.1 ps grid, each at most 0.1 ps steeper than its
+slew gives. The check fails if the bound lies below the simulated peak at any receiving pin.
 
 Noise limits
 ------------
