@@ -1251,8 +1251,8 @@ stands with those misses.
 Three attempts at fixes (run records Crosstalk 2 and Crosstalk 3) closed the crosstalk delay
 with signal slews held to 0.75 ns in every repair, 0.15 ns of extra hold slack and every clock
 net at twice the spacing, but none brought the glitch within 0.30 of the supply: the strongest
-drivers, repeaters on the test trees, the reset trees on met3 and met4 and spacing left worst
-glitches of 0.60 to 0.66 of the supply at ff on the scan enable's tree. A glitch grows with the victim's share of capacitance on its
+drivers, repeaters on the test trees, the reset trees on met3 and met4 and spacing left the
+worst glitch on the scan enable's tree above 0.60 of the supply at ff. A glitch grows with the victim's share of capacitance on its
 neighbours once the net is long against the aggressors' edges, and with the holding resistance
 times that coupling once it is short, so a further attempt needs every quiet net short (runs of
 about 100 um, after the clock tree's gate copies and every repair) and its coupling share below

@@ -7,7 +7,9 @@ their own, each through the whole flow, the sign-off command's slack group
 section Signal integrity). The ECO revision was made on the builds that reached a final layout.
 The build folders were lost with the machine that ran them, so only the figures below, read from
 their reports at the time, remain; none of these settings is the project's until the commit
-that the attempt names.
+that the attempt names. The builds ran while the checks were being changed after their review,
+so their glitch figures are not comparable one to one with those of run records Crosstalk 3
+and Crosstalk 4, which use the checks as they stand.
 
 Attempt 1: slews and hold margin (build si1)
 --------------------------------------------

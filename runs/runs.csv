@@ -80,3 +80,6 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-25,eco-5 attempt 2 metal-only ECO with the used spare flops renamed,synthesis of the patched RTL with the groups in place,26569,6_final,0.764,0.000,0.067,0,0,334346,45
 2026-12-25,release-7 make signoff on a clean checkout of f0d8d99 with the spares and the metal-only ECO,synthesis of 8055eae with the groups in place and of the patched RTL,26558,6_final,0.764,0.000,0.068,0,0,334346,45
 2026-12-25,spares-2 equivalence of the placed base with the unused spares taken out of the proof's copy,synthesis of 8055eae with the groups in place,26558,2_place,not read,not read,not read,not read,not run,not read,45
+2026-12-25,crosstalk-3 attempt 3 make signoff on a clean checkout of a060210 with the crosstalk fixes and the reset trees on met3 and met4,synthesis of 8055eae with the groups in place,26558,6_final,1.678,0.000,0.153,0,0,384286,45
+2026-12-25,crosstalk-3 attempt 3b make signoff on a clean checkout of e80810d with the test trees on met3 and met4 as well,synthesis of 8055eae with the groups in place,26558,6_final,1.495,0.000,0.150,0,0,382158,45
+2026-12-25,crosstalk-4 make signoff on a clean checkout of 6221cb6 with release 1.2's flow and the crosstalk checks,synthesis of 8055eae with the groups in place,26558,6_final,0.764,0.000,0.068,0,0,334346,45
