@@ -12,6 +12,8 @@ byte, and the same figures, except that one transistor-level deck of the glitch 
 simulator's "timestep too small", which failed the check's comparison with the bound. Commit
 6221cb6 puts the decks' ramps on a 0.1 ps grid; the run below is at that commit.
 
+Picture: ``2026-12-25-crosstalk-4.png``, the final base layout of this run.
+
 Steps
 -----
 
