@@ -74,6 +74,9 @@ timed with the coupling at no value, their ramps are steeper, and glitches pass 
 trees' cells. The ngspice runs with the aggressors' peaks aligned at the worst pin come close to
 the bound on the worst victim: 0.632 against 0.649 on net6065 at ff, 0.524 against 0.538 at ss,
 the closest of all 188 pins. The miss is therefore the layout's, not the bound's pessimism.
+The worst reset net at ff, reset_leaf_18_out held high, read 0.273 in ngspice with its
+aggressors switching together and 0.353 with their peaks aligned at spare_lanes2_15/RESET_B,
+against a bound of 0.407 and the limit of 0.30 (design review, rows X1 and X4).
 
 Crosstalk delay
 ---------------
