@@ -13,6 +13,7 @@ if {[info exists ::env(BMD_ROUTED)]} {
 read_db $routed
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}

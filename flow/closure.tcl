@@ -14,6 +14,7 @@ read_libraries
 read_db [file join $build 5_route.odb]
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $rc_rules
@@ -279,7 +280,7 @@ global_route -start_incremental
 clear_route_markers
 global_route -end_incremental -congestion_report_file $repair_congestion
 set before_repair [design_state]
-repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
+repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "repaired"
 stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]

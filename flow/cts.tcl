@@ -770,13 +770,14 @@ set means [tap_means]
 # constraints again, now with port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair at both corners: setup at ss, hold at ff with a margin for extraction
+# repair at both corners: setup at ss, hold at ff with a margin for extraction and crosstalk
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin [expr {$crosstalk_hold_margin + 0.05}]
 detailed_placement
 check_placement
 

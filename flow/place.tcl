@@ -98,6 +98,7 @@ puts "place: $pin_buffers SRAM input buffers"
 source [file join [file dirname [info script]] reset_tree.tcl]
 
 estimate_parasitics -placement
+set_max_transition $signal_max_slew [current_design]
 repair_design
 
 # the tie cells break the implant rule beside some neighbours, and the parser's registers keep free

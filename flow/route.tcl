@@ -6,6 +6,7 @@ read_libraries
 read_db [file join $build 3_cts.odb]
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # estimates from the extraction rules; the layer values of the technology LEF make clock stages look twice as fast
@@ -32,7 +33,7 @@ timing_line "global route"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin [expr {$crosstalk_hold_margin + 0.05}]
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -89,7 +90,7 @@ global_route -end_incremental -congestion_report_file $repair_congestion
 # a few percent over on long routed nets; sign-off's extraction read the scan enable's slew at
 # two clock gates 1.2 % over the limit, so the limits are kept with a margin
 set before_repair [design_state]
-repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rc_rules] \
+repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "routed, repaired"
 stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]
