@@ -448,7 +448,8 @@ their SPEF and ngspice, and gave X1 to X16.
        at no value, but opposite switching on strong aggressors moved the victim by 2.5 to 2.9
        times the coupling's charge.
      - Accepted as the method that the requirements name; the factor of two is the
-       requirements' own. Listed as a weakness in the README.
+       requirements' own. Listed as a weakness in Gizycko-BMD integration, section Known
+       weaknesses.
      - none
    * - X6
      - moderate

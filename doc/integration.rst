@@ -485,6 +485,79 @@ as new metal masks. The abstract (LEF) and the pins are the same. The revision's
 written from its own final layout, so the top must take its Liberty, SPEF and SDC files and
 not the base revision's.
 
+Spare cells
+===========
+
+The base carries 551 spare cells in 31 clusters, each with a tie cell that holds the inputs of
+its free spares (Gizycko-BMD specification, section Spare cells). The spare flops stand in the
+scan chains and on the clock leaves of their clocks, and 22 of them on the core reset tree. The
+ECO revision uses 98 spares, three of them flops that take their registers' names, and leaves
+453. ``make eco-check`` writes the spares used and left by type from the revision's final
+database to ``build/bmd_eco/reports/spares.rpt``. The table is that report in run record ECO 5,
+whose layouts run record Release 7 rebuilt byte for byte.
+
+.. list-table:: Spare cells of the ECO revision by type, from its final database, run record ECO 5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Type
+     - Used
+     - Left
+   * - a21o_2
+     - 5
+     - 25
+   * - a21oi_2
+     - 0
+     - 25
+   * - a31o_2
+     - 2
+     - 7
+   * - and2_2
+     - 3
+     - 40
+   * - and2b_2
+     - 31
+     - 33
+   * - and4_2
+     - 1
+     - 2
+   * - buf_4
+     - 6
+     - 30
+   * - inv_2
+     - 3
+     - 55
+   * - mux2_2
+     - 20
+     - 29
+   * - mux2i_2
+     - 7
+     - 1
+   * - nand2_2
+     - 4
+     - 54
+   * - nor2_2
+     - 2
+     - 52
+   * - nor3_2
+     - 1
+     - 2
+   * - o21ai_2
+     - 0
+     - 25
+   * - or2_2
+     - 10
+     - 24
+   * - sdfrtp_1
+     - 3
+     - 27
+   * - xor2_2
+     - 0
+     - 22
+   * - total
+     - 98
+     - 453
+
 Status
 ======
 
@@ -493,4 +566,86 @@ the base's final database, and for each runs the equivalence check of the routed
 writes and checks the hand-off views, runs the sign-off command and the project's own checks
 of the final layout. It prints one line for each step, ends with one count of passed and
 failed steps over both revisions, and fails if any step fails. The README holds the current
-results against every target and the open items.
+results against every target and the open items in short. The sections below give the open
+items in full and the known weaknesses of the block and its flow.
+
+Open items
+==========
+
+Release 1.2 misses both crosstalk checks on both levels (Gizycko-BMD specification, section
+Signal integrity). Three attempts at their cause closed the crosstalk delay but not the glitch
+(run records Crosstalk 2 and Crosstalk 3), so release 1.2 stands with both misses.
+
+.. list-table:: Worst glitch by class at ff, held high, as a fraction of the supply (limit 0.30)
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Class
+     - Release 1.2, base / ECO (run record Crosstalk 4)
+     - Attempt 3 (run record Crosstalk 3)
+   * - clock
+     - 0.327 / 0.330, on a clock tap's net
+     - 0.369, on a clock net
+   * - reset
+     - 0.411 / 0.411, on a reset leaf
+     - 0.380, on the reset tree's root net
+   * - test
+     - 0.651 / 0.651, on the scan enable's tree
+     - 0.657, on the scan enable's tree
+   * - victim pins over their limits
+     - 1,879 of 88,359 / 1,900
+     - 818
+
+The best by class are therefore 0.327 on the clock and 0.651 on the test nets on release 1.2,
+and 0.380 on the reset tree on attempt 3, which also had the fewest pins over. On a net that is
+long against the aggressors' edges (0.02 to 0.06 ns at ff) the glitch approaches the share of
+its capacitance on neighbours, 39 to 68 % on the worst nets, whatever the driver. On a short
+net it approaches the holding resistance times the coupled capacitance over the edge. Stronger
+drivers, repeaters after placement, met3 and met4 and twice the spacing did not bring those
+shares down enough, and later stages lengthened the test nets again. What a further attempt
+needs is given in Gizycko-BMD specification, section Signal integrity.
+
+The crosstalk delay of release 1.2 is setup -0.990 ns at ss (-0.712 ns with switching windows)
+and hold -0.248 ns at ff (-0.099 ns with windows), and that of the ECO revision setup -0.986 ns
+and hold -0.246 ns (run record Crosstalk 4). Attempt 3's slew limit of 0.75 ns, 0.15 ns of
+extra hold margin and clock nets at twice the spacing closed it, with setup +0.093 ns by the
+bound and hold +0.080 ns with windows. They came with that attempt's layout, whose glitch
+missed, and are not in the release.
+
+Known weaknesses
+================
+
+None of these fails a check.
+
+* The ECO revision does not keep met4. The router routes every net that gains or loses a pin
+  again from scratch, and 105 nets change on met4 or via3 (run record ECO 5). Keeping it would
+  need a route that adds only the new branches beside a touched net's wires.
+* The clock insertion is 3.198 ns at ss against 3.5 ns, 0.23 ns more than release 1.1's,
+  because the taller channel spread the scheduler's gated registers over more gate copies (run
+  record Spares 1).
+* After the pending ECO the west end holds room for at most one more change of its profile
+  (one mux2i left), and the decode and sync clusters' flops have their reset tied off.
+* Sign-off counts the three spare flops that take their registers' names as added and removed
+  cells. They keep their masters, places, clock leaves, resets and scan links.
+* The clock report and the final report extract with the router's own extraction, which gives
+  about 5.6 % more wire capacitance than the open extractor that sign-off runs and about 8 %
+  less on the clock trunks (run record ECO 2).
+* The ECO stage finds the readers of the parser's decode by rules on the base netlist's
+  structure. Its result is judged by the equivalence proof and the ECO testbench, not by the
+  rules themselves, and another synthesis of the base could need new rules.
+* Figures that touch the SRAMs (their paths, power and drop) rest on the macro's typical-only
+  Liberty view and are estimates (section Views).
+* The crosstalk-delay check grounds each coupling capacitor at twice and at no value, as
+  specified, which is not a bound. A strong aggressor switching against the victim moved it by
+  2.5 to 2.9 times the coupling's charge in the review's runs (Gizycko-BMD design review, row
+  X5).
+* The glitch bound is shown above ngspice only on the worst victim of each class, corner and
+  level whose driver a deck can hold by its inputs alone (12 victims, 24 runs on a level, run
+  record Crosstalk 4).
+* The kit's cell LEF leaves out the contacts that 47 cells draw under their met1 pins (xor2_2's
+  B, and the flops' RESET_B and SET_B among them). Attempt 3's base had three mcon spacing
+  errors where a spare xor2_2's tied inputs let the router's contact come within 0.17 um of a
+  hidden one (run record Crosstalk 3). Release 1.2's routes have none, and a LEF copy with those
+  contacts as obstructions is the planned fix for the next layout change.
+* The crosstalk checks run in ``make signoff`` only. Continuous integration runs their tools'
+  tests.
