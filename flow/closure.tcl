@@ -283,7 +283,7 @@ set before_repair [design_state]
 repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "repaired"
-stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]
+reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_closure_repair_drc.rpt]
 
 filler_placement $fillers
 global_connect

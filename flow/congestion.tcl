@@ -69,6 +69,51 @@ proc stop_on_repair_overflow {report changed} {
   puts "congestion: [file tail $report] lists $edges full gcell edges, none crossed by a net of the repair ([dict size $changed] nets)"
 }
 
+# nets of the routed repair's report entries that a net of the repair crosses
+proc repair_crossings {report changed} {
+  if {![file exists $report]} { return {} }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs:([^\n]*)} $block -> sources]} {
+      error "congestion: an entry of $report names no nets"
+    }
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] { string map {\\ ""} [string range $source 4 end] }]
+    if {[llength [lmap name $names { expr {[dict exists $changed $name] ? $name : [continue]} }]]} {
+      lappend nets {*}$names
+    }
+  }
+  lsort -unique $nets
+}
+
+# Where the routed repair leaves full gcell edges that its nets cross, every signal net across those edges
+# is taken up and routed again with them, for up to three rounds, before the check stops the stage; one
+# hold buffer too many beside a spaced clock net had stopped the route stage on a single edge
+proc reroute_repair_overflow {report changed drc} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [repair_crossings $report $changed]
+    if {![llength $names]} break
+    set block [ord::get_db_block]
+    set taken 0
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    file delete $report
+    clear_route_markers
+    global_route -end_incremental -congestion_report_file $report
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $::top_signal_layer -output_drc $drc \
+      -droute_time_limit 3600 -verbose 1
+    puts "congestion: round $round took up $taken nets across full edges that the repair's nets cross"
+  }
+  stop_on_repair_overflow $report $changed
+}
+
 # The router writes the markers of an earlier route into a report when its own route stores none, and
 # a database keeps them, so every checked route starts with none left.
 proc clear_route_markers {} {

@@ -855,10 +855,11 @@ puts [format "eco: placed, setup wns %.3f at ss, hold wns %.3f at ff" \
   [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
 
 # routes of the touched nets again. Where they meet full gcell edges, the finished wires of the other
-# signal nets across those edges are taken up as well and routed with them, for up to three rounds
+# signal nets across those edges are taken up as well and routed with them, for up to six rounds; on
+# one base three rounds left 32, 5 and 1 tracks over
 set congestion [file join $reports 5_eco_congestion.rpt]
 set rerouted [lsort -unique $touched]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   global_route -start_incremental
   foreach name $rerouted {
     set net [$block findNet [stored $name]]

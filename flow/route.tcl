@@ -106,7 +106,7 @@ set before_repair [design_state]
 repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "routed, repaired"
-stop_on_repair_overflow $repair_congestion [changed_nets $before_repair]
+reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_route_repair_drc.rpt]
 
 # filler cells, supplies and a last check of the router's rules
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
