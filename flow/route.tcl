@@ -23,19 +23,6 @@ proc timing_line {label} {
 # own stop on overflow comes before its last rounds, which cleared 41 tracks beside the south run bank's corner.
 set congestion [file join $reports 4_groute_congestion.rpt]
 file delete $congestion
-
-# Every clock net at twice the spacing, since the clock's own coupling decides the crosstalk share of the
-# launch-to-capture spread: without it release 1.3's layout missed the crosstalk-delay check by 1 ps of
-# hold at ff with switching windows. Nets that carry a rule of their own keep it.
-set block [ord::get_db_block]
-set own_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} { dict set own_rules [$net getName] [$rule getName] }
-}
-create_ndr -name clock_spacing -spacing *2
-assign_ndr -ndr clock_spacing -all_clocks
-dict for {name rule} $own_rules { assign_ndr -ndr $rule -net $name }
 clear_route_markers
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
 stop_on_overflow $congestion
