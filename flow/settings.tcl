@@ -108,7 +108,7 @@ set padded_cells {sky130_fd_sc_hd__conb_1}
 # -0.990 ns of setup at ss and -0.248 ns of hold at ff (run record Crosstalk 4). With 0.15 ns, input
 # paths into the input buffer still missed hold at ff by up to 56 ps with switching windows, their
 # capture leaves late by the coupling (run record Release 8).
-set signal_max_slew 0.75
+set signal_max_slew 0.6
 set crosstalk_hold_margin 0.25
 set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set tie_groups {
