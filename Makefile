@@ -283,6 +283,16 @@ signoff-$(SIGNOFF_ECO)-run: eco-synth
 signoff-$(SIGNOFF_ECO)-si-glitch signoff-$(SIGNOFF_ECO)-si-delay: signoff-$(SIGNOFF_ECO)-si-%:
 	$(SI_CHECK) $* $(SIGNOFF_ECO_BUILD) build/signoff/$(SIGNOFF_ECO)/parasitics $(SIGNOFF_ECO_BUILD)/si/$*
 
+# the crosstalk-delay check's worst paths timed again with the late coupling at three times its value, as a
+# measurement of the bound's limit and not a check; sign-off's parasitics lie beside the level's folder
+.PHONY: si-factor3 eco-si-factor3
+si-factor3:
+	SI_FACTOR=3 $(SI_CHECK) factor $(BUILD) $(dir $(BUILD))signoff/$(TOP)/parasitics $(BUILD)/si/factor3
+
+eco-si-factor3:
+	SI_FACTOR=3 $(SI_CHECK) factor $(SIGNOFF_ECO_BUILD) $(dir $(SIGNOFF_ECO_BUILD))signoff/$(SIGNOFF_ECO)/parasitics \
+		$(SIGNOFF_ECO_BUILD)/si/factor3
+
 # what the sign-off command's frozen table cannot see: the macros unmoved and exactly three flops added
 signoff-$(SIGNOFF_ECO)-frozen-check:
 	$(MAKE) --no-print-directory eco-check

@@ -1240,6 +1240,13 @@ once, as a grounded capacitor. Nets of different clocks, or with no clock, alway
 late side two nets of one clock tree count each other once, since they switch in one direction.
 No aggressor is dropped otherwise.
 
+Twice the coupling is the method's known limit and not a bound, since opposite switching on
+strong aggressors can move a victim by more than that (review row X5). As a measurement of that
+limit, the 20 worst setup and hold paths of each check above are timed again by the same method,
+bound and windows alike, with the coupling at three times its value on the late side
+(``make si-factor3``, and ``make eco-si-factor3`` for the ECO revision). A negative slack there
+is listed as a weakness of the method, not as a miss of the check.
+
 Design measures
 ---------------
 

@@ -1,7 +1,9 @@
 #!/bin/bash
 # crosstalk checks of one level's final layout on sign-off's parasitics
-# usage: check.sh glitch|delay BUILD PARASITICS OUT
+# usage: check.sh glitch|delay|factor BUILD PARASITICS OUT
 # PNR names the router's command; PYTHON the interpreter
+# SI_FACTOR sets the late side's coupling factor (2 for delay, 3 for factor); SI_PATHS lists that many worst
+# paths of each delay check, and SI_PATHS_OF times those of an earlier run's folder instead
 set -u
 check=$1
 build=$2
@@ -11,7 +13,10 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 : "${PNR:?PNR names the router}"
 python=${PYTHON:-python3}
+factor=${SI_FACTOR:-2}
 declare -A spef=([ss]=ss_100C_1v60 [tt]=tt_025C_1v80 [ff]=ff_n40C_1v95)
+# delay: setup and hold at the slow and the fast corner in both modes
+checks="setup:func:ss hold:func:ff setup:shift:ss hold:shift:ff hold:func:ss hold:shift:ss setup:func:ff setup:shift:ff"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -30,7 +35,7 @@ fi
 session() {
   local task=$1 mode=$2 corner=$3 result=$4
   shift 4
-  env BMD_BUILD="$build" BMD_CORNER=$corner BMD_MODE=$mode BMD_SI_TASK=$task \
+  env BMD_BUILD="$build" BMD_CORNER=$corner BMD_MODE=$mode BMD_SI_TASK=$task BMD_SI_FACTOR=$factor \
     BMD_SI_SPEF="$parasitics/${spef[$corner]}.spef" BMD_SI_OUT="$result" "$@" \
     $PNR flow/si/timing.tcl > "$result.log" 2>&1
   local status=$?
@@ -81,17 +86,51 @@ if [ "$check" = glitch ]; then
   exit $status
 fi
 
+# the delay check's worst paths timed again with the late side's coupling at another factor: a measurement
+# that fails only where a run or its report fails
+if [ "$check" = factor ]; then
+  measured=${SI_FACTOR:-3}
+  count=${SI_PATHS:-20}
+  for run in 2 "$measured"; do
+    if [ "$run" = 2 ]; then
+      SI_FACTOR=2 SI_PATHS=$count SI_PATHS_OF= "$here/check.sh" delay "$build" "$parasitics" "$out/x2" > "$out/x2.log"
+    else
+      SI_FACTOR=$run SI_PATHS=$count SI_PATHS_OF="$out/x2" "$here/check.sh" delay "$build" "$parasitics" "$out/x$run" > "$out/x$run.log"
+    fi
+    status=$?
+    if [ $status -gt 1 ]; then
+      tail -n 3 "$out/x$run.log"
+      echo "crosstalk factor: FAIL, the delay check with coupling x$run stopped (exit $status), see $out/x$run.log"
+      exit 2
+    fi
+  done
+  $python flow/si/factor.py --reference "$out/x2" --measured "$out/x$measured" --factor "$measured" --count "$count" \
+    --checks "$checks" --level "$(basename "$build")" --report "$out/report.txt" || exit 2
+  exit 0
+fi
+
 if [ "$check" != delay ]; then
   echo "crosstalk: FAIL, unknown check $check"
   exit 2
 fi
 
-# the plain bound first: coupling twice on the late side and none on the early side; setup and hold
-# at the slow and the fast corner in both modes
-checks="setup:func:ss hold:func:ff setup:shift:ss hold:shift:ff hold:func:ss hold:shift:ss setup:func:ff setup:shift:ff"
+# a bound session lists its own worst paths or an earlier run's, and a windows session times those again
+listing() {
+  [ -n "${SI_PATHS:-}" ] || return 0
+  local list="$out/paths_bound_${kind}_${mode}_$corner.tsv"
+  if [ -n "${SI_PATHS_OF:-}" ]; then
+    list="$SI_PATHS_OF/paths_bound_${kind}_${mode}_$corner.tsv"
+  elif [ "$1" = bound ]; then
+    echo "BMD_SI_PATHS=$list BMD_SI_PATH_COUNT=$SI_PATHS"
+    return 0
+  fi
+  echo "BMD_SI_PATHS=$out/paths_$1_${kind}_${mode}_$corner.tsv BMD_SI_PATHS_OF=$list"
+}
+
+# the plain bound first: coupling twice on the late side and none on the early side
 for item in $checks; do
   IFS=: read -r kind mode corner <<< "$item"
-  echo "session delay $mode $corner $out/bound_${kind}_${mode}_$corner.rpt BMD_SI_CHECK=$kind"
+  echo "session delay $mode $corner $out/bound_${kind}_${mode}_$corner.rpt BMD_SI_CHECK=$kind $(listing bound)"
 done | parallel || exit 2
 for pair in func:ss func:ff shift:ss shift:ff; do
   mode=${pair%%:*}; corner=${pair#*:}
@@ -115,11 +154,11 @@ for item in $checks; do
   for side in late early; do
     [ -s "$out/${side}_${mode}_$corner.spef" ] && continue
     $python flow/si/couple.py --spef "$parasitics/${spef[$corner]}.spef" --out "$out/${side}_${mode}_$corner.spef" --side $side \
-      --windows "$out/windows_${mode}_$corner.tsv" --report "$out/${side}_${mode}_$corner.txt" > /dev/null || {
+      --windows "$out/windows_${mode}_$corner.tsv" --report "$out/${side}_${mode}_$corner.txt" --factor "$factor" > /dev/null || {
       echo "crosstalk delay: FAIL, the coupling of $mode at $corner could not be written"; exit 2; }
   done
   session delay $mode $corner "$out/windows_${kind}_${mode}_$corner.rpt" BMD_SI_CHECK=$kind BMD_SI_LATE="$out/late_${mode}_$corner.spef" \
-    BMD_SI_EARLY="$out/early_${mode}_$corner.spef" || exit 2
+    BMD_SI_EARLY="$out/early_${mode}_$corner.spef" $(listing windows) || exit 2
   refined=$(sed -n 's/^worst \(setup\|hold\) slack \(-\?[0-9.]*\) ns$/\2/p' "$out/windows_${kind}_${mode}_$corner.rpt")
   if [ -z "$refined" ]; then
     echo "crosstalk delay: FAIL, no worst slack in $out/windows_${kind}_${mode}_$corner.rpt"
@@ -130,7 +169,7 @@ for item in $checks; do
 done
 rm -f "$out"/late_*.spef "$out"/early_*.spef
 {
-  echo "crosstalk delay $(basename "$build")"
+  echo "crosstalk delay $(basename "$build")$([ "$factor" = 2 ] || echo ", coupling x$factor late")"
   printf '%s\n' "${summary[@]}"
 } > "$out/delay.rpt"
 cat "$out/delay.rpt"

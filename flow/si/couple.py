@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Writes a SPEF with every coupling capacitor grounded at a factor, for one side of a crosstalk-delay check.
 
-usage: couple.py --spef IN --out OUT --side late|early [--windows TSV] [--report FILE]
+usage: couple.py --spef IN --out OUT --side late|early [--factor F] [--windows TSV] [--report FILE]
 
-Late side: each coupling counts twice (the neighbour switches against the net). Early side: it counts
-not at all (the neighbour switches with it). With --windows, a pair of nets whose switching windows in
-that timing cannot overlap count once, as a grounded capacitor, and so do two nets of one clock tree on
-the late side, because they switch in the same direction. The rule is the specification's (section
-Signal integrity).
+Late side: each coupling counts twice (the neighbour switches against the net), or F times. Early
+side: it counts not at all (the neighbour switches with it). With --windows, a pair of nets whose
+switching windows in that timing cannot overlap count once, as a grounded capacitor, and so do two nets
+of one clock tree on the late side, because they switch in the same direction. The rule is the
+specification's (section Signal integrity).
 """
 
 import argparse
@@ -76,10 +76,11 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--side", choices=("late", "early"), required=True)
+    parser.add_argument("--factor", type=float, default=2.0)
     parser.add_argument("--windows")
     parser.add_argument("--report")
     args = parser.parse_args()
-    full = 2.0 if args.side == "late" else 0.0
+    full = args.factor if args.side == "late" else 0.0
     try:
         pin_net = first_pass(args.spef)
         windows = read_windows(args.windows) if args.windows else None

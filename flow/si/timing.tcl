@@ -64,16 +64,20 @@ if {$task eq "slews"} {
   exit 0
 }
 
-# coupling at twice its value on late paths and none on early ones: for setup the launch clock and data are
-# late and the capture clock early, for hold the reverse
+# coupling at twice its value (or the factor given) on late paths and none on early ones: for setup the
+# launch clock and data are late and the capture clock early, for hold the reverse
+set factor 2.0
+if {[info exists ::env(BMD_SI_FACTOR)]} {
+  set factor $::env(BMD_SI_FACTOR)
+}
 if {[info exists ::env(BMD_SI_LATE)]} {
   read_spef -corner $corner -max $::env(BMD_SI_LATE)
   read_spef -corner $corner -min $::env(BMD_SI_EARLY)
   set source "$::env(BMD_SI_LATE) (late), $::env(BMD_SI_EARLY) (early)"
 } else {
-  read_spef -corner $corner -max -coupling_reduction_factor 2.0 $spef_file
+  read_spef -corner $corner -max -coupling_reduction_factor $factor $spef_file
   read_spef -corner $corner -min -coupling_reduction_factor 0.0 $spef_file
-  set source "$spef_file, coupling x2 late and x0 early"
+  set source "$spef_file, coupling x[format %g $factor] late and x0 early"
 }
 
 if {$task eq "windows"} {
@@ -155,11 +159,69 @@ close $channel
 report_checks -path_delay $check -group_path_count 3 -sort_by_slack -digits 3 -fields {slew cap} >> $out
 report_checks -path_delay $check -group_path_count 20 -sort_by_slack -format end -digits 3 >> $out
 
+# paths listed with their own figures: the worst of this timing, or those of a list from another run
+proc path_row {end} {
+  list [$end startpoint] [$end endpoint] [sta::time_sta_ui [$end slack]] [sta::time_sta_ui [$end check_crpr]]
+}
+
+proc listed_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    puts "crosstalk timing: ERROR no pin $name"
+    exit 2
+  }
+  return $pin
+}
+
+# a setup path's figure once the plain parasitics are loaded: within half a nanosecond of the share bound
+# it is timed again with the plain credit, otherwise the whole bound is taken off
+proc setup_figure {from to slack credit share_bound} {
+  if {$slack - $share_bound >= 0.5} {
+    return [expr {$slack - $share_bound}]
+  }
+  set end [find_timing_paths -from $from -to $to -path_delay max]
+  set plain [sta::time_sta_ui [$end check_crpr]]
+  return [expr {$slack - $credit + $plain}]
+}
+
+set listed {}
+if {[info exists ::env(BMD_SI_PATHS_OF)]} {
+  set channel [open $::env(BMD_SI_PATHS_OF)]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 3} {
+      puts "crosstalk timing: ERROR line not understood in $::env(BMD_SI_PATHS_OF): $line"
+      exit 2
+    }
+    lassign $fields from to
+    set ends [find_timing_paths -from [listed_pin $from] -to [listed_pin $to] -path_delay $check]
+    if {[llength $ends] == 0} {
+      puts "crosstalk timing: ERROR no $kind path from $from to $to"
+      exit 2
+    }
+    set row ""
+    foreach end $ends {
+      if {$row eq "" || [sta::time_sta_ui [$end slack]] < [lindex $row 2]} { set row [path_row $end] }
+    }
+    lappend listed $row
+  }
+  close $channel
+} elseif {[info exists ::env(BMD_SI_PATHS)]} {
+  foreach end [find_timing_paths -path_delay $check -group_path_count $::env(BMD_SI_PATH_COUNT) -endpoint_path_count 1 -sort_by_slack] {
+    lappend listed [path_row $end]
+  }
+}
+
 # Launch and capture are a period apart in a setup check, so the shared clock path's neighbours can switch
 # differently at the two edges, and the crosstalk share of the reconvergence credit is taken back. That
 # share is at most the largest growth of a clock pin's early-to-late spread over the plain parasitics, so
 # only paths within half a nanosecond of that are timed again.
 set figure $worst
+set path_figures {}
 if {$check eq "max"} {
   set clock_pins [get_pins -hierarchical -filter "is_clock == 1" *]
   set spread {}
@@ -175,7 +237,7 @@ if {$check eq "max"} {
     -slack_max [expr {$share_bound + 5.0}]]
   set rows {}
   foreach end $paths {
-    lappend rows [list [$end startpoint] [$end endpoint] [sta::time_sta_ui [$end slack]] [sta::time_sta_ui [$end check_crpr]]]
+    lappend rows [path_row $end]
   }
   read_spef -corner $corner -max $spef_file
   read_spef -corner $corner -min $spef_file
@@ -195,17 +257,16 @@ if {$check eq "max"} {
   set timed 0
   foreach row $rows {
     lassign $row from to slack credit
-    if {$slack - $share_bound >= 0.5} {
-      if {$figure eq "" || $slack - $share_bound < $figure} { set figure [expr {$slack - $share_bound}] }
-      continue
-    }
-    set end [find_timing_paths -from $from -to $to -path_delay max]
-    set plain [sta::time_sta_ui [$end check_crpr]]
-    set literal [expr {$slack - $credit + $plain}]
-    incr timed
-    if {$figure eq "" || $literal < $figure} { set figure $literal }
+    set path_figure [setup_figure {*}$row $share_bound]
+    if {$slack - $share_bound < 0.5} { incr timed }
+    if {$figure eq "" || $path_figure < $figure} { set figure $path_figure }
+    dict set path_figures [list $from $to] $path_figure
   }
   if {$figure eq ""} { set figure [expr {$worst - $share_bound}] }
+  foreach row $listed {
+    set key [lrange $row 0 1]
+    if {![dict exists $path_figures $key]} { dict set path_figures $key [setup_figure {*}$row $share_bound] }
+  }
   set channel [open $out a]
   puts $channel [format "reconvergence credit: crosstalk share at most %.3f ns; %d paths timed again with the credit of the plain parasitics" $share_bound $timed]
   close $channel
@@ -214,4 +275,25 @@ if {$check eq "max"} {
 set channel [open $out a]
 puts $channel [format "worst %s slack %.3f ns" $kind $figure]
 close $channel
+
+# a list of its own keeps the worst by figure, a given list its order
+if {[info exists ::env(BMD_SI_PATHS)]} {
+  if {$check eq "min"} {
+    foreach row $listed { dict set path_figures [lrange $row 0 1] [lindex $row 2] }
+  }
+  set rows {}
+  if {[info exists ::env(BMD_SI_PATHS_OF)]} {
+    foreach row $listed { lappend rows [list {*}[lrange $row 0 1] [dict get $path_figures [lrange $row 0 1]]] }
+  } else {
+    dict for {key value} $path_figures { lappend rows [list {*}$key $value] }
+    set rows [lrange [lsort -real -index 2 $rows] 0 [expr {$::env(BMD_SI_PATH_COUNT) - 1}]]
+  }
+  set channel [open $::env(BMD_SI_PATHS) w]
+  puts $channel "# $kind paths of $mode at $corner, $source: startpoint, endpoint, slack in ns"
+  foreach row $rows {
+    lassign $row from to value
+    puts $channel [format "%s\t%s\t%.3f" [get_full_name $from] [get_full_name $to] $value]
+  }
+  close $channel
+}
 puts [format "crosstalk timing: %s at %s, worst %s slack %.3f ns (%.3f with the full reconvergence credit)" $mode $corner $kind $figure $worst]
