@@ -283,6 +283,17 @@ signoff-$(SIGNOFF_ECO)-run: eco-synth
 signoff-$(SIGNOFF_ECO)-si-glitch signoff-$(SIGNOFF_ECO)-si-delay: signoff-$(SIGNOFF_ECO)-si-%:
 	$(SI_CHECK) $* $(SIGNOFF_ECO_BUILD) build/signoff/$(SIGNOFF_ECO)/parasitics $(SIGNOFF_ECO_BUILD)/si/$*
 
+# the ten worst victim nets of each class at ff, from the glitch check's results of the same level
+SI_NETS = python3 flow/si/worst_nets.py --def $(1)/6_final.def --spef build/signoff/$(2)/parasitics/ff_n40C_1v95.spef \
+	--nets $(1)/si/glitch/nets.tsv --report $(1)/si/worst_nets.rpt
+
+.PHONY: si-nets eco-si-nets
+si-nets:
+	$(call SI_NETS,$(BUILD),$(TOP))
+
+eco-si-nets:
+	$(call SI_NETS,$(SIGNOFF_ECO_BUILD),$(SIGNOFF_ECO))
+
 # what the sign-off command's frozen table cannot see: the macros unmoved and exactly three flops added
 signoff-$(SIGNOFF_ECO)-frozen-check:
 	$(MAKE) --no-print-directory eco-check

@@ -68,7 +68,7 @@ if [ "$check" = glitch ]; then
     for mode in func shift free; do args+=(--slews "$corner=$out/slews_${mode}_$corner.tsv"); done
   done
   $python flow/si/glitch.py "${args[@]}" --hold flow/si/hold.tsv --limits flow/si/limits.tsv --transfer flow/si/transfer.tsv \
-    --sdc constraints/bmd_func.sdc --report "$out/glitch.rpt" --level-name "$(basename "$build")" --cases "$out/cases.json"
+    --sdc constraints/bmd_func.sdc --report "$out/glitch.rpt" --level-name "$(basename "$build")" --cases "$out/cases.json" --nets "$out/nets.tsv"
   status=$?
   [ $status -eq 2 ] && exit 2
 

@@ -2,7 +2,7 @@
 """Crosstalk glitch check of the clock, reset and test nets of a final layout.
 
 usage: glitch.py --spef CORNER=FILE ... --slews CORNER=FILE ... --hold TSV --limits TSV --sdc FILE
-                 --report FILE [--ngspice-cases FILE]
+                 --report FILE [--cases FILE] [--nets FILE]
 
 Each victim is a linear RC network from the SPEF: ground capacitance on every node, coupling capacitance
 to ideal ramp sources (the aggressors, at their fastest slew of that corner), and its driver replaced by
@@ -457,7 +457,7 @@ def check(args):
                                      aggressors=[(names[k], own[r][k] / supply, ramps[k] / RAMP_PER_SLEW * 1e9) for k in order]))
                 d = len(receivers)
                 rows.append(dict(net=name, kind=kind, corner=corner, level=level, driver=short(cell), hold=hold_ohm,
-                                 receiver=f"{node.replace(':', '/')} (driver, holding range)", cell=short(cell), pin=pin,
+                                 receiver=f"{node.replace(':', '/')} (driver, holding range)", cell=short(cell), pin=pin, at_driver=True,
                                  bound=bounds[d] / supply, aligned=(waves[d].max() if waves is not None else bounds[d]) / supply,
                                  width=0.0, limit=HOLDING_RANGE,
                                  aggressors=[(names[k], own[d][k] / supply, ramps[k] / RAMP_PER_SLEW * 1e9) for k in numpy.argsort(-own[d])[:4]]))
@@ -476,6 +476,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--level-name", default="")
     parser.add_argument("--cases", help="writes the worst victim of each class, corner and level whose driver a deck can hold")
+    parser.add_argument("--nets", help="writes the worst receiving pin of every victim net at each corner and level")
     args = parser.parse_args()
     try:
         rows, passive, stepped, quiet, cases = check(args)
@@ -522,6 +523,17 @@ def main():
                         chosen.append(max(some, key=lambda c: max(x["bound"] for x in c["receivers"])))
         Path(args.cases).write_text(json.dumps(chosen, indent=1))
         lines.append(f"worst victims for the transistor-level runs: {len(chosen)}, in {args.cases}")
+    if args.nets:
+        worst = {}
+        for r in rows:
+            key = (r["net"], r["corner"], r["level"])
+            if not r.get("at_driver") and (key not in worst or r["bound"] - r["limit"] > worst[key]["bound"] - worst[key]["limit"]):
+                worst[key] = r
+        table = ["# worst receiving pin of each victim net, corner and level; bound and limit as a fraction of the supply",
+                 "net\tclass\tcorner\tlevel\treceiver\tcell\tpin\tbound\tlimit"]
+        for (name, corner, level), r in sorted(worst.items()):
+            table.append(f"{name}\t{r['kind']}\t{corner}\t{level}\t{r['receiver']}\t{r['cell']}\t{r['pin']}\t{r['bound']:.6f}\t{r['limit']:.6f}")
+        Path(args.nets).write_text("\n".join(table) + "\n")
     lines.append("")
     lines.append(verdict)
     Path(args.report).write_text("\n".join(lines) + "\n")

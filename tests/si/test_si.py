@@ -118,16 +118,16 @@ def write(folder, ground=0.030, coupling=0.020, extra=""):
     return path
 
 
-def run_glitch(folder, spef_file, slew="0.1", hold=None):
+def run_glitch(folder, spef_file, slew="0.1", hold=None, corner="ss", nets=None):
     slews = Path(folder) / "slews.tsv"
     slews.write_text(f"aggressor\t{slew}\t{slew}\nvictim\t0.1\t0.1\n")
     sdc = Path(folder) / "t.sdc"
     sdc.write_text("set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]\n")
     report = Path(folder) / "glitch.rpt"
-    command = [sys.executable, str(root / "flow/si/glitch.py"), "--spef", f"ss={spef_file}", "--slews", f"ss={slews}",
+    command = [sys.executable, str(root / "flow/si/glitch.py"), "--spef", f"{corner}={spef_file}", "--slews", f"{corner}={slews}",
                "--hold", str(hold or root / "flow/si/hold.tsv"), "--limits", str(root / "flow/si/limits.tsv"),
                "--transfer", str(root / "flow/si/transfer.tsv"),
-               "--sdc", str(sdc), "--report", str(report)]
+               "--sdc", str(sdc), "--report", str(report)] + (["--nets", str(nets)] if nets else [])
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr, report
 
@@ -229,6 +229,56 @@ with tempfile.TemporaryDirectory() as folder:
                     "--side", "late", "--windows", str(windows)], capture_output=True, text=True)
     nets, _ = spef.read(out)
     expect("windows overlapping: coupling twice", abs(nets["victim"].ground["u_flop:RESET_B"] - 0.070e-12) < 1e-18)
+
+DEF = """VERSION 5.8 ;
+DESIGN t ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 2 ;
+    - victim ( u_buf X ) ( u_flop RESET_B ) + USE SIGNAL
+      + ROUTED met1 ( 0 0 ) ( 5000 * ) M1M2_PR
+      NEW met2 ( 5000 0 ) ( * 2500 )
+      NEW met2 ( 5000 2500 ) RECT ( -70 0 70 300 ) ;
+    - root ( u_mux X ) ( u_buf A ) + USE SIGNAL
+      + ROUTED met1 ( 0 0 ) ( 1000 * ) ;
+END NETS
+END DESIGN
+"""
+
+
+def run_worst_nets(folder, def_text, nets):
+    def_file = Path(folder) / "t.def"
+    def_file.write_text(def_text)
+    report = Path(folder) / "worst_nets.rpt"
+    result = subprocess.run([sys.executable, str(root / "flow/si/worst_nets.py"), "--def", str(def_file), "--spef",
+                             str(Path(folder) / "t.spef"), "--nets", str(nets), "--report", str(report)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr, report
+
+
+with tempfile.TemporaryDirectory() as folder:
+    # the glitch check's worst pin of each net, and the worst nets' length, capacitance and coupled share
+    spef_file = write(folder)
+    nets = Path(folder) / "nets.tsv"
+    status, output, report = run_glitch(folder, spef_file, corner="ff", nets=nets)
+    rows = glitch.read_tsv(nets, ("net", "corner", "level")) if nets.exists() else {}
+    worst = rows.get(("victim", "ff", "high"), {})
+    text = report.read_text() if report.exists() else ""
+    shown = [line for line in text.splitlines() if line.split()[:3] == ["reset", "ff", "high"]]
+    expect("per-net results: the worst pin of each net and level",
+           status == 0 and len(rows) == 4 and worst.get("receiver") == "u_flop/RESET_B"
+           and bool(shown) and f"{float(worst['bound']):.3f}" == shown[0].split()[3], output.strip()[-120:])
+    status, output, report = run_worst_nets(folder, DEF, nets)
+    line = [l for l in output.splitlines() if l.startswith("victim ")]
+    expect("worst nets: length without patches, total capacitance, coupled share and pins",
+           status == 0 and bool(line) and line[0].split()[1:6] == ["buf_8", "7.50", "0.0510", "0.392", "2"],
+           line[0] if line else output.strip()[-120:])
+    status, output, _ = run_worst_nets(folder, DEF.replace("M1M2_PR", "( 5000 0 0 0 )"), nets)
+    expect("worst nets: routing point not understood: error", status == 2 and "t.def:5: net victim: routing point not understood" in output,
+           output.strip()[-120:])
+    status, output, _ = run_worst_nets(folder, DEF.replace("NETS 2 ;", "NETS 3 ;"), nets)
+    expect("worst nets: truncated DEF: error", status == 2 and "NETS declares 3" in output, output.strip()[-120:])
+    status, output, _ = run_worst_nets(folder, DEF, Path(folder) / "missing.tsv")
+    expect("worst nets: no glitch results: error", status == 2 and "run the glitch check first" in output, output.strip()[-120:])
 
 print(f"crosstalk tool tests: {len(failures)} failed")
 sys.exit(1 if failures else 0)
