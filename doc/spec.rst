@@ -1195,6 +1195,12 @@ triangular glitches with half-height widths of 0.02 to 5 ns and for a step, at e
 level. The check takes the smallest limit over every characterized width at or above the
 glitch's width, and the step.
 
+Because timing repair resizes cells and inserts buffers, the runs cover every size in the
+library of each kind that a victim net can hold: the buffers, inverters and delay cells that the
+victim trace passes through, mux2, sdlclkp and the scan flops sdfrtp, sdfstp, sdfxtp and
+sedfxtp. The tie cell and the SRAM are characterized as well. Cells that the layout flow does
+not use are left out, and a driver or receiving pin without a row stops the check.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66
@@ -1213,10 +1219,49 @@ glitch's width, and the step.
      - the control logic's clock, enable and register outputs move by at most 10%, with chip select
        at both values
 
-Every pin tolerates 0.30 except inverter inputs at a low level held for the full step: inv_6,
-inv_8 and inv_12 at ss (0.29, 0.265 and 0.245), inv_8 and inv_12 at tt (0.295 and 0.275) and
-inv_12 at ff (0.295). The memory's bank and address registers, which its internal clock drives,
-are not part of the runs.
+Every pin tolerates 0.30 except the inputs of the larger inverters at a low level held for the
+full step, as the characterization's noise-limit table gives them (flow/si/limits.tsv, written by
+flow/si/characterize.py).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Inverter input A, step at low level
+     - ss
+     - tt
+     - ff
+   * - inv_6
+     - 0.290
+     - 0.300
+     - 0.300
+   * - inv_8
+     - 0.265
+     - 0.295
+     - 0.300
+   * - inv_12
+     - 0.245
+     - 0.275
+     - 0.295
+   * - inv_16
+     - 0.235
+     - 0.265
+     - 0.285
+   * - clkinv_8
+     - 0.260
+     - 0.295
+     - 0.300
+   * - clkinv_16
+     - 0.240
+     - 0.275
+     - 0.300
+   * - clkinvlp_4
+     - 0.255
+     - 0.270
+     - 0.285
+
+The memory's bank and address registers, which its internal clock drives, are not part of the
+runs.
 
 Crosstalk delay
 ---------------

@@ -9,6 +9,7 @@ from pathlib import Path
 
 root = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(root / "flow" / "si"))
+import characterize  # noqa: E402
 import glitch  # noqa: E402
 import spef  # noqa: E402
 
@@ -118,14 +119,14 @@ def write(folder, ground=0.030, coupling=0.020, extra=""):
     return path
 
 
-def run_glitch(folder, spef_file, slew="0.1", hold=None):
+def run_glitch(folder, spef_file, slew="0.1", hold=None, limits=None):
     slews = Path(folder) / "slews.tsv"
     slews.write_text(f"aggressor\t{slew}\t{slew}\nvictim\t0.1\t0.1\n")
     sdc = Path(folder) / "t.sdc"
     sdc.write_text("set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]\n")
     report = Path(folder) / "glitch.rpt"
     command = [sys.executable, str(root / "flow/si/glitch.py"), "--spef", f"ss={spef_file}", "--slews", f"ss={slews}",
-               "--hold", str(hold or root / "flow/si/hold.tsv"), "--limits", str(root / "flow/si/limits.tsv"),
+               "--hold", str(hold or root / "flow/si/hold.tsv"), "--limits", str(limits or root / "flow/si/limits.tsv"),
                "--transfer", str(root / "flow/si/transfer.tsv"),
                "--sdc", str(sdc), "--report", str(report)]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -199,6 +200,15 @@ with tempfile.TemporaryDirectory() as folder:
     status, output, _ = run_glitch(folder, spef_file, hold=short)
     expect("driver without a model: error", status == 2 and "no holding resistance" in output, output.strip()[-120:])
 
+    # a receiving pin without a noise limit stops the check
+    short = Path(folder) / "limits.tsv"
+    short.write_text("".join(line + "\n" for line in (root / "flow/si/limits.tsv").read_text().splitlines()
+                             if not line.startswith("sky130_fd_sc_hd__sdfrtp_1\tRESET_B\t")))
+    spef_file = write(folder)
+    status, output, _ = run_glitch(folder, spef_file, limits=short)
+    expect("receiver without a noise limit: error", status == 2 and "no noise limit for sdfrtp_1/RESET_B" in output,
+           output.strip()[-120:])
+
     # a missing SPEF stops the check
     status, output, _ = run_glitch(folder, Path(folder) / "missing.spef")
     expect("missing SPEF: error", status == 2, output.strip()[-120:])
@@ -229,6 +239,24 @@ with tempfile.TemporaryDirectory() as folder:
                     "--side", "late", "--windows", str(windows)], capture_output=True, text=True)
     nets, _ = spef.read(out)
     expect("windows overlapping: coupling twice", abs(nets["victim"].ground["u_flop:RESET_B"] - 0.070e-12) < 1e-18)
+
+# the tables hold every size in the library of each characterized kind
+gaps = characterize.missing()
+for table, keys in gaps.items():
+    cells = sorted({glitch.short(key[0]) + "/" + key[1] for key in keys})
+    detail = f"{len(keys)} rows missing, {' '.join(cells[:8])}{' ...' if len(cells) > 8 else ''}" if keys else ""
+    expect(f"{table} covers every characterized cell", not keys, detail)
+
+# and the coverage check sees a row taken out
+with tempfile.TemporaryDirectory() as folder:
+    for table in gaps:
+        lines = (root / "flow/si" / table).read_text().splitlines()
+        if table == "limits.tsv":
+            lines = [line for line in lines if not line.startswith("sky130_fd_sc_hd__sdfstp_4\tCLK\tff\tlow\t0.02\t")]
+        (Path(folder) / table).write_text("".join(line + "\n" for line in lines))
+    found = characterize.missing(Path(folder))["limits.tsv"]
+    expect("coverage check: a removed row is found", ("sky130_fd_sc_hd__sdfstp_4", "CLK", "ff", "low", "0.02") in found,
+           f"{len(found)} rows missing")
 
 print(f"crosstalk tool tests: {len(failures)} failed")
 sys.exit(1 if failures else 0)
