@@ -887,6 +887,26 @@ if {[file exists [file join $root tools eco_route_hook.tcl]]} {
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
   -output_drc [file join $reports 5_eco_drc.rpt] -droute_time_limit 3600 -verbose 1
 
+# A net that the route leaves with a loop is taken up and routed once more: on one base a spare's tie net
+# kept a loop on met2 after the ECO had moved two of its loads, which the final report counts as a fault.
+with_output_to_variable wiring { check_wiring }
+set looped {}
+foreach line [split $wiring \n] {
+  if {[regexp {^Loop (\S+) } $line -> name]} { lappend looped $name }
+}
+if {[llength $looped]} {
+  puts "eco: [llength $looped] nets with a loop routed again: [join [lsort -unique $looped]]"
+  global_route -start_incremental
+  foreach name [lsort -unique $looped] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file $congestion
+  stop_on_overflow $congestion
+  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+    -output_drc [file join $reports 5_eco_drc.rpt] -droute_time_limit 3600 -verbose 1
+}
+
 if {!$metal_only} {
   filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
