@@ -548,7 +548,7 @@ while {[llength $work] > 0} {
     }
 
     # buffers and inverters pass the choice on to their own readers
-    if {$output_net ne "" && [regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName]] &&
+    if {$output_net ne "" && [regexp {__(buf|clkbuf|inv|clkinv|bufinv)_\d+$} [[$inst getMaster] getName]] &&
         ![dict exists $dependent $output_net]} {
       dict set dependent $output_net 1
       if {[info exists reaches($net)]} { set reaches($output_net) $reaches($net) }

@@ -51,7 +51,7 @@ class Netlist:
 
 
 BUFFERS = ('sky130_fd_sc_hd__buf_', 'sky130_fd_sc_hd__clkbuf_', 'sky130_fd_sc_hd__dlygate', 'sky130_fd_sc_hd__inv_',
-           'sky130_fd_sc_hd__clkinv_')
+           'sky130_fd_sc_hd__clkinv_', 'sky130_fd_sc_hd__bufinv_')
 ENTRY_SINKS = re.compile(r'^\\u_run_queue\.(port0_data|pending_entry)\[')
 
 

@@ -6,7 +6,7 @@ proc chain_next {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend reached $inst
-    } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|inv|clkinv)} [[$inst getMaster] getName]]} {
+    } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|inv|clkinv|bufinv)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set reached [concat $reached [chain_next [$output getNet]]]
