@@ -522,9 +522,10 @@ dict for {strip box} $strips {
   }
 }
 
-# double spacing on the trunk and branches, which route on the clock layers. With double width as well the
-# extracted taps were about 0.17 ns later at ss, because the wider wire's capacitance cost more than its
-# lower resistance saved.
+# Three times the spacing on the trunk and branches, which route on the clock layers, since their own
+# coupling sets the crosstalk share of the launch-to-capture spread; with twice the spacing the crosstalk
+# delay missed setup (run record Release 8). With double width as well the extracted taps were about
+# 0.17 ns later at ss, because the wider wire's capacitance cost more than its lower resistance saved.
 create_ndr -name clock_trunk -width *1 -spacing *3
 assign_ndr -ndr clock_trunk -net [$clock_net getName]
 foreach inst $clock_buffers {

@@ -102,12 +102,13 @@ set tie_cell sky130_fd_sc_hd__conb_1
 # and2_0 broke it across rows too, so it is not used at all
 set padded_cells {sky130_fd_sc_hd__conb_1}
 # Crosstalk delay (specification, section Signal integrity): a long net with a slow edge takes the
-# most delay from its neighbours, so every repair holds signal slews to this limit, half the
+# most delay from its neighbours, so every repair holds signal slews to this limit, 40 % of the
 # constraints' 1.5 ns; and the hold repairs keep this much more slack than extraction alone needs,
 # for the coupling that can make a capture clock late. Release 1.2 without them missed the check by
-# -0.990 ns of setup at ss and -0.248 ns of hold at ff (run record Crosstalk 4). With 0.15 ns, input
-# paths into the input buffer still missed hold at ff by up to 56 ps with switching windows, their
-# capture leaves late by the coupling (run record Release 8).
+# -0.990 ns of setup at ss and -0.248 ns of hold at ff (run record Crosstalk 4). With 0.75 ns and
+# 0.15 ns, as in an earlier attempt, input paths into the input buffer still missed hold at ff by up
+# to 56 ps with switching windows, and with 0.75 ns and 0.25 ns the dictionary's broadcast to the
+# lanes missed setup at ss by 10 ps (run record Release 8).
 set signal_max_slew 0.6
 set crosstalk_hold_margin 0.25
 set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
