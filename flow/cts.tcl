@@ -522,10 +522,10 @@ dict for {strip box} $strips {
   }
 }
 
-# double spacing on the trunk and branches, which route on the clock layers. With double width as well the
+# wider spacing on the trunk and branches, which route on the clock layers. With double width as well the
 # extracted taps were about 0.17 ns later at ss, because the wider wire's capacitance cost more than its
 # lower resistance saved.
-create_ndr -name clock_trunk -width *1 -spacing *2
+create_ndr -name clock_trunk -width *1 -spacing $clock_trunk_spacing
 assign_ndr -ndr clock_trunk -net [$clock_net getName]
 foreach inst $clock_buffers {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
@@ -767,6 +767,14 @@ puts "cts: $gate_delays delay cells before gates on the gates' taps"
 detailed_placement
 set means [tap_means]
 
+source [file join [file dirname [info script]] test_tree.tcl]
+detailed_placement
+lassign [test_longest_net] span name
+puts [format "test tree: longest net %s, %.1f um half perimeter after legalisation" $name $span]
+if {$span > $test_net_limit} {
+  error "test tree: $name spans $span um, over $test_net_limit um"
+}
+
 # constraints again, now with port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -786,6 +794,24 @@ set cts_odb [file join $build 3_cts.odb]
 set cts_def [file join $build 3_cts.def]
 write_db $cts_odb
 write_def $cts_def
+
+# channel track budget by cut, from the west edge of column 2's macros
+set tech [ord::get_db_tech]
+set met3 [$tech findLayer met3]
+set rule_tracks {}
+foreach rule [$block getNonDefaultRules] {
+  set layer_rule [$rule getLayerRule $met3]
+  if {$layer_rule eq "NULL"} continue
+  set reach [expr {[$layer_rule getWidth] / 2.0 + [$layer_rule getSpacing] + [$met3 getWidth] / 2.0}]
+  lappend rule_tracks --tracks [$rule getName]=[expr {int(ceil(2 * $reach / [$met3 getPitch])) - 1}]
+}
+set macro_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_x [um [[$inst getBBox] xMin]] }
+}
+set column2_x [lindex [lsort -real -unique $macro_x] 1]
+puts [exec python3 [file join [file dirname [info script]] cut_count.py] $cts_def --from-x $column2_x \
+  --to-x [um [$core xMax]] {*}$rule_tracks --limit [expr {int($channel_tracks * $channel_budget)}]]
 
 estimate_parasitics -placement
 set report [file join $reports 3_cts.rpt]

@@ -196,10 +196,9 @@ foreach inst $reset_buffers {
 }
 global_connect
 
-# the feed, root, branch and repeater nets run hundreds of microns beside switching wires and take double
-# spacing to lower their coupling; the repair's noise estimate does not count the spacing and still reads
-# up to 0.72 of the supply on three of them
-create_ndr -name reset_tree -width *1 -spacing *2
+# the feed, root, branch and repeater nets run hundreds of microns beside switching wires and take the
+# wider rule to lower their coupling
+create_ndr -name reset_tree {*}$reset_rule
 foreach net $long_nets {
   assign_ndr -ndr reset_tree -net [$net getName]
 }

@@ -250,12 +250,45 @@ proc spare_area {db} {
 set reset_synchronizer u_core_reset
 set reset_pins {RESET_B SET_B}
 set reset_leaf_size 56
-set reset_leaf_span 300.0
-set reset_leaf_min 8
-set reset_fanout 8
 set reset_repeat_length 800.0
-set reset_leaf_cell sky130_fd_sc_hd__buf_8
 set reset_branch_cell sky130_fd_sc_hd__buf_16
+# Leaves of buf_16 over half the span hold their nets against neighbours' glitches, which reached
+# 0.411 of the supply at ff on a 300 um leaf of buf_8 (run record Crosstalk 4). The wider fanout
+# keeps the tree within the reset report's six levels.
+set reset_leaf_span 150.0
+# every cluster keeps its own leaf, since merging small ones into a neighbour left leaves of up to 816 um
+set reset_leaf_min 1
+set reset_fanout 16
+set reset_leaf_cell sky130_fd_sc_hd__buf_16
+# The tree's long nets take four times the spacing and twice the width, so that less of their
+# capacitance couples to switching neighbours; at twice the spacing a root net still coupled 39 %
+# (run record Crosstalk 3)
+set reset_rule {-width *2 -spacing *4}
+
+# Test trees from scan_en and test_mode, built in the clock-tree stage after the gate copies and held as
+# built. Leaves of test_leaf_size pins within test_leaf_span (half perimeter), branches of test_fanout,
+# and a chain of repeaters on every link longer than test_near, the first within test_near of its driver
+# and the rest test_wire_length apart, so that every net of the trees stays short.
+set test_ports {scan_en test_mode}
+set test_tree_cell sky130_fd_sc_hd__buf_16
+set test_leaf_size 12
+set test_leaf_span 60.0
+set test_fanout 8
+set test_near 25.0
+set test_wire_length 100.0
+set test_grid 10.0
+# a star of test_fanout links, each within test_near, stays well below this; a net over it has gone round a macro
+set test_net_limit 300.0
+
+# the clock's trunk and branch nets at three times the spacing; a short branch at twice the spacing
+# still coupled 68 % of its capacitance (run record Crosstalk 3)
+set clock_trunk_spacing *3
+
+# After the clock tree every vertical cut under columns 2 and 3 is counted, a net of a wider rule at the
+# met3 tracks that it takes, against the router's 1,166 tracks a cut there (specification, section Track
+# budget); the stage stops above this share of them
+set channel_tracks 1166
+set channel_budget 0.95
 
 # antenna repair after routing: margin on the side-area ratio, diodes per net before other means
 set antenna_margin 0.10
