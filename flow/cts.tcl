@@ -525,7 +525,7 @@ dict for {strip box} $strips {
 # wider spacing on the trunk and branches, which route on the clock layers. With double width as well the
 # extracted taps were about 0.17 ns later at ss, because the wider wire's capacitance cost more than its
 # lower resistance saved.
-create_ndr -name clock_trunk -width *1 -spacing $clock_trunk_spacing
+create_ndr -name clock_trunk {*}$clock_trunk_rule
 assign_ndr -ndr clock_trunk -net [$clock_net getName]
 foreach inst $clock_buffers {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]

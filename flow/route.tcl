@@ -23,6 +23,13 @@ proc timing_line {label} {
 # own stop on overflow comes before its last rounds, which cleared 41 tracks beside the south run bank's corner.
 set congestion [file join $reports 4_groute_congestion.rpt]
 file delete $congestion
+
+# the quiet ports' nets, held by the chip's driver alone, under the trunk's wide rule unless they have one
+create_ndr -name quiet_port {*}$clock_trunk_rule
+foreach port $quiet_ports {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {[$net getNonDefaultRule] eq "NULL"} { assign_ndr -ndr quiet_port -net [$net getName] }
+}
 clear_route_markers
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
 stop_on_overflow $congestion

@@ -281,9 +281,13 @@ set test_grid 10.0
 # a star of test_fanout links, each within test_near, stays well below this; a net over it has gone round a macro
 set test_net_limit 300.0
 
-# the clock's trunk and branch nets at three times the spacing; a short branch at twice the spacing
-# still coupled 68 % of its capacitance (run record Crosstalk 3)
-set clock_trunk_spacing *3
+# The clock's trunk and branch nets take the reset tree's wider rule: at three times the spacing the long
+# ones still coupled 31 to 37 % of their capacitance and bounded 0.33 to 0.36 of the supply at ff, where the
+# reset tree's nets under the wider rule coupled 26 %. The quiet ports' nets, held only by the chip's
+# driver (a buf_2 by the constraints), take it too: 50 to 70 um of them through the die margin coupled 73 to
+# 85 % and bounded up to 0.43.
+set clock_trunk_rule {-width *2 -spacing *4}
+set quiet_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}
 
 # After the clock tree every vertical cut under columns 2 and 3 is counted, a net of a wider rule at the
 # met3 tracks that it takes, against the router's 1,166 tracks a cut there (specification, section Track
