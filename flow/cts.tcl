@@ -503,6 +503,10 @@ dict for {strip box} $strips {
     # carries no wire up the gap
     set mouth_y [expr {[lindex $tap_point($strip) 1] > $channel_y ? $band_y1 : $band_y0}]
     set branch [clock_buffer clk_${strip}_1 $branch_cell [lindex $tap_point($strip) 0] $mouth_y $branch]
+    # a repeater halfway up the gap, since the 400 um run from the mouth coupled 58 to 61 % of its
+    # capacitance even under the trunk's wide rule and bounded up to 0.335 of the supply at ff
+    set half_y [expr {($mouth_y + [lindex $tap_point($strip) 1]) / 2}]
+    set branch [clock_buffer clk_${strip}_2 $branch_cell [lindex $tap_point($strip) 0] $half_y $branch]
   }
   set net [clock_buffer clk_${strip}_tap $tap_cell_master {*}$tap_point($strip) $branch]
   lappend gate_nets [$net getName]
@@ -786,6 +790,27 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin [expr {$crosstalk_hold_margin + 0.05}]
+
+# The reset ports' buffers up to their synchronizers take their strongest size and are held from here on:
+# ring_rst_n's input buffer, a buf_2, left its 100 um net at 0.442 of the supply at ff.
+set held_drivers 0
+foreach port {rst_n ring_rst_n} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst isDoNotTouch]} continue
+      if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName] -> kind]} continue
+      replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__${kind}_16
+      $inst setDoNotTouch 1
+      incr held_drivers
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "cts: $held_drivers buffers on the reset ports' paths at their strongest size"
 detailed_placement
 check_placement
 

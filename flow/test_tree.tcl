@@ -167,20 +167,21 @@ proc test_length {points} {
 # A driver reaches a load further than test_near through a chain of repeaters along a path round the
 # macros, the first within test_near of the driver and the rest at most test_wire_length apart, so that
 # no net of the tree runs long; a straight chain had put repeaters on both sides of a run bank
-proc test_link {prefix driver_net driver_x driver_y load x y} {
-  if {abs($x - $driver_x) + abs($y - $driver_y) <= $::test_near && ![test_crosses $driver_x $driver_y $x $driver_y]
+proc test_link {prefix driver_net driver_x driver_y load x y {near ""}} {
+  if {$near eq ""} { set near $::test_near }
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $near && ![test_crosses $driver_x $driver_y $x $driver_y]
       && ![test_crosses $x $driver_y $x $y]} {
     $load connect $driver_net
     return 0
   }
   set path [test_path $driver_x $driver_y $x $y]
   set distance [test_length $path]
-  set rest [expr {max($distance - $::test_near, 0.0)}]
+  set rest [expr {max($distance - $near, 0.0)}]
   set steps [expr {max(1, int(ceil($rest / $::test_wire_length)))}]
   set net $driver_net
   set added 0
   for {set step 0} {$step < $steps} {incr step} {
-    set repeater [test_buffer ${prefix}_$added {*}[test_along $path [expr {min($::test_near, $distance) + $step * $rest / $steps}]]]
+    set repeater [test_buffer ${prefix}_$added {*}[test_along $path [expr {min($near, $distance) + $step * $rest / $steps}]]]
     [$repeater findITerm A] connect $net
     set net [[$repeater findITerm X] getNet]
     incr added
@@ -288,12 +289,13 @@ proc test_tree {port} {
     set nodes $parents
   }
 
-  # the port reaches the root through repeaters from its pin
+  # The port reaches the root through repeaters from its pin, the first at the core's edge: the port's net,
+  # held by the chip's driver alone, coupled 67 % of its capacitance over 60 um through the die margin.
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   lassign [test_clear_point $pin_x $pin_y] pin_x pin_y
-  incr repeaters [test_link ${port}_feed $port_net $pin_x $pin_y {*}[lindex $nodes 0]]
+  incr repeaters [test_link ${port}_feed $port_net $pin_x $pin_y {*}[lindex $nodes 0] 0.0]
 
   puts [format "test tree: %s to %d pins, %d old buffers and inverters removed, %d leaves, %d branch levels, %d repeaters" \
     $port [llength $sinks] [llength $old_cells] $leaves $level $repeaters]
