@@ -14,7 +14,10 @@ cell plan and the metal-only ECO plan of release 1.2 (specification, sections Sp
 and Implementation of the ECO revision) against the requirements, and gave E1 to E14. A
 seventh round reviewed the crosstalk method and its limits (specification, section Signal
 integrity) against the requirements, by working cases on the final layouts of release 1.2 with
-their SPEF and ngspice, and gave X1 to X16.
+their SPEF and ngspice, and gave X1 to X16. An eighth round reviewed the plan of a fourth attempt
+at the glitch (planned test trees after the clock tree, shorter reset leaves and wider rules on the
+long quiet nets; specification, section Signal integrity) against the requirements, by working
+cases on release 1.2's layout, and gave Y1 to Y6.
 
 .. list-table::
    :header-rows: 1
@@ -521,3 +524,45 @@ their SPEF and ngspice, and gave X1 to X16.
      - The SRAM's own pins as aggressors on the clock and reset nets.
      - None needed: their contribution is at most 0.004 of the supply.
      - glitch check of both levels
+   * - Y1
+     - serious
+     - With reset leaves of 150 um, a cluster of fewer than eight pins still joined its nearest
+       leaf: 25 of the 56 clusters of the 848 reset pins were that small, and after the merge
+       10 of 31 leaves spanned more than 150 um, the worst 816 um (about 1,360 um of tree, which
+       bounds above 0.30 even with a buf_16).
+     - Every cluster keeps its own leaf (56 to 61 leaves of at most 150 um). The deepest path
+       is then four buffers and up to two repeaters, within the reset report's six levels.
+     - reset report and glitch check of attempt 4 (run record Crosstalk 5)
+   * - Y2
+     - serious
+     - Repeaters laid on the straight line from the scan_en port to the root fell inside run
+       bank 1 and dictionary bank 1; moved clear of the halos, two consecutive repeaters stood
+       on opposite sides of run bank 1, and their net would route about 1,020 um round it.
+     - Each link follows one of its two L shapes where either is clear of the macros' halos,
+       and otherwise the shortest path on a 10 um grid round them; after legalisation the stage
+       stops if a net of the trees spans more than 300 um (the longest was 118.5 um).
+     - clock-tree stage log and glitch check of attempt 4 (run record Crosstalk 5)
+   * - Y3
+     - minor
+     - The plan's estimate of 1,400 buf_16 and 32,000 um2 used the wrong cell area (27.5 um2).
+     - The counts come from the build: 1,503 buf_16 on the test trees.
+     - clock-tree stage log of attempt 4
+   * - Y4
+     - minor
+     - A parent's star of eight links, each up to 25 um to its first repeater, makes nets of up
+       to about 300 um, not 100 um.
+     - Accepted: nets of that length at 341 ohm bound at most 0.17 on release 1.2. The stop
+       check uses 300 um.
+     - glitch check of attempt 4
+   * - Y5
+     - minor
+     - The fallback of routing the trees' upper links through the west column frees no track
+       at the cuts under columns 2 and 3, since nets to sinks there must cross them.
+     - Dropped; the stage stops when the worst cut exceeds 95% of the router's 1,166 tracks.
+     - clock-tree stage's cut count of attempt 4
+   * - Y6
+     - minor
+     - About 200 of the trees' buffers land in bins over 90% full, so legalisation moves flops,
+       clock gates and spares after the clock tree is balanced.
+     - Accepted: the project's clock report on the final layout judges insertion and skew.
+     - clock report of attempt 4
