@@ -12,7 +12,7 @@ CONTROL_PINS = {'CLK', 'RESET_B', 'SCE', 'SCD'}
 INSTANCE = re.compile(r'^ (sky130_fd_sc_hd__\w+) (\\\S+ |\S+) \((.*?)\);\n', re.M | re.S)
 PIN = re.compile(r'\.(\w+)\((\\\S+ |[^()\s]*)\s*\)')
 # a scan link may pass hold buffers on its way to the next scan input
-BUFFER = re.compile(r'sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)\w*$')
+BUFFER = re.compile(r'sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)\w*$')
 # an antenna diode on the link is a passive load, which goes with the link to the flop's scan input
 DIODE = re.compile(r'sky130_fd_sc_hd__diode_\d+$')
 
