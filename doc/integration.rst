@@ -490,13 +490,14 @@ Spare cells
 
 The base carries 551 spare cells in 31 clusters, each with a tie cell that holds the inputs of
 its free spares (Gizycko-BMD specification, section Spare cells). The spare flops stand in the
-scan chains and on the clock leaves of their clocks, and 22 of them on the core reset tree. The
-ECO revision uses 98 spares, three of them flops that take their registers' names, and leaves
-453. ``make eco-check`` writes the spares used and left by type from the revision's final
-database to ``build/bmd_eco/reports/spares.rpt``. The table is that report in run record ECO 5,
-whose layouts run record Release 7 rebuilt byte for byte.
+scan chains and on the clock leaves of their clocks, and 22 of them on the core reset tree. On
+release 1.3's base the ECO revision uses 96 spares, three of them flops that take their
+registers' names, and leaves 455. ``make eco-check`` writes the spares used and left by type
+from the revision's final database to ``build/bmd_eco/reports/spares.rpt``. The table is that
+report from run record Release 8. The ECO stage chooses the spares on each base afresh, so
+another base can use others (release 1.2's used 98).
 
-.. list-table:: Spare cells of the ECO revision by type, from its final database, run record ECO 5
+.. list-table:: Spare cells of the ECO revision by type, from its final database, run record Release 8
    :header-rows: 1
    :widths: 40 30 30
 
@@ -513,29 +514,29 @@ whose layouts run record Release 7 rebuilt byte for byte.
      - 2
      - 7
    * - and2_2
-     - 3
-     - 40
+     - 4
+     - 39
    * - and2b_2
-     - 31
-     - 33
+     - 29
+     - 35
    * - and4_2
      - 1
      - 2
    * - buf_4
-     - 6
-     - 30
+     - 7
+     - 29
    * - inv_2
-     - 3
-     - 55
+     - 2
+     - 56
    * - mux2_2
      - 20
      - 29
    * - mux2i_2
-     - 7
-     - 1
+     - 6
+     - 2
    * - nand2_2
-     - 4
-     - 54
+     - 2
+     - 56
    * - nor2_2
      - 2
      - 52
@@ -546,8 +547,8 @@ whose layouts run record Release 7 rebuilt byte for byte.
      - 0
      - 25
    * - or2_2
-     - 10
-     - 24
+     - 12
+     - 22
    * - sdfrtp_1
      - 3
      - 27
@@ -555,8 +556,8 @@ whose layouts run record Release 7 rebuilt byte for byte.
      - 0
      - 22
    * - total
-     - 98
-     - 453
+     - 96
+     - 455
 
 Status
 ======
@@ -572,80 +573,104 @@ items in full and the known weaknesses of the block and its flow.
 Open items
 ==========
 
-Release 1.2 misses both crosstalk checks on both levels (Gizycko-BMD specification, section
-Signal integrity). Three attempts at their cause closed the crosstalk delay but not the glitch
-(run records Crosstalk 2 and Crosstalk 3), so release 1.2 stands with both misses.
+Release 1.3 misses the glitch check on both levels (Gizycko-BMD specification, section Signal
+integrity), and the miss stands in ``signoff/pending``. Four attempts at its cause (run records
+Crosstalk 2, Crosstalk 3 and Crosstalk 5) did not bring every receiving pin within 0.30 of the
+supply.
 
 .. list-table:: Worst glitch by class at ff, held high, as a fraction of the supply (limit 0.30)
    :header-rows: 1
-   :widths: 28 40 32
+   :widths: 22 26 26 26
 
    * - Class
-     - Release 1.2, base / ECO (run record Crosstalk 4)
-     - Attempt 3 (run record Crosstalk 3)
+     - Release 1.3, base / ECO (run record Release 8)
+     - Release 1.2, base (run record Crosstalk 4)
+     - Attempt 4, build 4d (run record Crosstalk 5)
    * - clock
-     - 0.327 / 0.330, on a clock tap's net
-     - 0.369, on a clock net
+     - 0.407 / 0.407, on a macro gap's clock net
+     - 0.327, on a clock tap's net
+     - 0.300, on a clock branch
    * - reset
-     - 0.411 / 0.411, on a reset leaf
-     - 0.380, on the reset tree's root net
+     - 0.469 / 0.469, on a reset leaf
+     - 0.411, on a reset leaf
+     - 0.334, on the reset tree's feed
    * - test
-     - 0.651 / 0.651, on the scan enable's tree
-     - 0.657, on the scan enable's tree
+     - 0.771 / 0.771, on the scan enable's tree
+     - 0.651, on the scan enable's tree
+     - 0.347, on scan_en's port net
    * - victim pins over their limits
-     - 1,879 of 88,359 / 1,900
-     - 818
+     - 2,010 of 91,392 / 2,040 of 91,398
+     - 1,879 of 88,359
+     - 6 of 101,265
 
-The best by class are therefore 0.327 on the clock and 0.651 on the test nets on release 1.2,
-and 0.380 on the reset tree on attempt 3, which also had the fewest pins over. On a net that is
-long against the aggressors' edges (0.02 to 0.06 ns at ff) the glitch approaches the share of
-its capacitance on neighbours, 39 to 68 % on the worst nets, whatever the driver. On a short
-net it approaches the holding resistance times the coupled capacitance over the edge. Stronger
-drivers, repeaters after placement, met3 and met4 and twice the spacing did not bring those
-shares down enough, and later stages lengthened the test nets again. What a further attempt
-needs is given in Gizycko-BMD specification, section Signal integrity.
+Release 1.3's glitch is worse than release 1.2's in every class. Its slew limit of 0.6 ns,
+which closes the crosstalk delay, makes every aggressor's edge faster, and a faster edge moves a
+held net further before its driver restores it; the repairs' 10,900 more cells also crowd the
+routes. On a net that is long against the aggressors' edges (0.02 to 0.06 ns at ff) the glitch
+approaches the share of its capacitance on neighbours, 50 to 75 % on release 1.3's worst test
+nets, whatever the driver. On a short net it approaches the holding resistance times the coupled
+capacitance over the edge.
 
-The crosstalk delay of release 1.2 is setup -0.990 ns at ss (-0.712 ns with switching windows)
-and hold -0.248 ns at ff (-0.099 ns with windows), and that of the ECO revision setup -0.986 ns
-and hold -0.246 ns (run record Crosstalk 4). Attempt 3's slew limit of 0.75 ns, 0.15 ns of
-extra hold margin and clock nets at twice the spacing closed it, with setup +0.093 ns by the
-bound and hold +0.080 ns with windows. They came with that attempt's layout, whose glitch
-missed, and are not in the release.
+Attempt 4 built the scan_en and test_mode trees as planned trees of buf_16 after the clock
+tree's gate copies, with every net short and held as built, and gave the long reset and clock
+nets and the quiet ports' nets twice the width and four times the spacing. No net of its test
+trees bounded above 0.23. What is left are the nets that the chip's driver holds, a buf_2 by the
+constraints: scan_en's port net crosses the 35 um die margin, which has no rows, and bounds
+0.347. None of that attempt's builds passed the crosstalk-delay check together with its glitch
+figures, since the dictionary's broadcast to the lanes moved by up to 2.3 ns of setup between
+its builds, so release 1.3 does not take those measures.
+
+A chip that drives scan_en, test_mode, rst_n and ring_rst_n from a stronger cell than buf_2, or
+keeps its own nets to those pins short, takes most of the margin that these ports lack. The
+constraints keep buf_2, and the glitch check judges the block with it.
 
 Known weaknesses
 ================
 
 None of these fails a check.
 
+* The crosstalk delay passes on release 1.3 with setup +0.253 ns at ss with switching windows
+  on the base (+0.251 ns on the ECO revision). The dictionary's broadcast to the lanes
+  decides it, and its figure moved by up to a nanosecond between builds that differed in one
+  setting (run record Release 8), so any change that places and routes the base again must
+  run the check again.
+* The crosstalk-delay check grounds each coupling capacitor at twice and at no value, as
+  specified, which is not a bound: a strong aggressor switching against the victim moved it by
+  2.5 to 2.9 times the coupling's charge in the review's runs (Gizycko-BMD design review, row
+  X5). Timed with the coupling at three times its value (``make si-factor3``), release 1.3's
+  20 worst setup paths at ss all go negative, the worst at -1.807 ns with switching windows on
+  the base (-1.814 ns on the ECO revision), while hold at ff keeps +0.055 ns on the base and
+  +0.000 ns on the ECO revision with switching windows.
+* The timer reads a SPEF that ends exactly after a net's last line with a warning only, so the
+  crosstalk checks would run on parasitics that lack the nets after that point. Sign-off's own
+  parasitics check reads the same files complete.
+* The characterization covers every size of each kind that a victim net holds today. A clock
+  gate without scan (dlclkp), or a flop other than sdfrtp driving a reset net, has no row and
+  stops the glitch check with a clear message.
+* The slew limit and hold margin of release 1.3 cost cells: 405,289 um2 against release 1.2's
+  323,864 um2 (42,910 placed cells against 31,973), 81.9 against 79.6 mW at tt.
+* The clock insertion is 3.373 ns at ss against 3.5 ns and the skew 0.518 ns against 0.7 ns,
+  0.175 and 0.164 ns more than release 1.2's, with the trunk at three times the spacing and
+  the repairs' cells around the gates.
 * The ECO revision does not keep met4. The router routes every net that gains or loses a pin
-  again from scratch, and 105 nets change on met4 or via3 (run record ECO 5). Keeping it would
-  need a route that adds only the new branches beside a touched net's wires.
-* The clock insertion is 3.198 ns at ss against 3.5 ns, 0.23 ns more than release 1.1's,
-  because the taller channel spread the scheduler's gated registers over more gate copies (run
-  record Spares 1).
+  again from scratch (run record ECO 5). Keeping it would need a route that adds only the new
+  branches beside a touched net's wires.
 * After the pending ECO the west end holds room for at most one more change of its profile
   (one mux2i left), and the decode and sync clusters' flops have their reset tied off.
 * Sign-off counts the three spare flops that take their registers' names as added and removed
-  cells. They keep their masters, places, clock leaves, resets and scan links.
+  cells. They keep their masters, places, clock leaves, resets and scan links. Which three the
+  ECO stage takes depends on the base (release 1.2's and release 1.3's differ), so the ECO
+  configuration's frozen table follows each new base.
 * The clock report and the final report extract with the router's own extraction, which gives
   about 5.6 % more wire capacitance than the open extractor that sign-off runs and about 8 %
   less on the clock trunks (run record ECO 2).
 * The ECO stage finds the readers of the parser's decode by rules on the base netlist's
   structure. Its result is judged by the equivalence proof and the ECO testbench, not by the
-  rules themselves, and another synthesis of the base could need new rules.
+  rules themselves, and another synthesis or repair of the base can need new rules, as release
+  1.3's inverting buffer on parser buffer bit 65 did (run record Release 8).
 * Figures that touch the SRAMs (their paths, power and drop) rest on the macro's typical-only
   Liberty view and are estimates (section Views).
-* The crosstalk-delay check grounds each coupling capacitor at twice and at no value, as
-  specified, which is not a bound. A strong aggressor switching against the victim moved it by
-  2.5 to 2.9 times the coupling's charge in the review's runs (Gizycko-BMD design review, row
-  X5).
 * The glitch bound is shown above ngspice only on the worst victim of each class, corner and
-  level whose driver a deck can hold by its inputs alone (12 victims, 24 runs on a level, run
-  record Crosstalk 4).
-* The kit's cell LEF leaves out the contacts that 47 cells draw under their met1 pins (xor2_2's
-  B, and the flops' RESET_B and SET_B among them). Attempt 3's base had three mcon spacing
-  errors where a spare xor2_2's tied inputs let the router's contact come within 0.17 um of a
-  hidden one (run record Crosstalk 3). Release 1.2's routes have none, and a LEF copy with those
-  contacts as obstructions is the planned fix for the next layout change.
+  level whose driver a deck can hold by its inputs alone (12 victims, 24 runs on a level).
 * The crosstalk checks run in ``make signoff`` only. Continuous integration runs their tools'
   tests.

@@ -1295,20 +1295,44 @@ is listed as a weakness of the method, not as a miss of the check.
 Design measures
 ---------------
 
-Release 1.2's layout takes no measure for crosstalk beyond its earlier ones: the reset tree's
-feed, root, branch and repeater nets and the clock trunk's and branches' nets at twice
-the spacing. Both checks fail on it (run records Crosstalk 1 and Crosstalk 4), and release 1.2
-stands with those misses.
+Release 1.3 takes three measures for the crosstalk delay, the smallest set found with which the
+check passes on both levels:
 
-Three attempts at fixes (run records Crosstalk 2 and Crosstalk 3) closed the crosstalk delay
-with signal slews held to 0.75 ns in every repair, 0.15 ns of extra hold slack and every clock
-net at twice the spacing, but none brought the glitch within 0.30 of the supply: the strongest
-drivers, repeaters on the test trees, the reset trees on met3 and met4 and spacing left the
-worst glitch on the scan enable's tree above 0.60 of the supply at ff. A glitch grows with the victim's share of capacitance on its
-neighbours once the net is long against the aggressors' edges, and with the holding resistance
-times that coupling once it is short, so a further attempt needs every quiet net short (runs of
-about 100 um, after the clock tree's gate copies and every repair) and its coupling share below
-0.3 at ff, by shielding or wider spacing, rather than stronger drivers alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Measure
+     - Reason
+   * - every repair, from placement to the routed repairs, holds signal slews to 0.6 ns, 40% of
+       the constraints' 1.5 ns
+     - a long net with a slow edge takes the most delay from its neighbours; release 1.2's setup
+       misses were long crossbar nets with slews of 1.07 to 1.58 ns at ss, about half of whose
+       capacitance couples
+   * - the hold repairs keep 0.25 ns more slack than extraction alone needs (0.30 ns before
+       routing, 0.25 ns in the routed repairs)
+     - the hold misses are input paths into the input buffer whose capture leaf is late with its
+       coupling at twice its value; 0.15 ns left up to 56 ps missing
+   * - the clock trunk's and branches' nets at three times the spacing
+     - their own coupling sets the crosstalk share of the launch-to-capture spread, which the
+       setup figure takes back from the reconvergence credit on the dictionary's broadcast to
+       the lanes
+
+Run record Release 8 gives the builds that chose them: with the hold margin of 0.25 ns, the slew
+limit alone, the wider trunk spacing alone and neither missed setup by 0.37, 0.78 and 0.01 ns
+with switching windows, and every clock net at twice the spacing made the check worse. The
+broadcast's setup figure moves by up to a nanosecond between layouts that differ in one
+setting, so the check runs again on every layout that ``make signoff`` builds. The reset tree's
+feed, root, branch and repeater nets keep twice the spacing.
+
+Four attempts at the glitch (run records Crosstalk 2, Crosstalk 3 and Crosstalk 5) did not bring
+it within 0.30 of the supply on every pin. The fourth built the scan_en and test_mode trees as
+planned trees after the clock tree's gate copies, with every net short and held as built, and
+gave the long reset and clock nets and the quiet ports' nets twice the width and four times the
+spacing. That took the worst test net from 0.771 to 0.23 and left 6 of 101,265 victim pins over
+the limit, the worst on scan_en's port net, which must cross the 35 um die margin and is held
+only by the chip's driver, at 0.347. None of its builds passed both checks together, so release
+1.3 does not take those measures and stands with the glitch misses.
 
 Budgets
 =======

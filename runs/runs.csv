@@ -83,3 +83,15 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-25,crosstalk-3 attempt 3 make signoff on a clean checkout of a060210 with the crosstalk fixes and the reset trees on met3 and met4,synthesis of 8055eae with the groups in place,26558,6_final,1.678,0.000,0.153,0,0,384286,45
 2026-12-25,crosstalk-3 attempt 3b make signoff on a clean checkout of e80810d with the test trees on met3 and met4 as well,synthesis of 8055eae with the groups in place,26558,6_final,1.495,0.000,0.150,0,0,382158,45
 2026-12-25,crosstalk-4 make signoff on a clean checkout of 6221cb6 with release 1.2's flow and the crosstalk checks,synthesis of 8055eae with the groups in place,26558,6_final,0.764,0.000,0.068,0,0,334346,45
+2026-12-25,release-8 build 733fc45 with signal slews held to 0.75 ns and 0.15 ns of extra hold margin,synthesis of 8055eae with the groups in place,26558,6_final,1.356,0.000,0.155,0,1 in sign-off,376121,45
+2026-12-25,release-8 build d91dba2 with the cell LEF's hidden contacts and every clock net at twice the spacing,synthesis of 8055eae with the groups in place,26558,6_final,0.564,0.000,0.157,0,0,374881,45
+2026-12-25,release-8 build 722ee8a with 0.25 ns of extra hold margin,synthesis of 8055eae with the groups in place,26558,6_final,1.254,0.000,0.275,0,0,401756,45
+2026-12-25,release-8 build ef44094 with 0.25 ns of extra hold margin and every clock net at twice the spacing,synthesis of 8055eae with the groups in place,26558,6_final,1.499,0.000,0.278,0,0,402488,45
+2026-12-25,release-8 build 722ee8a with slews held to 0.6 ns,synthesis of 8055eae with the groups in place,26558,6_final,0.393,0.000,0.279,0,0,419681,45
+2026-12-25,release-8 build 722ee8a with the clock trunk at three times the spacing,synthesis of 8055eae with the groups in place,26558,6_final,1.393,0.000,0.254,0,0,409722,45
+2026-12-25,release-8 build 9db17a1 with slews held to 0.6 ns and the clock trunk at three times the spacing,synthesis of 8055eae with the groups in place,26558,6_final,1.652,0.000,0.254,0,0,415770,45
+2026-12-25,crosstalk-5 attempt 4 build 4a (1406426) with planned test trees and wider rules on the reset tree,synthesis of 8055eae with the groups in place,26558,6_final,1.538,0.000,0.165,0,0,414704,45
+2026-12-25,crosstalk-5 attempt 4 build 4b (22019a6) with every clock net at twice the spacing,synthesis of 8055eae with the groups in place,26558,6_final,1.059,0.000,0.151,0,0,413125,45
+2026-12-25,crosstalk-5 attempt 4 build 4c (14cc1d3) with the clock trunk and quiet ports under the wide rule,synthesis of 8055eae with the groups in place,26558,6_final,0.987,0.000,0.261,0,0,434972,45
+2026-12-25,crosstalk-5 attempt 4 build 4d (113472b) with gap repeaters and held reset port buffers,synthesis of 8055eae with the groups in place,26558,6_final,0.472,0.000,0.254,0,0,444145,45
+2026-12-25,release-8 make signoff on a clean checkout of f9d1b03 and 30d3340 with release 1.3's flow,synthesis of 8055eae with the groups in place,26558,6_final,1.652,0.000,0.254,0,0,415770,45
