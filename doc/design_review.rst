@@ -530,8 +530,9 @@ cases on release 1.2's layout, and gave Y1 to Y6.
        leaf: 25 of the 56 clusters of the 848 reset pins were that small, and after the merge
        10 of 31 leaves spanned more than 150 um, the worst 816 um (about 1,360 um of tree, which
        bounds above 0.30 even with a buf_16).
-     - Every cluster keeps its own leaf (56 to 61 leaves of at most 150 um). The deepest path
-       is then four buffers and up to two repeaters, within the reset report's six levels.
+     - Every cluster keeps its own leaf (61 leaves of at most 150 um in attempt 4's builds).
+       The deepest path is then four buffers and up to two repeaters, within the reset report's
+       six levels.
      - reset report and glitch check of attempt 4 (run record Crosstalk 5)
    * - Y2
      - serious
