@@ -38,7 +38,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_TREE := rtl tb model tests doc constraints design.json
 
-.PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture doc-pictures signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture doc-pictures area-table signoff-early signoff ci clean FORCE
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
 .PHONY: eco-bench eco-bench-compiled eco-bench-four-state
 .DELETE_ON_ERROR:
@@ -173,6 +173,15 @@ doc-pictures: $(BUILD)/6_final.def $(BUILD)/2_place.def flow/picture.tcl
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 || { tail $(BUILD)/logs/doc_picture.log; exit 1; }
 	BMD_BUILD=$(BUILD) BMD_PICTURE_DEF=$(BUILD)/2_place.def BMD_PICTURE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl >> $(BUILD)/logs/doc_picture.log 2>&1 || { tail $(BUILD)/logs/doc_picture.log; exit 1; }
+
+# placed cells and cell area by kind and by the stage that inserted them, side by side for several final layouts:
+# make area-table AREA_RELEASES="1.2=DIR 1.3=DIR"
+AREA_RELEASES ?= $(TOP)=$(BUILD)
+AREA_TABLE ?= build/area_table.rst
+
+area-table: $(CELL_LEF) $(SRAM_LEF) flow/area_table.py
+	@mkdir -p $(dir $(AREA_TABLE))
+	python3 flow/area_table.py --lef $(CELL_LEF) --lef $(SRAM_LEF) $(foreach release,$(AREA_RELEASES),--release $(release)) --out $(AREA_TABLE)
 
 # the specification's constraints and taps on the placed design
 signoff-early: $(BUILD)/2_place.def
