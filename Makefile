@@ -156,6 +156,18 @@ handoff-check: $(HANDOFF_VIEWS) flow/check_handoff.py
 	python3 flow/check_handoff.py --level $(LEVEL_BUILD) --design $(TOP) > $(LEVEL_BUILD)/reports/handoff_check.rpt; \
 		status=$$?; grep -E '^(FAULT|handoff check)' $(LEVEL_BUILD)/reports/handoff_check.rpt; exit $$status
 
+# clock sinks of a layout (rule in tools/tools.mk), and two such dumps compared:
+# make clock-sinks CLOCK_BUILD=FOLDER CLOCK_SINKS=FILE, make clock-sinks-compare CLOCK_BEFORE=FILE CLOCK_AFTER=FILE
+CLOCK_BUILD ?= $(LEVEL_BUILD)
+CLOCK_DB ?= $(CLOCK_BUILD)/6_final.odb
+CLOCK_VIEWS ?= $(if $(wildcard $(CLOCK_BUILD)/views),$(CLOCK_BUILD)/views,$(VIEWS))
+CLOCK_SINKS ?= $(CLOCK_BUILD)/reports/clock_sinks_$(basename $(notdir $(CLOCK_DB)))_func_ss.tsv
+CLOCK_NAMES ?= before after
+
+.PHONY: clock-sinks-compare
+clock-sinks-compare:
+	python3 flow/clock_sinks.py $(CLOCK_BEFORE) $(CLOCK_AFTER) --names $(CLOCK_NAMES)
+
 # equivalence of the last placed netlist with the rtl
 equiv: $(EQ_DIR)/pass
 
