@@ -55,6 +55,14 @@ $(LEVEL_BUILD)/reports/clock_%.pass: $(LEVEL_BUILD)/%.odb flow/clock_report.tcl 
 	done; exit $${status:-0}
 	touch $@
 
+# clock sinks of one layout at ss in the functional mode: each sink's arrival and the tree cells on its path
+.PHONY: clock-sinks
+clock-sinks:
+	@mkdir -p $(dir $(CLOCK_SINKS))
+	BMD_BUILD=$(CLOCK_BUILD) BMD_VIEWS=$(CLOCK_VIEWS) BMD_CLOCK_DB=$(CLOCK_DB) BMD_CLOCK_SINKS=$(CLOCK_SINKS) \
+		$(PNR) -log $(basename $(CLOCK_SINKS)).log flow/clock_sinks.tcl > /dev/null || { status=$$?; tail -n 3 $(basename $(CLOCK_SINKS)).log; exit $$status; }
+	@tail -n 1 $(basename $(CLOCK_SINKS)).log
+
 # reset tree report of the final layout: levels, delays, recovery and removal at ss and ff, limits on its pins
 $(BUILD)/reports/reset_6_final.pass: $(BUILD)/6_final.odb flow/reset_report.tcl flow/settings.tcl $(SDC)
 	rm -f $@
