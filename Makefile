@@ -37,6 +37,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_TREE := rtl tb model tests doc constraints design.json
+COUPLING := $(BUILD)/coupling
 
 .PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture doc-pictures area-table signoff-early signoff ci clean FORCE
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
@@ -74,25 +75,33 @@ $(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tc
 # global placement, scan stitching and detailed placement
 place: $(BUILD)/2_place.odb
 
-$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl $(wildcard flow/scan_stitch.tcl) flow/regions.tcl flow/reset_tree.tcl flow/eco_hooks.tcl flow/spares.tcl $(SDC) FORCE
+$(BUILD)/place.sha256: $(BUILD)/1_floorplan.odb $(SETTINGS) flow/place.tcl flow/crosstalk.tcl $(wildcard flow/scan_stitch.tcl) flow/regions.tcl flow/reset_tree.tcl flow/eco_hooks.tcl flow/spares.tcl $(SDC) FORCE
 	$(stamp)
 
 # clock tree, timing repair at both corners and detailed placement
 cts: $(BUILD)/3_cts.odb $(BUILD)/reports/clock_3_cts.pass
 
-$(BUILD)/cts.sha256: $(BUILD)/2_place.odb $(SETTINGS) flow/cts.tcl flow/eco_hooks.tcl $(SDC) FORCE
+$(BUILD)/cts.sha256: $(BUILD)/2_place.odb $(SETTINGS) flow/cts.tcl flow/crosstalk.tcl flow/eco_hooks.tcl $(SDC) FORCE
 	$(stamp)
 
 # global route, antenna repair, detailed route and fill
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/route.sha256: $(BUILD)/3_cts.odb $(SETTINGS) flow/route.tcl flow/congestion.tcl $(SDC) FORCE
+$(BUILD)/route.sha256: $(BUILD)/3_cts.odb $(SETTINGS) flow/route.tcl flow/crosstalk.tcl flow/congestion.tcl $(SDC) FORCE
 	$(stamp)
 
 # closure on the routed layout: scan chains that end on a register loading every cycle end on an enabled one
 closure: $(BUILD)/5_closure.odb
 
-$(BUILD)/closure.sha256: $(BUILD)/5_route.odb $(SETTINGS) flow/closure.tcl flow/congestion.tcl $(SDC) FORCE
+# each capture register's coupling share of its hold slack at ff and setup slack at ss on the routed layout,
+# by the crosstalk-delay check's timing with switching windows, for the closure stage's repair
+$(BUILD)/coupling.sha256: $(BUILD)/5_route.odb $(BUILD)/5_route.def $(SETTINGS) flow/coupling.tcl flow/extract.tcl \
+		flow/si/timing.tcl flow/si/couple.py tools/tools.mk $(SDC) $(CELL_LEF) $(SRAM_LEF) FORCE
+	$(stamp)
+
+$(BUILD)/closure.sha256: $(BUILD)/5_route.odb $(COUPLING)/hold_func.tsv $(COUPLING)/hold_shift.tsv $(COUPLING)/setup_func.tsv \
+		$(SETTINGS) flow/closure.tcl \
+		flow/crosstalk.tcl flow/congestion.tcl $(SDC) FORCE
 	$(stamp)
 
 # antenna check of the routed layout by the open tool, and diodes, buffers or new routes until it is clean

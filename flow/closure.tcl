@@ -7,6 +7,7 @@
 # timing is repaired on extracted wires as in the route stage. A choice of the clock's delay cells and gate
 # feeds on this database was tried as well and left out (runs/2026-12-24-cts-7.rst).
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] crosstalk.tcl]
 source [file join [file dirname [info script]] congestion.tcl]
 file mkdir $reports
 
@@ -279,11 +280,119 @@ file delete $repair_congestion
 global_route -start_incremental
 clear_route_markers
 global_route -end_incremental -congestion_report_file $repair_congestion
+# Hold of the ends that the coupling takes below the target on the route stage's table (sign-off's extractor,
+# switching windows) is padded by that shortfall. The repair times its own extraction, which read these ends up
+# to 0.1 ns slower at ff on the first builds, so each end's raise is taken from the repair's own slack: the
+# capture register's hold uncertainty, or an output port's minimum delay, grows until the repair must add the
+# shortfall.
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+set shares [dict create]
+set padded 0
+foreach mode {func shift} {
+  set table [file join $build coupling hold_$mode.tsv]
+  if {![file exists $table]} {
+    puts "closure: no coupling table $table"
+    exit 2
+  }
+  set table_channel [open $table]
+  foreach line [split [read $table_channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name share end plain coupled
+    if {$coupled >= $crosstalk_hold_target || [regexp {/(RESET_B|SET_B)$} $end]} continue
+    set end_pin [expr {[string match port:* $name] ? [get_ports -quiet [escaped $end]] : [get_pins -quiet [escaped $end]]}]
+    if {$end_pin eq ""} {
+      puts "closure: no end $end of the coupling table"
+      exit 2
+    }
+    set own [find_timing_paths -to $end_pin -path_delay min -corner ff]
+    if {![llength $own]} continue
+    set raise [expr {max(0.0, [sta::time_sta_ui [[lindex $own 0] slack]] - $hold_margin + $crosstalk_hold_target - $coupled)}]
+    if {$raise <= 0.0} continue
+    incr padded
+    if {[string match port:* $name]} { set name [list $name $end] }
+    if {![dict exists $shares $name] || [dict get $shares $name] < $raise} { dict set shares $name $raise }
+  }
+  close $table_channel
+}
+# the constraints' port budgets by clock
+set outside [dict create clk $clk_outside ring_clk $ring_outside]
+set raised 0
+set ports 0
+dict for {name share} $shares {
+  if {[llength $name] == 2} {
+    lassign $name clock port
+    set clock [string range $clock 5 end]
+    set pin [get_ports -quiet [escaped $port]]
+    if {$pin eq "" || ![dict exists $outside $clock]} {
+      puts "closure: no output port $port or budget of $clock for the coupling table"
+      exit 2
+    }
+    set_output_delay {*}[dict get $outside $clock] -min [expr {-$share}] -add_delay $pin
+    incr ports
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    puts "closure: no clock pin $name of the coupling table"
+    exit 2
+  }
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $share}] $pin
+  incr raised
+}
+# setup uncertainty of each capture register raised where the coupling leaves an end's setup under the guard,
+# by what the routed repair's margin does not already cover
+set table [file join $build coupling setup_func.tsv]
+if {![file exists $table]} {
+  puts "closure: no coupling table $table"
+  exit 2
+}
+set setup_shares [dict create]
+set setup_ports 0
+set table_channel [open $table]
+foreach line [split [read $table_channel] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] name share end plain coupled
+  set raise [expr {$crosstalk_setup_guard + $share - $crosstalk_setup_margin(routed)}]
+  if {$coupled >= $crosstalk_setup_guard || $raise <= 0.0} continue
+  if {[string match port:* $name]} {
+    incr setup_ports
+    continue
+  }
+  if {![dict exists $setup_shares $name] || [dict get $setup_shares $name] < $raise} { dict set setup_shares $name $raise }
+}
+close $table_channel
+dict for {name raise} $setup_shares {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    puts "closure: no clock pin $name of the coupling table"
+    exit 2
+  }
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $raise}] $pin
+}
+out [format "setup uncertainty raised by the coupling on %d clock pins; %d output ports under the guard are left to the check" \
+  [dict size $setup_shares] $setup_ports]
+
+# The metal-only ECO adds no delay cell and retimes the ring's and the configuration synchronizers' ends
+# on its own spares, which took up to 0.16 ns of their hold slack on release 1.3, so these keep a margin.
+set eco_ends 0
+foreach pattern $eco_hold_registers {
+  foreach pin [get_pins -quiet -hierarchical -filter "is_clock == 1" $pattern] {
+    set name [get_full_name $pin]
+    set share [expr {[dict exists $shares $name] ? [dict get $shares $name] : 0.0}]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + max($share, $eco_hold_margin)}] $pin
+    incr eco_ends
+  }
+}
+out [format "hold of %d ends under %.2f ns with the coupling padded: uncertainty raised on %d clock pins, minimum output delay lowered on %d ports; the ECO's margin on %d clock pins" \
+  $padded $crosstalk_hold_target $raised $ports $eco_ends]
+
 set before_repair [design_state]
-repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
+repair_routed_timing -setup_margin $crosstalk_setup_margin(routed) -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "repaired"
 reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_closure_repair_drc.rpt]
+repair_routed_critical_slews closure $repair_congestion [file join $reports 5_closure_repair_drc.rpt]
+reroute_loops $repair_congestion [file join $reports 5_closure_repair_drc.rpt]
 
 filler_placement $fillers
 global_connect

@@ -120,3 +120,27 @@ proc clear_route_markers {} {
   set category [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
 }
+
+# A net that a routed repair leaves with a loop is taken up and routed once more, as in the ECO stage;
+# release 1.4's first builds left one on a reset leaf after the closure stage's repair.
+proc reroute_loops {report drc} {
+  with_output_to_variable wiring { check_wiring }
+  set looped {}
+  foreach line [split $wiring \n] {
+    if {[regexp {^Loop (\S+) } $line -> name]} { lappend looped $name }
+  }
+  if {![llength $looped]} return
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name [lsort -unique $looped] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  file delete $report
+  clear_route_markers
+  global_route -end_incremental -congestion_report_file $report
+  stop_on_overflow $report
+  detailed_route -bottom_routing_layer met1 -top_routing_layer $::top_signal_layer -output_drc $drc \
+    -droute_time_limit 3600 -verbose 1
+  puts "congestion: [llength [lsort -unique $looped]] nets with a loop routed again: [join [lsort -unique $looped]]"
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] crosstalk.tcl]
 file mkdir $reports
 
 read_libraries
@@ -775,10 +776,11 @@ set_max_transition $signal_max_slew [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair at both corners: setup at ss, hold at ff with a margin for extraction and crosstalk
+# repair at both corners: setup at ss, hold at ff with a margin for extraction
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin [expr {$crosstalk_hold_margin + 0.05}]
+with_critical_nets cts repair_design
+repair_timing -setup -setup_margin $crosstalk_setup_margin(cts)
+repair_timing -hold -hold_margin [expr {$hold_margin + 0.05}]
 detailed_placement
 check_placement
 

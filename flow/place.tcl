@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] crosstalk.tcl]
 file mkdir $reports
 
 read_libraries
@@ -100,6 +101,7 @@ source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 set_max_transition $signal_max_slew [current_design]
 repair_design
+with_critical_nets place repair_design
 
 # the tie cells break the implant rule beside some neighbours, and the parser's registers keep free
 # sites beside them for the functional ECO in the length decode

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] crosstalk.tcl]
 source [file join [file dirname [info script]] congestion.tcl]
 file mkdir $reports
 
@@ -32,8 +33,9 @@ timing_line "global route"
 # repair on global-route parasitics, then the touched nets are routed again
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin [expr {$crosstalk_hold_margin + 0.05}]
+with_critical_nets route {repair_design -slew_margin 10 -cap_margin 10}
+repair_timing -setup -setup_margin $crosstalk_setup_margin(route)
+repair_timing -hold -hold_margin [expr {$hold_margin + 0.05}]
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -90,10 +92,12 @@ global_route -end_incremental -congestion_report_file $repair_congestion
 # a few percent over on long routed nets; sign-off's extraction read the scan enable's slew at
 # two clock gates 1.2 % over the limit, so the limits are kept with a margin
 set before_repair [design_state]
-repair_routed_timing -hold_margin $crosstalk_hold_margin -extract_args [list -ext_model_file $rc_rules] \
+repair_routed_timing -setup_margin $crosstalk_setup_margin(routed) -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules] \
   -design_args {-slew_margin 10 -cap_margin 10}
 timing_line "routed, repaired"
 reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_route_repair_drc.rpt]
+repair_routed_critical_slews routed $repair_congestion [file join $reports 5_route_repair_drc.rpt]
+reroute_loops $repair_congestion [file join $reports 5_route_repair_drc.rpt]
 
 # filler cells, supplies and a last check of the router's rules
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \

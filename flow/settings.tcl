@@ -101,16 +101,34 @@ set tie_cell sky130_fd_sc_hd__conb_1
 # tie cells break npc.2 against some neighbours, so they get a site of padding on each side;
 # and2_0 broke it across rows too, so it is not used at all
 set padded_cells {sky130_fd_sc_hd__conb_1}
-# Crosstalk delay (specification, section Signal integrity): a long net with a slow edge takes the
-# most delay from its neighbours, so every repair holds signal slews to this limit, 40 % of the
-# constraints' 1.5 ns; and the hold repairs keep this much more slack than extraction alone needs,
-# for the coupling that can make a capture clock late. Release 1.2 without them missed the check by
-# -0.990 ns of setup at ss and -0.248 ns of hold at ff (run record Crosstalk 4). With 0.75 ns and
-# 0.15 ns, as in an earlier attempt, input paths into the input buffer still missed hold at ff by up
-# to 56 ps with switching windows, and with 0.75 ns and 0.25 ns the dictionary's broadcast to the
-# lanes missed setup at ss by 10 ps (run record Release 8).
-set signal_max_slew 0.6
-set crosstalk_hold_margin 0.25
+# Crosstalk delay (specification, section Signal integrity, Design measures). A long net with a slow edge
+# takes the most delay from its neighbours, so the critical nets, those of setup paths within 3.5 ns of the
+# limit at ss, are held to 0.6 ns slews before routing, and those within 2.5 ns again after each routed
+# repair. Every other net keeps the constraints' 1.5 ns. Release 1.3 held every net to 0.6 ns and every
+# end to 0.25 ns of extra hold slack, which cost 81,000 um2 (run record Release 9).
+set signal_max_slew 1.5
+set critical_max_slew 0.6
+set critical_setup_slack 3.5
+set critical_routed_slack 2.5
+
+# The coupling at twice its value takes 1.3 to 2.0 ns from most paths near the limit, so the setup repairs
+# aim that far above it. The closure stage raises the setup uncertainty of the ends whose setup with the
+# coupling lies under the guard on the route stage's coupling table.
+array set crosstalk_setup_margin {cts 2.0 route 1.8 routed 1.6}
+set crosstalk_setup_guard 0.15
+set setup_uncertainty 0.4
+
+# Hold is repaired with the ordinary margin, 0.10 ns before routing and 0.05 ns on extracted wires. The
+# closure stage pads the ends whose hold with the coupling lies under the target on the route stage's
+# coupling table, by that shortfall. The hold uncertainty is the constraints' value, which a value on a
+# clock pin replaces.
+set hold_margin 0.05
+set hold_uncertainty 0.05
+set crosstalk_hold_target 0.10
+
+# the metal-only ECO retimes these registers on its spares and can add no delay cell
+set eco_hold_registers {u_ring.segment*/CLK u_ring.cfg_shadow*/CLK g_cfg_sync*/CLK}
+set eco_hold_margin 0.20
 set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set tie_groups {
   outer {^(addr1\[[01]\]|clk1|csb1)$}
