@@ -35,6 +35,29 @@ $(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(BUILD)/cts.sha256
 $(BUILD)/4_groute.odb $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha256
 	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
+$(COUPLING)/hold_func.tsv $(COUPLING)/hold_shift.tsv $(COUPLING)/setup_func.tsv &: $(BUILD)/coupling.sha256
+	rm -rf $(COUPLING)
+	mkdir -p $(COUPLING)
+	BMD_BUILD=$(BUILD) BMD_EXTRACT_DEF=$(BUILD)/5_route.def BMD_EXTRACT_SPEF=$(COUPLING)/route BMD_EXTRACT_CORNERS="ff ss" \
+		$(EXTRACT) flow/extract.tcl > $(BUILD)/logs/coupling_extract.log 2>&1 || { tail $(BUILD)/logs/coupling_extract.log; exit 1; }
+	for item in hold:func:ff hold:shift:ff setup:func:ss; do \
+		check=$${item%%:*}; corner=$${item##*:}; mode=$${item#*:}; mode=$${mode%%:*}; \
+		if [ ! -s $(COUPLING)/windows_$${mode}_$$corner.tsv ]; then \
+			BMD_BUILD=$(BUILD) BMD_SI_DB=$(BUILD)/5_route.odb BMD_CORNER=$$corner BMD_MODE=$$mode BMD_SI_TASK=windows \
+				BMD_SI_SPEF=$(COUPLING)/route_$$corner.spef BMD_SI_OUT=$(COUPLING)/windows_$${mode}_$$corner.tsv \
+				$(PNR) -log $(BUILD)/logs/coupling_windows_$${mode}_$$corner.log flow/si/timing.tcl > /dev/null || exit 1; \
+			for side in late early; do \
+				python3 flow/si/couple.py --spef $(COUPLING)/route_$$corner.spef --out $(COUPLING)/$${side}_$${mode}_$$corner.spef \
+					--side $$side --windows $(COUPLING)/windows_$${mode}_$$corner.tsv --report $(COUPLING)/$${side}_$${mode}_$$corner.txt \
+					--factor 2 > /dev/null || exit 1; \
+			done; \
+		fi; \
+		BMD_BUILD=$(BUILD) BMD_CHECK=$$check BMD_MODE=$$mode BMD_COUPLING=$(COUPLING) \
+			$(PNR) -log $(BUILD)/logs/coupling_$${check}_$$mode.log flow/coupling.tcl > /dev/null || exit 1; \
+		grep '^coupling ' $(BUILD)/logs/coupling_$${check}_$$mode.log; \
+	done
+	rm -f $(COUPLING)/*.spef
+
 $(BUILD)/5_closure.odb $(BUILD)/5_closure.def &: $(BUILD)/closure.sha256
 	BMD_BUILD=$(BUILD) $(PNR) -log $(BUILD)/logs/5_closure.log flow/closure.tcl
 
