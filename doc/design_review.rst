@@ -17,7 +17,10 @@ integrity) against the requirements, by working cases on the final layouts of re
 their SPEF and ngspice, and gave X1 to X16. An eighth round reviewed the plan of a fourth attempt
 at the glitch (planned test trees after the clock tree, shorter reset leaves and wider rules on the
 long quiet nets; specification, section Signal integrity) against the requirements, by working
-cases on release 1.2's layout, and gave Y1 to Y6.
+cases on release 1.2's layout, and gave Y1 to Y6. A ninth round reviewed the plan of release 1.4, which aims the
+crosstalk-delay measures at the paths that need them (specification, section Signal integrity,
+Design measures), by working cases on the final layouts of releases 1.2 and 1.3 with the check's
+own timing, and gave Z1 to Z10.
 
 .. list-table::
    :header-rows: 1
@@ -567,3 +570,90 @@ cases on release 1.2's layout, and gave Y1 to Y6.
        clock gates and spares after the clock tree is balanced.
      - Accepted: the project's clock report on the final layout judges insertion and skew.
      - clock report of attempt 4
+   * - Z1
+     - major
+     - The slew repair of the critical nets compared the timer's net names with the database's,
+       which keep bus brackets escaped (``u_dict.g_capture\[3\].held\[11\]``). On release 1.3's
+       placed layout 1,547 of 4,066 critical nets, among them every critical g_lane net and the
+       dictionary's broadcast, were held from the 0.6 ns repair, while the log still counted
+       them as critical.
+     - The critical nets are marked through the database's own lookup of each name, and the
+       stage stops on a name that it cannot find. The log counts the critical nets that stay
+       held as built (the reset tree's, 2 to 4 nets).
+     - place, clock-tree and route stage logs of release 1.4; crosstalk-delay check
+   * - Z2
+     - major
+     - At 1.5 ns slews the coupling takes up to 3.26 ns from a setup path at ss (release 1.2,
+       u_run_decoder.end1_q[6] to u_row.g_group[6].u_group.mask[2]/D, plain slack 3.571 ns,
+       outside a 3.5 ns set), not the 1.3 to 1.8 ns assumed, and only each end's worst path was
+       selected.
+     - The set takes the nets of the three worst paths of every end within 4.5 ns. The first
+       build, whose set missed the bus nets (Z1), showed that slew alone does not carry the
+       broadcast: its plain setup slack was 0.33 ns and the check's figure -1.995 ns. The setup
+       repairs therefore aim 2.0 ns (clock-tree stage), 1.8 ns (global route) and 1.6 ns
+       (routed repairs) above the limit at ss.
+     - crosstalk-delay check of both levels (run record Release 9)
+   * - Z3
+     - major
+     - Raising a register's clock pin by the largest share of any of its ends (D, SCD, removal
+       at RESET_B) pads every end of that register. On release 1.2's layout the ends' own shares
+       need 451 ends and 18.5 ns of delay, the per-pin raise 3,236 ends and 258.9 ns; the first
+       build of release 1.4 raised 4,724 pins and lost 0.29 ns of setup to padding on
+       u_out.out_data[*]/D, whose share came from RESET_B.
+     - Only ends whose coupled slack lies under the 0.05 ns margin raise their register's pin,
+       by their own share, and removal and recovery ends are left out, since the repair cannot
+       delay the held reset tree. The first build then raised 89 pins.
+     - closure stage log; crosstalk-delay check, hold at ff in both modes
+   * - Z4
+     - minor
+     - The table found output ports through their cells, which for a port gives the driving
+       cell, so every port end was dropped (68 in func and 77 in shift, shares up to 0.33 ns
+       on scan_out[4] in shift).
+     - Port ends are found as ports and written with their capture clock. The closure stage
+       lowers such a port's minimum output delay by its share, on the constraints' own
+       reference of that clock, where the coupled slack lies under the margin.
+     - coupling table and closure stage logs; crosstalk-delay check
+   * - Z5
+     - major
+     - The metal-only ECO adds no delay cell, and on release 1.3 it took u_ring.segment[4]/D
+       from +0.261 to +0.104 ns of hold with windows. With the ordinary margin that end would
+       end near -0.03 ns on the ECO revision.
+     - The ring's segment and shadow registers and the configuration synchronizers keep
+       0.20 ns of extra hold uncertainty in the closure stage, or their coupling share where
+       that is larger.
+     - crosstalk-delay check of the ECO revision
+   * - Z6
+     - major
+     - The scan_en and test_mode trees carry no timing path in either mode, so they are never
+       critical and return to the 1.5 ns limit with release 1.2's weaker drivers, while the
+       critical nets keep release 1.3's fast edges. No build had that combination.
+     - None in the plan: the glitch check of every build is compared by class with release
+       1.3's. The first build gave 0.647 of the supply on the worst test net against 0.771.
+     - glitch check of both levels (run record Release 9)
+   * - Z7
+     - minor
+     - Clock insertion on release 1.3 is 3.373 ns against 3.5 ns, and a large post-route hold
+       repair can move cells beside the leaves.
+     - Accepted: after Z3 the closure stage's repair pads tens of ends. The clock report of the
+       final layout judges insertion and skew on both levels.
+     - clock report of both levels
+   * - Z8
+     - minor
+     - The closure stage counted the table's names, not the pins that it found, and a name
+       that did not match was skipped without notice. The 0.05 ns hold uncertainty repeats the
+       constraints' value, since a value on a pin replaces the clock's.
+     - The stage stops on a pin or port that it cannot find, and counts what it set. The
+       setting states that it is the constraints' value.
+     - closure stage log
+   * - Z9
+     - minor
+     - The table's inputs left out the make include that holds its recipe, and ends whose plain
+       slack was over 2 ns took 2 ns, which understates their share.
+     - The include is an input of the table, and the plain side is timed up to 5 ns.
+     - make with a changed recipe
+   * - Z10
+     - minor
+     - The ECO configuration's frozen table names the spares that release 1.3's base gave; a new
+       base places differently.
+     - The exception list is taken from the ECO stage's spare report of the new base.
+     - frozen check of the ECO level

@@ -1295,33 +1295,60 @@ is listed as a weakness of the method, not as a miss of the check.
 Design measures
 ---------------
 
-Release 1.3 takes three measures for the crosstalk delay, the smallest set found with which the
-check passes on both levels:
+Release 1.3 closed the check with three measures applied to the whole block: every repair held
+signal slews to 0.6 ns, the hold repairs kept 0.25 ns more slack than extraction alone needs, and
+the clock trunk's and branches' nets were given three times the spacing. Against release 1.2
+the first two cost 81,000 um2 of cell area (+25%) and 2.3 mW: 4,307 hold delay cells in place of
+57 (+33,800 um2), and repair buffers and rebuilt logic on long nets (+49,300 um2). The check
+itself was decided by two groups of paths, input paths into the input buffer for hold and the
+dictionary's broadcast to the lanes for setup (run record Release 8).
+
+Release 1.4 keeps the check's result and aims each measure at the paths and nets that need it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 34 66
 
    * - Measure
      - Reason
-   * - every repair, from placement to the routed repairs, holds signal slews to 0.6 ns, 40% of
-       the constraints' 1.5 ns
-     - a long net with a slow edge takes the most delay from its neighbours; release 1.2's setup
-       misses were long crossbar nets with slews of 1.07 to 1.58 ns at ss, about half of whose
-       capacitance couples
-   * - the hold repairs keep 0.25 ns more slack than extraction alone needs (0.30 ns before
-       routing, 0.25 ns in the routed repairs)
-     - the hold misses are input paths into the input buffer whose capture leaf is late with its
-       coupling at twice its value; 0.15 ns left up to 56 ps missing
-   * - the clock trunk's and branches' nets at three times the spacing
+   * - the critical nets, those of the three worst setup paths of every end within 3.5 ns of the
+       limit at ss, are held to 0.6 ns slews at placement, at the clock-tree stage and on global
+       routes; after each routed repair (route and closure stages) the nets of paths within
+       2.5 ns are held to it again on the extracted wires; every other net keeps the
+       constraints' 1.5 ns
+     - a long net with a slow edge takes the most delay from its neighbours, but only paths near
+       the limit can miss; routed repairs at 1.5 ns had left a dictionary write address at
+       1.1 ns
+   * - the setup repairs aim 2.0 ns (clock-tree stage), 1.8 ns (global route) and 1.6 ns (routed
+       repairs) above the limit at ss
+     - the coupling at twice its value takes 1.3 to 2.0 ns from most near-critical paths; slew
+       alone left the plain setup at 0.33 ns and the check at -2.0 ns
+   * - hold is repaired with the ordinary margin, 0.10 ns before routing and 0.05 ns on
+       extracted wires
+     - release 1.2's margins; 0.25 ns at every end had taken 4,307 delay cells
+   * - a coupling table of the route stage's layout, timed by this check's method with switching
+       windows on sign-off's extractor (hold at ff in both modes, setup at ss in the functional
+       mode); in the closure stage each end whose coupled hold slack lies under 0.10 ns is padded
+       by its shortfall, through its capture register's hold uncertainty or an output port's
+       minimum delay, and each end whose coupled setup slack lies under 0.15 ns raises its capture
+       register's setup uncertainty by what the routed margin leaves
+     - delay cells go only where the coupling takes hold slack, by the amount it takes; the few
+       setup paths whose coupling exceeds the margins (the dictionary's write address into bank 2
+       took 3.05 ns) are repaired alone
+   * - the ring's segment and shadow registers and the configuration synchronizers keep 0.20 ns
+       more hold uncertainty
+     - the metal-only ECO retimes them on its spares and can add no delay cell (review row Z5)
+   * - the clock trunk's and branches' nets at three times the spacing, as in release 1.3
      - their own coupling sets the crosstalk share of the launch-to-capture spread, which the
-       setup figure takes back from the reconvergence credit on the dictionary's broadcast to
-       the lanes
+       setup figure takes back from the reconvergence credit
 
-Run record Release 8 gives the builds that chose them: with the hold margin of 0.25 ns, the slew
-limit alone, the wider trunk spacing alone and neither missed setup by 0.37, 0.78 and 0.01 ns
-with switching windows, and every clock net at twice the spacing made the check worse. The
-broadcast's setup figure moves by up to a nanosecond between layouts that differ in one
+The coupling share of an end is its slack with sign-off's extractor and plain parasitics less its
+slack with the check's late and early parasitics of switching windows. The closure stage takes
+each padded end's raise from its own timing of that end, since the repair's extraction reads
+hold at ff up to 0.1 ns slower than sign-off's minimum-RC extraction. Removal and recovery ends
+are left out, because the repair cannot delay the held reset tree.
+
+The broadcast's setup figure moved by up to a nanosecond between layouts that differ in one
 setting, so the check runs again on every layout that ``make signoff`` builds. The reset tree's
 feed, root, branch and repeater nets keep twice the spacing.
 
