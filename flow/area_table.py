@@ -319,7 +319,8 @@ def main():
         'Cell area by kind and stage',
         '===========================',
         '',
-        'Placed cells and their area in um2 on the final base layout of each release:',
+        'Written by flow/area_table.py (make area-table) from the placed cells and their area in um2 on the',
+        'final base layout of each release:',
         '',
     ]
     text += ['- release %s, %s' % (name, os.path.join(folder, '6_final.def')) for name, folder, _, _ in releases]
