@@ -238,3 +238,17 @@ $(SPARE_NEED)/need.rpt: $(RTL) $(ECO_SRC)/patched tools/spare_need.tcl tools/spa
 
 .PHONY: spare-need
 spare-need: $(SPARE_NEED)/need.rpt
+
+# the crosstalk-delay check's hold cells and worst setup paths of one level, attributed by kind, on sign-off's
+# parasitics of that level: make si-attribution [LEVEL=bmd_eco]
+.PHONY: si-attribution
+si-attribution:
+	rm -rf $(LEVEL_BUILD)/si/attribution
+	mkdir -p $(LEVEL_BUILD)/si/attribution
+	for item in hold:func:ff_n40C_1v95:ff hold:shift:ff_n40C_1v95:ff setup:func:ss_100C_1v60:ss; do \
+		set -- $$(echo $$item | tr : ' '); check=$$1; mode=$$2; spef=$$3; corner=$$4; \
+		BMD_BUILD=$(LEVEL_BUILD) BMD_VIEWS=$(VIEWS) BMD_CORNER=$$corner BMD_MODE=$$mode BMD_SI_CHECK=$$check \
+			BMD_SI_SPEF=build/signoff/$(LEVEL)/parasitics/$$spef.spef BMD_SI_OUT=$(LEVEL_BUILD)/si/attribution \
+			$(PNR) -log $(LEVEL_BUILD)/si/attribution/$${check}_$${mode}_$$corner.log flow/si/attribution.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/si/attribution.py --dir $(LEVEL_BUILD)/si/attribution --report $(LEVEL_BUILD)/si/attribution.txt
