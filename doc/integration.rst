@@ -491,13 +491,13 @@ Spare cells
 The base carries 551 spare cells in 31 clusters, each with a tie cell that holds the inputs of
 its free spares (Gizycko-BMD specification, section Spare cells). The spare flops stand in the
 scan chains and on the clock leaves of their clocks, and 22 of them on the core reset tree. On
-release 1.3's base the ECO revision uses 96 spares, three of them flops that take their
-registers' names, and leaves 455. ``make eco-check`` writes the spares used and left by type
+release 1.4's base the ECO revision uses 99 spares, three of them flops that take their
+registers' names, and leaves 452. ``make eco-check`` writes the spares used and left by type
 from the revision's final database to ``build/bmd_eco/reports/spares.rpt``. The table is that
-report from run record Release 8. The ECO stage chooses the spares on each base afresh, so
-another base can use others (release 1.2's used 98).
+report from run record Release 9. The ECO stage chooses the spares on each base afresh, so
+another base can use others (release 1.3's used 96).
 
-.. list-table:: Spare cells of the ECO revision by type, from its final database, run record Release 8
+.. list-table:: Spare cells of the ECO revision by type, from its final database, run record Release 9
    :header-rows: 1
    :widths: 40 30 30
 
@@ -514,29 +514,29 @@ another base can use others (release 1.2's used 98).
      - 2
      - 7
    * - and2_2
-     - 4
-     - 39
+     - 3
+     - 40
    * - and2b_2
-     - 29
-     - 35
+     - 31
+     - 33
    * - and4_2
      - 1
      - 2
    * - buf_4
-     - 7
-     - 29
+     - 6
+     - 30
    * - inv_2
-     - 2
-     - 56
+     - 4
+     - 54
    * - mux2_2
-     - 20
-     - 29
+     - 21
+     - 28
    * - mux2i_2
      - 6
      - 2
    * - nand2_2
-     - 2
-     - 56
+     - 4
+     - 54
    * - nor2_2
      - 2
      - 52
@@ -547,8 +547,8 @@ another base can use others (release 1.2's used 98).
      - 0
      - 25
    * - or2_2
-     - 12
-     - 22
+     - 10
+     - 24
    * - sdfrtp_1
      - 3
      - 27
@@ -556,8 +556,8 @@ another base can use others (release 1.2's used 98).
      - 0
      - 22
    * - total
-     - 96
-     - 455
+     - 99
+     - 452
 
 Status
 ======
@@ -573,43 +573,51 @@ items in full and the known weaknesses of the block and its flow.
 Open items
 ==========
 
-Release 1.3 misses the glitch check on both levels (Gizycko-BMD specification, section Signal
+Release 1.4 misses the glitch check on both levels (Gizycko-BMD specification, section Signal
 integrity), and the miss stands in ``signoff/pending``. Four attempts at its cause (run records
 Crosstalk 2, Crosstalk 3 and Crosstalk 5) did not bring every receiving pin within 0.30 of the
-supply.
+supply. Release 1.4 also misses its power target of 80.0 mW at tt by 0.2 mW (run record
+Release 9), which stands in ``signoff/pending`` as well.
 
 .. list-table:: Worst glitch by class at ff, held high, as a fraction of the supply (limit 0.30)
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - Class
+     - Release 1.4, base / ECO (run record Release 9)
      - Release 1.3, base / ECO (run record Release 8)
      - Release 1.2, base (run record Crosstalk 4)
      - Attempt 4, build 4d (run record Crosstalk 5)
    * - clock
+     - 0.334 / 0.334, on ring_clk's port net
      - 0.407 / 0.407, on a macro gap's clock net
      - 0.327, on a clock tap's net
      - 0.300, on a clock branch
    * - reset
+     - 0.402 / 0.402, on a reset leaf
      - 0.469 / 0.469, on a reset leaf
      - 0.411, on a reset leaf
      - 0.334, on the reset tree's feed
    * - test
+     - 0.618 / 0.618, on the scan enable's tree
      - 0.771 / 0.771, on the scan enable's tree
      - 0.651, on the scan enable's tree
      - 0.347, on scan_en's port net
    * - victim pins over their limits
+     - 1,862 of 86,367 / 1,857 of 86,367
      - 2,010 of 91,392 / 2,040 of 91,398
      - 1,879 of 88,359
      - 6 of 101,265
 
-Release 1.3's glitch is worse than release 1.2's in every class. Its slew limit of 0.6 ns,
-which closes the crosstalk delay, makes every aggressor's edge faster, and a faster edge moves a
-held net further before its driver restores it; the repairs' 10,900 more cells also crowd the
-routes. On a net that is long against the aggressors' edges (0.02 to 0.06 ns at ff) the glitch
-approaches the share of its capacitance on neighbours, 50 to 75 % on release 1.3's worst test
-nets, whatever the driver. On a short net it approaches the holding resistance times the coupled
-capacitance over the edge.
+Release 1.3's glitch was worse than release 1.2's in every class. Its slew limit of 0.6 ns on
+every net made every aggressor's edge faster, and a faster edge moves a held net further before
+its driver restores it. Release 1.4 holds that limit on the critical nets alone and reads less
+than release 1.3 in every class. On a net that is long against the aggressors' edges (0.02 to
+0.06 ns at ff) the glitch approaches the share of its capacitance on neighbours, 50 to 75 % on
+the worst test nets, whatever the driver. On a short net it approaches the holding resistance
+times the coupled capacitance over the edge. Holding the critical nets to 0.9 ns in place of
+0.6 ns took the worst test net to 0.775 on one build, so the test class depends on the
+neighbours' edges as much as on its own drivers.
 
 Attempt 4 built the scan_en and test_mode trees as planned trees of buf_16 after the clock
 tree's gate copies, with every net short and held as built, and gave the long reset and clock
@@ -618,7 +626,7 @@ trees bounded above 0.23. What is left are the nets that the chip's driver holds
 constraints: scan_en's port net crosses the 35 um die margin, which has no rows, and bounds
 0.347. None of that attempt's builds passed the crosstalk-delay check together with its glitch
 figures, since the dictionary's broadcast to the lanes moved by up to 2.3 ns of setup between
-its builds, so release 1.3 does not take those measures.
+its builds, so releases 1.3 and 1.4 do not take those measures.
 
 A chip that drives scan_en, test_mode, rst_n and ring_rst_n from a stronger cell than buf_2, or
 keeps its own nets to those pins short, takes most of the margin that these ports lack. The
@@ -629,29 +637,35 @@ Known weaknesses
 
 None of these fails a check.
 
-* The crosstalk delay passes on release 1.3 with setup +0.253 ns at ss with switching windows
-  on the base (+0.251 ns on the ECO revision). The dictionary's broadcast to the lanes
-  decides it, and its figure moved by up to a nanosecond between builds that differed in one
-  setting (run record Release 8), so any change that places and routes the base again must
-  run the check again.
+* The crosstalk delay passes on release 1.4 with setup +0.178 ns at ss with the bound alone on
+  the base (+0.179 ns with switching windows on the ECO revision) and hold +0.066 ns at ff with
+  windows. The closure stage repairs the ends that the route stage's coupling table finds, so a
+  change that the closure stage itself makes near such an end is judged only by the check, and
+  the broadcast's figure moved by up to a nanosecond between builds that differed in one setting
+  (run record Release 8). Any change that places and routes the base again must run the check
+  again.
 * The crosstalk-delay check grounds each coupling capacitor at twice and at no value, as
   specified, which is not a bound: a strong aggressor switching against the victim moved it by
   2.5 to 2.9 times the coupling's charge in the review's runs (Gizycko-BMD design review, row
-  X5). Timed with the coupling at three times its value (``make si-factor3``), release 1.3's
-  20 worst setup paths at ss all go negative, the worst at -1.807 ns with switching windows on
-  the base (-1.814 ns on the ECO revision), while hold at ff keeps +0.055 ns on the base and
-  +0.000 ns on the ECO revision with switching windows.
+  X5). Timed with the coupling at three times its value (``make si-factor3``), 17 of release
+  1.4's 20 worst setup paths at ss go negative on the base and all 20 on the ECO revision, the
+  worst at -2.235 ns with switching windows (-2.234 ns on the ECO revision; release 1.3 read
+  -1.807 ns), while hold at ff reads +0.006 ns in func and -0.000 ns in shift on the base and
+  +0.005 and -0.002 ns on the ECO revision with switching windows (release 1.3: +0.055 and
+  +0.000 ns). Release 1.4 pads hold to 0.10 ns with the coupling at twice its value, so the
+  third share of coupling meets no margin.
 * The timer reads a SPEF that ends exactly after a net's last line with a warning only, so the
   crosstalk checks would run on parasitics that lack the nets after that point. Sign-off's own
   parasitics check reads the same files complete.
 * The characterization covers every size of each kind that a victim net holds today. A clock
   gate without scan (dlclkp), or a flop other than sdfrtp driving a reset net, has no row and
   stops the glitch check with a clear message.
-* The slew limit and hold margin of release 1.3 cost cells: 405,289 um2 against release 1.2's
-  323,864 um2 (42,910 placed cells against 31,973), 81.9 against 79.6 mW at tt.
-* The clock insertion is 3.373 ns at ss against 3.5 ns and the skew 0.518 ns against 0.7 ns,
-  0.175 and 0.164 ns more than release 1.2's, with the trunk at three times the spacing and
-  the repairs' cells around the gates.
+* The crosstalk measures still cost cells and power against release 1.2: 336,974 um2 against
+  323,864 um2 and 80.2 against 79.6 mW at tt, mostly in the setup repairs' buffers on the
+  critical paths (run record Release 9).
+* The closure stage's hold repair takes each padded end's raise from the router's own timing at
+  ff, which extracts with the maximum RC rules, against the table's minimum RC. An end whose
+  own path changes in the closure stage after the table was made is not padded again.
 * The ECO revision does not keep met4. The router routes every net that gains or loses a pin
   again from scratch (run record ECO 5). Keeping it would need a route that adds only the new
   branches beside a touched net's wires.
@@ -659,7 +673,7 @@ None of these fails a check.
   (one mux2i left), and the decode and sync clusters' flops have their reset tied off.
 * Sign-off counts the three spare flops that take their registers' names as added and removed
   cells. They keep their masters, places, clock leaves, resets and scan links. Which three the
-  ECO stage takes depends on the base (release 1.2's and release 1.3's differ), so the ECO
+  ECO stage takes depends on the base (releases 1.2, 1.3 and 1.4 differ), so the ECO
   configuration's frozen table follows each new base.
 * The clock report and the final report extract with the router's own extraction, which gives
   about 5.6 % more wire capacitance than the open extractor that sign-off runs and about 8 %

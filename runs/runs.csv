@@ -95,3 +95,12 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-25,crosstalk-5 attempt 4 build 4c (14cc1d3) with the clock trunk and quiet ports under the wide rule,synthesis of 8055eae with the groups in place,26558,6_final,0.987,0.000,0.261,0,0,434972,45
 2026-12-25,crosstalk-5 attempt 4 build 4d (113472b) with gap repeaters and held reset port buffers,synthesis of 8055eae with the groups in place,26558,6_final,0.472,0.000,0.254,0,0,444145,45
 2026-12-25,release-8 make signoff on a clean checkout of f9d1b03 and 30d3340 with release 1.3's flow,synthesis of 8055eae with the groups in place,26558,6_final,1.652,0.000,0.254,0,0,415770,45
+2026-12-25,release-9 build 14a with the critical nets at 0.6 ns and hold padded from the coupling table,synthesis of 8055eae with the groups in place,26558,6_final,0.329,0.000,0.102,0,0,338439,45
+2026-12-25,release-9 build 14b with the critical nets marked through the database and setup margins,synthesis of 8055eae with the groups in place,26558,6_final,1.896,0.000,0.099,0,0,348071,45
+2026-12-25,release-9 build 14c with the critical nets held again after the routed repairs,synthesis of 8055eae with the groups in place,26558,6_final,1.658,0.000,0.099,0,0,348144,45
+2026-12-25,release-9 build 14d with the critical nets at 0.9 ns,synthesis of 8055eae with the groups in place,26558,6_final,2.165,0.000,0.068,0,0,344164,45
+2026-12-25,release-9 build 14e with no setup margin at the clock-tree stage,synthesis of 8055eae with the groups in place,26558,6_final,1.952,0.000,0.068,0,0,347084,45
+2026-12-25,release-9 build 14f with the setup ends raised from the coupling table,synthesis of 8055eae with the groups in place,26558,6_final,2.115,0.000,0.097,0,0,344785,45
+2026-12-25,release-9 build 14g with lower setup margins,synthesis of 8055eae with the groups in place,26558,6_final,1.977,0.000,0.101,0,0,344187,45
+2026-12-25,release-9 build 14h with hold padded from the repair's own timing (release 1.4 flow),synthesis of 8055eae with the groups in place,26558,6_final,1.673,0.000,0.102,0,0,347455,45
+2026-12-25,release-9 build 14i with the critical set within 3.0 ns,synthesis of 8055eae with the groups in place,26558,6_final,1.635,0.000,0.100,0,0,345423,45
