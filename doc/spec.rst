@@ -1298,8 +1298,8 @@ Design measures
 Release 1.3 closed the check with three measures applied to the whole block: every repair held
 signal slews to 0.6 ns, the hold repairs kept 0.25 ns more slack than extraction alone needs, and
 the clock trunk's and branches' nets were given three times the spacing. Against release 1.2
-the first two cost 81,000 um2 of cell area (+25%) and 2.3 mW: 4,307 hold delay cells in place of
-57 (+33,800 um2), and repair buffers and rebuilt logic on long nets (+49,300 um2). The check
+the first two cost 81,400 um2 of cell area (+25%) and 2.3 mW: 4,355 hold delay cells in place of
+75 (+34,100 um2), and repair buffers and rebuilt or resized logic on long nets (+47,300 um2). The check
 itself was decided by two groups of paths, input paths into the input buffer for hold and the
 dictionary's broadcast to the lanes for setup (run record Release 8).
 
@@ -1325,7 +1325,7 @@ Release 1.4 keeps the check's result and aims each measure at the paths and nets
        alone left the plain setup at 0.33 ns and the check at -2.0 ns
    * - hold is repaired with the ordinary margin, 0.10 ns before routing and 0.05 ns on
        extracted wires
-     - release 1.2's margins; 0.25 ns at every end had taken 4,307 delay cells
+     - release 1.2's margins; 0.25 ns at every end had taken 4,355 delay cells
    * - a coupling table of the route stage's layout, timed by this check's method with switching
        windows on sign-off's extractor (hold at ff in both modes, setup at ss in the functional
        mode); in the closure stage each end whose coupled hold slack lies under 0.10 ns is padded
