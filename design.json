@@ -18,6 +18,7 @@
     "rtl/bmd_out.sv",
     "rtl/bmd_status.sv",
     "rtl/bmd_ring.sv",
+    "rtl/bmd_config.sv",
     "rtl/bmd.sv"
   ],
   "inc": [],

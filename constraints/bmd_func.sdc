@@ -68,11 +68,15 @@ set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # crossings between clk and ring_clk
-# each configuration bit enters clk through its own two-flop synchronizer; the bound keeps the skew between bits within one clk cycle
-set config_sync [get_pins {g_cfg_sync*.u_sync.stage1*/D}]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ring_clk] -to $config_sync
-# the synchronizer decides the capture cycle, so hold has no meaning across the crossing
-set_false_path -hold -from [get_clocks ring_clk] -to $config_sync
+# the configuration crosses as one word: only the update mark is synchronized, and the clk side
+# takes the shadow while it sees the mark high. The bound holds the mark and every shadow bit within
+# one clk cycle of the ring edge that launches them, which the settling rule of the specification
+# assumes.
+set config_sync [get_pins {u_cfg.u_mark_sync.stage1*/D}]
+set config_word [get_pins {u_cfg.cfg*/D}]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $config_sync $config_word]
+# the mark decides the capture cycle, so hold has no meaning across the crossing
+set_false_path -hold -from [get_clocks ring_clk] -to [concat $config_sync $config_word]
 
 # the snapshot request is a level into the clk synchronizer of the status unit
 set request_sync [get_pins {u_status.*stage1*/D}]

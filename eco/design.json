@@ -18,6 +18,7 @@
     "build/bmd_eco/src/rtl/bmd_out.sv",
     "build/bmd_eco/src/rtl/bmd_status.sv",
     "build/bmd_eco/src/rtl/bmd_ring.sv",
+    "build/bmd_eco/src/rtl/bmd_config.sv",
     "build/bmd_eco/src/rtl/bmd.sv"
   ],
   "inc": [],

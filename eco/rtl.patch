@@ -1,28 +1,24 @@
-diff --git a/rtl/bmd.sv b/rtl/bmd.sv
-index 90d24e4..dc746a2 100644
 --- a/rtl/bmd.sv
 +++ b/rtl/bmd.sv
-@@ -108,6 +108,7 @@ module bmd
+@@ -110,6 +110,7 @@
      .word_valid(word_valid),
      .word_ready(word_ready),
      .cfg_halt(cfg[CFG_HALT]),
 +    .cfg_short_run(cfg[CFG_SHORT_RUN]),
+     .cfg_ready(cfg_ready),
      .drained(drained),
      .cfg_load(cfg_load),
-     .error_stop(error_stop),
-diff --git a/rtl/bmd_parser.sv b/rtl/bmd_parser.sv
-index c097885..88823e0 100644
 --- a/rtl/bmd_parser.sv
 +++ b/rtl/bmd_parser.sv
-@@ -10,6 +10,7 @@ module bmd_parser
+@@ -10,6 +10,7 @@
    output logic        word_ready,
  
    input  logic        cfg_halt,
 +  input  logic        cfg_short_run,
+   input  logic        cfg_ready,
    input  logic        drained,
    output logic        cfg_load,
-   input  logic        error_stop,
-@@ -77,6 +78,7 @@ module bmd_parser
+@@ -78,6 +79,7 @@
    logic                             token_band;
    logic                             token_stripe;
    logic                             token_ends_row;
@@ -30,7 +26,7 @@ index c097885..88823e0 100644
    (* keep *) logic [1:0]            token_runs;
  
    assign header = buffer[BUFFER_BITS-1 -: 4];
-@@ -92,6 +94,7 @@ module bmd_parser
+@@ -93,6 +95,7 @@
      token_band = 1'b0;
      token_stripe = 1'b0;
      token_ends_row = 1'b0;
@@ -38,7 +34,7 @@ index c097885..88823e0 100644
      token_runs = 2'b00;
      casez (header)
        {HDR_RUN, 1'b?}, {HDR_RUN_E, 1'b?}: begin
-@@ -140,8 +143,16 @@ module bmd_parser
+@@ -141,8 +144,16 @@
          token_complete = (fill >= FILL_BITS'(LEN_STRIPE));
          token_stripe = 1'b1;
        end
@@ -57,7 +53,7 @@ index c097885..88823e0 100644
        end
      endcase
    end
-@@ -344,8 +355,8 @@ module bmd_parser
+@@ -345,8 +356,8 @@
    assign ref_row = row_index;
  
    assign run_valid = (take_token && token_run) ? token_runs : 2'b00;
@@ -68,20 +64,18 @@ index c097885..88823e0 100644
    assign row_end = take_token && token_ends_row;
  
    assign stripe_start = take_stripe;
-diff --git a/rtl/bmd_pkg.sv b/rtl/bmd_pkg.sv
-index 771ed2a..77beee6 100644
 --- a/rtl/bmd_pkg.sv
 +++ b/rtl/bmd_pkg.sv
-@@ -11,7 +11,7 @@ package bmd_pkg;
+@@ -11,7 +11,7 @@
    parameter int ROW_INDEX_BITS = 13;
    parameter int SEGMENT_BITS = 49;
    parameter int SNAPSHOT_BITS = 43;
 -  parameter int CONFIG_BITS = 4;
 +  parameter int CONFIG_BITS = 5;
+   parameter int START_LEAD = 4;
  
    // token headers, first stream bit on the left
-   parameter logic [2:0] HDR_RUN = 3'b000;
-@@ -23,7 +23,7 @@ package bmd_pkg;
+@@ -24,7 +24,7 @@
    parameter logic [3:0] HDR_TILE = 4'b1100;
    parameter logic [3:0] HDR_BAND = 4'b1101;
    parameter logic [3:0] HDR_STRIPE = 4'b1110;
@@ -90,7 +84,7 @@ index 771ed2a..77beee6 100644
  
    // token lengths in bits
    parameter int LEN_RUN = 19;
-@@ -33,11 +33,13 @@ package bmd_pkg;
+@@ -34,11 +34,13 @@
    parameter int LEN_TILE_HEAD = 10;
    parameter int LEN_BAND = 4;
    parameter int LEN_STRIPE = 12;
@@ -104,11 +98,9 @@ index 771ed2a..77beee6 100644
 +  parameter int CFG_SHORT_RUN = 4;
  
  endpackage
-diff --git a/rtl/bmd_ring.sv b/rtl/bmd_ring.sv
-index a8010ae..c2ea6f3 100644
 --- a/rtl/bmd_ring.sv
 +++ b/rtl/bmd_ring.sv
-@@ -90,12 +90,11 @@ module bmd_ring
+@@ -91,12 +91,11 @@
      .gated_clk(segment_clk)
    );
  

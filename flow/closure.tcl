@@ -372,7 +372,7 @@ dict for {name raise} $setup_shares {
 out [format "setup uncertainty raised by the coupling on %d clock pins; %d output ports under the guard are left to the check" \
   [dict size $setup_shares] $setup_ports]
 
-# The metal-only ECO adds no delay cell and retimes the ring's and the configuration synchronizers' ends
+# The metal-only ECO adds no delay cell and retimes the ring's and the configuration register's ends
 # on its own spares, which took up to 0.16 ns of their hold slack on release 1.3, so these keep a margin.
 set eco_ends 0
 foreach pattern $eco_hold_registers {

@@ -176,7 +176,7 @@ proc cell_function {master} {
   return $function
 }
 
-# a reset pin is tied off when a constant cell drives its net, as the configuration synchronizers' is
+# a reset pin is tied off when a constant cell drives its net, as the configuration register's is
 proc reset_class {inst} {
   set reset [$inst findITerm RESET_B]
   if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return none }
@@ -343,7 +343,7 @@ foreach inst [$block getInsts] {
 if {!$metal_only} { remove_fillers }
 
 # the pair: header 1111 with the enable set; the entries' copy starts beside the header gate
-set enable g_cfg_sync\[4\].u_sync.q
+set enable u_cfg.cfg\[4\]
 set header_gate [add_cell eco_header sky130_fd_sc_hd__and4_4 [list A [register_output u_parser.buffer\[95\]] \
   B [register_output u_parser.buffer\[94\]] C [register_output u_parser.buffer\[93\]] \
   D [register_output u_parser.buffer\[92\]] X eco_header]]
@@ -627,7 +627,7 @@ foreach entry $eco_entry_moves {
   lappend touched [stored $net_name]
 }
 
-# the three flops, each of its bit 3 neighbour's master and reset
+# the two flops, each of its bit 3 neighbour's master and reset
 # a new register of the neighbour's kind, named as synthesis names it
 proc add_flop {name neighbour pins {strength ""}} {
   set old [register_named $neighbour]
@@ -646,7 +646,6 @@ proc add_flop {name neighbour pins {strength ""}} {
 
 set flops {}
 set shadow u_ring.cfg_shadow\[4\]
-set stage1 g_cfg_sync\[4\].u_sync.stage1
 # the ring's command ports, through a buffer of their own beside each port's input buffer
 proc port_buffered {port} {
   set net [net_named $port]
@@ -664,11 +663,10 @@ set capture [port_buffered ring_capture]
 add_cell eco_update sky130_fd_sc_hd__and2b_1 [list A_N $capture B [port_buffered ring_update] X eco_update]
 add_cell eco_shadow_d sky130_fd_sc_hd__mux2_1 [list A0 $shadow A1 [register_output u_ring.segment\[4\]] S eco_update X eco_shadow_d]
 add_flop $shadow u_ring.cfg_shadow\[3\] [list D eco_shadow_d Q $shadow]
-add_flop $stage1 g_cfg_sync\[3\].u_sync.stage1 [list D $shadow Q $stage1]
-add_cell eco_enable_d sky130_fd_sc_hd__mux2_4 [list A0 $enable A1 $stage1 S [register_output u_parser.cfg_load] \
+add_cell eco_enable_d sky130_fd_sc_hd__mux2_4 [list A0 $enable A1 $shadow S [[net_named u_cfg.take] getName] \
   X eco_enable_d]
-# the enable drives the decode's new gates, so its last stage is a strong flop placed beside them
-set beside([add_flop $enable g_cfg_sync\[3\].u_sync.q [list D eco_enable_d Q $enable] 4]) $header_gate
+# the enable drives the decode's new gates, so it is a strong flop placed beside them
+set beside([add_flop $enable u_cfg.cfg\[3\] [list D eco_enable_d Q $enable] 4]) $header_gate
 
 # capture of segment bit 4 reads the shadow; the base's D is 0 in a capture
 set segment [[register_named u_ring.segment\[4\]] findITerm D]

@@ -127,7 +127,7 @@ set hold_uncertainty 0.05
 set crosstalk_hold_target 0.10
 
 # the metal-only ECO retimes these registers on its spares and can add no delay cell
-set eco_hold_registers {u_ring.segment*/CLK u_ring.cfg_shadow*/CLK g_cfg_sync*/CLK}
+set eco_hold_registers {u_ring.segment*/CLK u_ring.cfg_shadow*/CLK u_cfg.cfg*/CLK}
 set eco_hold_margin 0.20
 set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set tie_groups {
@@ -207,8 +207,8 @@ set min_west_column 50.0
 
 # spare cells for metal-only changes, placed after global placement when BMD_SPARES is 1. A mix names
 # cell types and counts; a cluster names its mix, the clock of its flops, their reset (the domain's
-# reset tree, or tied off as the configuration synchronizers' is), what places it and how many clusters
-# share that anchor along x: the median of the matching cells, or of the drivers of matching nets. The decode, entry, ring and sync mixes hold the pending short run pair ECO's cells with room
+# reset tree, or tied off as the configuration register's is), what places it and how many clusters
+# share that anchor along x: the median of the matching cells, or of the drivers of matching nets. The decode, entry, ring and config mixes hold the pending short run pair ECO's cells with room
 # to spare, and the reserve mix spreads a general set over every unit of the channel.
 set spares_enabled [expr {[info exists ::env(BMD_SPARES)] && $::env(BMD_SPARES) eq "1"}]
 set spare_prefix spare_
@@ -217,7 +217,7 @@ set spare_mixes {
            a21oi_2 1 o21ai_2 1 sdfrtp_1 1}
   entry   {and2b_2 10 mux2_2 5 mux2i_2 2 or2_2 3 buf_4 2 inv_2 1 nand2_2 1}
   ring    {sdfrtp_1 2 mux2_2 2 a21o_2 2 and2b_2 2 buf_4 2 inv_2 2 nand2_2 2 nor2_2 2}
-  sync    {sdfrtp_1 3 mux2_2 2 buf_4 1 inv_2 2 nand2_2 2 nor2_2 2}
+  config  {sdfrtp_1 3 mux2_2 2 buf_4 1 inv_2 2 nand2_2 2 nor2_2 2}
   reserve {inv_2 2 buf_4 1 nand2_2 2 nor2_2 2 and2_2 1 or2_2 1 and2b_2 1 a21o_2 1 a21oi_2 1 o21ai_2 1
            mux2_2 1 xor2_2 1 sdfrtp_1 1}
 }
@@ -225,7 +225,7 @@ set spare_clusters {
   decode    decode  clk      tied  drivers {^u_parser\.token_(length|complete|row|run|runs)}   3
   entry     entry   clk      tree  cells   {^u_run_queue\.(port0_data|pending_entry)\\?\[}  4
   ring      ring    ring_clk tree  cells   {^u_ring\.}                                        1
-  sync      sync    clk      tied  cells   {^g_cfg_sync\\?\[}                                 1
+  config    config  clk      tied  cells   {^u_cfg\.cfg}                                      1
   status    reserve clk      tree  cells   {^u_status\.}                                      1
   in_buffer reserve clk      tree  cells   {^u_in_buffer\.}                                   1
   parser    reserve clk      tree  cells   {^u_parser\.}                                      1

@@ -36,6 +36,9 @@ APPEND_AFTER_DECODE = True
 ROW_CREDITS = 2
 RUN_QUEUE_ENTRIES = 8
 
+# cycles that a stripe's second row waits after its image and run mask are ready
+START_LEAD = 3
+
 # the skid buffer takes one cycle of the input latency, the parser's append the rest
 INPUT_TO_HEAD = 1
 APPEND_TO_DECODE = INPUT_TO_PARSER - INPUT_TO_HEAD
@@ -458,6 +461,8 @@ def simulate(result, max_cycles=2_000_000, trace=None):
     position_row_end = False
     mask_valid = False
     row_free = 0
+    moved = 0
+    lead_start = None
     first_word = []
     left_events = deque()
     rows_left_seen = 0
@@ -496,7 +501,14 @@ def simulate(result, max_cycles=2_000_000, trace=None):
         writing = writes.pop(cycle, ())
 
         # row builder: an image meets its mask once the row register is free
-        mask_ready = bool(images) and images[0] <= cycle and row_free <= cycle
+        # a stripe's second row starts the lead that its later rows draw on
+        lead_hold = False
+        if moved < rows_total and result.rows[moved].row == 1:
+            if lead_start is None and images and images[0] <= cycle and mask_valid:
+                lead_start = cycle
+            lead_hold = lead_start is None or cycle < lead_start + START_LEAD
+        mask_ready = (bool(images) and images[0] <= cycle and row_free <= cycle
+                      and not lead_hold)
         move = mask_ready and mask_valid
 
         # run decoder: a finished row waits in the position registers while the mask is held
@@ -639,6 +651,8 @@ def simulate(result, max_cycles=2_000_000, trace=None):
         # end of cycle: output and row builder
         if move:
             images.popleft()
+            moved += 1
+            lead_start = None
             row_free = cycle + WORDS_PER_ROW
             word = cycle + MOVE_TO_WORD
             first_word.append(word)

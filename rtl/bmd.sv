@@ -63,18 +63,20 @@ module bmd
 
   // configuration crossing
   logic [CONFIG_BITS-1:0] cfg_shadow;
+  logic                   cfg_mark;
   logic [CONFIG_BITS-1:0] cfg;
   logic                   cfg_load;
+  logic                   cfg_ready;
 
-  for (genvar i = 0; i < CONFIG_BITS; i++) begin : g_cfg_sync
-    bmd_sync u_sync (
-      .clk(clk),
-      .rst_n(1'b1),
-      .load(cfg_load),
-      .d(cfg_shadow[i]),
-      .q(cfg[i])
-    );
-  end
+  bmd_config u_cfg (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .cfg_shadow(cfg_shadow),
+    .cfg_mark(cfg_mark),
+    .cfg_load(cfg_load),
+    .cfg(cfg),
+    .cfg_ready(cfg_ready)
+  );
 
   // parser outputs
   logic        drained;
@@ -108,6 +110,7 @@ module bmd
     .word_valid(word_valid),
     .word_ready(word_ready),
     .cfg_halt(cfg[CFG_HALT]),
+    .cfg_ready(cfg_ready),
     .drained(drained),
     .cfg_load(cfg_load),
     .error_stop(error_stop),
@@ -382,6 +385,7 @@ module bmd
     .ring_update(ring_update),
     .ring_dout(ring_dout),
     .cfg_shadow(cfg_shadow),
+    .cfg_mark(cfg_mark),
     .snap_req(snap_req),
     .snap_ack(snap_ack),
     .snap_data(snap_data)

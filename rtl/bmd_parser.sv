@@ -10,6 +10,7 @@ module bmd_parser
   output logic        word_ready,
 
   input  logic        cfg_halt,
+  input  logic        cfg_ready,
   input  logic        drained,
   output logic        cfg_load,
   input  logic        error_stop,
@@ -176,7 +177,7 @@ module bmd_parser
     end else if (token_ref) begin
       token_accepted = ref_ready;
     end else if (token_stripe) begin
-      token_accepted = drained && cfg_load && !cfg_halt;
+      token_accepted = drained && cfg_load && cfg_ready && !cfg_halt;
     end
   end
 
@@ -323,9 +324,9 @@ module bmd_parser
   end
 
   // configuration handoff
-  // the enable of the configuration synchronizers comes from a flop, so that the crossing is
-  // gated by one register; it is set in reset, so the configuration loads during rst_n, and
-  // it falls at the edge that takes STRIPE, which is the last edge that loads
+  // cfg_load lets the configuration register take the ring's shadow. It is set in reset and in every
+  // cycle after one in which the parser was between stripes and the block drained, and it falls at
+  // the edge that takes STRIPE.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_load <= 1'b1;

@@ -12,6 +12,7 @@ module bmd_ring
   output logic                     ring_dout,
 
   output logic [CONFIG_BITS-1:0]   cfg_shadow,
+  output logic                     cfg_mark,
 
   output logic                     snap_req,
   input  logic                     snap_ack,
@@ -109,6 +110,17 @@ module bmd_ring
       cfg_shadow <= '0;
     end else if (do_update) begin
       cfg_shadow <= segment[CONFIG_BITS-1:0];
+    end
+  end
+
+  // update mark
+  // low in reset and for the cycle after each update, so the clk side takes the shadow only while
+  // no update is in flight
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_mark <= 1'b0;
+    end else begin
+      cfg_mark <= !do_update;
     end
   end
 

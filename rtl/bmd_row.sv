@@ -76,7 +76,31 @@ module bmd_row
 
   assign image_done = tag_valid && tag_last;
 
-  assign mask_ready = image_valid[image_read] && (!row_valid || row_ready);
+  // stripe start lead
+  // a stripe's second row waits START_LEAD cycles once its image and mask are ready, so that the
+  // parser runs ahead of the output by what the slowest row of the stripe can take
+  logic       first_row;
+  logic       second_row;
+  logic [2:0] lead_count;
+  logic       lead_hold;
+
+  assign lead_hold = second_row && (lead_count != 3'(START_LEAD));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_row <= 1'b1;
+      second_row <= 1'b0;
+      lead_count <= '0;
+    end else if (image_move) begin
+      first_row <= image_last[image_read];
+      second_row <= first_row;
+      lead_count <= '0;
+    end else if (lead_hold && image_valid[image_read] && mask_valid) begin
+      lead_count <= lead_count + 1'b1;
+    end
+  end
+
+  assign mask_ready = image_valid[image_read] && (!row_valid || row_ready) && !lead_hold;
   assign image_move = mask_ready && mask_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

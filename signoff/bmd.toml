@@ -42,9 +42,13 @@ reason = "outside reset pins, asserted at any time and released through a two-fl
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring.cfg_mark"]
+reason = "update mark, a level that is low in ring reset and for the ring_clk cycle of each update"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_ring.cfg_shadow*"]
-gated_by = ["u_parser.cfg_load"]
-reason = "each configuration bit has its own two-flop synchronizer into clk, whose last stage loads only between stripes"
+reason = "the clk side takes the whole configuration word between stripes while the synchronized update mark is high; an update that lands on the taking edge drops the mark within three clk edges, and STRIPE waits three edges after each take"
 
 [[crossing]]
 scheme = "synchroniser"
