@@ -184,6 +184,26 @@ def test_row_rate():
     assert min(gaps) >= 15 and 32 * sum(gaps) + 160 >= 525 * len(gaps)
 
 
+def test_start_lead():
+    # a second row of one fetch and no runs, then rows of three references with one carried into
+    # the next row, so that row 3 needs four fetches; every row has four tokens and 120 bits
+    stripe = blank_stripe()
+    stripe.tiles = [(7, tuple(range(32)))]
+    for row, (xs, pitch, carried) in enumerate((((10, 80, 150), 3, 0), ((5, 90, 160), 5, 1),
+                                                 ((20, 90, 160), 2, 0)), start=1):
+        stripe.bands[0][row] = Row([Ref(7, x, pitch, 10, 2 if index < carried else 1)
+                                    for index, x in enumerate(xs)], [])
+    timing = simulate(evaluate(encode([stripe])))
+    first = timing.first_word
+    assert [word - first[1] for word in first[1:6]] == [0, 4, 8, 12, 16]
+
+
+def test_lead_matches_rtl():
+    package = Path(__file__).resolve().parent.parent / "rtl" / "bmd_pkg.sv"
+    found = re.search(r"parameter int START_LEAD = (\d+);", package.read_text())
+    assert found and int(found.group(1)) == model.START_LEAD
+
+
 def test_first_row_latency():
     timing = simulate(one_row_stripe(Row([], [])))
     assert len(timing.first_word) == BAND_ROWS
