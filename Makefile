@@ -426,7 +426,7 @@ eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
 	test $$failed -eq 0 && test $$passed -gt 0
 
 # continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := model sources si-tools synth place placed-check equiv early floorplan-check
+CI_STEPS := model sources crossing si-tools synth place placed-check equiv early floorplan-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -444,6 +444,10 @@ ci-model:
 
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+
+# the configuration crossing with one bit's path at its bound, swept across a STRIPE edge
+crossing ci-crossing:
+	BMD_CROSSING_BUILD=build/crossing tests/crossing/run.sh
 
 # the crosstalk tools on small nets with known answers and on bad inputs
 ci-si-tools:

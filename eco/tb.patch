@@ -12,8 +12,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
  ``bmd_tb`` is the self-checking top-level testbench of ``bmd``. It is written from the
  specification and the interface document, and it sees the design only at its ports. Every
  stream and every expected result comes from the reference model through the generated
-@@ -124,6 +128,18 @@
-        change; ``one_stripe`` followed by idle input
+@@ -145,6 +149,18 @@
+        stripe's second row to its ``out_last`` word (below)
     * - ``+test=reserved``
       - the reserved header gives ``format_error`` in the base revision
 +   * - ``+test=pairs``
@@ -31,7 +31,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``+test=table``
       - ``deep_table`` (8 to 16 references active in most rows, tiles over all 64 numbers,
         lengths of 1 to 40 rows that end inside the stripe) and ``ref_lead`` (rows of
-@@ -134,7 +150,9 @@
+@@ -155,7 +171,9 @@
  Throughput
  ==========
  
@@ -45,7 +45,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
 diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
 --- a/tb/bmd_tb.sv
 +++ b/tb/bmd_tb.sv
-@@ -450,11 +450,12 @@
+@@ -484,11 +484,12 @@
      ring_exchange(write_bits, read_bits);
    endtask
  
@@ -61,7 +61,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      ring_update_pulse();
      current_config = config_bits;
      ring_cycles(3);
-@@ -462,13 +463,13 @@
+@@ -496,13 +497,13 @@
  
    task automatic check_status(input logic [2:0] errors_expected, input int rows, input int stripes);
      logic [RING_BITS-1:0] segment;
@@ -78,16 +78,16 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      if (segment[8:6] !== errors_expected)
        fail($sformatf("%s: error bits {run_overflow, ref_overflow, format_error} = %03b, expected %03b",
                       case_name, segment[8:6], errors_expected));
-@@ -679,7 +680,7 @@
-         repeat (2) @(posedge ring_clk);
-       end
-     join
+@@ -715,7 +716,7 @@
+     repeat (RING_SETTLE_EDGES) @(posedge ring_clk);
+     release_rst_n();
+     repeat (2) @(posedge clk);
 -    current_config = 4'b0000;
 +    current_config = '0;
      @(posedge clk);
      out_check = 1'b1;
      expected_words = 0;
-@@ -707,17 +708,21 @@
+@@ -743,17 +744,21 @@
    endtask
  
    task automatic test_workload();
@@ -114,7 +114,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
  
      // the sustained rate counts, in each stripe, the rows after its first one: the first row
      // follows the drain at the stripe barrier, before the parser has built any lead, so its
-@@ -736,23 +741,24 @@
+@@ -772,23 +777,24 @@
          sustained_cycles += stripe_spans[stripe] - (row_first_cycle[first_row + 1] - row_first_cycle[first_row]);
        end
        if (stripe_spans[stripe] != 4 * stripe_rows)
@@ -147,7 +147,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
    endtask
  
    task automatic test_stalls();
-@@ -802,11 +808,11 @@
+@@ -838,11 +844,11 @@
      logic [RING_BITS-1:0] pattern;
      logic [RING_BITS-1:0] segment;
      pattern = random_segment();
@@ -161,7 +161,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      if (segment !== pattern)
        fail($sformatf("pattern shifted in after ring_rst_n read back as %013h, expected %013h",
                       segment, pattern));
-@@ -852,7 +858,7 @@
+@@ -888,7 +894,7 @@
      int stripes_before;
  
      // rst_n alone in mid-traffic; the configuration survives it
@@ -170,7 +170,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      load_case("tokens", 1'b0);
      for (int index = 0; index < STRIPE_MAX; index++) invert_stripe[index] = 1'b1;
      start_case(0, 0, 1'b0);
-@@ -884,7 +890,7 @@
+@@ -920,7 +926,7 @@
      repeat (RESET_CYCLES) @(posedge ring_clk);
      release_ring_rst_n();
      repeat (2) @(posedge ring_clk);
@@ -179,16 +179,16 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      ring_first_access('0);
      @(posedge clk);
      hold_output = 1'b0;
-@@ -903,7 +909,7 @@
+@@ -939,7 +945,7 @@
      offer_ring_shifts();
      assert_rst_n();
-     repeat (RESET_CYCLES) @(posedge ring_clk);
+     hold_rst_n();
 -    current_config = 4'b0000;
 +    current_config = '0;
      fork
        begin
          release_rst_n();
-@@ -937,9 +943,9 @@
+@@ -973,9 +979,9 @@
  
      // resets in each cycle of a configuration crossing
      for (int offset = 0; offset <= 5; offset++) begin
@@ -201,7 +201,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
        fork
          ring_update_pulse();
          begin
-@@ -963,7 +969,7 @@
+@@ -999,7 +1005,7 @@
        finish_case(1'b0);
      end
      for (int offset = 0; offset <= 7; offset++) begin
@@ -210,7 +210,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
        fork
          ring_update_pulse();
          begin
-@@ -982,7 +988,7 @@
+@@ -1018,7 +1024,7 @@
            end
          end
        join
@@ -219,7 +219,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
        fresh_clk_domain();
        load_case("one_stripe", 1'b0);
        start_case(0, 0, 1'b0);
-@@ -1046,7 +1052,7 @@
+@@ -1082,7 +1088,7 @@
      ring_shift = 1'b0;
      ring_din = 1'b0;
      test_mode = 1'b0;
@@ -228,7 +228,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      ring_exchange('0, segment);
      expected = bypass ? pattern : {pattern[RING_BITS-1:2], 2'b00};
      if (segment !== expected)
-@@ -1078,35 +1084,35 @@
+@@ -1114,35 +1120,35 @@
      if (segment !== first)
        fail($sformatf("shift read %013h, expected %013h", segment, first));
  
@@ -275,7 +275,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      @(negedge ring_clk);
      ring_capture = 1'b1;
      @(negedge ring_clk);
-@@ -1117,14 +1123,14 @@
+@@ -1153,14 +1159,14 @@
      ring_shift = 1'b0;
      ring_din = 1'b0;
      ring_cycles(16);
@@ -292,7 +292,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      ring_exchange(first, segment);
      @(negedge ring_clk);
      ring_capture = 1'b1;
-@@ -1134,10 +1140,10 @@
+@@ -1170,10 +1176,10 @@
      @(negedge ring_clk);
      ring_update = 1'b0;
      ring_cycles(16);
@@ -306,7 +306,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
  
      // command priority: capture over update over shift
      first = random_segment();
-@@ -1153,16 +1159,16 @@
+@@ -1189,16 +1195,16 @@
      ring_update = 1'b0;
      ring_shift = 1'b0;
      ring_din = 1'b0;
@@ -329,7 +329,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      ring_exchange(first, segment);
      @(negedge ring_clk);
      ring_update = 1'b1;
-@@ -1172,11 +1178,11 @@
+@@ -1208,11 +1214,11 @@
      ring_update = 1'b0;
      ring_shift = 1'b0;
      ring_din = 1'b0;
@@ -344,7 +344,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      if (segment !== (counters | 49'h20 | 49'h03))
        fail($sformatf("update with shift did not load the shadow: read %013h", segment));
  
-@@ -1184,7 +1190,7 @@
+@@ -1220,7 +1226,7 @@
      ring_capture_pulse();
      ring_capture_pulse();
      repeat (17) @(negedge ring_clk);
@@ -353,7 +353,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      if (segment !== (counters | 49'h20 | 49'h03))
        fail($sformatf("capture while busy: read %013h, expected %013h", segment,
                       counters | 49'h20 | 49'h03));
-@@ -1196,7 +1202,7 @@
+@@ -1232,7 +1238,7 @@
      ring_capture_pulse();
      ring_exchange(first, segment);
      ring_cycles(40);
@@ -362,7 +362,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      if (segment !== first)
        fail($sformatf("pending capture landed after a shift: read %013h, expected %013h",
                       segment, first));
-@@ -1205,8 +1211,8 @@
+@@ -1241,8 +1247,8 @@
      // bits in transit must arrive intact
      first = random_segment();
      first[5] = 1'b0;
@@ -373,7 +373,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      @(posedge clk);
      feed_enable = 1'b0;
      out_check = 1'b0;
-@@ -1221,13 +1227,13 @@
+@@ -1257,13 +1263,13 @@
          release_rst_n();
        end
      join
@@ -391,7 +391,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      if (segment !== first)
        fail($sformatf("bits shifted after a capture in reset read back as %013h, expected %013h",
                       segment, first));
-@@ -1238,13 +1244,13 @@
+@@ -1274,13 +1280,13 @@
      check_status(3'b000, 0, 0);
  
      // halt holds the next STRIPE until it is cleared
@@ -407,7 +407,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      @(posedge clk);
      last_activity = cycle;
      finish_case(1'b0);
-@@ -1252,21 +1258,21 @@
+@@ -1288,18 +1294,18 @@
  
      // runs_off with refs_off clears every row
      fresh_clk_domain();
@@ -427,6 +427,39 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
 -    config_in_stripe("config_runs", 4'b0010);
 +    config_in_stripe("config_refs", 5'b00100);
 +    config_in_stripe("config_runs", 5'b00010);
+ 
+     halt_in_stripe();
+   endtask
+@@ -1317,7 +1323,7 @@
+ 
+     // written from row 52 on, the update lands with about a hundred rows still to leave
+     wait (out_count >= 52 * 4);
+-    ring_configure(4'b1001);
++    ring_configure(5'b01001);
+     word_limit = first_stripe_words;
+     word_limit_reason = "while halt was set";
+     if (out_count >= first_stripe_words)
+@@ -1326,7 +1332,7 @@
+     reads = 0;
+     segment = '0;
+     while (segment[24:9] != 16'd1 && reads < 10) begin
+-      ring_read({45'b0, current_config}, segment);
++      ring_read({44'b0, current_config}, segment);
+       reads++;
+     end
+     if (segment[24:9] != 16'd1)
+@@ -1339,15 +1345,15 @@
+     if (in_blocked < 100) fail("halt_turn: in_ready did not stay low while halt was set");
+ 
+     word_limit = WORD_MAX;
+-    ring_configure(4'b0010);
++    ring_configure(5'b00010);
+     @(posedge clk);
+     last_activity = cycle;
+     finish_case(1'b0);
+     check_case_status();
+-    ring_configure(4'b0000);
++    ring_configure(5'b00000);
    endtask
  
 -  task automatic config_in_stripe(input string name, input logic [3:0] config_bits);
@@ -434,7 +467,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
      fresh_clk_domain();
      load_case(name, 1'b0);
      hold_at_word = stripe_words[0] / 4;
-@@ -1280,7 +1286,7 @@
+@@ -1361,7 +1367,7 @@
      hold_output = 1'b0;
      finish_case(1'b0);
      check_case_status();
@@ -443,7 +476,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
    endtask
  
    task automatic test_review();
-@@ -1299,13 +1305,13 @@
+@@ -1380,13 +1386,13 @@
      start_case(0, 0, 1'b0);
      wait (out_count >= hold_at_word);
      clk_cycles(50);
@@ -459,8 +492,8 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
  
      // padding after a stripe that ends in mid-word
      fresh_clk_domain();
-@@ -1331,6 +1337,127 @@
-     check_case_status();
+@@ -1434,6 +1440,127 @@
+       $display("%s: no idle output cycle from any stripe's second row to its out_last word", name);
    endtask
  
 +  // ECO runs: the short pair with short_run_enable set
@@ -554,7 +587,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
 +    feed_enable = 1'b0;
 +    out_check = 1'b0;
 +    assert_rst_n();
-+    repeat (RESET_CYCLES) @(posedge clk);
++    hold_rst_n();
 +    release_rst_n();
 +    @(posedge clk);
 +    start_case(0, 0, 1'b0);
@@ -587,7 +620,7 @@ diff -ru a/tb/bmd_tb.sv b/tb/bmd_tb.sv
    initial begin
      string test;
      if ($value$plusargs("seed=%d", seed)) random_state ^= seed * 32'h9e37_79b9;
-@@ -1348,6 +1475,8 @@
+@@ -1451,6 +1578,8 @@
      else if (test == "review") test_review();
      else if (test == "reserved") test_reserved();
      else if (test == "table") test_table();

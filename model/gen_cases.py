@@ -357,6 +357,71 @@ def case_config_runs():
     return encode(datapath_stripes(123)), [Config(), Config(runs_off=True)], False
 
 
+# halt written while the next STRIPE waits at the barrier
+
+def case_halt_turn():
+    first = Stripe(tiles=[], bands=[[Row() for _ in range(BAND_ROWS)] for _ in range(4)])
+    second = Stripe(tiles=[], bands=[[Row([], [(0, 10)]) for _ in range(BAND_ROWS)]])
+    return encode([first, second]), [Config(), Config(runs_off=True)], False
+
+
+# the rate from a stripe's second row on
+
+def case_rate_start():
+    rng = random.Random(125)
+    tiles = tile_set(rng, [7])
+    band = [Row() for _ in range(BAND_ROWS)]
+    band[1] = Row([Ref(7, 10, 3, 10, 1), Ref(7, 80, 3, 10, 1), Ref(7, 150, 3, 10, 1)], [])
+    band[2] = Row([Ref(7, 5, 7, 10, 2), Ref(7, 90, 5, 10, 1), Ref(7, 160, 5, 10, 1)], [])
+    band[3] = Row([Ref(7, 20, 2, 10, 1), Ref(7, 90, 2, 10, 1), Ref(7, 160, 2, 10, 1)], [])
+    return encode([Stripe(tiles=tiles, bands=[band])]), [Config()], False
+
+
+# references and runs of a row at the token limit, four tokens within 128 bits
+LIMIT_SHAPES = ((3, 0), (1, 5), (0, 7))
+
+def limit_row(rng, tiles, live):
+    refs, runs = rng.choice([shape for shape in LIMIT_SHAPES if shape[0] <= 4 - live])
+    return Row([Ref(rng.choice(tiles), rng.randrange(256), rng.randrange(40),
+                    rng.randint(1, LANES), rng.choice((1, 1, 1, 2, 3))) for _ in range(refs)],
+               random_runs(rng, runs, 200))
+
+
+def case_rate_limit():
+    rng = random.Random(126)
+    stripes = []
+    for _ in range(12):
+        idents = rng.sample(range(64), 2)
+        band = []
+        spans = []
+        for row in range(BAND_ROWS):
+            line = limit_row(rng, idents, live_refs(spans, row))
+            tokens = row_tokens(line)
+            assert len(tokens) == 4 and token_bits(tokens) <= 128
+            spans += [(row, row + ref.rows - 1) for ref in line.refs]
+            band.append(line)
+        assert max(live_refs(spans, row) for row in range(BAND_ROWS)) <= 4
+        stripes.append(Stripe(tiles=tile_set(rng, idents), bands=[band]))
+    return encode(stripes), [Config()] * len(stripes), False
+
+
+# configuration crossing: a reference and runs in every row of both stripes, so that each of
+# invert, runs_off and refs_off changes every row
+
+def crossing_band(rng, tiles):
+    return [Row([Ref(rng.choice(tiles), rng.randrange(200), rng.randrange(8, 24),
+                     rng.randint(2, LANES), 1)], random_runs(rng, rng.randint(1, 4)))
+            for _ in range(BAND_ROWS)]
+
+
+def case_crossing():
+    rng = random.Random(127)
+    tiles = tile_set(rng, [14, 46])
+    first = Stripe(tiles=tiles, bands=[crossing_band(rng, [14, 46])])
+    second = Stripe(tiles=[], bands=[crossing_band(rng, [14, 46])])
+    return encode([first, second]), [Config(), Config()], False
+
+
 # lanes against bit groups and slices
 
 def case_lane_groups():
@@ -409,7 +474,14 @@ CASES = {
     "deep_table": (case_deep_table, dict(rows=96, errors=0)),
     "ref_lead": (case_ref_lead, dict(rows=64, errors=0)),
     "lane_groups": (case_lane_groups, dict(rows=64, errors=0)),
+    "halt_turn": (case_halt_turn, dict(rows=160, errors=0)),
+    "rate_start": (case_rate_start, dict(rows=32, errors=0)),
+    "rate_limit": (case_rate_limit, dict(rows=384, errors=0)),
+    "crossing": (case_crossing, dict(rows=64, errors=0)),
 }
+
+# cases whose rows are also written under every setting of invert, runs_off and refs_off
+CONFIG_VARIANTS = ("crossing",)
 
 
 def error_words(words, result):
@@ -426,6 +498,22 @@ def error_words(words, result):
     if result.ref_overflow and code != REF:
         raise AssertionError("the reference overflow is not raised by a REF")
     return -(-end // 32)
+
+
+def config_of(bits):
+    return Config(invert=bool(bits & 1), runs_off=bool(bits & 2), refs_off=bool(bits & 4))
+
+
+def write_variants(name, directory, words, stripes, header=HEADER):
+    """NAME.configN.rows.hex: the rows with configuration bits N in every stripe. Every row
+    differs under each setting, so that a row with a mix of two settings shows."""
+    variants = [evaluate(words, [config_of(bits)] * stripes) for bits in range(8)]
+    for index in range(len(variants[0].rows)):
+        if len({variant.rows[index].value for variant in variants}) != len(variants):
+            raise AssertionError(f"{name}: row {index} is the same under two configurations")
+    for bits, result in enumerate(variants):
+        write_hex(directory / f"{name}.config{bits}.rows.hex",
+                  [f"{(int(last) << 64) | data:017x}" for data, last in result.words()], header)
 
 
 def write_hex(path, lines, header=HEADER):
@@ -487,6 +575,8 @@ def main():
     print(f"{'case':24} {'in words':>9} {'out words':>9} {'errors':>6} {'cycles':>8}")
     for name in names:
         words, result, timing = build(name, args.out)
+        if name in CONFIG_VARIANTS:
+            write_variants(name, args.out, words, result.stripes_done)
         cycles = f"{timing.cycles:8d}" if timing else f"{'':8}"
         print(f"{name:24} {len(words):9d} {len(result.words()):9d} "
               f"{result.error_bits:03b}    {cycles}")

@@ -9,6 +9,7 @@ module bmd_tb;
   localparam int RING_BITS = 49;
   localparam int RING_GAP = 6;
   localparam int RESET_CYCLES = 3;
+  localparam int RING_SETTLE_EDGES = 4;
   localparam int QUIET_CYCLES = 100;
   localparam int STALL_LIMIT = 20000;
   localparam int BLOCKED_CYCLES = 100;
@@ -159,6 +160,9 @@ module bmd_tb;
   bit out_check = 1'b0;
   bit hold_output = 1'b0;
   int hold_at_word = 0;
+  int word_limit = WORD_MAX;
+  string word_limit_reason = "";
+  bit watch_rate = 1'b0;
 
   // engine state
   int cycle = 0;
@@ -178,6 +182,9 @@ module bmd_tb;
   int stripe_first_cycle = 0;
   int stripe_cycles = 0;
   int stripes_seen = 0;
+  int stripe_first_word = 0;
+  bit rate_span = 1'b0;
+  int rate_gaps = 0;
   int row_first_cycle [0:ROW_MAX-1];
   bit out_held = 1'b0;
   logic [63:0] held_data = '0;
@@ -248,6 +255,15 @@ module bmd_tb;
         fail($sformatf("out_data changed while out_ready was low: %016h -> %016h", held_data, out_data));
     end
 
+    // with out_ready held high, a stripe's rows follow one another without an idle cycle from
+    // the first word of its second row to its out_last word
+    if (watch_rate && rate_span && !out_valid && !in_reset) begin
+      rate_gaps++;
+      if (rate_gaps <= 5)
+        fail($sformatf("%s: out_valid 0 in cycle %0d, in stripe %0d between its second row's first word and its out_last word",
+                       case_name, cycle + 1 - first_in_cycle, expected_stripe));
+    end
+
     // output side
     ready = 1'b1;
     if (out_mode == 1) begin
@@ -266,6 +282,10 @@ module bmd_tb;
       last_activity = cycle;
       if (out_check) begin
         row = out_count / 4;
+        if (out_count >= word_limit) begin
+          fail($sformatf("%s: word %0d left %s", case_name, out_count, word_limit_reason));
+          word_limit = WORD_MAX;
+        end
         if (out_count >= expected_words) begin
           fail($sformatf("%s: unexpected word %0d after the last expected one: %016h last %0b",
                          case_name, out_count, out_data, out_last));
@@ -276,9 +296,14 @@ module bmd_tb;
                            case_name, row, out_count % 4, entry[63:0], entry[64], out_data, out_last));
           if (out_count % 4 == 0) begin
             row_first_cycle[row] = cycle + 1;
-            if (out_count == 0 || rows_mem[out_count-1][64]) stripe_first_cycle = cycle + 1;
+            if (out_count == 0 || rows_mem[out_count-1][64]) begin
+              stripe_first_cycle = cycle + 1;
+              stripe_first_word = out_count;
+            end
+            if (out_count - stripe_first_word == 4) rate_span = 1'b1;
           end
           if (entry[64]) begin
+            rate_span = 1'b0;
             if (expected_stripe < STRIPE_MAX)
               stripe_spans[expected_stripe] = cycle + 1 - stripe_first_cycle + 1;
             stripe_cycles += cycle + 1 - stripe_first_cycle + 1;
@@ -377,10 +402,19 @@ module bmd_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // low for the given number of rising edges, then released; returns at the release edge
-  task automatic pulse_rst_n(input int edges);
+  // rst_n is held for three cycles of each clock, so that a snapshot that the clk side has
+  // already acknowledged lands before the clk side can answer again
+  task automatic hold_rst_n();
+    fork
+      repeat (RESET_CYCLES) @(posedge clk);
+      repeat (RESET_CYCLES) @(posedge ring_clk);
+    join
+  endtask
+
+  // returns at the release edge
+  task automatic pulse_rst_n();
     assert_rst_n();
-    repeat (edges) @(posedge clk);
+    hold_rst_n();
     release_rst_n();
     repeat (2) @(posedge clk);
   endtask
@@ -546,6 +580,10 @@ module bmd_tb;
     expected_stripe = 0;
     stripe_cycles = 0;
     stripes_seen = 0;
+    stripe_first_word = 0;
+    rate_span = 1'b0;
+    rate_gaps = 0;
+    word_limit = WORD_MAX;
     last_activity = cycle;
     feed_mode = input_mode;
     out_mode = output_mode;
@@ -669,16 +707,14 @@ module bmd_tb;
     $asserton(0, dut);
     bench_armed = 1'b1;
     repeat (RESET_CYCLES + 1) @(posedge ring_clk);
-    fork
-      begin
-        release_rst_n();
-        repeat (2) @(posedge clk);
-      end
-      begin
-        release_ring_rst_n();
-        repeat (2) @(posedge ring_clk);
-      end
-    join
+
+    // the first STRIPE after ring_rst_n waits for the ring side, a wait that follows the phase
+    // of ring_clk, so rst_n rises only once the ring side has settled and timed cases keep
+    // their cycles
+    release_ring_rst_n();
+    repeat (RING_SETTLE_EDGES) @(posedge ring_clk);
+    release_rst_n();
+    repeat (2) @(posedge clk);
     current_config = 4'b0000;
     @(posedge clk);
     out_check = 1'b1;
@@ -690,7 +726,7 @@ module bmd_tb;
     @(posedge clk);
     feed_enable = 1'b0;
     out_check = 1'b0;
-    pulse_rst_n(RESET_CYCLES);
+    pulse_rst_n();
     @(posedge clk);
     out_check = 1'b1;
     expected_words = 0;
@@ -829,12 +865,12 @@ module bmd_tb;
           pulse_ring_rst_n(RESET_CYCLES);
         end else if (kind == 1) begin
           repeat (offset) @(negedge clk);
-          pulse_rst_n(RESET_CYCLES);
+          pulse_rst_n();
         end else begin
           repeat (offset) @(negedge ring_clk);
           assert_ring_rst_n();
           assert_rst_n();
-          repeat (RESET_CYCLES) @(posedge ring_clk);
+          hold_rst_n();
           release_rst_n();
           release_ring_rst_n();
           repeat (2) @(posedge ring_clk);
@@ -861,7 +897,7 @@ module bmd_tb;
     feed_enable = 1'b0;
     out_check = 1'b0;
     assert_rst_n();
-    repeat (RESET_CYCLES) @(posedge clk);
+    hold_rst_n();
     release_rst_n();
     @(posedge clk);
     for (int index = 0; index < STRIPE_MAX; index++) invert_stripe[index] = 1'b1;
@@ -902,7 +938,7 @@ module bmd_tb;
     assert_ring_rst_n();
     offer_ring_shifts();
     assert_rst_n();
-    repeat (RESET_CYCLES) @(posedge ring_clk);
+    hold_rst_n();
     current_config = 4'b0000;
     fork
       begin
@@ -949,7 +985,7 @@ module bmd_tb;
           @(posedge clk);
           feed_enable = 1'b0;
           out_check = 1'b0;
-          pulse_rst_n(RESET_CYCLES);
+          pulse_rst_n();
         end
       join
       current_config = config_bits;
@@ -975,7 +1011,7 @@ module bmd_tb;
           end else begin
             assert_ring_rst_n();
             assert_rst_n();
-            repeat (RESET_CYCLES) @(posedge ring_clk);
+            hold_rst_n();
             release_rst_n();
             release_ring_rst_n();
             repeat (2) @(posedge ring_clk);
@@ -1014,7 +1050,7 @@ module bmd_tb;
     @(negedge clk);
     test_mode = bypass;
     assert_rst_n();
-    repeat (RESET_CYCLES) @(posedge clk);
+    hold_rst_n();
     release_rst_n();
     for (int edge_index = 1; edge_index <= 2; edge_index++) begin
       @(negedge clk);
@@ -1211,7 +1247,7 @@ module bmd_tb;
     feed_enable = 1'b0;
     out_check = 1'b0;
     assert_rst_n();
-    repeat (RESET_CYCLES) @(posedge clk);
+    hold_rst_n();
     ring_capture_pulse();
     repeat (RING_GAP - 1) @(negedge ring_clk);
     fork
@@ -1264,6 +1300,51 @@ module bmd_tb;
     // middle; only the second stripe may see them
     config_in_stripe("config_refs", 4'b0100);
     config_in_stripe("config_runs", 4'b0010);
+
+    halt_in_stripe();
+  endtask
+
+  // halt written in mid-stripe, while the next STRIPE already waits at the barrier: the stripe
+  // finishes, and the next one waits for halt = 0 and starts with the configuration written then
+  task automatic halt_in_stripe();
+    logic [RING_BITS-1:0] segment;
+    int reads;
+    int first_stripe_words;
+    fresh_clk_domain();
+    load_case("halt_turn", 1'b0);
+    first_stripe_words = stripe_words[0];
+    start_case(0, 0, 1'b0);
+
+    // written from row 52 on, the update lands with about a hundred rows still to leave
+    wait (out_count >= 52 * 4);
+    ring_configure(4'b1001);
+    word_limit = first_stripe_words;
+    word_limit_reason = "while halt was set";
+    if (out_count >= first_stripe_words)
+      fail("halt_turn: the first stripe ended before halt was written");
+
+    reads = 0;
+    segment = '0;
+    while (segment[24:9] != 16'd1 && reads < 10) begin
+      ring_read({45'b0, current_config}, segment);
+      reads++;
+    end
+    if (segment[24:9] != 16'd1)
+      fail($sformatf("halt_turn: stripe_count read %0d after %0d reads, expected 1", segment[24:9], reads));
+
+    clk_cycles(400);
+    if (out_count != first_stripe_words)
+      fail($sformatf("halt_turn: %0d words out while halt was set, expected the first stripe's %0d",
+                     out_count, first_stripe_words));
+    if (in_blocked < 100) fail("halt_turn: in_ready did not stay low while halt was set");
+
+    word_limit = WORD_MAX;
+    ring_configure(4'b0010);
+    @(posedge clk);
+    last_activity = cycle;
+    finish_case(1'b0);
+    check_case_status();
+    ring_configure(4'b0000);
   endtask
 
   task automatic config_in_stripe(input string name, input logic [3:0] config_bits);
@@ -1334,6 +1415,23 @@ module bmd_tb;
     fresh_clk_domain();
     run_case("lane_groups", 2, 2);
     check_case_status();
+
+    // one row every four cycles from each stripe's second row on
+    fresh_clk_domain();
+    rate_case("rate_start");
+    fresh_clk_domain();
+    rate_case("rate_limit");
+  endtask
+
+  task automatic rate_case(input string name);
+    watch_rate = 1'b1;
+    run_case(name, 0, 0);
+    watch_rate = 1'b0;
+    check_case_status();
+    if (rate_gaps != 0)
+      fail($sformatf("%s: %0d idle cycles on the output within its stripes' rates", name, rate_gaps));
+    else if (stripes_seen == expected_stripes)
+      $display("%s: no idle output cycle from any stripe's second row to its out_last word", name);
   endtask
 
   initial begin

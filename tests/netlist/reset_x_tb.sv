@@ -115,8 +115,9 @@ module reset_x_tb;
     repeat (WINDOW) @(posedge clk);
     ring_walk;
 
+    // twelve clk cycles hold rst_n over three rising edges of ring_clk as well, its minimum
     phase = "rst_n alone";
-    pulse_core(5);
+    pulse_core(12);
     repeat (WINDOW) @(posedge clk);
 
     phase = "ring_rst_n alone";
