@@ -409,7 +409,7 @@ Resets
      - Minimum length
    * - rst_n
      - clk
-     - 3 clk cycles with clk running
+     - 3 clk cycles and 3 ring_clk cycles, with both clocks running
    * - ring_rst_n
      - ring_clk
      - 3 ring_clk cycles with ring_clk running, and clk at least as fast as ring_clk

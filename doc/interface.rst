@@ -384,7 +384,7 @@ Resets at the ports
      - at the second rising ring_clk edge after the pin rises (E2)
    * - first access
      - in_ready can rise at E3, so the first word can transfer at E4
-     - a command sampled at E3 is executed
+     - commands sampled at E1 and E2 are ignored, and a command sampled at E3 is executed
    * - with test_mode = 1
      - the pin acts directly, and the domain leaves reset when the pin rises
      - the pin acts directly, and the domain leaves reset when the pin rises

@@ -323,12 +323,27 @@ first output word against the model in runs where in_valid and out_ready stay hi
      - out_valid of the row's first word, when its image is ready
      - 4
 
-A row with runs is normally held by its run mask. Its first word leaves L_run + L_mask = 10
-cycles after its last run token is decoded, and one cycle later when its entries start in
-the high half of a bank word and the last transfer pairs its entries differently. A row
-without runs is sent to the decoder one cycle after its ending token and is held by its
-image. The scheduler holds a row's last fetch until the row builder has room for a second
-image, and the run queue reads up to eight entries ahead of the decoder.
+A row with runs is normally held by its run mask. The run queue writes a run into its bank
+in the cycle after the run's token is decoded, two runs a bank word with the first in the
+low half, but the second run of a token that starts in the high half of a word goes into
+the next word a cycle later. The queue reads the bank in stream order, one word a cycle, up
+to eight entries ahead of the run decoder, and it does not read a word in a cycle in which
+that word is written. The runs of a row are transferred to the decoder two at a time in
+stream order, one transfer a cycle, from 2 cycles after the row's ending token is decoded.
+A run transfers no earlier than L_run after its token is decoded, plus one cycle for each
+of these cases that applies to it:
+
+* it is the second run of a token that starts in the high half of a bank word,
+* it lies in the low half of a bank word whose high half is written in the cycle in which
+  the run would otherwise be read.
+
+Runs that are already waiting in the queue when the row's ending token is decoded, at most
+eight, are therefore transferred from 2 cycles after that token, two a cycle. Transfers
+pause while the decoder holds a finished row behind a mask that the row builder has not yet
+taken. The first word leaves L_mask after the last transfer, which for a row of up to eight
+runs is 10 to 12 cycles after its last run token is decoded. A row without runs is sent to
+the decoder one cycle after its ending token and is held by its image. The scheduler holds
+a row's last fetch until the row builder has room for a second image.
 
 Throughput
 ==========
@@ -494,13 +509,15 @@ ports.
      - dictionary and run banks undefined
      - untouched
    * - minimum length
-     - 3 clk cycles with clk running
+     - 3 clk cycles and 3 ring_clk cycles, with both clocks running
      - 3 ring_clk cycles with ring_clk running
 
 The asynchronous clear needs no clock edge. The minimum length lets the reset synchronizer
-settle and lets the configuration crossing load during rst_n. For ring_rst_n it also lets
-the clk side see the cleared snapshot request and drop its acknowledge, which takes three
-clk cycles and so fits whenever clk runs at least as fast as ring_clk.
+settle and lets the configuration crossing load during rst_n, and the ring_clk cycles of
+rst_n let a snapshot that the clk side has already acknowledged land before the clk side can
+answer again. For ring_rst_n it also lets the clk side see the cleared snapshot request and
+drop its acknowledge, which takes three clk cycles and so fits whenever clk runs at least as
+fast as ring_clk.
 
 A ring_rst_n alone returns the configuration to its reset value at the next stripe, and the
 stripe in progress keeps its configuration. A rst_n alone drops the rows in flight, and a
