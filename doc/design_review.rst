@@ -85,8 +85,8 @@ own timing, and gave Z1 to Z10.
      - ring_rst_n alone in mid-stripe returned short_run_enable and invert to 0 two clk
        cycles later. The next short run pair became a format error, or the rest of the
        stripe came out uninverted.
-     - Each configuration synchronizer's last stage loads only while the parser is between
-       stripes.
+     - The clk side's configuration register takes the ring's shadow only while the parser is
+       between stripes.
      - bench run resets (ring_rst_n in mid-stripe, case config_reset)
    * - R8
      - minor
@@ -618,7 +618,7 @@ own timing, and gave Z1 to Z10.
      - The metal-only ECO adds no delay cell, and on release 1.3 it took u_ring.segment[4]/D
        from +0.261 to +0.104 ns of hold with windows. With the ordinary margin that end would
        end near -0.03 ns on the ECO revision.
-     - The ring's segment and shadow registers and the configuration synchronizers keep
+     - The ring's segment and shadow registers and the configuration register keep
        0.20 ns of extra hold uncertainty in the closure stage, or their coupling share where
        that is larger.
      - crosstalk-delay check of the ECO revision

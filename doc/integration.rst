@@ -420,7 +420,8 @@ synchronizer inside the block, so either reset can be driven from the chip's res
 without a synchronizer of the top's own. The four copies can share one rst_n net and one
 ring_rst_n net, and the two resets need no order. rst_n leaves the tile dictionary
 undefined, so the stream after it must load its tiles again, and the configuration survives
-it. What each reset clears is given in Gizycko-BMD specification, section Resets.
+it. After ring_rst_n the block takes no STRIPE until the ring side has left reset and its
+cleared configuration has crossed, about three ring_clk cycles after the pin rises. What each reset clears is given in Gizycko-BMD specification, section Resets.
 
 Scan
 ====
@@ -465,13 +466,14 @@ ECO revision
 The ECO revision decodes the reserved header 1111 as a short run pair when the ring's
 configuration bit 4, short_run_enable, is 1. The bit resets to 0, and with it clear the
 header is a format error, as in the base revision. The ECO adds the bit's shadow flop on
-ring_clk and its two-flop synchronizer into clk, and keeps the outline, the pins, the supply
+ring_clk and its bit of the clk side's configuration register, and keeps the outline, the pins, the supply
 straps and the ring length of 49 bits a copy.
 
 Ring software enables the pair in every copy with one write: 196 shifts that bring a 1 into
 bit 4 of each copy's segment, with the other configuration bits as wanted, then an update.
 Like the other configuration bits, the new value reaches the parser only between stripes,
-so the first stripe that starts after the update may use the code. A capture returns the
+with the rest of its update, so the first stripe that starts after the update may use the
+code. A capture returns the
 bit from the shadow in the ECO revision and 0 in the base revision, so software can tell
 the revisions apart by writing the bit, capturing and reading it back. Data preparation
 must not use code 1111 for a base-revision chip, or while the bit is clear, because the
@@ -670,9 +672,9 @@ None of these fails a check.
   again from scratch (run record ECO 5). Keeping it would need a route that adds only the new
   branches beside a touched net's wires.
 * After the pending ECO the west end holds room for at most one more change of its profile
-  (one mux2i left), and the decode and sync clusters' flops have their reset tied off.
-* Sign-off counts the three spare flops that take their registers' names as added and removed
-  cells. They keep their masters, places, clock leaves, resets and scan links. Which three the
+  (one mux2i left), and the decode and config clusters' flops have their reset tied off.
+* Sign-off counts the two spare flops that take their registers' names as added and removed
+  cells. They keep their masters, places, clock leaves, resets and scan links. Which two the
   ECO stage takes depends on the base (releases 1.2, 1.3 and 1.4 differ), so the ECO
   configuration's frozen table follows each new base.
 * The clock report and the final report extract with the router's own extraction, which gives

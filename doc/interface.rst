@@ -354,10 +354,12 @@ Configuration changes
 
 An update takes effect at a stripe boundary, and short_run_enable of the ECO revision
 follows the same rules as the other configuration bits. The stripe in progress, and every row of it
-that has not yet left, keeps the configuration with which it started. An update that has
-passed the synchronizers (three clk cycles) before the next STRIPE token is decoded applies
-to that stripe. One that arrives later applies to the stripe after it. All bits written by
-one update apply to the same stripe.
+that has not yet left, keeps the configuration with which it started. An update sampled at
+a ring_clk edge at least five clk cycles before the edge that would take the next STRIPE
+applies to that stripe, and the STRIPE waits until the new configuration has crossed, which
+takes up to one ring_clk cycle and nine clk cycles from the update's edge. An update sampled
+later applies to that stripe or to the one after it. All bits written by one update apply
+to the same stripe, and so do all bits cleared by one ring_rst_n.
 
 To apply a configuration at a known stripe, the master writes halt = 1 while the current
 stripe is in progress, reads stripe_count until it shows that stripe as complete, then
@@ -446,9 +448,10 @@ Requests that meet
        snapshot_valid reads 0. A request still armed when rst_n rises is answered then, with
        the counters and errors that the reset cleared.
    * - rst_n and ring_rst_n together
-     - Both domains reset. The cleared shadow passes to the clk side while the parser
-       waits for its first STRIPE, so the first stripe after the release runs with the
-       reset configuration.
+     - Both domains reset. The parser's first STRIPE waits until the ring side has left
+       reset and its cleared shadow has passed to the clk side, about three ring_clk cycles
+       and three clk cycles after ring_rst_n rises, so the first stripe after the release
+       runs with the reset configuration.
    * - halt set in mid-stripe
      - The stripe finishes and leaves. The next STRIPE is not taken until halt returns to
        0, and in_ready falls once the buffers are full.

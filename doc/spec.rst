@@ -343,7 +343,8 @@ pause while the decoder holds a finished row behind a mask that the row builder 
 taken. The first word leaves L_mask after the last transfer, which for a row of up to eight
 runs is 10 to 12 cycles after its last run token is decoded. A row without runs is sent to
 the decoder one cycle after its ending token and is held by its image. The scheduler holds
-a row's last fetch until the row builder has room for a second image.
+a row's last fetch until the row builder has room for a second image. A stripe's second row
+leaves START_LEAD = 3 cycles later than these figures give (section `Throughput`_).
 
 Throughput
 ==========
@@ -353,16 +354,23 @@ is the sum of ceil(count / LANES) over the references active in the row, and R i
 of runs. The parser decodes one token and takes at most one 32-bit word a cycle.
 
 The sustained rate is one row in four cycles, 256 bits x 75 MHz / 4 = 4.8 Gb/s. It holds
-while every row needs at most four references of at most LANES copies each and at most
-eight runs, and the stream averages at most four tokens and 128 bits a row. The promise of
-four references a row is read this way because a reference of more than LANES copies takes
-more than one fetch.
+while every row needs at most four references of at most LANES copies each, at most eight
+runs, and at most four tokens and 128 bits of the stream, a BAND token counted with the row
+after it. The promise of four references a row is read this way because a reference of more
+than LANES copies takes more than one fetch. Rows that need more tokens or bits than that
+slow the output by the excess, even where lighter rows around them bring the average under
+the limit.
 
 The rate applies within a stripe and is counted from the first word of the stripe's second
-row to its out_last word. The first row leaves from a drained pipeline before the parser has
-built any lead over the output, so its spacing to the second row is left out. Between
-stripes the block drains, takes the STRIPE token and loads the stripe's tiles at one
-payload row a cycle, and that time is not part of the rate either.
+row to its out_last word. A row within the promise leaves 8 to 11 cycles after its ending
+token is decoded (L_issue + F - 1 + L_out with F of 1 to 4, or the run path of section
+`Latencies`_), and the parser keeps at most the lead over the output that the stripe's second
+row gives it. The row builder therefore holds a stripe's second row for START_LEAD = 3 cycles
+once its image and run mask are ready, the difference between the slowest and the fastest
+row, so that a slower row later in the stripe still leaves on time. The first row leaves
+from a drained pipeline, so its spacing to the second row is left out. Between stripes the
+block drains, takes the STRIPE token and loads the stripe's tiles at one payload row a cycle,
+and that time, three cycles of it for the lead, is not part of the rate either.
 
 Ordering rules
 ==============
@@ -370,11 +378,12 @@ Ordering rules
 Stripe barrier
 --------------
 
-A STRIPE token is taken only when all three conditions hold:
+A STRIPE token is taken only when all four conditions hold:
 
 * the block is drained, which means the previous stripe's last row has left the output port
   and every unit is idle,
-* cfg_load is 1, so the configuration synchronizers load at the edge that takes STRIPE,
+* cfg_load is 1,
+* the configuration has settled (section `Configuration loading`_),
 * halt is 0.
 
 Because the barrier waits for the output port, TILE writes never overtake reads of the old
@@ -385,17 +394,36 @@ rows are closed by their own tokens, so the wait ends once out_ready lets them l
 Configuration loading
 ---------------------
 
-Each configuration bit crosses from the ring domain through its own two-flop synchronizer.
-The first stage samples in every clk cycle. The second stage loads only while cfg_load, a
-flop in the parser, is 1, so the crossing is gated by one register. cfg_load is set during
-rst_n, it is 1 in every cycle that follows a cycle in which the parser was between stripes
-and the block was drained, and it falls at the edge that takes STRIPE, which is the last
-edge at which the second stages load. A configuration change therefore takes effect at the
-next stripe, never in mid-stripe and never on a row of the old stripe. Neither stage is
-reset, so the configuration survives rst_n. The bits written by one ring update apply to
-the same stripe. They reach the second stages within one clk cycle of each other, and the
-second stages still load at the end of the cycle in which STRIPE is decoded, so a bit that
-arrives one cycle after halt = 0 loads with that stripe.
+The configuration crosses from the ring domain as one word. The ring side keeps the shadow
+register and an update mark, a flop that is low while ring_rst_n is asserted and for the
+ring_clk cycle that starts at each update's edge, and high otherwise. Only the mark has a
+two-flop synchronizer into clk. The clk side holds the configuration register (cfg) and takes
+the whole shadow into it at an edge where three conditions hold:
+
+* cfg_load is 1,
+* the synchronized mark is high,
+* an update has been seen since the last take (the mark seen low), or rst_n has been asserted.
+
+cfg_load is a flop in the parser. It is set during rst_n, it is 1 in every cycle that follows
+a cycle in which the parser was between stripes and the block was drained, and it falls at
+the edge that takes STRIPE. The register therefore never changes during a stripe, and a
+configuration change never reaches a row of the old stripe.
+
+The configuration has settled when the synchronized mark is high, no update has been seen
+since the last take, and no take happened at the last three edges. An update changes the
+shadow at the edge at which its mark falls, and the constraints bound the mark's and every
+shadow bit's path into clk at one clk period. A take that meets bits in transit is therefore
+followed within three edges by the mark seen low, so STRIPE waits out those edges and then
+waits for the next take, which follows the mark's rise one ring_clk cycle after the update's
+edge and finds the shadow still. Every stripe thus starts with the bits of one update, old or
+new. An update whose ring_clk edge comes at least five clk cycles before the edge that would
+take the next STRIPE applies to that stripe, and the STRIPE waits until it has been taken.
+
+The configuration register is not reset. It takes the shadow during rst_n while the mark is
+high, so the configuration survives rst_n, and the first STRIPE after rst_n waits for a take
+after the release. A ring_rst_n holds the mark low, so the next STRIPE waits until the ring
+side has left reset and its cleared shadow has been taken, which is about three ring_clk
+cycles and three clk cycles after ring_rst_n rises.
 
 halt = 1 keeps the next STRIPE from being taken. The rows of the current stripe still
 finish, and in_ready falls once the input buffer is full.
@@ -498,12 +526,13 @@ ports.
      - clk
      - ring_clk
    * - clears
-     - every clk-domain flop except the configuration synchronizers and the snapshot
-       register, which covers the queues, tables, run counts, counters, errors and the clk
-       side of the snapshot handshake
+     - every clk-domain flop except the configuration register, the update mark's
+       synchronizer and the snapshot register, which covers the queues, tables, run counts,
+       counters, errors and the clk side of the snapshot handshake
      - the ring segment, the configuration shadow, the ring side of the snapshot handshake
    * - keeps
-     - the configuration (shadow and synchronizers), the snapshot register, the ring domain
+     - the configuration (shadow and configuration register), the snapshot register, the
+       ring domain
      - the clk domain and the dictionary
    * - memories
      - dictionary and run banks undefined
@@ -520,7 +549,8 @@ drop its acknowledge, which takes three clk cycles and so fits whenever clk runs
 fast as ring_clk.
 
 A ring_rst_n alone returns the configuration to its reset value at the next stripe, and the
-stripe in progress keeps its configuration. A rst_n alone drops the rows in flight, and a
+stripe in progress keeps its configuration. The next STRIPE waits until the ring side has
+left reset (section `Configuration loading`_). A rst_n alone drops the rows in flight, and a
 stripe cut by it sends no out_last.
 
 Modes and scan
@@ -838,7 +868,7 @@ The mix is derived from the pending short run pair ECO first. Its stage maps 98 
 them flops) onto spares by function. Both revisions were also synthesized with the
 combinational cells limited to the spare types (make spare-need), and the modules whose source
 the patch changes (the top, the parser, the ring and the synchronizer) needed 81 cells more
-than the base. The clusters at the west end (decode, entry, ring, sync, and the reserve of the
+than the base. The clusters at the west end (decode, entry, ring, config, and the reserve of the
 status, input buffer, parser and run queue) hold, type by type, the larger of the two counts
 with room to spare.
 
@@ -930,10 +960,10 @@ hold general types only. The spare report of the ECO revision gives what is left
      - 16
      - the ring's registers
      - two on ring_clk, on ring_rst_n
-   * - sync
+   * - config
      - 1
      - 12
-     - the configuration synchronizers
+     - the configuration register
      - three on clk, reset tied off
    * - reserve
      - 22
@@ -946,7 +976,7 @@ A cluster with several copies splits its anchor's cells into equal parts along x
 each part's median. Its cells are set in rows of at most 24 um around that point and legalized
 with the rest. Each cluster has one tie cell, whose low output holds every spare input and
 whose high output holds the reset of flops that are tied off, as the configuration
-synchronizers' is, since the pending ECO's synchronizer is not cleared by rst_n. Spare outputs
+register's is, since the pending ECO's bit of that register is not cleared by rst_n. Spare outputs
 are open. The tie cells, as every conb_1, carry one site of placement padding on each side at
 every legalization, and the cluster rows leave two sites between cells. Each spare flop's
 clock pin joins the clock port's net before the tree is built, so
@@ -958,8 +988,8 @@ since the tree builder stops on a flop that repair may not touch.
 A change that needs a function that the mix lacks finds no spare, and the ECO stage stops and
 names the function and the cell. Such a change is written from the mix's functions (an xor3
 as two xor2, a flop with set as a flop with inverters, a hold delay from buffers). A latch or
-a clock gate cannot be made from the mix. The flops of the decode and sync clusters have their
-reset tied off for the pending ECO's synchronizer, so a later change that needs a cleared
+a clock gate cannot be made from the mix. The flops of the decode and config clusters have
+their reset tied off for the pending ECO's bit of the configuration register, so a later change that needs a cleared
 state bit at the west end has the five reserve flops there.
 
 The spares occupy 5,199 um\ :sup:`2` beside the synthesized cells' 279,922 um\ :sup:`2`.
@@ -1352,7 +1382,7 @@ Release 1.4 keeps the check's result and aims each measure at the paths and nets
      - delay cells go only where the coupling takes hold slack, by the amount it takes; the few
        setup paths whose coupling exceeds the margins (the dictionary's write address into bank 2
        took 3.05 ns) are repaired alone
-   * - the ring's segment and shadow registers and the configuration synchronizers keep 0.20 ns
+   * - the ring's segment and shadow registers and the configuration register keep 0.20 ns
        more hold uncertainty
      - the metal-only ECO retimes them on its spares and can add no delay cell (review row Z5)
    * - the clock trunk's and branches' nets at three times the spacing, as in release 1.3
@@ -1469,13 +1499,13 @@ configuration bits (CONFIG_BITS = 5). It is carried exactly as the other four:
 
 * a shadow flop on ring_clk, loaded from segment bit 4 by ring_update and cleared by
   ring_rst_n,
-* its own two-flop synchronizer into clk (g_cfg_sync[4]), whose first stage samples in
-  every cycle and whose second stage loads only while cfg_load is 1.
+* bit 4 of the configuration register in clk (cfg[4]), taken with the other bits under
+  the update mark (section `Configuration loading`_).
 
-A change of the enable therefore takes effect at the next stripe, and the stripe in
-progress keeps the value with which it started. Like the other configuration bits the
-synchronizer is not cleared by rst_n. It loads the shadow during rst_n, so the enable
-survives rst_n, and after ring_rst_n the next stripe starts with the enable at 0.
+A change of the enable therefore takes effect at the next stripe, together with the other
+bits of its update, and the stripe in progress keeps the value with which it started. Like
+the other configuration bits it is not cleared by rst_n, so the enable survives rst_n, and
+after ring_rst_n the next stripe starts with the enable at 0.
 
 .. list-table:: Segment bit 4
    :header-rows: 1
@@ -1492,8 +1522,8 @@ survives rst_n, and after ring_rst_n the next stripe starts with the enable at 0
      - loads the shadow
 
 In the base revision segment bit 4 is already a flop of the segment, so it shifts like
-every other bit. The ECO revision adds three flops, the shadow and the two synchronizer
-stages, and under 150 cells.
+every other bit. The ECO revision adds two flops, the shadow and its bit of the
+configuration register, and under 150 cells.
 
 Rate of pairs
 -------------
@@ -1523,7 +1553,7 @@ spare keeps its clock leaf, reset, scan enable and scan input, so no clock sink 
 changes. Its output drives the register's net, and the next scan input of its chain moves
 to that net. The spare flop takes the register's name, which the constraints' crossing
 exceptions and the sign-off configuration's crossing schemes name, so sign-off's frozen
-table sees three flops renamed and lists them as its only exceptions. The stage releases
+table sees two flops renamed and lists them as its only exceptions. The stage releases
 the hold on the free spares, their tie nets and the kept decode nets before it rewires them.
 
 Where the new loads bring a base driver within 15% of its capacitance limit at ss, they move
@@ -1546,7 +1576,8 @@ The base revision was prepared for it:
 * the reserved header 1111 is decoded in the parser's length decode, as a format error,
 * the RUN2 path writes two run entries in one cycle, which the pair reuses,
 * configuration loads only between stripes,
-* the ring segment flop of bit 4 exists, without its shadow and synchronizer,
+* the ring segment flop of bit 4 exists, without its shadow and its bit of the
+  configuration register,
 * the length decode's outputs are kept as nets of their own through synthesis
   (token_length, token_complete, token_row, token_run and token_runs), and from placement
   on the layout's repairs leave these nets and their drivers as synthesis built them,
@@ -1555,7 +1586,7 @@ The base revision was prepared for it:
   before the hold had moved the gate that forms run_valid[0] from token_runs[0] to another
   net of the same function (run record ECO 3),
 * spare cells stand at the parser's length decode, the run queue's entry registers, the ring
-  and the configuration synchronizers, with the types and counts that the change needs.
+  and the configuration register, with the types and counts that the change needs.
 
 The equivalence proofs compare the functional netlist. The project's proof takes unused spares
 out of a copy of the netlist, joining a spare flop's scan link to its next scan input, and
@@ -1576,3 +1607,11 @@ netlist has 22,727 cells and 258,316 um2 of standard cells with scan flops. The 
 revision's layout is built from the netlist that synthesis gives with the hierarchy kept and
 the bit groups built in place (run record Placement 9), which has 26,558 cells and 279,922
 um2, because each group decodes the lane fields itself.
+
+Three defects found in release 1.4 were repaired in the RTL at commit a2c0933, each with a
+test that fails on release 1.4: a STRIPE waiting at the barrier was taken on a halt that had
+not yet loaded, the configuration bits crossed one by one so that one update or a
+ring_rst_n could give a stripe a mix of two configurations, and a stripe's later rows could
+leave a cycle late because nothing built a lead at its start. The repairs are the crossing
+of section `Configuration loading`_ and the lead of section `Throughput`_. The RTL is
+frozen again at that commit.
