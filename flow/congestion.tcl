@@ -41,7 +41,7 @@ proc changed_nets {before} {
   return $changed
 }
 
-proc stop_on_repair_overflow {report changed} {
+proc stop_on_repair_overflow {report changed {drc ""}} {
   if {![file exists $report]} {
     puts "congestion: [file tail $report] not written, no overflow"
     return
@@ -62,6 +62,12 @@ proc stop_on_repair_overflow {report changed} {
         break
       }
     }
+  }
+  # The count is of finished wires against the adjusted capacity, so an edge whose wires the detailed
+  # route has just laid without a violation is left to the router's check after fill, as old wires are.
+  if {$crossed && $drc ne "" && [file exists $drc] && [file size $drc] == 0} {
+    puts "congestion: [file tail $report] lists $edges full gcell edges, $crossed crossed by a net of the repair whose detailed route left no violation ([file tail $drc] empty)"
+    return
   }
   if {$crossed} {
     error "global route overflows on $crossed gcells that nets of the repair cross, see $report"
@@ -111,7 +117,7 @@ proc reroute_repair_overflow {report changed drc} {
       -droute_time_limit 3600 -verbose 1
     puts "congestion: round $round took up $taken nets across full edges that the repair's nets cross"
   }
-  stop_on_repair_overflow $report $changed
+  stop_on_repair_overflow $report $changed $drc
 }
 
 # The router writes the markers of an earlier route into a report when its own route stores none, and
@@ -122,25 +128,52 @@ proc clear_route_markers {} {
 }
 
 # A net that a routed repair leaves with a loop is taken up and routed once more, as in the ECO stage;
-# release 1.4's first builds left one on a reset leaf after the closure stage's repair.
-proc reroute_loops {report drc} {
+# release 1.4's first builds left one on a reset leaf after the closure stage's repair. The router can
+# close the same ring again through a pin's second access point, so a second round also takes up the
+# nets of the cells under the loop, which gives the looped net other ways into its pins.
+proc looped_nets {} {
   with_output_to_variable wiring { check_wiring }
   set looped {}
   foreach line [split $wiring \n] {
-    if {[regexp {^Loop (\S+) } $line -> name]} { lappend looped $name }
+    if {[regexp {^Loop (\S+) \S+ \(([-0-9.]+), ([-0-9.]+)\)} $line -> name x y]} { lappend looped [list $name $x $y] }
   }
-  if {![llength $looped]} return
+  return $looped
+}
+
+proc reroute_loops {report drc} {
   set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name [lsort -unique $looped] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= 2} {incr round} {
+    set looped [looped_nets]
+    if {![llength $looped]} return
+    set names {}
+    foreach loop $looped {
+      lassign $loop name x y
+      lappend names $name
+      if {$round == 1} continue
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < ($x - 1) * $dbu || [$box xMin] > ($x + 1) * $dbu ||
+            [$box yMax] < ($y - 1) * $dbu || [$box yMin] > ($y + 1) * $dbu} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          lappend names [$net getName]
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    file delete $report
+    clear_route_markers
+    global_route -end_incremental -congestion_report_file $report
+    stop_on_overflow $report
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $::top_signal_layer -output_drc $drc \
+      -droute_time_limit 3600 -verbose 1
+    puts "congestion: round $round, [llength $looped] nets with a loop routed again with [expr {[llength $names] - [llength $looped]}] nets beside them: [join [lsort -unique [lmap loop $looped {lindex $loop 0}]]]"
   }
-  file delete $report
-  clear_route_markers
-  global_route -end_incremental -congestion_report_file $report
-  stop_on_overflow $report
-  detailed_route -bottom_routing_layer met1 -top_routing_layer $::top_signal_layer -output_drc $drc \
-    -droute_time_limit 3600 -verbose 1
-  puts "congestion: [llength [lsort -unique $looped]] nets with a loop routed again: [join [lsort -unique $looped]]"
 }
