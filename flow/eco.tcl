@@ -628,10 +628,11 @@ foreach entry $eco_entry_moves {
 }
 
 # the two flops, each of its bit 3 neighbour's master and reset
-# a new register of the neighbour's kind, named as synthesis names it
-proc add_flop {name neighbour pins {strength ""}} {
+# a new register of the neighbour's kind, named as synthesis names the register that named_as gives
+proc add_flop {name neighbour pins {strength ""} {named_as ""}} {
   set old [register_named $neighbour]
-  regexp {\$.*$} [$old getName] kind
+  if {$named_as eq ""} { set named_as $neighbour }
+  regexp {\$.*$} [[register_named $named_as] getName] kind
   set name $name$kind
   set reset [$old findITerm RESET_B]
   if {$reset ne "NULL"} { lappend pins RESET_B [[$reset getNet] getName] }
@@ -665,8 +666,10 @@ add_cell eco_shadow_d sky130_fd_sc_hd__mux2_1 [list A0 $shadow A1 [register_outp
 add_flop $shadow u_ring.cfg_shadow\[3\] [list D eco_shadow_d Q $shadow]
 add_cell eco_enable_d sky130_fd_sc_hd__mux2_4 [list A0 $enable A1 $shadow S [[net_named u_cfg.take] getName] \
   X eco_enable_d]
-# the enable drives the decode's new gates, so it is a strong flop placed beside them
-set beside([add_flop $enable u_cfg.cfg\[3\] [list D eco_enable_d Q $enable] 4]) $header_gate
+# The enable drives the decode's new gates, so it is a strong flop placed beside them. The register's
+# own bits are enable flops without a reset, which no spare is, so the bit takes the master and the
+# tied-off reset of the mark synchronizer's last stage, and its mux gives the enable.
+set beside([add_flop $enable u_cfg.u_mark_sync.q [list D eco_enable_d Q $enable] 4 u_cfg.cfg\[3\]]) $header_gate
 
 # capture of segment bit 4 reads the shadow; the base's D is 0 in a capture
 set segment [[register_named u_ring.segment\[4\]] findITerm D]
