@@ -392,6 +392,16 @@ repair_routed_timing -setup_margin $crosstalk_setup_margin(routed) -hold_margin 
 timing_line "repaired"
 reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_closure_repair_drc.rpt]
 repair_routed_critical_slews closure $repair_congestion [file join $reports 5_closure_repair_drc.rpt]
+
+# The critical nets' slew repair lengthens the paths that it buffers, and the ends whose setup uncertainty
+# the coupling raised have no slack to spare: on release 1.4.1's first build it took the run decoder's end
+# broadcast into row group 5 from 1.70 to 0.41 ns at ss, and the crosstalk-delay check then missed by
+# 0.68 ns. Setup is repaired once more on the routed wires, and the repair's nets are routed again.
+set before_repair [design_state]
+repair_routed_timing -setup_margin $crosstalk_setup_margin(routed) -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules] \
+  -design_args {-slew_margin 10 -cap_margin 10}
+timing_line "repaired after slews"
+reroute_repair_overflow $repair_congestion [changed_nets $before_repair] [file join $reports 5_closure_repair_drc.rpt]
 reroute_loops $repair_congestion [file join $reports 5_closure_repair_drc.rpt]
 
 filler_placement $fillers
