@@ -158,6 +158,7 @@ set split_nets {}
 set history {}
 file delete {*}[glob -nocomplain [file join $reports 5_antenna_round*_congestion.rpt]]
 
+set diode_nets [dict create]
 for {set round 0} {1} {incr round} {
   set faults [open_check $round]
   set nets [lsort -unique [lmap fault $faults { dict get $fault net }]]
@@ -182,20 +183,29 @@ for {set round 0} {1} {incr round} {
     set worst 0
     set worst_pin ""
     set net_faults {}
+    set pin_counts [dict create]
     foreach fault $faults {
       if {[dict get $fault net] ne $name} continue
       lappend net_faults $fault
       set count [diodes_needed [dict get $fault layer] [dict get $fault kind] [dict get $fault ratio] [dict get $fault required]]
       if {$count < 0} { set count inf }
+      set pin [dict get $fault pin]
+      if {![dict exists $pin_counts $pin] || $count > [dict get $pin_counts $pin]} { dict set pin_counts $pin $count }
       if {$worst_pin eq "" || $count > $worst} {
         set worst $count
-        set worst_pin [dict get $fault pin]
+        set worst_pin $pin
       }
     }
     set tied [expr {[driver_master $net] eq $tie_cell}]
-    if {$worst ne "inf" && $worst <= $antenna_max_diodes} {
-      lappend diodes $name $worst_pin $worst
-      puts "antenna: $name, $worst diodes beside $worst_pin"
+    # every failing pin of the net gets its diodes in the same round: a tie net to seven SRAM address pins
+    # took one pin a round and was still in violation after three. A net that diodes did not mend goes on
+    # to the next remedy, since a diode legalized away from an SRAM pin did not count for it.
+    if {$worst ne "inf" && $worst <= $antenna_max_diodes && ![dict exists $diode_nets $name]} {
+      dict set diode_nets $name 1
+      dict for {pin count} $pin_counts {
+        lappend diodes $name $pin $count
+        puts "antenna: $name, $count diodes beside $pin"
+      }
     } elseif {[$net getSigType] eq "CLOCK"} {
       error "antenna: clock net $name needs $worst diodes at $worst_pin; a buffer needs the clock report first"
     } elseif {$tied && $name ni $strip_nets} {

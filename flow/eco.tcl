@@ -647,18 +647,47 @@ proc add_flop {name neighbour pins {strength ""} {named_as ""}} {
 
 set flops {}
 set shadow u_ring.cfg_shadow\[4\]
-# the ring's command ports, through a buffer of their own beside each port's input buffer
+# The ring's command ports, through a buffer of their own. From the port's input buffer the command is
+# followed through every net whose one load is a buffer or an inverter, to the net that reaches the ring,
+# and the new buffer, or an inverter where the chain inverts, stands beside that net's loads. On release
+# 1.4.1's first base each port buffer drove only an inverter beside the port, whose output ran 760 um
+# north to the ring, and buffers added beside the port found their spares 365 and 572 um away and took
+# the input buffers to 135.7 fF against 81.5 fF.
 proc port_buffered {port} {
   set net [net_named $port]
+  set start ""
   foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {[buffer_master [$inst getMaster]]} {
-      set buffer [add_cell eco_$port sky130_fd_sc_hd__buf_2 [list A [[[$inst findITerm X] getNet] getName] X eco_$port]]
-      set ::beside($buffer) $inst
-      return eco_$port
-    }
+    if {[buffer_master [[$iterm getInst] getMaster]]} { set start [$iterm getInst] }
   }
-  error "eco: port $port has no input buffer"
+  if {$start eq ""} { error "eco: port $port has no input buffer" }
+  set net [[$start findITerm X] getNet]
+  set beside $start
+  set inverted 0
+  while {1} {
+    set loads [loads_of $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if {[buffer_master $master]} {
+      set output [$inst findITerm X]
+    } elseif {[regexp {__(inv|clkinv)_\d+$} [$master getName]]} {
+      set output [$inst findITerm Y]
+      set inverted [expr {!$inverted}]
+    } else {
+      break
+    }
+    set net [$output getNet]
+    set beside [[lindex [loads_of $net] 0] getInst]
+  }
+  if {$inverted} {
+    set cell [add_cell eco_$port sky130_fd_sc_hd__inv_2 [list A [$net getName] Y eco_$port]]
+  } else {
+    set cell [add_cell eco_$port sky130_fd_sc_hd__buf_2 [list A [$net getName] X eco_$port]]
+  }
+  set ::beside($cell) $beside
+  puts [format "eco: %s taken from %s beside %s%s" $port [$net getName] [$beside getName] \
+    [expr {$inverted ? ", through an inverter" : ""}]]
+  return eco_$port
 }
 set capture [port_buffered ring_capture]
 add_cell eco_update sky130_fd_sc_hd__and2b_1 [list A_N $capture B [port_buffered ring_update] X eco_update]
