@@ -493,13 +493,13 @@ Spare cells
 The base carries 551 spare cells in 31 clusters, each with a tie cell that holds the inputs of
 its free spares (Gizycko-BMD specification, section Spare cells). The spare flops stand in the
 scan chains and on the clock leaves of their clocks, and 22 of them on the core reset tree. On
-release 1.4's base the ECO revision uses 99 spares, three of them flops that take their
-registers' names, and leaves 452. ``make eco-check`` writes the spares used and left by type
+release 1.4.1's base the ECO revision uses 92 spares, two of them flops that take their
+registers' names, and leaves 459. ``make eco-check`` writes the spares used and left by type
 from the revision's final database to ``build/bmd_eco/reports/spares.rpt``. The table is that
-report from run record Release 9. The ECO stage chooses the spares on each base afresh, so
-another base can use others (release 1.3's used 96).
+report from run record Release 10. The ECO stage chooses the spares on each base afresh, so
+another base can use others (release 1.4's used 99).
 
-.. list-table:: Spare cells of the ECO revision by type, from its final database, run record Release 9
+.. list-table:: Spare cells of the ECO revision by type, from its final database, run record Release 10
    :header-rows: 1
    :widths: 40 30 30
 
@@ -519,20 +519,20 @@ another base can use others (release 1.3's used 96).
      - 3
      - 40
    * - and2b_2
-     - 31
-     - 33
+     - 28
+     - 36
    * - and4_2
      - 1
      - 2
    * - buf_4
-     - 6
-     - 30
+     - 5
+     - 31
    * - inv_2
-     - 4
-     - 54
+     - 3
+     - 55
    * - mux2_2
-     - 21
-     - 28
+     - 20
+     - 29
    * - mux2i_2
      - 6
      - 2
@@ -552,14 +552,14 @@ another base can use others (release 1.3's used 96).
      - 10
      - 24
    * - sdfrtp_1
-     - 3
-     - 27
+     - 2
+     - 28
    * - xor2_2
      - 0
      - 22
    * - total
-     - 99
-     - 452
+     - 92
+     - 459
 
 Status
 ======
