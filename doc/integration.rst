@@ -575,37 +575,43 @@ items in full and the known weaknesses of the block and its flow.
 Open items
 ==========
 
-Release 1.4 misses the glitch check on both levels (Gizycko-BMD specification, section Signal
+Release 1.4.1 misses the glitch check on both levels (Gizycko-BMD specification, section Signal
 integrity), and the miss stands in ``signoff/pending``. Four attempts at its cause (run records
 Crosstalk 2, Crosstalk 3 and Crosstalk 5) did not bring every receiving pin within 0.30 of the
-supply. Release 1.4 also misses its power target of 80.0 mW at tt by 0.2 mW (run record
-Release 9), which stands in ``signoff/pending`` as well.
+supply, and release 1.4.1's new run reads more than release 1.4 in every class. Release 1.4.1
+also misses release 1.4's power target of 80.0 mW at tt by 1.2 mW (81.2 mW, run record Release
+10; release 1.4 read 80.2 mW), which stands in ``signoff/pending`` as well.
 
 .. list-table:: Worst glitch by class at ff, held high, as a fraction of the supply (limit 0.30)
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 17 17 17 17 16
 
    * - Class
+     - Release 1.4.1, base / ECO (run record Release 10)
      - Release 1.4, base / ECO (run record Release 9)
      - Release 1.3, base / ECO (run record Release 8)
      - Release 1.2, base (run record Crosstalk 4)
      - Attempt 4, build 4d (run record Crosstalk 5)
    * - clock
+     - 0.346 / 0.346, on a clock tap's net
      - 0.334 / 0.334, on ring_clk's port net
      - 0.407 / 0.407, on a macro gap's clock net
      - 0.327, on a clock tap's net
      - 0.300, on a clock branch
    * - reset
+     - 0.504 / 0.503, on a reset leaf
      - 0.402 / 0.402, on a reset leaf
      - 0.469 / 0.469, on a reset leaf
      - 0.411, on a reset leaf
      - 0.334, on the reset tree's feed
    * - test
+     - 0.731 / 0.731, on the scan enable's tree
      - 0.618 / 0.618, on the scan enable's tree
      - 0.771 / 0.771, on the scan enable's tree
      - 0.651, on the scan enable's tree
      - 0.347, on scan_en's port net
    * - victim pins over their limits
+     - 2,949 of 91,296 / 2,972 of 91,308
      - 1,862 of 86,367 / 1,857 of 86,367
      - 2,010 of 91,392 / 2,040 of 91,398
      - 1,879 of 88,359
@@ -649,22 +655,28 @@ None of these fails a check.
 * The crosstalk-delay check grounds each coupling capacitor at twice and at no value, as
   specified, which is not a bound: a strong aggressor switching against the victim moved it by
   2.5 to 2.9 times the coupling's charge in the review's runs (Gizycko-BMD design review, row
-  X5). Timed with the coupling at three times its value (``make si-factor3``), 17 of release
-  1.4's 20 worst setup paths at ss go negative on the base and all 20 on the ECO revision, the
-  worst at -2.235 ns with switching windows (-2.234 ns on the ECO revision; release 1.3 read
-  -1.807 ns), while hold at ff reads +0.006 ns in func and -0.000 ns in shift on the base and
-  +0.005 and -0.002 ns on the ECO revision with switching windows (release 1.3: +0.055 and
-  +0.000 ns). Release 1.4 pads hold to 0.10 ns with the coupling at twice its value, so the
-  third share of coupling meets no margin.
+  X5). Timed with the coupling at three times its value (``make si-factor3``), all 20 of release
+  1.4.1's worst setup paths at ss go negative on the base, the worst at -2.657 ns with switching
+  windows (release 1.4 read -2.235 ns with 17 of 20 negative, release 1.3 -1.807 ns), while hold
+  at ff reads -0.030 ns in func and -0.034 ns in shift with switching windows (release 1.4:
+  +0.006 and -0.000 ns). The ECO revision was not timed so in this release. Release 1.4.1 pads
+  hold to 0.10 ns with the coupling at twice its value, so the third share of coupling meets no
+  margin.
 * The timer reads a SPEF that ends exactly after a net's last line with a warning only, so the
   crosstalk checks would run on parasitics that lack the nets after that point. Sign-off's own
   parasitics check reads the same files complete.
 * The characterization covers every size of each kind that a victim net holds today. A clock
   gate without scan (dlclkp), or a flop other than sdfrtp driving a reset net, has no row and
   stops the glitch check with a clear message.
-* The crosstalk measures still cost cells and power against release 1.2: 336,974 um2 against
-  323,864 um2 and 80.2 against 79.6 mW at tt, mostly in the setup repairs' buffers on the
-  critical paths (run record Release 9).
+* The crosstalk measures still cost cells and power against release 1.2: 341,445 um2 against
+  323,864 um2 and 81.2 against 79.6 mW at tt, mostly in the setup repairs' buffers on the
+  critical paths (run record Release 9), and release 1.4.1's run adds 9 % of wire against
+  release 1.4 (run record Release 10).
+* The layout moves by far more than its netlist: release 1.4.1's netlist differs from release
+  1.4's by 189 cells, and its run failed in turn the crosstalk-delay check, the ECO's electrical
+  check and, with the ring held beside its ports, the crosstalk-delay check on another path, each
+  mended at its cause (run record Release 10). Any change that places and routes the base again
+  must expect the same.
 * The closure stage's hold repair takes each padded end's raise from the router's own timing at
   ff, which extracts with the maximum RC rules, against the table's minimum RC. An end whose
   own path changes in the closure stage after the table was made is not padded again.

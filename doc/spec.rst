@@ -9,7 +9,7 @@ valid/ready link on the west edge, and finished rows leave as 64-bit valid/ready
 the east edge towards the row drivers. A daisy-chained register ring holds the
 configuration and reads the counters.
 
-The block is one flat sky130hd block of about 26,600 standard cells (logic_cells of the
+The block is one flat sky130hd block of about 26,700 standard cells (logic_cells of the
 synthesized netlist) and six sky130_sram_2kbyte_1rw1r_32x512_8 macros of 512 words of
 32 bits. It runs on ``clk`` at 75 MHz. The ring runs on ``ring_clk`` at 20 MHz,
 asynchronous to ``clk``. What is seen at the ports and in the ring is specified in the
@@ -931,7 +931,7 @@ stands in every unit of the channel. Every spare gate has drive 2 (the buffers d
 every spare flop is an sdfrtp_1, the type of the design's flops with a reset. Two percent of
 the cell count is the usual reserve for a block that expects later changes. With the west
 end's clusters sized for the pending ECO, the reserve of 22 clusters brings the total to 551
-cells, 2.1% of the 26,558 synthesized cells. After the pending ECO the west end keeps room for
+cells, 2.1% of the 26,747 synthesized cells. After the pending ECO the west end keeps room for
 small changes of the general types but for at most one more change of the pending ECO's
 profile (16 and2b, 14 mux2 and one mux2i left there), and the reserve clusters further east
 hold general types only. The spare report of the ECO revision gives what is left by type.

@@ -104,3 +104,14 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-25,release-9 build 14g with lower setup margins,synthesis of 8055eae with the groups in place,26558,6_final,1.977,0.000,0.101,0,0,344187,45
 2026-12-25,release-9 build 14h with hold padded from the repair's own timing (release 1.4 flow),synthesis of 8055eae with the groups in place,26558,6_final,1.673,0.000,0.102,0,0,347455,45
 2026-12-25,release-9 build 14i with the critical set within 3.0 ns,synthesis of 8055eae with the groups in place,26558,6_final,1.635,0.000,0.100,0,0,345423,45
+2026-12-26,release-10 build 141a (commit a2c0933),synthesis of a2c0933 with the groups in place,26747,5_closure stopped on 2 gcell edges that repair nets cross,1.697,0.000,0.051,2 gcell edges,0,not read,45
+2026-12-26,release-10 build 141b with a clean detailed route accepted over a full edge,synthesis of a2c0933 with the groups in place,26747,6_final with 1 wiring fault (a loop),1.689,0.000,0.130,0,1 loop,not read,45
+2026-12-26,release-10 build 141c with the nets of cells within 5 um of a loop rerouted,synthesis of a2c0933 with the groups in place,26747,5_closure stopped on 8 gcell edges,not read,not read,not read,8 gcell edges,not read,not read,45
+2026-12-26,release-10 build 141d with the nets of the cells under a loop rerouted (crosstalk delay missed by 0.684 ns),synthesis of a2c0933 with the groups in place,26747,6_final,1.689,0.000,0.130,0,0,341417,45
+2026-12-26,release-10 build 141d ECO stopped (no spare of the configuration register's flop),build 141d,26747,eco stopped,not read,not read,not read,not read,not read,not read,45
+2026-12-26,release-10 build 141e ECO with cfg[4] on a tied-reset spare flop,build 141d,26747,eco 6_final,1.516,0.000,0.130,0,0,not read,45
+2026-12-26,release-10 build 141f with setup repaired again after the slew repair (crosstalk delay passes),synthesis of a2c0933 with the groups in place,26747,6_final,1.688,0.000,0.130,0,0,not read,45
+2026-12-26,release-10 build 141f-1 ECO (electrical check failed on the ring ports' input buffers),build 141f,26747,eco 6_final,1.521,0.000,0.130,0,0,not read,45
+2026-12-26,release-10 build 141g with the ring held in the west column (antenna stopped on a tie net; crosstalk delay missed by 0.548 ns once mended; dropped),synthesis of a2c0933 with the groups in place,26747,6_final,1.568,0.000,0.133,0,0,not read,45
+2026-12-26,release-10 build 141f-2 ECO with the ring commands taken where they reach the ring,build 141f,26747,eco 6_final,1.577,0.000,0.130,0,0,not read,45
+2026-12-26,release-10 clean make signoff of 39e86a9 (release 1.4.1; DEFs equal to builds 141f and 141f-2),synthesis of a2c0933 with the groups in place,26747,6_final,1.688,0.000,0.130,0,0,341445,45
