@@ -1,10 +1,20 @@
 TOP := bmd
+# speed grade: 75 has clk at 13.333 ns, 80 at 12.5 ns, in the same outline and pins; each grade has
+# its own constraints, levels and build folders (bmd and bmd_eco, bmd80 and bmd80_eco)
+GRADE ?= 75
+GRADES := 75 80
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE): the block has the grades $(GRADES))
+endif
+export BMD_GRADE := $(GRADE)
+NAME := $(TOP)$(filter-out 75,$(GRADE))
+CLK_PERIOD := $(if $(filter 75,$(GRADE)),13.333,12.5)
 # the base carries spare cells and the ECO revision is made in metal on them; SPARES=0 builds the base
 # without spares and the ECO revision with new cells, as release 1.1, in folders of their own
 SPARES ?= 1
 export BMD_SPARES := $(SPARES)
 VARIANT := $(if $(filter 1,$(SPARES)),,_nospares)
-BUILD := build/$(TOP)$(VARIANT)
+BUILD := build/$(NAME)$(VARIANT)
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 
@@ -21,25 +31,25 @@ SRAM_LEF := $(VIEWS)/$(SRAM).lef
 CELL_LEF := $(VIEWS)/sky130_fd_sc_hd.lef
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := constraints/bmd_func.sdc constraints/bmd_shift.sdc
+SDC := constraints/$(NAME)_func.sdc constraints/$(NAME)_shift.sdc
 SETTINGS := flow/settings.tcl
 
-# hand-off views of the final layout of one level: make handoff LEVEL=$(TOP)_eco for the ECO revision
-LEVEL ?= $(TOP)
-LEVEL_BUILD := $(if $(filter $(TOP),$(LEVEL)),$(BUILD),build/$(TOP)$(VARIANT)_eco)
+# hand-off views of the final layout of one level: make handoff LEVEL=$(NAME)_eco for the ECO revision
+LEVEL ?= $(NAME)
+LEVEL_BUILD := $(if $(filter $(NAME),$(LEVEL)),$(BUILD),build/$(NAME)$(VARIANT)_eco)
 HANDOFF := $(LEVEL_BUILD)/handoff
 CORNERS := ss tt ff
 MODES := func shift
 
 # the functional ECO's copy of the tree with the patches of eco/ applied, and its layout
-ECO_BUILD := build/$(TOP)$(VARIANT)_eco
+ECO_BUILD := build/$(NAME)$(VARIANT)_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_TREE := rtl tb model tests doc constraints design.json
 COUPLING := $(BUILD)/coupling
 
-.PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture doc-pictures area-table signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route closure antenna antenna-check final gds views handoff handoff-check level-database views-handoff equiv picture doc-pictures area-table signoff-early signoff signoff-grade ci clean FORCE
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-equiv eco-check eco-signoff
 .PHONY: eco-bench eco-bench-compiled eco-bench-four-state
 .DELETE_ON_ERROR:
@@ -141,7 +151,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v) \
 HANDOFF_SCRIPTS := $(addprefix flow/handoff_,abstract.tcl parasitics.tcl timing.tcl sdc.tcl)
 
 # the ECO level's layout is built by its own targets, so its hand-off first stops on a missing database
-ifneq ($(LEVEL),$(TOP))
+ifneq ($(LEVEL),$(NAME))
 handoff handoff-check: level-database
 endif
 
@@ -197,7 +207,7 @@ doc-pictures: $(BUILD)/6_final.def $(BUILD)/2_place.def flow/picture.tcl
 
 # placed cells and cell area by kind and by the stage that inserted them, side by side for several final layouts:
 # make area-table AREA_RELEASES="1.2=DIR 1.3=DIR"
-AREA_RELEASES ?= $(TOP)=$(BUILD)
+AREA_RELEASES ?= $(NAME)=$(BUILD)
 AREA_TABLE ?= build/area_table.rst
 
 area-table: $(CELL_LEF) $(SRAM_LEF) flow/area_table.py
@@ -206,7 +216,7 @@ area-table: $(CELL_LEF) $(SRAM_LEF) flow/area_table.py
 
 # the specification's constraints and taps on the placed design
 signoff-early: $(BUILD)/2_place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/2_place.def
+	signoff run signoff/$(NAME).toml --early $(BUILD)/2_place.def
 
 # gate-level checks on a netlist of the layout; one in the build folder is first written from its stage
 CHECK_NETLIST ?= $(BUILD)/2_place.v
@@ -224,14 +234,35 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 # sign-off of both levels: the base from the RTL to GDS and the ECO revision on the base's database, each with its
 # equivalence, hand-off views, sign-off command and own checks; one line a step, each logged to
 # build/bmd/logs/signoff-LEVEL-STEP.log, and one count over both levels
-SIGNOFF_ECO := $(TOP)_eco
+SIGNOFF_ECO := $(NAME)_eco
 SIGNOFF_ECO_BUILD := $(ECO_BUILD)
-SIGNOFF_STEPS := $(addprefix $(TOP):,layout equiv views final-report clock-report reset-report run si-glitch si-delay floorplan-check scan-check xcheck) \
-	$(addprefix $(SIGNOFF_ECO):,layout equiv views clock-report reset-report run si-glitch si-delay frozen-check scan-check xcheck)
+SIGNOFF_STEPS := $(addprefix $(NAME):,layout equiv views pins final-report clock-report reset-report run si-glitch si-delay floorplan-check scan-check xcheck) \
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views pins clock-report reset-report run si-glitch si-delay frozen-check scan-check xcheck) \
+	$(if $(filter 75,$(GRADE)),$(NAME):released)
+
+# both grades side by side, each in a make of its own with its own log, and one count over all levels;
+# make signoff SIGNOFF_GRADES=80 signs off one grade
+SIGNOFF_GRADES ?= $(GRADES)
+
+signoff:
+	@mkdir -p build; pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/signoff-grade-$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	passed=0; failed=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+		echo "== grade $$grade"; cat build/signoff-grade-$$grade.log; \
+		count=$$(tail -n 1 build/signoff-grade-$$grade.log | sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p'); \
+		if [ -z "$$count" ]; then echo "grade $$grade: FAIL, no count in build/signoff-grade-$$grade.log"; failed=$$((failed + 1)); continue; fi; \
+		passed=$$((passed + $${count% *})); failed=$$((failed + $${count#* })); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$((failed > 0))
 
 # a step after a failed layout is not run, because its prerequisites would start the failed stage again;
 # the ECO is made on the base's database, so a failed base layout stops both levels
-signoff:
+signoff-grade:
 	@mkdir -p $(BUILD)/logs; passed=0; failed=0; blocked=""; \
 	for pair in $(SIGNOFF_STEPS); do \
 		level=$${pair%%:*}; step=$${pair#*:}; target=signoff-$$level-$$step; log=$(BUILD)/logs/$$target.log; \
@@ -242,7 +273,7 @@ signoff:
 		else \
 			failed=$$((failed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: |glitch check: |crosstalk delay: )' $$log | tail -n 1); \
 			echo "$$target: FAIL$${verdict:+ ($$verdict)}, see $$log"; \
-			if [ $$step = layout ]; then blocked="$$blocked $$level"; [ $$level = $(TOP) ] && blocked="$$blocked $(SIGNOFF_ECO)"; fi; \
+			if [ $$step = layout ]; then blocked="$$blocked $$level"; [ $$level = $(NAME) ] && blocked="$$blocked $(SIGNOFF_ECO)"; fi; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -251,41 +282,51 @@ signoff:
 .PHONY: $(foreach pair,$(SIGNOFF_STEPS),signoff-$(subst :,-,$(pair)))
 
 # base level
-signoff-$(TOP)-layout: gds
+signoff-$(NAME)-layout: gds
 
 # the routed netlist against the rtl; no answer from the checker is a failure
-signoff-$(TOP)-equiv: $(BUILD)/6_final.v
+signoff-$(NAME)-equiv: $(BUILD)/6_final.v
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(BUILD)/6_final.v
 
-signoff-$(TOP)-views:
-	$(MAKE) --no-print-directory handoff-check LEVEL=$(TOP)
+signoff-$(NAME)-views:
+	$(MAKE) --no-print-directory handoff-check LEVEL=$(NAME)
 
-signoff-$(TOP)-final-report: $(BUILD)/reports/6_final.pass
+signoff-$(NAME)-final-report: $(BUILD)/reports/6_final.pass
 
-signoff-$(TOP)-clock-report: $(BUILD)/reports/clock_6_final.pass
+signoff-$(NAME)-clock-report: $(BUILD)/reports/clock_6_final.pass
 
-signoff-$(TOP)-reset-report: $(BUILD)/reports/reset_6_final.pass
+signoff-$(NAME)-reset-report: $(BUILD)/reports/reset_6_final.pass
 
 # sign-off feeds the supplies at both ends of the met5 straps of the final layout
-signoff/$(TOP)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
+signoff/$(NAME)_power.toml: $(BUILD)/6_final.def flow/power_sources.py
 	python3 flow/power_sources.py $< > $@.next
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 # the configuration names the files of build/bmd
-signoff-$(TOP)-run: signoff/$(TOP)_power.toml
-	@test "$(BUILD)" = build/$(TOP) || { echo "signoff/$(TOP).toml judges build/$(TOP), not $(BUILD)"; exit 1; }
-	signoff run signoff/$(TOP).toml
+signoff-$(NAME)-run: signoff/$(NAME)_power.toml
+	@test "$(BUILD)" = build/$(NAME) || { echo "signoff/$(NAME).toml judges build/$(NAME), not $(BUILD)"; exit 1; }
+	signoff run signoff/$(NAME).toml
 
 # crosstalk glitch and delay bounds of the final layout on the parasitics of sign-off's last run
-signoff-$(TOP)-si-glitch signoff-$(TOP)-si-delay: signoff-$(TOP)-si-%:
-	$(SI_CHECK) $* $(BUILD) build/signoff/$(TOP)/parasitics $(BUILD)/si/$*
+signoff-$(NAME)-si-glitch signoff-$(NAME)-si-delay: signoff-$(NAME)-si-%:
+	$(SI_CHECK) $* $(BUILD) build/signoff/$(NAME)/parasitics $(BUILD)/si/$*
 
-signoff-$(TOP)-floorplan-check: ci-floorplan-check
+signoff-$(NAME)-floorplan-check: ci-floorplan-check
 
-signoff-$(TOP)-scan-check:
+# the abstract's outline and pins equal to release 1.4.1's, so that the data chip takes either grade in one place
+PIN_TABLE := signoff/$(TOP)_pins.tsv
+
+signoff-$(NAME)-pins:
+	python3 flow/lef_pins.py --lef $(BUILD)/handoff/$(TOP).lef --against $(PIN_TABLE)
+
+# the 75 MHz grade's final layouts byte for byte those of release 1.4.1
+signoff-$(NAME)-released:
+	sha256sum -c signoff/$(TOP)_released.sha256
+
+signoff-$(NAME)-scan-check:
 	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(BUILD)/6_final.v
 
-signoff-$(TOP)-xcheck:
+signoff-$(NAME)-xcheck:
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(BUILD)/6_final.v
 
 # ECO level: its layout (build/bmd_eco/6_final.odb, .def, .gds) and its equivalence come from the ECO targets
@@ -317,7 +358,7 @@ signoff-$(SIGNOFF_ECO)-si-glitch signoff-$(SIGNOFF_ECO)-si-delay: signoff-$(SIGN
 # measurement of the bound's limit and not a check; sign-off's parasitics lie beside the level's folder
 .PHONY: si-factor3 eco-si-factor3
 si-factor3:
-	SI_FACTOR=3 $(SI_CHECK) factor $(BUILD) $(dir $(BUILD))signoff/$(TOP)/parasitics $(BUILD)/si/factor3
+	SI_FACTOR=3 $(SI_CHECK) factor $(BUILD) $(dir $(BUILD))signoff/$(NAME)/parasitics $(BUILD)/si/factor3
 
 eco-si-factor3:
 	SI_FACTOR=3 $(SI_CHECK) factor $(SIGNOFF_ECO_BUILD) $(dir $(SIGNOFF_ECO_BUILD))signoff/$(SIGNOFF_ECO)/parasitics \
@@ -329,12 +370,15 @@ SI_NETS = python3 flow/si/worst_nets.py --def $(1)/6_final.def --spef build/sign
 
 .PHONY: si-nets eco-si-nets
 si-nets:
-	$(call SI_NETS,$(BUILD),$(TOP))
+	$(call SI_NETS,$(BUILD),$(NAME))
 
 eco-si-nets:
 	$(call SI_NETS,$(SIGNOFF_ECO_BUILD),$(SIGNOFF_ECO))
 
 # what the sign-off command's frozen table cannot see: the macros unmoved and exactly three flops added
+signoff-$(SIGNOFF_ECO)-pins:
+	python3 flow/lef_pins.py --lef $(SIGNOFF_ECO_BUILD)/handoff/$(TOP).lef --against $(PIN_TABLE)
+
 signoff-$(SIGNOFF_ECO)-frozen-check:
 	$(MAKE) --no-print-directory eco-check
 
@@ -392,11 +436,11 @@ ifeq ($(SPARES),1)
 endif
 
 eco-signoff: $(ECO_BUILD)/6_final.def eco-equiv eco-check
-	signoff run signoff/$(TOP)_eco.toml
+	signoff run signoff/$(NAME)_eco.toml
 endif
 
 # the ECO bench: every run of eco/design.json in both simulators, from the patched copy's root
-ECO_DESIGN := eco/design.json
+ECO_DESIGN := eco/design$(filter-out 75,$(GRADE)).json
 ECO_BENCH := $(abspath $(ECO_BUILD))/bench
 SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
 
@@ -414,7 +458,7 @@ eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
 	while read -r run; do \
 		name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
 		log=$(ECO_BENCH)/logs/$$(echo "$$name" | tr '=,' '__').log; \
-		$(call SIM_BENCH,$(ECO_BENCH)/files.f,bmd_tb,$$run +cases=tests/cases +period_ns=13.333) > $$log 2>&1; \
+		$(call SIM_BENCH,$(ECO_BENCH)/files.f,bmd_tb,$$run +cases=tests/cases +period_ns=$(CLK_PERIOD)) > $$log 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR' $$log; then \
 			passed=$$((passed + 1)); echo "PASS $$name"; \
@@ -443,7 +487,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-sources:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage
 
 # the configuration crossing with one bit's path at its bound, swept across a STRIPE edge
 crossing ci-crossing:

@@ -15,11 +15,20 @@ set netlist [file join $build synth $design.v]
 if {[info exists ::env(BMD_NETLIST)]} {
   set netlist [file normalize $::env(BMD_NETLIST)]
 }
-set func_sdc [file join $root constraints ${design}_func.sdc]
+# speed grade: 75 (clk at 13.333 ns, constraints bmd_*.sdc) or 80 (clk at 12.5 ns, constraints bmd80_*.sdc)
+set grade 75
+if {[info exists ::env(BMD_GRADE)]} {
+  set grade $::env(BMD_GRADE)
+}
+if {$grade ni {75 80}} {
+  error "BMD_GRADE is $grade: the block has the grades 75 and 80"
+}
+set grade_name [expr {$grade eq "75" ? $design : "$design$grade"}]
+set func_sdc [file join $root constraints ${grade_name}_func.sdc]
 if {[info exists ::env(BMD_SDC)]} {
   set func_sdc [file normalize $::env(BMD_SDC)]
 }
-set shift_sdc [file join $root constraints ${design}_shift.sdc]
+set shift_sdc [file join $root constraints ${grade_name}_shift.sdc]
 set threads 4
 
 # kit views

@@ -14,6 +14,10 @@ root=$(cd "$here/../.." && pwd)
 : "${PNR:?PNR names the router}"
 python=${PYTHON:-python3}
 factor=${SI_FACTOR:-2}
+# the speed grade's functional constraints (BMD_GRADE 75 or 80), which the timer sessions take from the settings
+grade=${BMD_GRADE:-75}
+func_sdc=constraints/bmd_func.sdc
+[ "$grade" = 75 ] || func_sdc=constraints/bmd${grade}_func.sdc
 declare -A spef=([ss]=ss_100C_1v60 [tt]=tt_025C_1v80 [ff]=ff_n40C_1v95)
 # delay: setup and hold at the slow and the fast corner in both modes
 checks="setup:func:ss hold:func:ff setup:shift:ss hold:shift:ff hold:func:ss hold:shift:ss setup:func:ff setup:shift:ff"
@@ -73,7 +77,7 @@ if [ "$check" = glitch ]; then
     for mode in func shift free; do args+=(--slews "$corner=$out/slews_${mode}_$corner.tsv"); done
   done
   $python flow/si/glitch.py "${args[@]}" --hold flow/si/hold.tsv --limits flow/si/limits.tsv --transfer flow/si/transfer.tsv \
-    --sdc constraints/bmd_func.sdc --report "$out/glitch.rpt" --level-name "$(basename "$build")" --cases "$out/cases.json" --nets "$out/nets.tsv"
+    --sdc "$func_sdc" --report "$out/glitch.rpt" --level-name "$(basename "$build")" --cases "$out/cases.json" --nets "$out/nets.tsv"
   status=$?
   [ $status -eq 2 ] && exit 2
 
