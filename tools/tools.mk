@@ -12,7 +12,7 @@ EXTRACT := openroad -no_init -no_splash -threads $(THREADS) -exit
 SI_CHECK := PNR="laypnr -no_init -no_splash -threads 2 -exit" flow/si/check.sh
 
 # synthesis
-SYNTH_SDC := constraints/bmd_func.sdc
+SYNTH_SDC := constraints/$(NAME)_func.sdc
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages $(BUILD)/synth/hints
