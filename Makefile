@@ -206,8 +206,8 @@ doc-pictures: $(BUILD)/6_final.def $(BUILD)/2_place.def flow/picture.tcl
 		openroad -no_init -no_splash -exit flow/picture.tcl >> $(BUILD)/logs/doc_picture.log 2>&1 || { tail $(BUILD)/logs/doc_picture.log; exit 1; }
 
 # placed cells and cell area by kind and by the stage that inserted them, side by side for several final layouts:
-# make area-table AREA_RELEASES="1.2=DIR 1.3=DIR"
-AREA_RELEASES ?= $(NAME)=$(BUILD)
+# make area-table AREA_RELEASES="1.2=DIR@COMMIT 1.3=DIR@COMMIT"
+AREA_RELEASES ?= $(NAME)=$(BUILD)@$(shell git rev-parse --short HEAD)
 AREA_TABLE ?= build/area_table.rst
 
 area-table: $(CELL_LEF) $(SRAM_LEF) flow/area_table.py
@@ -491,7 +491,7 @@ ci-sources:
 
 # the configuration crossing with one bit's path at its bound, swept across a STRIPE edge
 crossing ci-crossing:
-	BMD_CROSSING_BUILD=build/crossing tests/crossing/run.sh
+	BMD_CROSSING_BUILD=build/crossing$(filter-out 75,$(GRADE)) BMD_CROSSING_PERIOD_NS=$(CLK_PERIOD) tests/crossing/run.sh
 
 # the crosstalk tools on small nets with known answers and on bad inputs
 ci-si-tools:

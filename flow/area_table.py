@@ -271,19 +271,24 @@ def figures(values, resized=False):
 def main():
     parser = argparse.ArgumentParser(description='placed cells and cell area by kind and by stage of insertion')
     parser.add_argument('--lef', action='append', required=True, help='cell or macro LEF, repeated for each')
-    parser.add_argument('--release', action='append', required=True, metavar='NAME=DIR', help='build folder of a release')
+    parser.add_argument('--release', action='append', required=True, metavar='NAME=DIR@COMMIT',
+                        help='build folder of a release and the commit that it was built from')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     areas, outputs, blocks = read_lefs(args.lef)
     releases = []
     for release in args.release:
-        name, _, folder = release.partition('=')
-        if not name or not folder:
-            fail('--release %s is not NAME=DIR' % release)
+        name, _, place = release.partition('=')
+        folder, _, commit = place.rpartition('@')
+        if not name or not folder or not commit:
+            fail('--release %s is not NAME=DIR@COMMIT' % release)
         if not os.path.isdir(folder):
             fail('no folder %s' % folder)
-        releases.append((name, folder) + tally(folder, areas, outputs, blocks))
+        # the build folder as the checkout names it, whatever machine path it had
+        level = os.path.basename(os.path.normpath(folder))
+        source = 'build/%s/6_final.def of commit %s' % (level, commit)
+        releases.append((name, source) + tally(folder, areas, outputs, blocks))
 
     header = ['Kind', 'Stage']
     for name, *_ in releases:
@@ -323,7 +328,7 @@ def main():
         'final base layout of each release:',
         '',
     ]
-    text += ['- release %s, %s' % (name, os.path.join(folder, '6_final.def')) for name, folder, _, _ in releases]
+    text += ['- release %s, %s' % (name, source) for name, source, _, _ in releases]
     text += [
         '',
         'A cell is counted in the stage whose netlist or DEF first holds its name. A synthesized cell is counted',

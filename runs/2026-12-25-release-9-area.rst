@@ -4,9 +4,9 @@ Cell area by kind and stage
 Written by flow/area_table.py (make area-table) from the placed cells and their area in um2 on the
 final base layout of each release:
 
-- release 1.2, /var/cache/gizycko-bmd/r12-build/bmd/6_final.def
-- release 1.3, /var/cache/gizycko-bmd/clean-r13e-build/bmd/6_final.def
-- release 1.4, /var/cache/gizycko-bmd/clean-r14-build/bmd/6_final.def
+- release 1.2, build/bmd/6_final.def of commit 6221cb6
+- release 1.3, build/bmd/6_final.def of commit f9d1b03
+- release 1.4, build/bmd/6_final.def of commit 3491743
 
 A cell is counted in the stage whose netlist or DEF first holds its name. A synthesized cell is counted
 at its synthesized size, and the area that a later master added over that size is given in its own row

@@ -6,8 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 build=${BMD_CROSSING_BUILD:-build/crossing}
-delay_ns=${BMD_CROSSING_DELAY_NS:-13.333}
-period_ns=13.333
+period_ns=${BMD_CROSSING_PERIOD_NS:-13.333}
+delay_ns=${BMD_CROSSING_DELAY_NS:-$period_ns}
 cases=${BMD_TB_CASES:-tests/cases}
 
 runs=(
