@@ -470,7 +470,8 @@ eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
 	test $$failed -eq 0 && test $$passed -gt 0
 
 # continuous integration: every step runs, and any failure fails the whole
-CI_STEPS := model sources crossing si-tools synth place placed-check equiv early floorplan-check
+CI_STEPS := model sources crossing si-tools synth place placed-check equiv early floorplan-check \
+	grade80-sources grade80-crossing grade80-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -509,6 +510,16 @@ ci-placed-check: $(BUILD)/2_place.def $(SRAM_LEF)
 ci-equiv: equiv
 
 ci-early: signoff-early
+
+# the 80 MHz grade: its bench at 12.5 ns, its crossing sweep, and its constraints on its own placed layout
+ci-grade80-sources:
+	signoff run signoff/$(TOP)80.toml --only lock,design,bench
+
+ci-grade80-crossing:
+	$(MAKE) --no-print-directory crossing GRADE=80
+
+ci-grade80-early:
+	$(MAKE) --no-print-directory signoff-early GRADE=80
 
 ci-floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def $(SRAM_LEF) $(CELL_LEF)
 	BMD_BUILD=$(BUILD) python3 flow/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/2_place.def
