@@ -252,3 +252,25 @@ si-attribution:
 			$(PNR) -log $(LEVEL_BUILD)/si/attribution/$${check}_$${mode}_$$corner.log flow/si/attribution.tcl > /dev/null || exit 1; \
 	done
 	python3 flow/si/attribution.py --dir $(LEVEL_BUILD)/si/attribution --report $(LEVEL_BUILD)/si/attribution.txt
+
+# a final layout timed at this grade's clk period on sign-off's parasitics of its level, with the crosstalk-delay
+# check, by start and end unit: make grade-paths GRADE=80 PATHS_BUILD=build/bmd times release 1.4.1's base at 12.5 ns
+PATHS_BUILD ?= $(BUILD)
+PATHS_PARASITICS ?= build/signoff/$(notdir $(PATHS_BUILD))/parasitics
+PATHS_OUT ?= $(PATHS_BUILD)/grade$(GRADE)
+PATHS_SESSION = BMD_BUILD=$(PATHS_BUILD) BMD_MODE=$(1) BMD_CORNER=$(2) BMD_GRADE_TASKS="$(3)" BMD_GRADE_OUT=$(PATHS_OUT)/timing \
+	BMD_GRADE_SPEF=$(PATHS_PARASITICS)/$(4).spef $(PNR) -log $(PATHS_OUT)/timing/$(1)_$(2).log flow/grade_paths.tcl > /dev/null
+
+.PHONY: grade-paths
+grade-paths:
+	rm -rf $(PATHS_OUT)
+	mkdir -p $(PATHS_OUT)/timing
+	$(SI_CHECK) delay $(PATHS_BUILD) $(PATHS_PARASITICS) $(PATHS_OUT)/si_delay > $(PATHS_OUT)/si_delay.log 2>&1; \
+		status=$$?; tail -n 1 $(PATHS_OUT)/si_delay.log; test $$status -le 1
+	$(call PATHS_SESSION,func,ss,plain ready paths,ss_100C_1v60) & pids="$$!"; \
+	$(call PATHS_SESSION,func,ff,plain ready,ff_n40C_1v95) & pids="$$pids $$!"; \
+	$(call PATHS_SESSION,shift,ss,plain,ss_100C_1v60) & pids="$$pids $$!"; \
+	$(call PATHS_SESSION,shift,ff,plain,ff_n40C_1v95) & pids="$$pids $$!"; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
+	python3 flow/grade_paths.py --timing $(PATHS_OUT)/timing --si $(PATHS_OUT)/si_delay/delay.rpt --period $(CLK_PERIOD) \
+		--report $(PATHS_OUT)/report.txt
