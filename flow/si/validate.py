@@ -59,6 +59,7 @@ def driver_inputs(cell, pin, level):
 
 
 GRID_S = 1e-13
+RETRY_STEP_S = 2e-13
 
 
 def deck(case, net, node_net, pins, out, alignment):
@@ -158,6 +159,13 @@ def simulate(text, out):
     except subprocess.TimeoutExpired:
         raise ValidateError(f"{out.name}: ngspice did not end within {TIME_LIMIT_S} s")
     out.with_suffix(".log").write_text(result.stdout + result.stderr)
+    # A deck of build 150a stopped with "timestep too small" at a driver's body diode as its ramps ended,
+    # whatever the tolerances; with the step held to 0.2 ps it ran. Such a deck runs once more that way,
+    # and the first run's log is kept beside it.
+    held = re.sub(r"^(\.tran \S+ \S+)$", rf"\1 0 {RETRY_STEP_S:g}", text, count=1, flags=re.M)
+    if "Timestep too small" in result.stdout + result.stderr and held != text:
+        out.with_suffix(".log").rename(out.with_name(out.name + "_first.log"))
+        return simulate(held, out)
     data = out.parent / f"{out.name}.dat"
     if result.returncode != 0 or not data.exists() or re.search(r"^Error", result.stdout + result.stderr, re.M):
         raise ValidateError(f"{out.name}: ngspice failed, see {out.with_suffix('.log')}")
@@ -198,15 +206,16 @@ def main():
                               deck(case, nets[case["net"]], node_net, pins, out / f"case{index}_{alignment}", alignment)))
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(lambda item: simulate(item[3][0], out / item[2]), decks))
-        for (case, alignment, _, (text, probes, supply)), rows in zip(decks, results):
+        for (case, alignment, name, (text, probes, supply)), rows in zip(decks, results):
             for r, receiver in enumerate(case["receivers"]):
                 values = [row[r + 1] for row in rows]
                 rest = 0.0 if case["level"] == "low" else supply
                 peak = max(abs(v - rest) for v in values) / supply
                 ok = receiver["bound"] >= peak
                 failures += 0 if ok else 1
+                again = "  (run again, step held)" if (out / f"{name}_first.log").exists() else ""
                 lines.append(f"{case['kind']:6} {case['corner']:6} {case['level']:5} {alignment:8}  {case['net']} -> {receiver['name']}: "
-                             f"{peak:.3f}, {receiver['aligned']:.3f}, {receiver['bound']:.3f}{'' if ok else '  BOUND BELOW NGSPICE'}")
+                             f"{peak:.3f}, {receiver['aligned']:.3f}, {receiver['bound']:.3f}{'' if ok else '  BOUND BELOW NGSPICE'}{again}")
     except (ValidateError, spef.SpefError, OSError, KeyError, ValueError, IndexError) as error:
         lines.append(f"glitch bound against ngspice: FAIL, {error}")
         Path(args.report).write_text("\n".join(lines) + "\n")
