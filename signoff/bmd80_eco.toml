@@ -18,7 +18,7 @@ gds = "$build/6_final.gds"
 start = "$base/6_final.def"
 keep = ["clock_tree", "pins", "outline", "base_layers", "placement"]
 layers = ["met5", "via4"]
-except = ["u_ring.cfg_shadow*4*", "u_cfg.cfg*4*", "spare_ring_0", "spare_decode1_24"]
+except = ["u_ring.cfg_shadow*4*", "u_cfg.cfg*4*", "spare_ring_1", "spare_decode0_24"]
 reason = "the two spare flops that the revision uses on the base of the repaired RTL take the register names of the patched RTL (the shadow of ring bit 4 and bit 4 of the configuration register), which the constraints and the crossing schemes name; each keeps its master, place, clock leaf, reset and scan link. The ECO stage takes the nearest free flops of each cluster, so another base can take others"
 
 [[goal]]
