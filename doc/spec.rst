@@ -11,7 +11,8 @@ configuration and reads the counters.
 
 The block is one flat sky130hd block of about 26,700 standard cells (logic_cells of the
 synthesized netlist) and six sky130_sram_2kbyte_1rw1r_32x512_8 macros of 512 words of
-32 bits. It runs on ``clk`` at 75 MHz. The ring runs on ``ring_clk`` at 20 MHz,
+32 bits. It runs on ``clk`` at 75 MHz, or at 80 MHz in the grade of section `80 MHz grade`_.
+The ring runs on ``ring_clk`` at 20 MHz,
 asynchronous to ``clk``. What is seen at the ports and in the ring is specified in the
 document Gizycko-BMD interface.
 
@@ -353,7 +354,8 @@ A row occupies the output for max(4, F, ceil(R / 2)) cycles when nothing else li
 is the sum of ceil(count / LANES) over the references active in the row, and R is its number
 of runs. The parser decodes one token and takes at most one 32-bit word a cycle.
 
-The sustained rate is one row in four cycles, 256 bits x 75 MHz / 4 = 4.8 Gb/s. It holds
+The sustained rate is one row in four cycles, 256 bits x 75 MHz / 4 = 4.8 Gb/s, or 5.12 Gb/s
+in the 80 MHz grade. It holds
 while every row needs at most four references of at most LANES copies each, at most eight
 runs, and at most four tokens and 128 bits of the stream, a BAND token counted with the row
 after it. The promise of four references a row is read this way because a reference of more
@@ -1433,6 +1435,107 @@ Budgets
    * - static IR drop
      - 15 mV each for met5, met4 with vias, and met1 rails
      - about 61 mW, of which the macros take 36 mW
+
+80 MHz grade
+============
+
+The 80 MHz grade is the same block with clk at 12.5 ns at ss: the same RTL, macros, spares,
+ECO and testbench, in release 1.4.1's outline and pin placement, so that the data chip can
+take either grade in the same place. At one row every four cycles it delivers 5.12 Gb/s.
+Its levels are bmd80 and bmd80_eco, built with ``GRADE=80`` in build/bmd80 and
+build/bmd80_eco, and its constraints (bmd80_func.sdc, bmd80_shift.sdc) differ from the
+75 MHz grade's only in the clk period and in the crossings' bound, which is one clk period.
+The ring, the scan shift and the port budgets are unchanged.
+
+Margins at 12.5 ns
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Item
+     - 75 MHz
+     - 80 MHz
+     - Basis
+   * - SRAM read in the half cycle
+     - 6.08 ns, at least 3 ns of slack
+     - 5.67 ns, at least 3 ns of slack
+     - the data is valid about 0.58 ns after the falling edge (6.667 or 6.25 ns), and the
+       macro's typical view keeps the margin wide
+   * - parser and run decoder loops
+     - at least 1.3 ns at ss after placement
+     - at least 1.25 ns
+     - 10% of the period, for the ECO's extra length code inside the parser's loop
+   * - setup repairs, near-critical paths
+     - 2.0, 1.8 and 1.6 ns above the limit
+     - the same
+     - the coupling share of a path is set by its wires, not by the period, so the grade
+       takes its 0.833 ns from logic and wire margin alone
+   * - in_data, in_valid (6.0 ns outside)
+     - 7.333 ns inside
+     - 6.5 ns inside
+     - locked port budgets
+   * - out_ready (7.0 ns outside)
+     - 6.333 ns inside
+     - 5.5 ns inside
+     - locked port budget; out_ready reaches all 72 registers of the output unit
+   * - clock insertion and skew
+     - 3.5 ns (26%) and 0.7 ns
+     - 3.5 ns (28%) and 0.7 ns
+     - the specification's clock limits, over every sink
+   * - crossings and reset release
+     - 13.333 ns
+     - 12.5 ns
+     - one clk period, which the settling rule of the configuration crossing assumes
+   * - SRAM power in the IR drop analysis
+     - 6.0 mW
+     - 6.4 mW
+     - scaled with the access rate
+
+The run record Grade 80, 1 timed release 1.4.1's routed base at 12.5 ns. Plain timing passes
+by 0.983 ns, and the crosstalk-delay check fails setup by 0.839 ns with the bound and
+0.666 ns with switching windows. The misses are the broadcasts: the run decoder's position
+to the row groups, the scheduler's S2 descriptor and the dictionary's bank select and data to
+the lanes, and the output word counter to the parser's buffer. Their coupling share of 1.2
+to 2.7 ns exceeds their plain slack, and about 0.68 ns of it is the clock's. Neither loop,
+neither SRAM read and no stream port fails. Release 1.4.1's repairs aimed their margins at
+13.333 ns, so the layout has 0.833 ns less than the margins on every full-cycle path.
+
+Measures
+--------
+
+The grade is built by the 75 MHz grade's flow with its own constraints, so that every repair
+aims its margins at 12.5 ns. Build 150a (run record Grade 80, 1) did that and passed: plain
+setup 1.785 ns, the check +0.150 ns with switching windows, and the clock at 3.235 ns of
+insertion and 0.390 ns of skew at ss. The directions below were weighed against that build
+and are not taken, because each costs another group and the check passes without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Direction
+     - Reason it is not taken
+   * - scheduled skew, the lanes' and row groups' taps later
+     - it gains the broadcasts 0.40 to 0.50 ns but takes the same time from the paths that
+       leave the lanes and row groups (the lanes to the row groups, and the row groups among
+       themselves), which also fail with the bound in release 1.4.1
+   * - wider spacing and a planned buffer tree on the broadcasts
+     - the repairs reach the margins at 12.5 ns without them, and wider rules on 320-bit
+       broadcasts take tracks from the channel between the macro rows
+   * - placement regions along the broadcasts
+     - a region for the ring in release 1.4.1 missed the check on another path
+   * - hold padding at the branches of out_ready
+     - out_ready's stem carries no delay cell in release 1.4.1 or in build 150a. Its pads sit
+       one or two ahead of each end, and the hold repair places them there itself
+   * - repair margins by path group
+     - one margin for all ends met the check, and a group margin would need a table of its own
+
+The tree builder chooses each leaf buffer from clkbuf_4, clkbuf_8 and clkbuf_16 for its
+cluster of up to 32 sinks and its wire. The count of clkbuf_16 therefore follows the
+clusters of each build: 489 in release 1.4, 216 in release 1.4.1 and 477 in build 150a,
+with the same settings and the same limits met.
 
 ECO revision
 ============

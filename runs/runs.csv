@@ -115,3 +115,8 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-26,release-10 build 141g with the ring held in the west column (antenna stopped on a tie net; crosstalk delay missed by 0.548 ns once mended; dropped),synthesis of a2c0933 with the groups in place,26747,6_final,1.568,0.000,0.133,0,0,not read,45
 2026-12-26,release-10 build 141f-2 ECO with the ring commands taken where they reach the ring,build 141f,26747,eco 6_final,1.577,0.000,0.130,0,0,not read,45
 2026-12-26,release-10 clean make signoff of 39e86a9 (release 1.4.1; DEFs equal to builds 141f and 141f-2),synthesis of a2c0933 with the groups in place,26747,6_final,1.688,0.000,0.130,0,0,341445,45
+2026-12-26,grade80-1 release 1.4.1 timed at 12.5 ns on sign-off's parasitics (no build; crosstalk delay -0.839 bound / -0.666 windows),release 1.4.1,26747,6_final,0.983,0.000,0.124,0,0,341445,45
+2026-12-26,grade80-1 build 150a: the flow with the 80 MHz constraints,synthesis of 7f56ea2 at 12.5 ns,26584,2_place,-0.597,-9.241,0.150,not read,not run,not read,45
+2026-12-26,grade80-1 build 150a,synthesis of 7f56ea2 at 12.5 ns,26584,3_cts,1.966,0.000,0.101,not read,not run,not read,45
+2026-12-26,grade80-1 build 150a (crosstalk delay -0.116 bound / +0.150 windows),synthesis of 7f56ea2 at 12.5 ns,26584,6_final,1.853,0.000,0.127,0,0,340140,45
+2026-12-26,grade80-1 build 150a ECO (77 spares and 2 spare flops),build 150a,26584,eco 6_final,1.853,0.000,0.127,0,0,not read,45
