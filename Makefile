@@ -79,7 +79,7 @@ $(BUILD)/synth/inputs.sha256: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 # floorplan: outline, macros, pins, taps, power grid, scan flops
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl) $(SDC) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) FORCE
+$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl) $(if $(filter 80,$(GRADE)),flow/$(TOP)_pins.tsv) $(SDC) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) FORCE
 	$(stamp)
 
 # global placement, scan stitching and detailed placement
@@ -314,7 +314,7 @@ signoff-$(NAME)-si-glitch signoff-$(NAME)-si-delay: signoff-$(NAME)-si-%:
 signoff-$(NAME)-floorplan-check: ci-floorplan-check
 
 # the abstract's outline and pins equal to release 1.4.1's, so that the data chip takes either grade in one place
-PIN_TABLE := signoff/$(TOP)_pins.tsv
+PIN_TABLE := flow/$(TOP)_pins.tsv
 
 signoff-$(NAME)-pins:
 	python3 flow/lef_pins.py --lef $(BUILD)/handoff/$(TOP).lef --against $(PIN_TABLE)

@@ -15,13 +15,21 @@ ECO revision). Both have the same outline, pins, supply straps and ring length, 
 takes either one without a change to its floorplan. All four copies of a chip are of one
 revision.
 
+Each revision comes in two speed grades, with clk at 75 MHz (13.333 ns) or at 80 MHz
+(12.5 ns) at ss. The 80 MHz grade is laid out afresh from the same RTL and spares, in the
+same outline, with the same pins (names, layers and shapes) and supply straps, so a chip
+takes either grade in the same place. Its port budgets, ring and scan shift are those of the
+75 MHz grade, and its crossings are bounded by one clk period. The chip's clk must then
+meet 12.5 ns at every copy, and the chip's timing reads the grade's own Liberty and SDC.
+
 Views
 =====
 
 The hand-off views are written from the final layout by ``make handoff``, for the base
 revision into ``build/bmd/handoff/`` and, with ``LEVEL=bmd_eco``, for the ECO revision into
-``build/bmd_eco/handoff/``. The file names are the same in both folders, and the cell is
-``bmd`` in both.
+``build/bmd_eco/handoff/``. The 80 MHz grade's are written with ``GRADE=80`` into
+``build/bmd80/handoff/`` and ``build/bmd80_eco/handoff/``. The file names are the same in
+every folder, and the cell is ``bmd`` in all of them.
 
 .. list-table::
    :header-rows: 1

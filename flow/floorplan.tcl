@@ -247,10 +247,33 @@ set_io_pin_constraint -pin_names [get_ports $bitmap_ports] \
 # the south pins share the narrow west column, so they stand on every track
 set_io_pin_constraint -pin_names [get_ports $south_ports] -group -order \
   -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 8}] [expr {$west_end - 2}]]
-place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list [expr {$core_x0 + 5}] 0] \
-  -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \
-  -min_distance 1 -min_distance_in_tracks
+if {$pin_table eq ""} {
+  place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list [expr {$core_x0 + 5}] 0] \
+    -force_to_die_boundary
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \
+    -min_distance 1 -min_distance_in_tracks
+} else {
+  set channel [open $pin_table]
+  set shapes {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] pin kind layer box
+    if {$kind eq "rect"} {
+      dict lappend shapes $pin [list $layer {*}$box]
+    }
+  }
+  close $channel
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
+      error "floorplan: $pin_table gives port $name no single shape"
+    }
+    lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+  puts "floorplan: [dict size $shapes] pins placed from $pin_table"
+}
 
 # scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
