@@ -313,11 +313,14 @@ signoff-$(NAME)-si-glitch signoff-$(NAME)-si-delay: signoff-$(NAME)-si-%:
 
 signoff-$(NAME)-floorplan-check: ci-floorplan-check
 
-# the abstract's outline and pins equal to release 1.4.1's, so that the data chip takes either grade in one place
+# the abstract's outline and pins, and the final layout's to the database unit, equal to release 1.4.1's,
+# so that the data chip takes either grade in one place
+ABSTRACT_PIN_TABLE := signoff/$(TOP)_abstract_pins.tsv
 PIN_TABLE := flow/$(TOP)_pins.tsv
 
 signoff-$(NAME)-pins:
-	python3 flow/lef_pins.py --lef $(BUILD)/handoff/$(TOP).lef --against $(PIN_TABLE)
+	python3 flow/pin_table.py --lef $(BUILD)/handoff/$(TOP).lef --against $(ABSTRACT_PIN_TABLE)
+	python3 flow/pin_table.py --def $(BUILD)/6_final.def --against $(PIN_TABLE)
 
 # the 75 MHz grade's final layouts byte for byte those of release 1.4.1
 signoff-$(NAME)-released:
@@ -377,7 +380,8 @@ eco-si-nets:
 
 # what the sign-off command's frozen table cannot see: the macros unmoved and exactly three flops added
 signoff-$(SIGNOFF_ECO)-pins:
-	python3 flow/lef_pins.py --lef $(SIGNOFF_ECO_BUILD)/handoff/$(TOP).lef --against $(PIN_TABLE)
+	python3 flow/pin_table.py --lef $(SIGNOFF_ECO_BUILD)/handoff/$(TOP).lef --against $(ABSTRACT_PIN_TABLE)
+	python3 flow/pin_table.py --def $(SIGNOFF_ECO_BUILD)/6_final.def --against $(PIN_TABLE)
 
 signoff-$(SIGNOFF_ECO)-frozen-check:
 	$(MAKE) --no-print-directory eco-check

@@ -253,6 +253,8 @@ if {$pin_table eq ""} {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5 \
     -min_distance 1 -min_distance_in_tracks
 } else {
+  # each shape is made as it stands in the table, to the database unit, since a pin placed by its
+  # centre moves an odd-sized shape by a unit
   set channel [open $pin_table]
   set shapes {}
   foreach line [split [read $channel] "\n"] {
@@ -263,16 +265,25 @@ if {$pin_table eq ""} {
     }
   }
   close $channel
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
+  set tech [$db getTech]
+  set units [$tech getDbUnitsPerMicron]
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
       error "floorplan: $pin_table gives port $name no single shape"
     }
     lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+    $bpin setPlacementStatus [expr {$name eq $clock_pin ? "FIXED" : "PLACED"}]
+    incr placed
   }
-  puts "floorplan: [dict size $shapes] pins placed from $pin_table"
+  puts "floorplan: $placed pins placed from $pin_table"
 }
 
 # scan flops
