@@ -280,7 +280,7 @@ if {$pin_table eq ""} {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
-    $bpin setPlacementStatus [expr {$name eq $clock_pin ? "FIXED" : "PLACED"}]
+    $bpin setPlacementStatus [expr {$name eq $clock_pin ? "FIRM" : "PLACED"}]
     incr placed
   }
   puts "floorplan: $placed pins placed from $pin_table"
