@@ -445,7 +445,7 @@ Scan
      - test_mode
      - Use
    * - func
-     - 75 MHz
+     - 75 MHz, or 80 MHz in the 80 MHz grade
      - 20 MHz
      - 0
      - 0

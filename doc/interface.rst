@@ -32,7 +32,7 @@ outputs, which carry 25 fF.
      - 1
      - south, at the southwest corner
      -
-     - 13.333 ns period in func, 50 ns in shift
+     - 13.333 ns period in func (12.5 ns in the 80 MHz grade), 50 ns in shift
      - func, shift
    * - ring_clk
      - in
@@ -342,7 +342,7 @@ synchronized into ring_clk by two flops.
 Any ring_shift or ring_update sampled after the capture disarms the load, so a snapshot
 never lands on bits in transit.
 
-When the capture finds the handshake idle, clk runs at 75 MHz or at least as fast as
+When the capture finds the handshake idle, clk runs at 75 or 80 MHz or at least as fast as
 ring_clk, and rst_n stays high, the snapshot lands at or before the sixth rising ring_clk
 edge after the capture edge. The master therefore keeps all three commands low at those six
 edges and shifts from the seventh edge on. snapshot_valid, shifted out as bit 5, tells

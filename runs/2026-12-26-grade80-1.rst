@@ -170,3 +170,17 @@ no cell and moved none.
 
 .. image:: 2026-12-26-grade80-1.png
    :width: 600
+
+Pins
+----
+
+The sign-off step that compares build 150a's abstract with release 1.4.1's failed on 101 of
+its 132 pins. The pin placer places the stream, bitmap and south pins within their regions
+by the netlist, and the grade's netlist gave it other places (in_data[0] at y = 532.63 um on
+release 1.4.1's west edge moved, and every bitmap pin on the east edge). The floorplan of the
+80 MHz grade now makes every pin from a table of release 1.4.1's final DEF
+(``flow/bmd_pins.tsv``, written by ``flow/pin_table.py``), shape by shape to the database
+unit. Placed by its centre, each of the 28 south pins, 0.485 um long, had moved by 2 nm. The
+step now compares the abstract with release 1.4.1's abstract and the final DEF with the table,
+and both tables pass on release 1.4.1's base and ECO layouts. Build 150b is build 150a with
+these pins.
