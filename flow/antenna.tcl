@@ -143,6 +143,15 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
+# the input pins of a net but its diodes
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
 proc driver_master {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
@@ -159,6 +168,7 @@ set history {}
 file delete {*}[glob -nocomplain [file join $reports 5_antenna_round*_congestion.rpt]]
 
 set diode_nets [dict create]
+set moved_nets {}
 for {set round 0} {1} {incr round} {
   set faults [open_check $round]
   set nets [lsort -unique [lmap fault $faults { dict get $fault net }]]
@@ -176,6 +186,7 @@ for {set round 0} {1} {incr round} {
   # a repair for every net: diodes where the rule allows them, else a shorter top-layer run
   set diodes {}
   set buffered {}
+  set moved {}
   set tie_pins {}
   set strip_round 0
   foreach name $nets {
@@ -206,6 +217,14 @@ for {set round 0} {1} {incr round} {
         lappend diodes $name $pin $count
         puts "antenna: $name, $count diodes beside $pin"
       }
+    } elseif {[$net getSigType] eq "CLOCK" && [llength [net_sinks $net]] == 1 && [dict size $pin_counts] == 1 &&
+              $name ni $moved_nets} {
+      # A side-area ratio is not eased by diodes in the check, so a clock buffer that drives the failing
+      # pin alone moves beside it, and its short net leaves no long run on that layer. The clock report
+      # of the final layout judges the move.
+      lappend moved_nets $name
+      lappend moved $name $worst_pin
+      puts "antenna: $name, its clock buffer moved beside $worst_pin"
     } elseif {[$net getSigType] eq "CLOCK"} {
       error "antenna: clock net $name needs $worst diodes at $worst_pin; a buffer needs the clock report first"
     } elseif {$tied && $name ni $strip_nets} {
@@ -291,6 +310,23 @@ for {set round 0} {1} {incr round} {
       -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
       -buffer_name antenna_buffer -net_name antenna_net]
     lappend added [get_full_name $buffer]
+    lappend touched $name
+  }
+
+  # the driver of a clock net moves to the failing pin, and its input net routes again as well
+  foreach {name pin} $moved {
+    set net [$block findNet $name]
+    lassign [pin_location [find_iterm $net $pin]] x y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      lappend added [$driver getName]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend touched [[$input getNet] getName] }
+      }
+    }
     lappend touched $name
   }
 
