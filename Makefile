@@ -236,8 +236,8 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 # build/bmd/logs/signoff-LEVEL-STEP.log, and one count over both levels
 SIGNOFF_ECO := $(NAME)_eco
 SIGNOFF_ECO_BUILD := $(ECO_BUILD)
-SIGNOFF_STEPS := $(addprefix $(NAME):,layout equiv views pins final-report clock-report reset-report run si-glitch si-delay floorplan-check scan-check xcheck) \
-	$(addprefix $(SIGNOFF_ECO):,layout equiv views pins clock-report reset-report run si-glitch si-delay frozen-check scan-check xcheck) \
+SIGNOFF_STEPS := $(addprefix $(NAME):,layout equiv views pins final-report clock-report reset-report run si-glitch si-delay budgets floorplan-check scan-check xcheck) \
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views pins clock-report reset-report run si-glitch si-delay budgets frozen-check scan-check xcheck) \
 	$(if $(filter 75,$(GRADE)),$(NAME):released)
 
 # both grades side by side, each in a make of its own with its own log, and one count over all levels;
@@ -268,10 +268,10 @@ signoff-grade:
 		level=$${pair%%:*}; step=$${pair#*:}; target=signoff-$$level-$$step; log=$(BUILD)/logs/$$target.log; \
 		case " $$blocked " in *" $$level "*) failed=$$((failed + 1)); echo "$$target: FAIL, not run without a layout"; continue;; esac; \
 		if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
-			passed=$$((passed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: |glitch check: |crosstalk delay: )' $$log | tail -n 1); \
+			passed=$$((passed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: |glitch check: |crosstalk delay: |budgets: |pins: )' $$log | tail -n 1); \
 			echo "$$target: PASS$${verdict:+ ($$verdict)}"; \
 		else \
-			failed=$$((failed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: |glitch check: |crosstalk delay: )' $$log | tail -n 1); \
+			failed=$$((failed + 1)); verdict=$$(grep -E '^(SIGNOFF [A-Z]+|equivalence: |handoff check: |glitch check: |crosstalk delay: |budgets: |pins: )' $$log | tail -n 1); \
 			echo "$$target: FAIL$${verdict:+ ($$verdict)}, see $$log"; \
 			if [ $$step = layout ]; then blocked="$$blocked $$level"; [ $$level = $(NAME) ] && blocked="$$blocked $(SIGNOFF_ECO)"; fi; \
 		fi; \
@@ -312,6 +312,13 @@ signoff-$(NAME)-si-glitch signoff-$(NAME)-si-delay: signoff-$(NAME)-si-%:
 	$(SI_CHECK) $* $(BUILD) build/signoff/$(NAME)/parasitics $(BUILD)/si/$*
 
 signoff-$(NAME)-floorplan-check: ci-floorplan-check
+
+# the SRAM reads' and the loops' budgets, and the paths by unit, on sign-off's parasitics of the level
+signoff-$(NAME)-budgets:
+	$(MAKE) --no-print-directory grade-paths PATHS_BUILD=$(BUILD)
+
+signoff-$(SIGNOFF_ECO)-budgets:
+	$(MAKE) --no-print-directory grade-paths PATHS_BUILD=$(SIGNOFF_ECO_BUILD)
 
 # the abstract's outline and pins, and the final layout's to the database unit, equal to release 1.4.1's,
 # so that the data chip takes either grade in one place
@@ -436,7 +443,7 @@ eco-check: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def
 ifeq ($(SPARES),1)
 	python3 flow/spare_report.py --def $(ECO_BUILD)/6_final.def --base $(BUILD)/6_final.def \
 		--expect-used $$(sed -n 's/.*spare cells used \([0-9]*\).*/\1/p' $(ECO_BUILD)/reports/5_eco_changes.rpt) \
-		> $(ECO_BUILD)/reports/spares.rpt; status=$$?; cat $(ECO_BUILD)/reports/spares.rpt; exit $$status
+		--frozen signoff/$(NAME)_eco.toml > $(ECO_BUILD)/reports/spares.rpt; status=$$?; cat $(ECO_BUILD)/reports/spares.rpt; exit $$status
 endif
 
 eco-signoff: $(ECO_BUILD)/6_final.def eco-equiv eco-check
@@ -451,7 +458,7 @@ SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
 eco-bench: eco-bench-compiled eco-bench-four-state
 
 eco-bench-compiled: $(ECO_SRC)/patched
-	cd $(ECO_SRC) && BMD_TB_BUILD=$(ECO_BENCH)/compiled tb/run.sh
+	cd $(ECO_SRC) && BMD_TB_BUILD=$(ECO_BENCH)/compiled BMD_TB_PERIOD_NS=$(CLK_PERIOD) tb/run.sh
 
 eco-bench-four-state: $(ECO_SRC)/patched $(ECO_DESIGN)
 	@mkdir -p $(ECO_BENCH)/logs

@@ -16,7 +16,7 @@ set mode func
 if {[info exists ::env(BMD_MODE)]} {
   set mode $::env(BMD_MODE)
 }
-set sdc [expr {$mode eq "func" ? $func_sdc : [file join $root constraints ${design}_$mode.sdc]}]
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set stage [file rootname [file tail $layout]]
 set report [file join $reports clock_${stage}_$mode.rpt]
 

@@ -12,7 +12,7 @@ set corner ss
 if {[info exists ::env(BMD_CORNER)]} {
   set corner $::env(BMD_CORNER)
 }
-set sdc [expr {$mode eq "func" ? $func_sdc : [file join $root constraints ${design}_$mode.sdc]}]
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set stage [file rootname [file tail $layout]]
 set out [file join $reports clock_sinks_${stage}_${mode}_$corner.tsv]
 if {[info exists ::env(BMD_CLOCK_SINKS)]} {

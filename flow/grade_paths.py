@@ -179,7 +179,26 @@ def paths_section(folder, limit, lines):
         lines.append(f"{label:32} {row['plain_ends'] + '/' + row['bound_ends']:>7} {shown:>5} {float(row['plain_slack']):6.3f} "
                      f"{float(row['bound_slack']):6.3f}  {row['plain_start']} -> {row['plain_end']} ({row['plain_edges']})")
     lines.append("")
-    return table_ends
+    return found
+
+
+# the specification's budgets on the final layout: each SRAM read at least 3 ns, each loop 10 % of the period
+def budget_section(found, period, lines):
+    budgets = [("dict_read", 3.0), ("run_read", 3.0), ("u_parser_loop", 0.1 * period), ("u_run_decoder_loop", 0.1 * period)]
+    misses = 0
+    lines.append("budgets at ss, func, plain slack against the specification's budget, ns")
+    for name, budget in budgets:
+        value = found[name]["plain_slack"]
+        if value == "none":
+            lines.append(f"{name:20} no timed path  FAIL")
+            misses += 1
+            continue
+        ok = float(value) >= budget
+        misses += 0 if ok else 1
+        lines.append(f"{name:20} {float(value):6.3f} {budget:6.3f}  {'pass' if ok else 'FAIL'}")
+    lines.append(f"budgets: {'PASS' if misses == 0 else 'FAIL'}, {misses} of {len(budgets)} below their budget")
+    lines.append("")
+    return misses
 
 
 def name_matches(name, row):
@@ -303,14 +322,16 @@ def main():
 
     lines = []
     plain_section(options.timing, options.period, lines)
-    lines += ["crosstalk-delay check (flow/si/check.sh delay, BMD_GRADE=80), its delay.rpt:"]
+    lines += ["crosstalk-delay check (flow/si/check.sh delay), its delay.rpt:"]
     lines += ["  " + line for line in read_summary(options.si)]
     lines.append("")
-    paths_section(options.timing, options.limit, lines)
+    found = paths_section(options.timing, options.limit, lines)
+    misses = budget_section(found, options.period, lines)
     ready_section(options.timing, lines)
     options.report.write_text("\n".join(lines))
     print("\n".join(lines))
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

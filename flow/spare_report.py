@@ -9,6 +9,7 @@ register, by master and place.
 import argparse
 import re
 import sys
+import tomllib
 from collections import Counter
 
 KEPT_PINS = {'CLK', 'RESET_B', 'SCE', 'SCD', 'Q', 'VPWR', 'VGND', 'VPB', 'VNB'}
@@ -46,6 +47,8 @@ def main():
     parser.add_argument('--prefix', default='spare_')
     parser.add_argument('--tie', default='sky130_fd_sc_hd__conb_1')
     parser.add_argument('--expect-used', type=int, help='fail unless exactly this many spares are used')
+    parser.add_argument('--frozen', help="the ECO level's sign-off configuration, whose frozen exceptions must "
+                        "name exactly the spares that took a register's name")
     args = parser.parse_args()
 
     masters, pins, places = read_def(args.def_file)
@@ -90,6 +93,15 @@ def main():
     fault = args.expect_used is not None and total_used != args.expect_used
     if fault:
         print('FAULT %d spares used, %d expected' % (total_used, args.expect_used))
+    if args.frozen:
+        renamed = sorted(spare for spare, name in spares.items() if spare != name)
+        with open(args.frozen, 'rb') as handle:
+            excepted = tomllib.load(handle).get('frozen', {}).get('except', [])
+        listed = sorted(name for name in excepted if name.startswith(args.prefix))
+        print('spares renamed %s, excepted in %s %s' % (' '.join(renamed) or 'none', args.frozen, ' '.join(listed) or 'none'))
+        if renamed != listed:
+            print('FAULT the frozen exceptions of %s do not name the spares that the ECO renamed' % args.frozen)
+            fault = True
     print('spare report: %d used, %d left, %s' % (total_used, total_left, 'FAIL' if fault else 'PASS'))
     return 1 if fault else 0
 
