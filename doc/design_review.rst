@@ -20,7 +20,10 @@ long quiet nets; specification, section Signal integrity) against the requiremen
 cases on release 1.2's layout, and gave Y1 to Y6. A ninth round reviewed the plan of release 1.4, which aims the
 crosstalk-delay measures at the paths that need them (specification, section Signal integrity,
 Design measures), by working cases on the final layouts of releases 1.2 and 1.3 with the check's
-own timing, and gave Z1 to Z10.
+own timing, and gave Z1 to Z10. A tenth round reviewed the plan of the 80 MHz grade (specification,
+section 80 MHz grade) by timing builds 150a and 150b, a third layout of the same flow, release
+1.4.1's base at 12.5 ns and the ECO on both builds, and by rebuilding the 75 MHz grade from clean
+clones, and gave G1 to G6.
 
 .. list-table::
    :header-rows: 1
@@ -657,3 +660,50 @@ own timing, and gave Z1 to Z10.
        base places differently.
      - The exception list is taken from the ECO stage's spare report of the new base.
      - frozen check of the ECO level
+   * - G1
+     - minor
+     - The ECO level's frozen exceptions name the spare flops that one base gave. The 80 MHz
+       grade's first copy named release 1.4.1's (spare_ring_0, spare_decode1_24), while the ECO
+       on build 150a took spare_ring_1 and spare_decode0_24, so sign-off's frozen check would have
+       failed on the placement and the clock tree.
+     - The ECO check compares the spares that the ECO renamed with the exceptions of the level's
+       configuration and fails on any difference; it fails on release 1.4.1's ECO against the
+       80 MHz list.
+     - frozen check of each ECO level
+   * - G2
+     - minor
+     - The clock report and the clock sink dump built the shift constraints' path from the design
+       name, so the 80 MHz grade's shift report read the 75 MHz grade's file.
+     - Both take the grade's constraints from the settings.
+     - clock report of each level, whose log names bmd80_shift.sdc
+   * - G3
+     - minor
+     - The grade's open items were not listed: build 150a's glitch reads reset 0.485 of the
+       supply against release 1.4's 0.402, and its power of 85.4 mW at 80 MHz lies above the
+       75 MHz grade's 80.0 mW target.
+     - Pending rows of the project for the glitch of both 80 MHz levels, and the power recorded in
+       the specification without a target, as the grade's limits set none.
+     - ``make signoff``, the glitch steps of bmd80 and bmd80_eco
+   * - G4
+     - minor
+     - The bench states its rate at 75 MHz whatever its period, so the 80 MHz grade records
+       4.8 Gb/s where it delivers 5.12 Gb/s. ``make eco-bench GRADE=80`` ran its compiled runs at
+       13.333 ns.
+     - The figure stays as the locked testbench computes it, since 4.8 then means one row every
+       four cycles in either grade, and the documents say so. The ECO bench runs at the grade's
+       period.
+     - bench run workload at 12.5 ns in sign-off's run of bmd80
+   * - G5
+     - minor
+     - The SRAM read's 3 ns budget in the half cycle was kept by 0.12 ns on build 150b
+       (u_dict.u_bank2 dout0[3] to g_capture[2].held[3], +3.123 ns, through a buf_1 with a
+       0.83 ns edge) and no step checked it.
+     - A sign-off step on each level times both SRAM reads and both loops on sign-off's parasitics
+       and fails below 3 ns and 10 % of the period.
+     - budgets step of every level
+   * - G6
+     - minor
+     - The specification's measures for the grade rested on build 150a, whose pins failed the
+       comparison with release 1.4.1's.
+     - The section gives the figures of the signed-off build.
+     - specification, section 80 MHz grade
