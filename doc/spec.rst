@@ -1506,10 +1506,20 @@ Measures
 --------
 
 The grade is built by the 75 MHz grade's flow with its own constraints, so that every repair
-aims its margins at 12.5 ns. Build 150a (run record Grade 80, 1) did that and passed: plain
-setup 1.785 ns, the check +0.150 ns with switching windows, and the clock at 3.235 ns of
-insertion and 0.390 ns of skew at ss. The directions below were weighed against that build
-and are not taken, because each costs another group and the check passes without them.
+aims its margins at 12.5 ns. Build 150a (run record Grade 80, 1) did that and passed the
+check by 0.150 ns with switching windows. The pin placer gave its netlist other pin places,
+so the grade's floorplan makes every pin from a table of release 1.4.1's final layout. In
+that build (150b) a clock leaf to an SRAM clock pin ran 15.6 um of met3 past its side-area
+ratio, which diodes do not ease in the check, so the antenna stage moves such a net's buffer
+beside the pin. Build 150b is the grade's signed-off layout. It reads plain setup +1.512 ns
+and hold +0.121 ns, the check +0.015 ns for setup with the bound and +0.096 ns for hold
+with switching windows, and the clock 3.320 ns of insertion and 0.450 ns of skew at ss. Its
+power at tt on the workload is 86.1 mW, against 81.2 mW for release 1.4.1 at 75 MHz, and the
+grade sets no target for it.
+
+The check's setup margin is thin in every build of the grade (+0.015 to +0.150 ns over
+three layouts of this flow), and the directions below would widen it. Each costs another
+group, so none is taken while the check passes without them.
 
 .. list-table::
    :header-rows: 1
@@ -1534,8 +1544,20 @@ and are not taken, because each costs another group and the check passes without
 
 The tree builder chooses each leaf buffer from clkbuf_4, clkbuf_8 and clkbuf_16 for its
 cluster of up to 32 sinks and its wire. The count of clkbuf_16 therefore follows the
-clusters of each build: 489 in release 1.4, 216 in release 1.4.1 and 477 in build 150a,
-with the same settings and the same limits met.
+clusters of each build: 489 in release 1.4, 216 in release 1.4.1, 477 in build 150a and 484
+in build 150b, with the same settings and the same limits met.
+
+The SRAM reads keep their 3 ns budget in build 150b by 0.123 ns (dictionary bank 2, through
+a buf_1 whose edge the routed slew repair does not reach, since it holds only paths within
+2.5 ns of the limit), and both loops keep theirs by more than 1.8 ns. A sign-off step times
+these four budgets on every level.
+
+The glitch check reads clock 0.340, reset 0.496 and test 0.717 of the supply at ff on build
+150b, each above release 1.4's (0.334, 0.402, 0.618), and build 150a read 0.332, 0.485 and
+0.595. The worst nets differ from build to build (a scan enable repeater's net to the
+configuration register in 150b, a test inverter's net in 150a), so the figure follows the
+repairs' buffering and the route more than the grade. No measure against the glitch was
+taken for the grade, and it stands with the 75 MHz grade's as an open item.
 
 ECO revision
 ============

@@ -828,7 +828,9 @@ source [file join $root flow eco_scan.tcl]
 
 # A base driver that the new loads bring within 15% of its capacitance limit at ss keeps only its base
 # loads, and the new ones move behind a buffer of their own. The entry selects had taken an inv_1 of the
-# run queue's buffer tree to 121 fF against its 115 fF limit in sign-off.
+# run queue's buffer tree to 121 fF against its 115 fF limit in sign-off. The buffer stands beside the
+# driver, so that the new loads' wire hangs on the buffer: placed among the loads, 400 um away on the
+# 80 MHz grade's base, it left a parser buffer register at 122 fF.
 estimate_parasitics -placement
 set limits [file join $reports 5_eco_capacitance.rpt]
 report_check_types -max_capacitance -max_count 400 -corner ss -digits 4 > $limits
@@ -842,18 +844,14 @@ foreach row $rows {
   if {$driver eq "NULL" || $driver in $added} continue
   set net [[$driver findITerm $pin] getNet]
   set load_pins {}
-  set xs 0
-  set ys 0
   foreach iterm [loads_of $net] {
     if {[$iterm getInst] ni $added} continue
     lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lassign [centre $iterm] x y
-    incr xs $x
-    incr ys $y
   }
   if {[llength $load_pins] == 0} continue
   set count [llength $load_pins]
-  set relief_point [list [ord::dbu_to_microns [expr {$xs / $count}]] [ord::dbu_to_microns [expr {$ys / $count}]]]
+  lassign [centre [$driver findITerm $pin]] x y
+  set relief_point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -location $relief_point -load_pins $load_pins \
     -buffer_name eco_relief -net_name eco_relief]
   set buffer [$block findInst [get_full_name $buffer]]
