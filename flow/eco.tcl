@@ -885,6 +885,9 @@ puts [format "eco: placed, setup wns %.3f at ss, hold wns %.3f at ff" \
 # routes of the touched nets again. Where they meet full gcell edges, the finished wires of the other
 # signal nets across those edges are taken up as well and routed with them, for up to six rounds; on
 # one base three rounds left 32, 5 and 1 tracks over
+# A metal-only revision's routes cure antennas with metal bridges alone: the router's own cure had put a
+# diode in place of a filler on the 80 MHz grade's base, which changed the base layers.
+set antenna_cure [expr {$metal_only ? "-bridge_antennas" : ""}]
 set congestion [file join $reports 5_eco_congestion.rpt]
 set rerouted [lsort -unique $touched]
 for {set round 1} {$round <= 6} {incr round} {
@@ -912,7 +915,7 @@ stop_on_overflow $congestion
 if {[file exists [file join $root tools eco_route_hook.tcl]]} {
   source [file join $root tools eco_route_hook.tcl]
 }
-detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer {*}$antenna_cure \
   -output_drc [file join $reports 5_eco_drc.rpt] -droute_time_limit 3600 -verbose 1
 
 # A net that the route leaves with a loop is taken up and routed once more: on one base a spare's tie net
@@ -931,7 +934,7 @@ if {[llength $looped]} {
   }
   global_route -end_incremental -congestion_report_file $congestion
   stop_on_overflow $congestion
-  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer {*}$antenna_cure \
     -output_drc [file join $reports 5_eco_drc.rpt] -droute_time_limit 3600 -verbose 1
 }
 
