@@ -14,6 +14,21 @@ bmd,setup_slack_ns,1.81701
 bmd,synth_cells,26747
 bmd,timed_endpoints,24156
 bmd,wire_length_um,2.08639e+06
+bmd80,bench_cycles,10688
+bmd80,bench_output_gbps,4.8
+bmd80,cell_area_um2,343453
+bmd80,core_area_um2,2.44184e+06
+bmd80,die_area_um2,2.61468e+06
+bmd80,excepted_endpoints,2072
+bmd80,exceptions,26
+bmd80,hold_slack_ns,0.120638
+bmd80,max_delays_ns,12.5
+bmd80,period_ns,12.5
+bmd80,power_mw,86.1041
+bmd80,setup_slack_ns,1.51157
+bmd80,synth_cells,26584
+bmd80,timed_endpoints,24130
+bmd80,wire_length_um,1.94565e+06
 bmd_eco,bench_cycles,10688
 bmd_eco,bench_output_gbps,4.8
 bmd_eco,bench_pair_cycles,3420
