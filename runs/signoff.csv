@@ -29,6 +29,23 @@ bmd80,setup_slack_ns,1.51157
 bmd80,synth_cells,26584
 bmd80,timed_endpoints,24130
 bmd80,wire_length_um,1.94565e+06
+bmd80_eco,bench_cycles,10688
+bmd80_eco,bench_output_gbps,4.8
+bmd80_eco,bench_pair_cycles,3420
+bmd80_eco,bench_pair_output_gbps,4.8
+bmd80_eco,cell_area_um2,343453
+bmd80_eco,core_area_um2,2.44184e+06
+bmd80_eco,die_area_um2,2.61468e+06
+bmd80_eco,excepted_endpoints,2076
+bmd80_eco,exceptions,26
+bmd80_eco,hold_slack_ns,0.120618
+bmd80_eco,max_delays_ns,12.5
+bmd80_eco,period_ns,12.5
+bmd80_eco,power_mw,86.1828
+bmd80_eco,setup_slack_ns,1.50982
+bmd80_eco,synth_cells,26917
+bmd80_eco,timed_endpoints,24134
+bmd80_eco,wire_length_um,1.95485e+06
 bmd_eco,bench_cycles,10688
 bmd_eco,bench_output_gbps,4.8
 bmd_eco,bench_pair_cycles,3420
