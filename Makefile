@@ -249,11 +249,17 @@ signoff:
 	for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/signoff-grade-$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid; done; \
-	passed=0; failed=0; \
+	for pid in $$pids; do wait $$pid; done
+	@$(MAKE) --no-print-directory signoff-count
+
+# each grade's log and one count over all levels; a log without its closing count is a failure
+.PHONY: signoff-count
+signoff-count:
+	@passed=0; failed=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 		echo "== grade $$grade"; cat build/signoff-grade-$$grade.log; \
-		count=$$(tail -n 1 build/signoff-grade-$$grade.log | sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p'); \
+		count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' build/signoff-grade-$$grade.log | tail -n 1 | \
+			sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/'); \
 		if [ -z "$$count" ]; then echo "grade $$grade: FAIL, no count in build/signoff-grade-$$grade.log"; failed=$$((failed + 1)); continue; fi; \
 		passed=$$((passed + $${count% *})); failed=$$((failed + $${count#* })); \
 	done; \
