@@ -238,6 +238,12 @@ and a skew of at most 0.7 ns at every corner, macros included; the released layo
 both, with 3.198 ns and 0.354 ns at ss. The timing models carry the clock tree arcs of both
 clocks for the top's tree builder.
 
+The 80 MHz grade has a tree of its own. Its clock report (build 150b, run record Grade 80, 1)
+reads clk from 2.870 to 3.320 ns at ss (skew 0.450 ns), 1.633 to 1.930 ns at tt and 1.119 to
+1.340 ns at ff, and ring_clk from 1.559 to 1.611 ns at ss. Its hand-off Liberty and SDC carry
+its own mean arrivals, so a chip that changes grade reads the new views and balances its tree
+again.
+
 Port timing
 ===========
 
@@ -583,6 +589,10 @@ items in full and the known weaknesses of the block and its flow.
 Open items
 ==========
 
+Release 1.5's 80 MHz grade misses the glitch check on both levels as well, and reads more than
+release 1.4 in every class, which was release 1.5's aim for it; the worst net differs from
+build to build (Gizycko-BMD specification, section 80 MHz grade). It has no power target.
+
 Release 1.4.1 misses the glitch check on both levels (Gizycko-BMD specification, section Signal
 integrity), and the miss stands in ``signoff/pending``. Four attempts at its cause (run records
 Crosstalk 2, Crosstalk 3 and Crosstalk 5) did not bring every receiving pin within 0.30 of the
@@ -592,33 +602,38 @@ also misses release 1.4's power target of 80.0 mW at tt by 1.2 mW (81.2 mW, run 
 
 .. list-table:: Worst glitch by class at ff, held high, as a fraction of the supply (limit 0.30)
    :header-rows: 1
-   :widths: 16 17 17 17 17 16
+   :widths: 14 15 15 14 14 14 14
 
    * - Class
+     - Release 1.5, 80 MHz, base / ECO (run record Grade 80, 2)
      - Release 1.4.1, base / ECO (run record Release 10)
      - Release 1.4, base / ECO (run record Release 9)
      - Release 1.3, base / ECO (run record Release 8)
      - Release 1.2, base (run record Crosstalk 4)
      - Attempt 4, build 4d (run record Crosstalk 5)
    * - clock
+     - 0.340 / 0.341, on a clock trunk's net
      - 0.346 / 0.346, on a clock tap's net
      - 0.334 / 0.334, on ring_clk's port net
      - 0.407 / 0.407, on a macro gap's clock net
      - 0.327, on a clock tap's net
      - 0.300, on a clock branch
    * - reset
+     - 0.496 / 0.496, on a reset leaf
      - 0.504 / 0.503, on a reset leaf
      - 0.402 / 0.402, on a reset leaf
      - 0.469 / 0.469, on a reset leaf
      - 0.411, on a reset leaf
      - 0.334, on the reset tree's feed
    * - test
+     - 0.717 / 0.717, on a scan enable repeater's net
      - 0.731 / 0.731, on the scan enable's tree
      - 0.618 / 0.618, on the scan enable's tree
      - 0.771 / 0.771, on the scan enable's tree
      - 0.651, on the scan enable's tree
      - 0.347, on scan_en's port net
    * - victim pins over their limits
+     - 1,802 of 87,474 / 1,838 of 87,474
      - 2,949 of 91,296 / 2,972 of 91,308
      - 1,862 of 86,367 / 1,857 of 86,367
      - 2,010 of 91,392 / 2,040 of 91,398
@@ -653,6 +668,24 @@ Known weaknesses
 
 None of these fails a check.
 
+* The 80 MHz grade passes the crosstalk-delay check by 0.015 ns at ss with the bound (build
+  150b); an earlier build of the same flow passed by 0.150 ns with switching windows and a third
+  layout of it, timed for the review, by 0.097 ns. The broadcasts from the dictionary and the
+  scheduler to the lanes decide it. Timed with the coupling at three times its value, all 20 of
+  its worst setup paths go negative, the worst at -2.122 ns with windows (ECO -2.133 ns), and
+  hold reads -0.041 ns at ff and -0.214 ns at ss (ECO -0.041 and -0.225 ns) (run record Grade
+  80, 2).
+* The 80 MHz grade's SRAM reads keep their 3 ns budget by little (the budgets step of
+  ``make signoff`` gives the figure); a read data net beyond 2.5 ns of the limit keeps the
+  constraints' 1.5 ns slew limit, since the routed slew repair holds only the nets of paths
+  within 2.5 ns.
+* The 80 MHz grade's port registers lie within 0.248 ns of the mean clock arrival at ss in
+  sign-off. The limit is 0.3 ns, and 2 % of the period would be 0.25 ns.
+* The bench states its rate at 75 MHz whatever its period, so the 80 MHz grade's record shows
+  4.8 Gb/s for one row every four cycles, which is 5.12 Gb/s at 80 MHz.
+* The antenna stage moves a clock leaf's buffer beside an SRAM clock pin where diodes do not
+  ease a side-area ratio. It does so only for a buffer that drives that pin alone; a leaf with
+  more sinks still stops the stage.
 * The crosstalk delay passes on release 1.4 with setup +0.178 ns at ss with the bound alone on
   the base (+0.179 ns with switching windows on the ECO revision) and hold +0.066 ns at ff with
   windows. The closure stage repairs the ends that the route stage's coupling table finds, so a

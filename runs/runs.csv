@@ -120,3 +120,9 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-26,grade80-1 build 150a,synthesis of 7f56ea2 at 12.5 ns,26584,3_cts,1.966,0.000,0.101,not read,not run,not read,45
 2026-12-26,grade80-1 build 150a (crosstalk delay -0.116 bound / +0.150 windows),synthesis of 7f56ea2 at 12.5 ns,26584,6_final,1.853,0.000,0.127,0,0,340140,45
 2026-12-26,grade80-1 build 150a ECO (77 spares and 2 spare flops),build 150a,26584,eco 6_final,1.853,0.000,0.127,0,0,not read,45
+2026-12-26,grade80-1 build 150b: release 1.4.1's pins from the table,synthesis of 7f56ea2 at 12.5 ns,26584,2_place,0.154,0.000,0.175,not read,not run,not read,45
+2026-12-26,grade80-1 build 150b,synthesis of 7f56ea2 at 12.5 ns,26584,3_cts,1.765,0.000,0.100,not read,not run,not read,45
+2026-12-26,grade80-2 build 150b (antenna stage stopped on a clock leaf to an SRAM clock pin; moved beside the pin by faa7525),synthesis of 7f56ea2 at 12.5 ns,26584,6_final,1.556,0.000,0.127,0,0,343453,45
+2026-12-26,grade80-2 build 150b-1 ECO (electrical failed: parser buffer registers at 122.5 fF with the relief among the loads),build 150b,26584,eco 6_final,1.555,0.000,0.126,0,0,not read,45
+2026-12-26,grade80-2 build 150b-2 ECO with the relief beside the driver (frozen failed: the router's antenna cure put a diode in place of a filler),build 150b,26584,eco 6_final,not read,not read,not read,0,0,not read,45
+2026-12-26,grade80-2 build 150b-3 ECO with antennas cured in metal (SIGNOFF PASS),build 150b,26584,eco 6_final,1.555,0.000,0.126,0,0,343453,45
