@@ -72,7 +72,7 @@
    parameter int SNAPSHOT_BITS = 43;
 -  parameter int CONFIG_BITS = 4;
 +  parameter int CONFIG_BITS = 5;
-   parameter int START_LEAD = 3;
+   parameter int START_LEAD = 4;
  
    // token headers, first stream bit on the left
 @@ -24,7 +24,7 @@

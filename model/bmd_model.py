@@ -37,7 +37,7 @@ ROW_CREDITS = 2
 RUN_QUEUE_ENTRIES = 8
 
 # cycles that a stripe's second row waits after its image and run mask are ready
-START_LEAD = 3
+START_LEAD = 4
 
 # the skid buffer takes one cycle of the input latency, the parser's append the rest
 INPUT_TO_HEAD = 1

@@ -12,7 +12,7 @@ package bmd_pkg;
   parameter int SEGMENT_BITS = 49;
   parameter int SNAPSHOT_BITS = 43;
   parameter int CONFIG_BITS = 4;
-  parameter int START_LEAD = 3;
+  parameter int START_LEAD = 4;
 
   // token headers, first stream bit on the left
   parameter logic [2:0] HDR_RUN = 3'b000;
