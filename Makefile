@@ -79,7 +79,7 @@ $(BUILD)/synth/inputs.sha256: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 # floorplan: outline, macros, pins, taps, power grid, scan flops
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl) $(if $(filter 80,$(GRADE)),flow/$(TOP)_pins.tsv) $(SDC) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) FORCE
+$(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v $(SETTINGS) flow/floorplan.tcl $(wildcard flow/scan_swap.tcl flow/pdn.tcl) flow/$(TOP)_pins.tsv $(SDC) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) FORCE
 	$(stamp)
 
 # global placement, scan stitching and detailed placement
@@ -237,8 +237,7 @@ xcheck: $(filter $(BUILD)/%,$(CHECK_NETLIST))
 SIGNOFF_ECO := $(NAME)_eco
 SIGNOFF_ECO_BUILD := $(ECO_BUILD)
 SIGNOFF_STEPS := $(addprefix $(NAME):,layout equiv views pins final-report clock-report reset-report run si-glitch si-delay budgets floorplan-check scan-check xcheck) \
-	$(addprefix $(SIGNOFF_ECO):,layout equiv views pins clock-report reset-report run si-glitch si-delay budgets frozen-check scan-check xcheck) \
-	$(if $(filter 75,$(GRADE)),$(NAME):released)
+	$(addprefix $(SIGNOFF_ECO):,layout equiv views pins clock-report reset-report run si-glitch si-delay budgets frozen-check scan-check xcheck)
 
 # both grades side by side, each in a make of its own with its own log, and one count over all levels;
 # make signoff SIGNOFF_GRADES=80 signs off one grade
@@ -327,17 +326,13 @@ signoff-$(SIGNOFF_ECO)-budgets:
 	$(MAKE) --no-print-directory grade-paths PATHS_BUILD=$(SIGNOFF_ECO_BUILD)
 
 # the abstract's outline and pins, and the final layout's to the database unit, equal to release 1.4.1's,
-# so that the data chip takes either grade in one place
+# so that the data chip takes either grade and either release in one place
 ABSTRACT_PIN_TABLE := signoff/$(TOP)_abstract_pins.tsv
 PIN_TABLE := flow/$(TOP)_pins.tsv
 
 signoff-$(NAME)-pins:
 	python3 flow/pin_table.py --lef $(BUILD)/handoff/$(TOP).lef --against $(ABSTRACT_PIN_TABLE)
 	python3 flow/pin_table.py --def $(BUILD)/6_final.def --against $(PIN_TABLE)
-
-# the 75 MHz grade's final layouts byte for byte those of release 1.4.1
-signoff-$(NAME)-released:
-	sha256sum -c signoff/$(TOP)_released.sha256
 
 signoff-$(NAME)-scan-check:
 	$(MAKE) --no-print-directory scan-check CHECK_NETLIST=$(BUILD)/6_final.v

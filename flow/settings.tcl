@@ -157,12 +157,10 @@ set pin_layer_vertical met2
 set stream_ports {in_data* in_valid in_ready}
 set bitmap_ports {out_data* out_valid out_last out_ready}
 set clock_pin clk
-# The 80 MHz grade takes release 1.4.1's pins from its abstract, so that a chip takes either grade
-# in one place; the pin placer gives another netlist other places within the same regions.
-set pin_table ""
-if {$grade eq "80"} {
-  set pin_table [file join $root flow bmd_pins.tsv]
-}
+# Both grades take release 1.4.1's pins from its final layout, so that a chip takes either grade
+# and either release in one place; the pin placer gives another netlist other places within the
+# same regions.
+set pin_table [file join $root flow bmd_pins.tsv]
 set south_ports {
   ring_clk rst_n ring_rst_n
   ring_din ring_shift ring_capture ring_update ring_dout
