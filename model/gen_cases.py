@@ -377,6 +377,22 @@ def case_rate_start():
     return encode([Stripe(tiles=tiles, bands=[band])]), [Config()], False
 
 
+# the run path's slowest row within the promise: row 2 ends with RUN2_E, whose first run is run
+# 3 of the band and whose second goes into the next bank word a cycle late, and row 4's RUN_E
+# writes that word's high half in the cycle in which run 4 would be read, so row 2 leaves 12
+# cycles after its ending token, four more than the EOR rows around it
+
+def case_rate_run_lead():
+    rng = random.Random(128)
+    band = [Row() for _ in range(BAND_ROWS)]
+    band[2] = Row([], [(5, 5)] * 5)
+    band[4] = Row([], [(5, 5)])
+    stripe = Stripe(tiles=tile_set(rng, [7]), bands=[band])
+    row_two = [Token(RUN, (5, 5))] * 3 + [Token(RUN2_E, (5, 5, 5, 5))]
+    assert len(row_two) == 4 and token_bits(row_two) <= 128
+    return pack(replace_row(stripe_tokens(stripe), 2, row_two)), [Config()], False
+
+
 # references and runs of a row at the token limit, four tokens within 128 bits
 LIMIT_SHAPES = ((3, 0), (1, 5), (0, 7))
 
@@ -477,6 +493,7 @@ CASES = {
     "halt_turn": (case_halt_turn, dict(rows=160, errors=0)),
     "rate_start": (case_rate_start, dict(rows=32, errors=0)),
     "rate_limit": (case_rate_limit, dict(rows=384, errors=0)),
+    "rate_run_lead": (case_rate_run_lead, dict(rows=32, errors=0)),
     "crossing": (case_crossing, dict(rows=64, errors=0)),
 }
 

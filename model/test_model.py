@@ -8,7 +8,7 @@ from pathlib import Path
 import bmd_model as model
 from bmd_model import (BAND_ROWS, ECO, SHORT_PAIR, Config, Ref, Row, Stripe, decode, evaluate,
                        simulate)
-from encoder import (PAD_PATTERN, BitWriter, Token, blank_stripe, encode, pack,
+from encoder import (PAD_PATTERN, BitWriter, Token, blank_stripe, encode, pack, replace_row,
                      run_tokens, stripe_tokens, token_bits, with_early_band, with_early_stripe,
                      with_reserved, with_row_outside_band, with_tile_in_band,
                      with_token_between_stripes)
@@ -196,6 +196,78 @@ def test_start_lead():
     timing = simulate(evaluate(encode([stripe])))
     first = timing.first_word
     assert [word - first[1] for word in first[1:6]] == [0, 4, 8, 12, 16]
+
+
+def rate_gaps(timing, stripes):
+    """Cycles lost from each stripe's second row to its last, where rows should leave 4 apart."""
+    lost = []
+    for stripe in range(stripes):
+        first = timing.first_word[stripe * BAND_ROWS:(stripe + 1) * BAND_ROWS]
+        lost.append(first[-1] - first[1] - 4 * (BAND_ROWS - 2))
+    return lost
+
+
+def test_start_lead_run_path():
+    # row 2 ends with RUN2_E, whose first run is the band's run 3 in a bank word's high half, and
+    # row 4's RUN_E writes the high half of the word that holds run 4 in the cycle in which run 4
+    # would be read, so row 2 leaves L_run + 2 + L_mask after its ending token
+    stripe = blank_stripe()
+    stripe.tiles = [(7, tuple(range(32)))]
+    stripe.bands[0][4] = Row([], [(5, 5)])
+    row_two = [Token(model.RUN, (5, 5))] * 3 + [Token(model.RUN2_E, (5, 5, 5, 5))]
+    timing = simulate(evaluate(pack(replace_row(stripe_tokens(stripe), 2, row_two))))
+    first = timing.first_word
+    assert [word - first[1] for word in first[1:6]] == [0, 4, 8, 12, 16]
+    assert rate_gaps(timing, 1) == [0]
+
+
+# rows within the promise, as tokens: at most four tokens and 128 bits, at most eight runs, and
+# references of one fetch each; the run fields of a pair fit its 3-bit fields
+PROMISE_RUN = (5, 5)
+PROMISE_PAIR = (1, 2, 3, 1)
+
+
+def promise_row(rng, revision):
+    refs = rng.choice((0, 0, 0, 1, 2, 3))
+    tokens = [Token(model.REF, (7, rng.randrange(256), rng.randrange(24), rng.randrange(model.LANES), 0))
+              for _ in range(refs)]
+    middle = [model.RUN, model.RUN2] + ([SHORT_PAIR] if revision == ECO else [])
+    while len(tokens) < 3 and rng.random() < 0.8:
+        tokens.append(Token(kind := rng.choice(middle),
+                            PROMISE_PAIR if kind == SHORT_PAIR else
+                            PROMISE_RUN * (2 if kind == model.RUN2 else 1)))
+    kind = rng.choice((model.EOR, model.RUN_E, model.RUN2_E))
+    tokens.append(Token(kind, () if kind == model.EOR else PROMISE_RUN * (2 if kind == model.RUN2_E else 1)))
+    runs = sum(len(token.fields) // 2 for token in tokens if token.kind != model.REF)
+    if token_bits(tokens) > 128 or runs > 8:
+        return promise_row(rng, revision)
+    return tokens
+
+
+def promise_stripes(seed, count, revision):
+    """One-band stripes whose rows 2 to 7 are drawn within the promise after a second row of EOR
+    or REF EOR; the other rows end with EOR."""
+    rng = random.Random(seed)
+    tokens = []
+    for _ in range(count):
+        stripe = blank_stripe()
+        stripe.tiles = [(7, tuple(range(32)))]
+        stripe_list = stripe_tokens(stripe)
+        if rng.random() < 0.5:
+            stripe_list = replace_row(stripe_list, 1, [Token(model.REF, (7, 3, 5, 2, 0)), Token(model.EOR)])
+        for row in range(2, 8):
+            stripe_list = replace_row(stripe_list, row, promise_row(rng, revision))
+        tokens += stripe_list
+    return pack(tokens)
+
+
+def test_lead_covers_promise():
+    # the lead covers the slowest row within the promise in each revision, with pairs in the ECO
+    for revision, config, seed in ((model.BASE, Config(), 501), (ECO, ENABLED, 502)):
+        count = 1000
+        timing = simulate(evaluate(promise_stripes(seed, count, revision), [config] * count, revision))
+        lost = rate_gaps(timing, count)
+        assert lost == [0] * count, f"revision {revision}: {sum(map(bool, lost))} stripes lose cycles"
 
 
 def test_lead_matches_rtl():

@@ -1421,6 +1421,8 @@ module bmd_tb;
     rate_case("rate_start");
     fresh_clk_domain();
     rate_case("rate_limit");
+    fresh_clk_domain();
+    rate_case("rate_run_lead");
   endtask
 
   task automatic rate_case(input string name);
