@@ -342,10 +342,11 @@ Runs that are already waiting in the queue when the row's ending token is decode
 eight, are therefore transferred from 2 cycles after that token, two a cycle. Transfers
 pause while the decoder holds a finished row behind a mask that the row builder has not yet
 taken. The first word leaves L_mask after the last transfer, which for a row of up to eight
-runs is 10 to 12 cycles after its last run token is decoded. A row without runs is sent to
-the decoder one cycle after its ending token and is held by its image. The scheduler holds
-a row's last fetch until the row builder has room for a second image. A stripe's second row
-leaves START_LEAD = 3 cycles later than these figures give (section `Throughput`_).
+runs is 10 to 12 cycles after its last run token is decoded: 12 when that token's last run
+meets both cases. A row without runs is sent to the decoder one cycle after its ending token
+and is held by its image. The scheduler holds a row's last fetch until the row builder has
+room for a second image. A stripe's second row leaves START_LEAD = 4 cycles later than these
+figures give (section `Throughput`_).
 
 Throughput
 ==========
@@ -359,20 +360,21 @@ in the 80 MHz grade. It holds
 while every row needs at most four references of at most LANES copies each, at most eight
 runs, and at most four tokens and 128 bits of the stream, a BAND token counted with the row
 after it. The promise of four references a row is read this way because a reference of more
-than LANES copies takes more than one fetch. Rows that need more tokens or bits than that
-slow the output by the excess, even where lighter rows around them bring the average under
-the limit.
+than LANES copies takes more than one fetch. The rate is not promised for a stripe in which
+a row exceeds these limits.
 
 The rate applies within a stripe and is counted from the first word of the stripe's second
-row to its out_last word. A row within the promise leaves 8 to 11 cycles after its ending
-token is decoded (L_issue + F - 1 + L_out with F of 1 to 4, or the run path of section
-`Latencies`_), and the parser keeps at most the lead over the output that the stripe's second
-row gives it. The row builder therefore holds a stripe's second row for START_LEAD = 3 cycles
+row to its out_last word. A row within the promise leaves 8 to 12 cycles after its ending
+token is decoded: its image gives 8 to 11 (L_issue + F - 1 + L_out with F of 1 to 4), and its
+run mask at most 12, since a run transfers at most L_run + 2 after its token is decoded, one
+cycle for each case of section `Latencies`_, and the row leaves L_mask after its last
+transfer. The parser keeps at most the lead over the output that the stripe's second row
+gives it. The row builder therefore holds a stripe's second row for START_LEAD = 4 cycles
 once its image and run mask are ready, the difference between the slowest and the fastest
 row, so that a slower row later in the stripe still leaves on time. The first row leaves
 from a drained pipeline, so its spacing to the second row is left out. Between stripes the
 block drains, takes the STRIPE token and loads the stripe's tiles at one payload row a cycle,
-and that time, three cycles of it for the lead, is not part of the rate either.
+and that time, four cycles of it for the lead, is not part of the rate either.
 
 Ordering rules
 ==============
@@ -1659,9 +1661,12 @@ takes its two runs in one cycle. A row of n pairs that ends with EOR is n + 1 to
 Three pairs and EOR (six runs, 51 bits) keep one row in four cycles, 4.8 Gb/s. A row of
 sixteen pairs and EOR, which fills a band's 1,024 runs, takes 17 cycles, 1.13 Gb/s. Rows
 built from pairs meet the sustained rate while they stay within the promise of section
-`Throughput`_, where a pair counts as one token of 16 bits and two runs. These figures
-come from the timing model of the reference model, which places every row of the pairs
-cases on the RTL's cycle.
+`Throughput`_, where a pair counts as one token of 16 bits and two runs. A pair whose first
+run lies in a bank word's high half writes its second run a cycle late, as a RUN2 does
+(section `Latencies`_). A pair does not end its row, so its runs transfer at most L_run + 2
+after a token decoded before the row's ending token, and a row with pairs leaves within the 8
+to 12 cycles after its ending token that the stripe start lead covers. These figures come from the timing model
+of the reference model, which places every row of the pairs cases on the RTL's cycle.
 
 Implementation
 --------------
@@ -1720,23 +1725,9 @@ gives the spare flops that the revision used the register names of the patched R
 RTL freeze
 ==========
 
-The RTL is frozen at commit 2af98c3. A later change needs a reason from a report, a review
-finding or a failing test, named in its commit. The frozen netlist has 23,001 cells and
-258,628 um2 of standard cells with scan flops.
-
-The bit groups of the row builder were built after the freeze, because Placement 4, 6 and 7
-overflowed at 45%, and the parser's length decode outputs were then kept as named nets for
-the short run pair ECO (section `Implementation`_). The RTL is frozen again at commit
-8055eae, which also removes two unused declarations (review finding L7). Synthesized flat, its
-netlist has 22,727 cells and 258,316 um2 of standard cells with scan flops. The base
-revision's layout is built from the netlist that synthesis gives with the hierarchy kept and
-the bit groups built in place (run record Placement 9), which has 26,558 cells and 279,922
-um2, because each group decodes the lane fields itself.
-
-Three defects found in release 1.4 were repaired in the RTL at commit a2c0933, each with a
-test that fails on release 1.4: a STRIPE waiting at the barrier was taken on a halt that had
-not yet loaded, the configuration bits crossed one by one so that one update or a
-ring_rst_n could give a stripe a mix of two configurations, and a stripe's later rows could
-leave a cycle late because nothing built a lead at its start. The repairs are the crossing
-of section `Configuration loading`_ and the lead of section `Throughput`_. The RTL is
-frozen again at that commit.
+The RTL is frozen at commit 2a6805b. A later change needs a reason from a report, a review
+finding or a failing test, named in its commit. Each level's layout is built from the netlist
+that synthesis gives with the hierarchy kept and the bit groups built in place, because each
+group decodes the lane fields itself: 26,685 cells for the 75 MHz grade's base and 26,753 for
+the 80 MHz grade's, with scan flops (run record Lead 1). The parser's length decode outputs are
+kept as named nets for the short run pair ECO (section `Implementation`_).
