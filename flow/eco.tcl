@@ -477,7 +477,9 @@ proc eco_net {net} {
   return [dict get $::eco_value $net]
 }
 
-# registers, macros and ports that a gate's output reaches through logic
+# registers, macros and ports that a gate's output reaches through logic; an antenna diode that the
+# base's router put on a net is no sink (one on the length's shift path made a length bit's readers
+# look like readers of the row class)
 proc sinks {inst} {
   set found {}
   set seen [dict create]
@@ -491,6 +493,7 @@ proc sinks {inst} {
       foreach bterm [$net getBTerms] { lappend found [$bterm getName] }
       foreach iterm [loads_of $net] {
         set load [$iterm getInst]
+        if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} continue
         if {[combinational $load]} { lappend stack $load } else { lappend found [string map {\\ {}} [$load getName]] }
       }
     }
