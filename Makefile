@@ -248,7 +248,7 @@ signoff:
 	for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/signoff-grade-$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid; done
+	for pid in $$pids; do wait $$pid || true; done
 	@$(MAKE) --no-print-directory signoff-count
 
 # each grade's log and one count over all levels; a log without its closing count is a failure
