@@ -110,7 +110,7 @@ Placement
 
 The block is a rectangle whose size is derived in Gizycko-BMD specification, section
 Floorplan. The LEF of the delivered build gives the exact size, and the figures below are
-those of run record Release 7, the outline of run record Spares 1.
+those of build 160 (run record Lead 1), whose outline is that of run record Spares 1.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ flop and feeds the next copy's ring_din, so a copy whose ring_clk pin arrives la
 that of the copy before it, by more than the link's hold margin in the models, misses hold
 on that link. The top balances those pins or adds delay on the links.
 
-.. list-table:: Clock arrival inside each copy, from its clock pin, run record Release 7
+.. list-table:: Clock arrival inside each copy of the 75 MHz grade, from its clock pin, build 160 (run record Lead 1)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -194,55 +194,55 @@ on that link. The top balances those pins or adds delay on the links.
      - Skew (ns), clock report
    * - clk
      - ss
-     - 3.033
-     - 2.844
-     - 3.198
-     - 0.354
+     - 3.081
+     - 2.916
+     - 3.285
+     - 0.369
    * - clk
      - tt
-     - 1.645
-     - 1.612
-     - 1.872
-     - 0.260
+     - 1.663
+     - 1.661
+     - 1.897
+     - 0.236
    * - clk
      - ff
-     - 1.081
-     - 1.103
-     - 1.319
-     - 0.216
+     - 1.091
+     - 1.119
+     - 1.321
+     - 0.202
    * - ring_clk
      - ss
-     - 1.581
-     - 1.562
-     - 1.588
-     - 0.025
+     - 2.107
+     - 2.089
+     - 2.128
+     - 0.039
    * - ring_clk
      - tt
-     - 0.843
-     - 0.859
-     - 0.891
-     - 0.032
+     - 1.140
+     - 1.159
+     - 1.200
+     - 0.041
    * - ring_clk
      - ff
-     - 0.553
-     - 0.572
-     - 0.601
-     - 0.029
+     - 0.749
+     - 0.779
+     - 0.819
+     - 0.040
 
 The mean arrivals are those of the hand-off sessions, with each corner's own RC rules and a
 buf_2 driving the clock pin, and they are the ones that the SDC files refer to. The other
-columns are the project's clock report of the same layout (run record Release 7), which
-extracts with the maximum RC rules at every corner and counts the SRAM clock pins, so its
-tt and ff figures read later. The block's clock limits are an insertion of at most 3.5 ns
-and a skew of at most 0.7 ns at every corner, macros included; the released layout meets
-both, with 3.198 ns and 0.354 ns at ss. The timing models carry the clock tree arcs of both
-clocks for the top's tree builder.
+columns are the project's clock report of the same layout, which extracts with the maximum RC
+rules at every corner and counts the SRAM clock pins, so its tt and ff figures read later. The
+block's clock limits are an insertion of at most 3.5 ns and a skew of at most 0.7 ns at every
+corner, macros included; the released layout meets both, with 3.285 ns and 0.369 ns at ss.
+The timing models carry the clock tree arcs of both clocks for the top's tree builder.
 
-The 80 MHz grade has a tree of its own. Its clock report (build 150b, run record Grade 80, 1)
-reads clk from 2.870 to 3.320 ns at ss (skew 0.450 ns), 1.633 to 1.930 ns at tt and 1.119 to
-1.340 ns at ff, and ring_clk from 1.559 to 1.611 ns at ss. Its hand-off Liberty and SDC carry
-its own mean arrivals, so a chip that changes grade reads the new views and balances its tree
-again.
+The 80 MHz grade has a tree of its own. Its clock report (build 160, run record Lead 1)
+reads clk from 2.971 to 3.402 ns at ss (skew 0.431 ns), 1.696 to 1.965 ns at tt and 1.163 to
+1.363 ns at ff, and ring_clk from 1.555 to 1.607 ns at ss; its hand-off sessions give clk a
+mean of 3.124, 1.687 and 1.106 ns and ring_clk 1.590, 0.855 and 0.564 ns at ss, tt and ff.
+Its hand-off Liberty and SDC carry its own mean arrivals, so a chip that changes grade reads
+the new views and balances its tree again.
 
 Port timing
 ===========
@@ -302,7 +302,7 @@ one corner lay 7 to 28 ps from the mean at the other corners, and the single reg
 chose across all three corners lay 2.2 ps early at ss, 1.4 ps late at tt and 4.9 ps late at
 ff. Both modes refer to the same registers.
 
-.. list-table:: Reference registers, run record Release 7
+.. list-table:: Reference registers of the 75 MHz grade, build 160 (run record Lead 1)
    :header-rows: 1
    :widths: 12 10 48 15 15
 
@@ -313,34 +313,34 @@ ff. Both modes refer to the same registers.
      - Offset (ps)
    * - clk
      - ss
-     - ``u_row.g_group[4].u_group.row_data[3]$_DFF_P_/CLK``
-     - 3.033
-     - +0.05
+     - ``u_dict.g_capture[2].held[2]$_DFF_P_/CLK``
+     - 3.081
+     - -0.01
    * - clk
      - tt
-     - ``u_sched.g_table[9].entry[16]$_DFF_P_/CLK``
-     - 1.645
-     - 0.00
+     - ``u_run_queue.g_table[0].g_row[14].count[3]$_DFF_P_/CLK``
+     - 1.663
+     - -0.01
    * - clk
      - ff
-     - ``u_sched.g_table[8].entry[8]$_DFF_P_/CLK``
-     - 1.081
-     - -0.00
+     - ``u_sched.g_queue[5].entry[7]$_DFF_P_/CLK``
+     - 1.091
+     - -0.02
    * - ring_clk
      - ss
-     - ``u_ring.segment[39]$_DFFE_PN0P_/CLK``
-     - 1.581
-     - +0.02
+     - ``u_ring.segment[31]$_DFFE_PN0P_/CLK``
+     - 2.107
+     - -1.00
    * - ring_clk
      - tt
-     - ``u_ring.segment[25]$_DFFE_PN0P_/CLK``
-     - 0.843
-     - +0.31
+     - ``u_ring.segment[20]$_DFFE_PN0P_/CLK``
+     - 1.140
+     - +1.05
    * - ring_clk
      - ff
-     - ``u_ring.segment[25]$_DFFE_PN0P_/CLK``
-     - 0.553
-     - -0.02
+     - ``u_ring.segment[10]$_DFFE_PN0P_/CLK``
+     - 0.749
+     - -0.89
 
 The registers follow the layout, so another build names others. The ECO revision's SDC
 files name its own.
@@ -360,7 +360,7 @@ The chip's static IR drop limit is 3% of the supply on each rail, 54 mV at 1.8 V
 chip's supply pins to the cell rails. The block's part runs from its strap ends to its cell
 rails.
 
-.. list-table:: Static IR drop of one copy, run record Release 7
+.. list-table:: Static IR drop of one copy of the 75 MHz grade, build 160 (run record Lead 1)
    :header-rows: 1
    :widths: 50 50
 
@@ -369,17 +369,17 @@ rails.
    * - limit on each rail
      - 54 mV (3% of 1.8 V)
    * - block, strap ends to cell rails, worse rail
-     - 3.26 mV (0.18% of 1.8 V), on VPWR
+     - 3.36 mV (0.19% of 1.8 V), on VPWR
    * - block's share of the limit
-     - 6.0%
+     - 6.2%
    * - left for the chip's grid, supply pins to strap ends
-     - 50.7 mV
+     - 50.6 mV
    * - power of one copy at tt on the workload
-     - 79.6 mW, 52.7 mW of it in the SRAMs (estimate)
+     - 80.8 mW, 52.7 mW of it in the SRAMs (estimate)
 
-The four copies each draw their own current from the chip's grid, so the 3.26 mV is not
+The four copies each draw their own current from the chip's grid, so the 3.36 mV is not
 added up over the copies. The chip's grid must hold its own drop to each copy's strap ends
-within the 50.7 mV that remains, with every copy drawing its current at once. The SRAM
+within the 50.6 mV that remains, with every copy drawing its current at once. The SRAM
 power rests on the macro's typical view and is an estimate.
 
 Register ring
@@ -507,73 +507,112 @@ Spare cells
 The base carries 551 spare cells in 31 clusters, each with a tie cell that holds the inputs of
 its free spares (Gizycko-BMD specification, section Spare cells). The spare flops stand in the
 scan chains and on the clock leaves of their clocks, and 22 of them on the core reset tree. On
-release 1.4.1's base the ECO revision uses 92 spares, two of them flops that take their
-registers' names, and leaves 459. ``make eco-check`` writes the spares used and left by type
-from the revision's final database to ``build/bmd_eco/reports/spares.rpt``. The table is that
-report from run record Release 10. The ECO stage chooses the spares on each base afresh, so
-another base can use others (release 1.4's used 99).
+the 75 MHz grade's base the ECO revision uses 87 spares, two of them flops that take their
+registers' names, and leaves 464; on the 80 MHz grade's base it uses 83 and leaves 468.
+``make eco-check`` writes the spares used and left by type from the revision's final database
+to ``build/bmd_eco/reports/spares.rpt`` (``build/bmd80_eco/`` for the 80 MHz grade). The table
+is that report of both grades from run record Lead 1. The ECO stage chooses the spares on each
+base afresh, so another base can use others.
 
-.. list-table:: Spare cells of the ECO revision by type, from its final database, run record Release 10
+.. list-table:: Spare cells of the ECO revision by type, from its final database, run record Lead 1
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Type
-     - Used
-     - Left
+     - Used, 75 MHz
+     - Left, 75 MHz
+     - Used, 80 MHz
+     - Left, 80 MHz
    * - a21o_2
+     - 5
+     - 25
      - 5
      - 25
    * - a21oi_2
      - 0
      - 25
+     - 0
+     - 25
    * - a31o_2
+     - 2
+     - 7
      - 2
      - 7
    * - and2_2
      - 3
      - 40
+     - 3
+     - 40
    * - and2b_2
      - 28
      - 36
+     - 29
+     - 35
    * - and4_2
+     - 1
+     - 2
      - 1
      - 2
    * - buf_4
      - 5
      - 31
-   * - inv_2
-     - 3
-     - 55
-   * - mux2_2
-     - 20
-     - 29
-   * - mux2i_2
      - 6
+     - 30
+   * - inv_2
      - 2
+     - 56
+     - 1
+     - 57
+   * - mux2_2
+     - 18
+     - 31
+     - 17
+     - 32
+   * - mux2i_2
+     - 7
+     - 1
+     - 5
+     - 3
    * - nand2_2
-     - 4
-     - 54
-   * - nor2_2
      - 2
-     - 52
+     - 56
+     - 2
+     - 56
+   * - nor2_2
+     - 1
+     - 53
+     - 1
+     - 53
    * - nor3_2
+     - 1
+     - 2
      - 1
      - 2
    * - o21ai_2
      - 0
      - 25
+     - 0
+     - 25
    * - or2_2
      - 10
      - 24
+     - 8
+     - 26
    * - sdfrtp_1
+     - 2
+     - 28
      - 2
      - 28
    * - xor2_2
      - 0
      - 22
+     - 0
+     - 22
    * - total
-     - 92
-     - 459
+     - 87
+     - 464
+     - 83
+     - 468
 
 Status
 ======
@@ -589,22 +628,23 @@ items in full and the known weaknesses of the block and its flow.
 Open items
 ==========
 
-Release 1.5's 80 MHz grade misses the glitch check on both levels as well, and reads more than
-release 1.4 in every class, which was release 1.5's aim for it; the worst net differs from
-build to build (Gizycko-BMD specification, section 80 MHz grade). It has no power target.
-
-Release 1.4.1 misses the glitch check on both levels (Gizycko-BMD specification, section Signal
-integrity), and the miss stands in ``signoff/pending``. Four attempts at its cause (run records
-Crosstalk 2, Crosstalk 3 and Crosstalk 5) did not bring every receiving pin within 0.30 of the
-supply, and release 1.4.1's new run reads more than release 1.4 in every class. Release 1.4.1
-also misses release 1.4's power target of 80.0 mW at tt by 1.2 mW (81.2 mW, run record Release
-10; release 1.4 read 80.2 mW), which stands in ``signoff/pending`` as well.
+Release 1.5.1 misses the glitch check on all four levels (Gizycko-BMD specification, section
+Signal integrity), and the misses stand in ``signoff/pending``. Four attempts at its cause (run
+records Crosstalk 2, Crosstalk 3 and Crosstalk 5) did not bring every receiving pin within 0.30
+of the supply. The 75 MHz grade's build 160 reads less than release 1.4.1 in every class but
+more than release 1.4 for reset, and the 80 MHz grade's reads more than release 1.4 in every
+class; the worst net differs from build to build (Gizycko-BMD specification, section 80 MHz
+grade). The 75 MHz grade also misses release 1.4's power target of 80.0 mW at tt by 0.8 mW
+(80.8 mW on build 160, run record Lead 1; release 1.4 read 80.2 mW), which stands in
+``signoff/pending`` as well. The 80 MHz grade has no power target.
 
 .. list-table:: Worst glitch by class at ff, held high, as a fraction of the supply (limit 0.30)
    :header-rows: 1
-   :widths: 14 15 15 14 14 14 14
+   :widths: 12 11 11 11 11 11 11 11 11
 
    * - Class
+     - Release 1.5.1, 75 MHz, base / ECO (run record Lead 1)
+     - Release 1.5.1, 80 MHz, base / ECO (run record Lead 1)
      - Release 1.5, 80 MHz, base / ECO (run record Grade 80, 2)
      - Release 1.4.1, base / ECO (run record Release 10)
      - Release 1.4, base / ECO (run record Release 9)
@@ -612,6 +652,8 @@ also misses release 1.4's power target of 80.0 mW at tt by 1.2 mW (81.2 mW, run 
      - Release 1.2, base (run record Crosstalk 4)
      - Attempt 4, build 4d (run record Crosstalk 5)
    * - clock
+     - 0.328 / 0.328, on a clock trunk's net
+     - 0.342 / 0.342, on a clock branch
      - 0.340 / 0.341, on a clock trunk's net
      - 0.346 / 0.346, on a clock tap's net
      - 0.334 / 0.334, on ring_clk's port net
@@ -619,6 +661,8 @@ also misses release 1.4's power target of 80.0 mW at tt by 1.2 mW (81.2 mW, run 
      - 0.327, on a clock tap's net
      - 0.300, on a clock branch
    * - reset
+     - 0.498 / 0.496, on a reset leaf
+     - 0.606 / 0.605, on a reset leaf
      - 0.496 / 0.496, on a reset leaf
      - 0.504 / 0.503, on a reset leaf
      - 0.402 / 0.402, on a reset leaf
@@ -626,6 +670,8 @@ also misses release 1.4's power target of 80.0 mW at tt by 1.2 mW (81.2 mW, run 
      - 0.411, on a reset leaf
      - 0.334, on the reset tree's feed
    * - test
+     - 0.580 / 0.581, on a scan enable branch
+     - 0.658 / 0.658, on a scan enable branch
      - 0.717 / 0.717, on a scan enable repeater's net
      - 0.731 / 0.731, on the scan enable's tree
      - 0.618 / 0.618, on the scan enable's tree
@@ -633,6 +679,8 @@ also misses release 1.4's power target of 80.0 mW at tt by 1.2 mW (81.2 mW, run 
      - 0.651, on the scan enable's tree
      - 0.347, on scan_en's port net
    * - victim pins over their limits
+     - 2,242 of 87,006 / 2,229 of 87,006
+     - 2,418 of 87,852 / 2,442 of 87,852
      - 1,802 of 87,474 / 1,838 of 87,474
      - 2,949 of 91,296 / 2,972 of 91,308
      - 1,862 of 86,367 / 1,857 of 86,367
@@ -668,56 +716,55 @@ Known weaknesses
 
 None of these fails a check.
 
-* The 80 MHz grade passes the crosstalk-delay check by 0.015 ns at ss with the bound (build
-  150b); an earlier build of the same flow passed by 0.150 ns with switching windows and a third
-  layout of it, timed for the review, by 0.097 ns. The broadcasts from the dictionary and the
-  scheduler to the lanes decide it. Timed with the coupling at three times its value, all 20 of
-  its worst setup paths go negative, the worst at -2.122 ns with windows (ECO -2.133 ns), and
-  hold reads -0.041 ns at ff and -0.214 ns at ss (ECO -0.041 and -0.225 ns) (run record Grade
-  80, 2).
+* Both grades pass the crosstalk-delay check's setup with switching windows alone (build 160,
+  run record Lead 1): the 75 MHz grade by 0.045 ns on the base and 0.016 ns on the ECO revision
+  (-0.213 and -0.249 ns with the bound), the 80 MHz grade by 0.190 and 0.184 ns (-0.008 and
+  -0.013 ns with the bound). Earlier builds of the 80 MHz grade read +0.015 ns with the bound
+  (150b) and +0.150 ns with windows (150a). The broadcasts from the dictionary and the
+  scheduler to the lanes decide it.
 * The 80 MHz grade's SRAM reads keep their 3 ns budget by little (the budgets step of
   ``make signoff`` gives the figure); a read data net beyond 2.5 ns of the limit keeps the
   constraints' 1.5 ns slew limit, since the routed slew repair holds only the nets of paths
   within 2.5 ns.
-* The 80 MHz grade's port registers lie within 0.248 ns of the mean clock arrival at ss in
-  sign-off. The limit is 0.3 ns, and 2 % of the period would be 0.25 ns.
+* The 80 MHz grade's port registers lie within 0.287 ns of the mean clock arrival at ss in
+  sign-off (build 160; 0.248 ns in build 150b). The limit is 0.3 ns.
 * The bench states its rate at 75 MHz whatever its period, so the 80 MHz grade's record shows
   4.8 Gb/s for one row every four cycles, which is 5.12 Gb/s at 80 MHz.
 * The antenna stage moves a clock leaf's buffer beside an SRAM clock pin where diodes do not
   ease a side-area ratio. It does so only for a buffer that drives that pin alone; a leaf with
   more sinks still stops the stage.
-* The crosstalk delay passes on release 1.4 with setup +0.178 ns at ss with the bound alone on
-  the base (+0.179 ns with switching windows on the ECO revision) and hold +0.066 ns at ff with
-  windows. The closure stage repairs the ends that the route stage's coupling table finds, so a
-  change that the closure stage itself makes near such an end is judged only by the check, and
-  the broadcast's figure moved by up to a nanosecond between builds that differed in one setting
+* The closure stage repairs the ends that the route stage's coupling table finds, so a change
+  that the closure stage itself makes near such an end is judged only by the check, and the
+  broadcast's figure moved by up to a nanosecond between builds that differed in one setting
   (run record Release 8). Any change that places and routes the base again must run the check
   again.
 * The crosstalk-delay check grounds each coupling capacitor at twice and at no value, as
   specified, which is not a bound: a strong aggressor switching against the victim moved it by
   2.5 to 2.9 times the coupling's charge in the review's runs (Gizycko-BMD design review, row
-  X5). Timed with the coupling at three times its value (``make si-factor3``), all 20 of release
-  1.4.1's worst setup paths at ss go negative on the base, the worst at -2.657 ns with switching
-  windows (release 1.4 read -2.235 ns with 17 of 20 negative, release 1.3 -1.807 ns), while hold
-  at ff reads -0.030 ns in func and -0.034 ns in shift with switching windows (release 1.4:
-  +0.006 and -0.000 ns). The ECO revision was not timed so in this release. Release 1.4.1 pads
-  hold to 0.10 ns with the coupling at twice its value, so the third share of coupling meets no
-  margin.
+  X5). Timed with the coupling at three times its value (``make si-factor3`` and ``make
+  eco-si-factor3``), all 20 of the worst setup paths at ss go negative on every level of build
+  160, the worst with switching windows at -3.046 ns (75 MHz base), -3.144 ns (75 MHz ECO),
+  -2.411 ns (80 MHz base) and -2.422 ns (80 MHz ECO), against -2.657 ns on release 1.4.1's base
+  and -2.235 ns on release 1.4's; hold at ff reads -0.036, -0.012, -0.025 and -0.025 ns with
+  windows, and hold at ss -0.081, -0.085, -0.079 and -0.082 ns (run record Lead 1). The flow
+  pads hold to 0.10 ns with the coupling at twice its value, so the third share of coupling
+  meets no margin.
 * The timer reads a SPEF that ends exactly after a net's last line with a warning only, so the
   crosstalk checks would run on parasitics that lack the nets after that point. Sign-off's own
   parasitics check reads the same files complete.
 * The characterization covers every size of each kind that a victim net holds today. A clock
   gate without scan (dlclkp), or a flop other than sdfrtp driving a reset net, has no row and
   stops the glitch check with a clear message.
-* The crosstalk measures still cost cells and power against release 1.2: 341,445 um2 against
-  323,864 um2 and 81.2 against 79.6 mW at tt, mostly in the setup repairs' buffers on the
-  critical paths (run record Release 9), and release 1.4.1's run adds 9 % of wire against
-  release 1.4 (run record Release 10).
+* The crosstalk measures still cost cells and power against release 1.2: 338,027 um2 against
+  323,864 um2 and 80.8 against 79.6 mW at tt on the 75 MHz grade's build 160 (run record Lead
+  1), mostly in the setup repairs' buffers on the critical paths (run record Release 9).
 * The layout moves by far more than its netlist: release 1.4.1's netlist differs from release
   1.4's by 189 cells, and its run failed in turn the crosstalk-delay check, the ECO's electrical
-  check and, with the ring held beside its ports, the crosstalk-delay check on another path, each
-  mended at its cause (run record Release 10). Any change that places and routes the base again
-  must expect the same.
+  check and, with the ring held beside its ports, the crosstalk-delay check on another path
+  (run record Release 10); build 160 changed one constant of the RTL, and the 80 MHz grade's
+  ECO then failed equivalence on a diode that the router put on a new net (run record Lead 1).
+  Each was mended at its cause. Any change that places and routes the base again must expect
+  the same.
 * The closure stage's hold repair takes each padded end's raise from the router's own timing at
   ff, which extracts with the maximum RC rules, against the table's minimum RC. An end whose
   own path changes in the closure stage after the table was made is not padded again.
@@ -736,7 +783,9 @@ None of these fails a check.
 * The ECO stage finds the readers of the parser's decode by rules on the base netlist's
   structure. Its result is judged by the equivalence proof and the ECO testbench, not by the
   rules themselves, and another synthesis or repair of the base can need new rules, as release
-  1.3's inverting buffer on parser buffer bit 65 did (run record Release 8).
+  1.3's inverting buffer on parser buffer bit 65 did (run record Release 8) and an antenna diode
+  in the length's shift cone on the 80 MHz grade's build 160 did (run record Lead 1). A reader
+  that reaches both the row class and the length's shift path is moved to the pair's value.
 * Figures that touch the SRAMs (their paths, power and drop) rest on the macro's typical-only
   Liberty view and are estimates (section Views).
 * The glitch bound is shown above ngspice only on the worst victim of each class, corner and
