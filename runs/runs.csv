@@ -126,3 +126,12 @@ date,run,netlist,cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utiliza
 2026-12-26,grade80-2 build 150b-1 ECO (electrical failed: parser buffer registers at 122.5 fF with the relief among the loads),build 150b,26584,eco 6_final,1.555,0.000,0.126,0,0,not read,45
 2026-12-26,grade80-2 build 150b-2 ECO with the relief beside the driver (frozen failed: the router's antenna cure put a diode in place of a filler),build 150b,26584,eco 6_final,not read,not read,not read,0,0,not read,45
 2026-12-26,grade80-2 build 150b-3 ECO with antennas cured in metal (SIGNOFF PASS),build 150b,26584,eco 6_final,1.555,0.000,0.126,0,0,343453,45
+2026-12-26,lead-1 build 160 (75 MHz): START_LEAD = 4 and release 1.4.1's pins from the table,synthesis of 4133d1c at 13.333 ns,26685,2_place,-0.025,-0.092,0.136,not read,not run,not read,45
+2026-12-26,lead-1 build 160 (75 MHz),synthesis of 4133d1c at 13.333 ns,26685,3_cts,2.001,0.000,0.100,not read,not run,not read,45
+2026-12-26,lead-1 build 160 (75 MHz),synthesis of 4133d1c at 13.333 ns,26685,6_final,1.669,0.000,0.134,0,0,338027,45
+2026-12-26,lead-1 build 160 (75 MHz) ECO,build 160,26685,eco 6_final,1.674,0.000,0.134,0,0,338027,45
+2026-12-26,lead-1 build 160 (80 MHz): START_LEAD = 4,synthesis of 4133d1c at 12.5 ns,26753,2_place,-0.403,-10.101,0.168,not read,not run,not read,45
+2026-12-26,lead-1 build 160 (80 MHz),synthesis of 4133d1c at 12.5 ns,26753,3_cts,1.783,0.000,0.103,not read,not run,not read,45
+2026-12-26,lead-1 build 160 (80 MHz),synthesis of 4133d1c at 12.5 ns,26753,6_final,1.645,0.000,0.131,0,0,346029,45
+2026-12-26,lead-1 build 160-1 (80 MHz) ECO (equivalence failed: a diode on the length's shift path made two readers of length bit 0 look like row readers),build 160,26753,eco 6_final,1.560,0.000,0.131,0,0,346029,45
+2026-12-26,lead-1 build 160-2 (80 MHz) ECO with diodes left out of the readers' sinks (1b94571),build 160,26753,eco 6_final,1.563,0.000,0.131,0,0,346029,45
