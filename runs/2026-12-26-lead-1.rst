@@ -45,8 +45,9 @@ at 13.333 ns and at 12.5 ns), and the ECO bench (``make eco-bench`` and ``make e
 GRADE=80``) gives 12 passed, 0 failed in the compiled and in the four-state simulator at each
 period; its review run carries the same case on the ECO revision.
 
-The reference model places row 1's first word of that stream 4 cycles after row 0's with the
-lead of 3 and then row 2 after 9 more; with the lead of 4 rows 1 to 31 leave every 4 cycles.
+With the lead of 3 the reference model places row 1's first word of that stream 4 cycles
+after row 0's and row 2's 5 cycles after row 1's; with the lead of 4 rows 1 to 31 leave every
+4 cycles.
 Two model tests hold this: ``test_start_lead_run_path`` on the stream above, and
 ``test_lead_covers_promise`` on 1,000 random one-band stripes per revision whose rows 2 to 7
 are drawn as tokens within the promise (references of one fetch, RUN, RUN2, the pair in the
@@ -100,7 +101,7 @@ count and the parser's buffer) and on gate-level simulation (the pairs and pair_
 ``pair_tokens: row 0 word 0: expected 0000000003e00783, got 000003ff80000783``), and the
 project's ``make eco-equiv GRADE=80`` named u_parser._1591_ among the suspects. The ECO stage
 had moved two readers of token_length[0], u_parser._1509_/B and u_parser._1591_/A1_N, to the
-pair's row value, so the pair's length took bit 0 and the parser shifted 17 bits. The stage
+pair's row value, so length bit 0 took the pair's row class value on the shift path. The stage
 keeps a reader of token_row's alias on the base value when every register that it reaches lies
 on the length's shift path (the parser's buffer and fill, the input buffer). On this base the
 router had put an antenna diode (ANTENNA_91) on a net of that cone, the stage counted the diode
@@ -118,7 +119,8 @@ Sign-off's record
 
 The wire length of every level moved by 3 to 6 % against release 1.5's record, beyond its 2 %
 band, so ``signoff run --record`` took the record on build 160 and its ECO revisions in a clone
-at commit 1b94571, one level at a time, and commit 5327687 holds it::
+at commit 628fd9f (bmd80_eco again at 1b94571, after the fix below), one level at a time, and
+commit 5327687 holds it::
 
    SIGNOFF PASS bmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS bmd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
