@@ -119,7 +119,7 @@ Sign-off's record
 
 The wire length of every level moved by 3 to 6 % against release 1.5's record, beyond its 2 %
 band, so ``signoff run --record`` took the record on build 160 and its ECO revisions in a clone
-at commit 628fd9f (bmd80_eco again at 1b94571, after the fix below), one level at a time, and
+at commit 628fd9f (bmd80_eco again at 1b94571, after the fix above), one level at a time, and
 commit 5327687 holds it::
 
    SIGNOFF PASS bmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
